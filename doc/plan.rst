@@ -1,0 +1,318 @@
+Radar sensing detector specification
+====================================
+
+The radar sensing detector watches eight 20 MHz sub-bands of the 3.5 GHz shared band for a 5G radio unit. It decimates each sub-band, finds the LTE and NR symbols of other operators with a cyclic-prefix correlator and a primary-sync correlator array, drops the pulses that overlap them, and labels the remaining pulses with a decision tree so that the radio can vacate for a radar. Labeled pulse reports go to the radio controller, and the last 33 us of every sub-band can be frozen and read out to the DMA.
+
+The block is one level, ``radar_detector``, implemented flat in ASAP7 around 19 SRAM macros. It is signed off at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and for hold also at the fast corner. The ports and registers are specified in the interface document (``doc/interface.rst``). This document gives the data flow, the arithmetic that the reference model and the RTL share, the cycle budgets, the clocking, the resets and the floorplan.
+
+Sample indices
+--------------
+
+Every sub-band has its own sample streams, which all count from the core reset.
+
+==========  =========  ===================================================
+symbol      rate       meaning
+==========  =========  ===================================================
+t           30.72 Msps ingress sample of one sub-band, one per beat of its group
+u           15.36 Msps output of the first halfband stage
+n           7.68 Msps  output of the second halfband stage, prefix stream, envelope
+==========  =========  ===================================================
+
+Sample n of a sub-band is formed when ingress sample t = 4n + 3 of that sub-band arrives. The sync samples, the prefix samples and the envelope therefore share the index n, which is carried with every sample as a 24-bit count that wraps. Spans in this document are in n unless stated otherwise, and a span [a, b] includes both ends.
+
+Data flow and rates
+-------------------
+
+.. code-block:: text
+
+   ingress --> ingress_port --> front_end --+--> halfband 1 --> halfband 2 --> quantizer --> sync array --+
+                                            +--> every fourth sample --> quantizer --> prefix correlator -+--> marks
+                                            +--> envelope --> pulse detector --> descriptor store ------+--+
+                                            +--> capture writer --> capture memories --> capture readout  |
+                                                                             judge, tree walker <---------+
+                                                                             --> report_port
+
+=================  ==================  =====================================================
+stage              rate per sub-band   work
+=================  ==================  =====================================================
+ingress            30.72 Msps          pin register, four-beat buffer
+halfband 1         30.72 to 15.36 Msps one filter for all eight sub-bands, histories in flip-flops
+halfband 2         15.36 to 7.68 Msps  as above
+sync quantizer     7.68 Msps           per-sub-band shift, 4-bit I and Q with saturation
+prefix quantizer   7.68 Msps           every fourth ingress sample, unfiltered, per-sub-band shift
+envelope           30.72 to 7.68 Msps  power of the ingress samples, summed over four
+capture writer     30.72 Msps          8-bit I and Q of the ingress samples after a per-sub-band shift
+=================  ==================  =====================================================
+
+The eight sub-bands at 30.72 Msps give 61.44 Mbeat/s, which is one beat per 16.28 cycles of ``clk`` on average.
+
+Ingress
+-------
+
+A beat carries one sample of each of four sub-bands. Sub-band 4g + k (g = ``ingress_tuser``, k = 0 to 3) takes bits [32k + 31 : 32k], with I in the lower and Q in the upper 16 bits, both two's complement. The port has no ready signal. The beat is registered at the pins and written to a four-entry buffer. The front end takes one beat from the buffer every fourth cycle at most, so a burst of up to five beats in consecutive cycles is accepted when the buffer starts empty. A beat that finds the buffer full is dropped and counted in ``INGRESS_DROPS``. Beats that arrive while the core is in reset are ignored and not counted.
+
+Halfband decimators
+-------------------
+
+Both stages work on I and Q alike, with one arithmetic unit each for all sub-bands and histories in flip-flops. Histories are cleared by the core reset, so the samples before the first are zero.
+
+The first stage uses the 7-tap halfband h1 = [-1, 0, 9, 16, 9, 0, -1] / 32. It produces output u on every ingress sample with t odd (u = (t - 1) / 2):
+
+   y[u] = sat16((-x[t] + 9 x[t-2] + 16 x[t-3] + 9 x[t-4] - x[t-6] + 16) >>> 5)
+
+The second stage uses the 11-tap halfband h2 = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3] / 512. It produces output n on every first-stage output with u odd (n = (u - 1) / 2):
+
+   z[n] = sat16((3 y[u] - 25 y[u-2] + 150 y[u-4] + 256 y[u-5] + 150 y[u-6] - 25 y[u-8] + 3 y[u-10] + 256) >>> 9)
+
+Here >>> is an arithmetic shift and sat16 clamps to [-32768, 32767]. The first stage attenuates the band that folds onto the second stage's passband by about 30 dB, and the second stage rejects its own alias band by about 45 dB. That is more than the 4-bit quantizer resolves (about 25 dB), and a longer filter would add flip-flops without a visible effect. The two stages hold 8 x (6 + 10) complex 16-bit samples, 4,096 flip-flops in all.
+
+The passband of the second stage is about the centre 6 MHz of each 20 MHz sub-band. It feeds only the sync array, whose references occupy the centre 1.9 MHz. The envelope, the capture and the prefix correlator take the ingress samples, so that a pulse or a cellular burst anywhere in a sub-band is seen.
+
+Quantizers
+----------
+
+Both quantizers map a 16-bit value v to 4 bits with a per-sub-band shift s (0 to 15) from ``SUBBAND_CONFIG``:
+
+   q(v, s) = clamp((v + r) >>> s, -8, 7), with r = 2^(s-1) for s > 0 and r = 0 for s = 0
+
+The sync sample of index n is q(z[n], ``QUANT_SHIFT``) for I and Q. The prefix sample of index n is q(x[4n + 3], ``PREFIX_SHIFT``) for I and Q, taken from the ingress sample without filtering. The decimation by four folds the whole sub-band onto 7.68 Msps, and a cyclic prefix repeats at the same lag after folding, so a carrier anywhere in the sub-band is still found. A sample is packed as 8 bits with I in [3:0] and Q in [7:4].
+
+Cyclic-prefix correlator
+------------------------
+
+For each sub-band the correlator tests three numerologies, each with a main lag N, a prefix window W and a control lag Nc = 3N/8.
+
+===========  =====  ====  =====
+numerology   N      W     Nc
+===========  =====  ====  =====
+15 kHz       512    36    192
+30 kHz       256    18    96
+60 kHz       128    9     48
+===========  =====  ====  =====
+
+For a lag L and window W the running sums after prefix sample n are
+
+   C_L[n] = sum over i = 0 to W-1 of x[n-i] conj(x[n-i-L])
+
+   P[n] = sum over i = 0 to W-1 of |x[n-i]|^2,  Q_L[n] = sum over i = 0 to W-1 of |x[n-i-L]|^2
+
+with samples before the first taken as zero. They are kept as exact integers, updated by adding the newest term and subtracting the one that leaves the window. The lag passes when
+
+   256 |C_L|^2 > T_p P Q_L
+
+where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and |C|^2 = Re(C)^2 + Im(C)^2. The numerology detects a symbol at n when its main lag passes and its control lag does not. Normalising by both windows' power keeps the metric at 1 or below, so a strong pulse stored at the lag cannot pass against quiet samples. The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
+
+The samples are 4-bit, so |Re(C)| and |Im(C)| stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum against a 34-bit product, which is computed exactly.
+
+Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count.
+
+After finishing sample n of a sub-band the correlator reports n as judged. The detections of sample n reach the classifier before that report.
+
+Sync correlator array
+---------------------
+
+``LANES`` lanes each add eight sign-reference taps per cycle. The array works on one sub-band and one reference at a time, for ``LANES`` consecutive outputs. ``LANES`` is 32.
+
+For a reference r of length L and an output index m of a sub-band, the correlation is
+
+   c_re = sum over k of (xI[m+k] sI[k] + xQ[m+k] sQ[k]),   c_im = sum over k of (xQ[m+k] sI[k] - xI[m+k] sQ[k])
+
+over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the reference's conjugated time-domain samples. The metric is |c_re| + |c_im|, which needs no multiplier. The reference detects a symbol at m when the metric reaches ``SYNC_THRESHOLD`` of its family, and the detection marks [m, m + L - 1] as cellular. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
+
+==========  ================================  =======  =====================
+references  definition                        taps     reference memory words
+==========  ================================  =======  =====================
+0 to 2      LTE primary sync, roots 25, 29, 34  512     0 to 95
+3 to 5      NR primary sync, 15 kHz, NID2 0 to 2 512    96 to 191
+6 to 8      NR primary sync, 30 kHz, NID2 0 to 2 256    192 to 239
+==========  ================================  =======  =====================
+
+A reference word holds 16 taps, tap 16w + j in bits [2j + 1 : 2j], with bit 2j set when sI is -1 and bit 2j + 1 set when sQ is -1. The references are computed by the test-case generator from the published definitions (a 62-subcarrier Zadoff-Chu sequence on a 512-point inverse FFT for LTE, a 127-subcarrier m-sequence on a 512- or 256-point inverse FFT for NR), so each covers one useful symbol at 7.68 Msps.
+
+===============================================  =====================
+item                                             figure at 32 lanes
+===============================================  =====================
+taps per output sample (3 x 512 + 3 x 512 + 3 x 256)  3,840
+busy cycles per sub-band and batch (3,840 / 8)   480
+busy cycles per batch, 8 sub-bands               3,840
+batch period (32 x 130.2 cycles)                 4,167
+idle cycles per batch at the average rate        327
+reference switches per batch                     72, none costs a cycle
+window memory reads per busy cycle               one 64-bit word (8 samples)
+===============================================  =====================
+
+A batch covers outputs m0 to m0 + 31 of every sub-band, with m0 a multiple of 32. The sub-bands are processed in the order 0, 2, 4, 6, 1, 3, 5, 7 and the references in the order 0 to 8. Sub-band sb can start once its sample m0 + 32 + 510 has been written to the window memory.
+
+The four window memories hold sub-bands 2w and 2w + 1 in memory w, 128 words (1,024 samples) each, sample n at word 128 (sb mod 2) + ((n >> 3) mod 128). Consecutive sub-bands of the order lie in different memories. The window register holds 40 samples and shifts by 8 samples in every busy cycle. Lane k reads window samples k to k + 7 by fixed wiring. A head register keeps the first 40 samples of the current sub-band, captured during its first reference, and reloads the window in one cycle for the other eight. The next sub-band's head is read into a second head register during the current sub-band's last reference, from the other memory. Sample writes go through a write buffer into a memory that is not being read.
+
+The reference memory sits at the middle of the array's north edge. Each word is read in two consecutive cycles, one for each half word, because the memory model gives no held output. The selected eight taps reach every lane's tap register in the cycle after the memory's output, with no register between. Each lane sums its 16 conditionally negated terms of I and Q in a carry-save tree, registers the two sums, and adds them to its accumulators in the next stage. At the end of a reference the accumulators move to a second set, which drains one lane per cycle into the shared threshold compare while the next reference runs. A 256-tap reference lasts 32 cycles, so the drain of 32 lanes fits.
+
+After the last reference of sub-band sb, the array reports m0 + 31 as judged for sb. The batch's idle cycles are the cycles of its period in which no lane accumulated. ``ARRAY_IDLE_MIN`` keeps the least idle count of any completed batch. A value of 0 means that the array ran a batch back to back with the next and is falling behind.
+
+Each sub-band's window ring holds 1,024 samples, and a batch needs 32 + 511 + 8 of them. A sample write that would overwrite a sample of a batch that has not finished is still made, and is counted in ``SLOT_DROPS``. The prefix correlator counts a sample that finds its input queue full there too.
+
+When ``ARRAY_DISABLE`` is set, the array completes the reference in progress and then starts no batch. The sub-bands' batches are skipped as their samples arrive, each skipped batch is reported as judged, and the outputs that it would have covered are recorded as not judged. Clearing the bit resumes at the next batch.
+
+Envelope and pulse detection
+----------------------------
+
+The envelope of sample n is the power of the ingress samples t = 4n to 4n + 3, taken from their upper 12 bits:
+
+   e[n] = (sum over t of (I_t >>> 4)^2 + (Q_t >>> 4)^2) >> 2     (24 bits)
+
+Each sub-band tracks a noise floor F (24 integer and 8 fraction bits), cleared by reset. Outside a pulse, after the threshold test of sample n, F is updated as F = F + (256 e[n] - F) >>> 6. A pulse starts at n when e[n] > (F >> 8) x K_on >> 3 and e[n] > ``PULSE_MIN_LEVEL``. It ends at the first later sample with e[n] <= (F >> 8) x K_off >> 3, or when its width reaches 4,095 samples. K_on and K_off come from ``PULSE_THRESHOLD``. A pulse that starts at s and ends at n has width w = n - s, its peak is the largest e over [s, n - 1], and its coincidence mask has bit i set when sub-band i was inside a pulse at any sample index in [s, n - 1] (its own bit included). A sample of the other group with the same index counts as coincident.
+
+The descriptor is written into the descriptor memory in the cycle after the pulse ends.
+
+=========  =======================================
+bits       descriptor field
+=========  =======================================
+[63:61]    sub-band
+[60:37]    start index s
+[36:25]    width w (1 to 4,095)
+[24:9]     peak, min(peak >> 8, 65535)
+[8:1]      coincidence mask
+[0]        0
+=========  =======================================
+
+The descriptor memory is a queue of 256 entries. A descriptor that finds it full is dropped and counted in ``DESC_DROPS``, and it freezes no capture.
+
+Judging, blanking and the decision tree
+---------------------------------------
+
+The classifier keeps a map of cellular marks for each sub-band, one bit for every 16 samples, in a ring of 128 slots (2,048 samples). A mark [a, b] from either correlator sets the slots a >> 4 to b >> 4. When the sub-band's envelope enters slot k, slot (k + 8) mod 128 is cleared, so the map covers the last 1,920 samples.
+
+The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 548 and the sync array has reported e + 31 as judged for its sub-band. That is about 80 us after the pulse. The judge then reads the slots max(s, e - 1024) >> 4 to (e - 1) >> 4, one per cycle, and drops the pulse if any of them is marked. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. If the sub-band's envelope has already passed e + 896 when the judge takes the descriptor, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
+
+A surviving pulse gets its repetition interval and bandwidth:
+
+- PRI = min(s - s_prev, 65535) in samples, modulo 2^24, where s_prev is the start of the previous surviving pulse of the sub-band. It is 0 for the first one after reset.
+- The bandwidth B is the length of the run of set bits in the coincidence mask that contains the sub-band's own bit (1 to 8, in units of 20 MHz).
+
+The decision tree walks the 64 nodes of the tree memory from node 0, one node every two cycles. A node is a 28-bit word.
+
+=========  ==============================  ====================================
+bits       internal node (bit 27 = 0)      leaf (bit 27 = 1)
+=========  ==============================  ====================================
+[26:25]    feature                         0
+[24:12]    threshold (13 bits)             0
+[11:6]     next node if feature < threshold  0
+[5:0]      next node otherwise             [8] capture keep, [7:0] label
+=========  ==============================  ====================================
+
+The features are 0: width, 1: min(PRI >> 3, 8191), 2: B, 3: min(peak field >> 3, 8191). A walk that has visited 16 nodes without reaching a leaf stops with label 255 and no capture keep, so a malformed or looping tree cannot hang the classifier. The largest useful depth is therefore 15 internal nodes.
+
+While ``TREE_HOLD`` is set, the walker starts no node read, and the walk in progress and all later descriptors wait. Software sets it before rewriting the tree and clears it afterwards, so that no walk sees a mix of old and new nodes.
+
+The report of a labeled pulse is
+
+=========  =======================================
+bits       report field
+=========  =======================================
+[63:56]    label
+[55:53]    sub-band
+[52]       not judged by the sync array
+[51:49]    B - 1
+[48:37]    width w
+[36:21]    PRI
+[20:0]     start index s, lower 21 bits
+=========  =======================================
+
+Bit 52 is set when an output m with s - 512 < m < e lies in the sub-band's latest range of outputs skipped under ``ARRAY_DISABLE``. Reports leave in the order in which their descriptors were written. A report waits in a four-entry queue and then in the two-entry skid buffer at the pins. While both are full the judge stops, and descriptors collect in the descriptor memory.
+
+Capture
+-------
+
+The capture memories hold sub-bands 2c and 2c + 1 in memory c, 128 words each. A word holds eight consecutive samples of one sub-band, sample j of the word in bits [16j + 15 : 16j] with I in the lower byte. The capture sample of ingress sample t is clamp(I >>> S, -128, 127) and clamp(Q >>> S, -128, 127), with S = ``CAPTURE_SHIFT``. So each sub-band keeps its last 1,024 samples, 33.3 us.
+
+Each sub-band is in one of four states.
+
+==========  =================================================  ===========================
+state       meaning                                            recording
+==========  =================================================  ===========================
+RECORDING   samples are written                                yes
+PENDING     frozen by a descriptor whose label is not known    no
+KEPT        frozen and waiting for readout                     no
+READOUT     being sent on the capture stream                   no
+==========  =================================================  ===========================
+
+A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped as cellular, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every RECORDING or PENDING sub-band to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 80 us of a pending freeze are lost to the capture. The partial word being assembled at the freeze is discarded, and recording resumes with a new word.
+
+The readout takes the lowest KEPT sub-band whenever it is idle and sends its 128 words oldest first, starting at the word that the writer would have written next. ``capture_tuser`` carries the sub-band number and ``capture_tlast`` marks the 128th beat. The sub-band returns to RECORDING when its last beat has been accepted. Words that were never written since reset hold unknown data. A capture write wins over a readout read of the same memory in the same cycle, and the read follows in the next cycle.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  =======  =================================================
+clock      port      period   domain
+=========  ========  =======  =================================================
+clk        clk       1.0 ns   everything but the register-port side
+reg_clk    reg_clk   5.0 ns   register-port side, asynchronous to clk
+=========  ========  =======  =================================================
+
+=======  =========================================  =============================================
+mode     case analysis                              clocks
+=======  =========================================  =============================================
+func     scan_mode = 0, scan_enable = 0              clk 1.0 ns, reg_clk 5.0 ns
+shift    scan_mode = 1, scan_enable free             clk 10 ns clocks every flip-flop
+=======  =========================================  =============================================
+
+In scan mode the clock mux ``scan_clock_mux`` puts the register-port flip-flops on ``clk``, so the eight chains need no lockup latch. Clock gates (``clock_gate``, an ICGx1) take ``scan_enable`` on their test input. ASAP7 scan flip-flops have no asynchronous reset, so every functional register has a synchronous reset from its domain's reset pipeline. Synchronizers and reset synchronizers are not on the chains.
+
+Both resets assert asynchronously into a two-stage reset synchronizer and release through it, followed by a two-stage reset pipeline that drives the synchronous resets. Every clock gate's enable includes its domain's reset, so that gated registers see an edge during reset.
+
+==========  ===================  ===============================================================
+reset       minimum length       what it clears
+==========  ===================  ===============================================================
+rst_n       8 cycles of clk      the core: ingress, datapath, classifier, capture, register bank
+reg_rst_n   8 cycles of reg_clk  the register-port side: its request, acknowledge and synchronizers
+==========  ===================  ===============================================================
+
+The core reset needs two cycles for the synchronizer, two for the pipeline and one gated edge, so 8 cycles leave three in hand. The register-port reset must last long enough for the core to see the request fall and drop its acknowledge (about 3 ns) before the register-port side samples the acknowledge again, and 40 ns covers it. Memory contents are not cleared by either reset. The interface document gives what each reset alone does at the ports.
+
+Floorplan
+---------
+
+The first synthesis decides the outline. The core area is (cell area + 15,186 um2 of macros) / 0.53 at an aspect ratio of 2:1, with the long edges north and south. The macros stand in one band along the north edge, away from the busy south edge, in R0 or MY only, because their pins lie on one vertical edge in M4. From west to east the band holds the four capture memories, the window memories with the reference memory between the two window pairs, the eight delay lines, and the descriptor and tree memories. Pairs of columns face each other across a pin channel about 12 um wide, which also holds each memory's input and output registers. The lane array fills the middle of the south band under the window and reference memories, in lane order from west to east. The front end sits at the south edge above the ingress pins, and the register bank at the west edge. The ingress data, the capture write path and the capture readout cross the die, so each carries a pipeline register for about every 100 um.
+
+The south edge holds the 332 pins of the three streams, the clock and the core reset. The pin order is frozen in ``constraints/pin_order.txt``. The register port and scan pins sit on the west edge.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid uses the M1 and M2 rails, M5 and M6 straps (M5 also over the macros, to their M4 pins), M7, and M8 and M9 straps with the block's supply pins on M9. Static drop must stay within 3% of the supply on each rail, with the macro powers of the specification (1.2 mW for each 256x64 or 256x32, 2.4 mW for each 256x128, 0.4 mW for the 64x28, 26.8 mW in all).
+
+Units
+-----
+
+=====================  ====================  =====================================================
+instance               module                contents
+=====================  ====================  =====================================================
+u_ingress              ingress_port          pin register, four-beat buffer, drop count
+u_front_end            front_end             halfbands, quantizers, envelope, capture samples
+u_prefix               prefix_correlator     two engines, eight delay lines
+u_array                sync_array            lanes, window and head registers, references, threshold compare
+u_classifier           pulse_classifier      pulse detector, descriptor store, mark map, judge, tree walker
+u_report               report_port           report queue and pin skid buffer
+u_capture              capture_buffer        capture writer, freeze states, readout, pin skid buffer
+u_reg_port             reg_port              register-port side on reg_clk
+u_reg_bank             reg_bank              registers, counters and memory access in the core
+=====================  ====================  =====================================================
+
+Every macro is instantiated through a wrapper (``sram_256x64``, ``sram_256x32``, ``sram_256x128``, ``sram_64x28``) as ``u_ram``. A wrapper reads when enabled without write, and its read data is valid in the next cycle only. The project's own models of the four macros replace the word on a write and give unknown read data in every cycle without a read, because the shipped models OR each write into the old word and the 64x28 ships none.
+
+Sizes and margins
+-----------------
+
+``LANES`` was set to 32 from the first synthesis (the run records give the cell counts). The main margins are listed here.
+
+================================  ==============================  ==========
+item                              budget                          margin
+================================  ==============================  ==========
+sync array, cycles per batch      3,840 busy of 4,167             327 idle
+prefix correlator, per engine     64 of 130.2 cycles per sample   51%
+descriptor memory                 256 entries for 80 us           3.2 pulses per us
+reference memory                  240 of 256 words                16 words
+delay line                        548 of 2,048 samples            ring
+window memory                     551 of 1,024 samples per sub-band  ring
+================================  ==============================  ==========
