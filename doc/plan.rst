@@ -117,7 +117,7 @@ For a reference r of length L and an output index m of a sub-band, the correlati
 
    c_re = sum over k of (xI[m+k] sI[k] + xQ[m+k] sQ[k]),   c_im = sum over k of (xQ[m+k] sI[k] - xI[m+k] sQ[k])
 
-over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the reference's conjugated time-domain samples. The metric is |c_re| + |c_im|, which needs no multiplier. The reference detects a symbol at m when the metric reaches ``SYNC_THRESHOLD`` of its family, and the detection marks [m, m + L - 1] as cellular. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
+over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the I and Q parts of the reference's time-domain samples, so that the sum is the correlation of x with the conjugate of the sign sequence. A sign of exactly zero counts as +1. The metric is |c_re| + |c_im|, which needs no multiplier. The reference detects a symbol at m when the metric reaches ``SYNC_THRESHOLD`` of its family, and the detection marks [m, m + L - 1] as cellular. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
 
 ==========  ================================  =======  =====================
 references  definition                        taps     reference memory words
@@ -182,7 +182,7 @@ Judging, blanking and the decision tree
 
 The classifier keeps a map of cellular marks for each sub-band, one bit for every 16 samples, in a ring of 128 slots (2,048 samples). A mark [a, b] from either correlator sets the slots a >> 4 to b >> 4. When the sub-band's envelope enters slot k, slot (k + 8) mod 128 is cleared, so the map covers the last 1,920 samples.
 
-The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 548 and the sync array has reported e + 31 as judged for its sub-band. That is about 80 us after the pulse. The judge then reads the slots max(s, e - 1024) >> 4 to (e - 1) >> 4, one per cycle, and drops the pulse if any of them is marked. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. If the sub-band's envelope has already passed e + 896 when the judge takes the descriptor, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
+The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 548 and the sync array has reported e + 31 as judged for its sub-band. That is about 80 us after the pulse. The judge then reads the slots max(s, e - 1024) >> 4 to (e - 1) >> 4, one per cycle, and drops the pulse if any of them is marked. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. Because a slot covers 16 samples, a mark whose span starts after e but inside the pulse's last slot also drops the pulse when it arrives before the judge reads that slot. Only a 15 kHz prefix detection at e + 549 to e + 562 can do that, so whether it counts depends on timing. If the sub-band's envelope has already passed e + 896 when the judge takes the descriptor, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
 
 A surviving pulse gets its repetition interval and bandwidth:
 
