@@ -1,0 +1,216 @@
+// Sync array threshold compare
+
+module sync_threshold #(
+  parameter int  LANES = 32,
+  localparam int LANE_BITS = $clog2(LANES)
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic [15:0]        threshold_lte,
+  input  logic [15:0]        threshold_nr15,
+  input  logic [15:0]        threshold_nr30,
+  input  logic               drain_load,
+  input  logic [2:0]         load_subband,
+  input  logic [23:LANE_BITS]        load_batch,
+  input  logic [3:0]         load_reference,
+  input  logic               load_end,
+  input  logic               load_skip,
+  input  logic signed [14:0] drain_real,
+  input  logic signed [14:0] drain_imag,
+  input  logic               inject_skip,
+  input  logic [2:0]         inject_subband,
+  input  logic [23:LANE_BITS]        inject_batch,
+  output logic               drain_active,
+  output logic               mark_valid,
+  output logic [2:0]         mark_subband,
+  output logic [23:0]        mark_first,
+  output logic [23:0]        mark_last,
+  output logic               judged_valid,
+  output logic [2:0]         judged_subband,
+  output logic [23:0]        judged_index,
+  output logic               skip_valid,
+  output logic [2:0]         skip_subband,
+  output logic [23:0]        skip_first,
+  output logic [23:0]        skip_last,
+  output logic               detect_pulse
+);
+
+  typedef enum logic [1:0] {
+    FAMILY_LTE  = 2'd0,
+    FAMILY_NR15 = 2'd1,
+    FAMILY_NR30 = 2'd2
+  } family_t;
+
+  logic [15:0] threshold_q [3];
+
+  logic [LANE_BITS-1:0] drain_lane_q;
+  logic [2:0]           drain_subband_q;
+  logic [23:LANE_BITS]          drain_batch_q;
+  family_t              drain_family_q;
+  logic                 drain_end_q;
+  logic                 drain_skip_q;
+  family_t              load_family;
+
+  logic        magnitude_mark_q;
+  logic        magnitude_end_q;
+  logic        magnitude_skip_q;
+  logic [2:0]  magnitude_subband_q;
+  logic [23:0] magnitude_index_q;
+  family_t     magnitude_family_q;
+  logic [14:0] magnitude_real_q;
+  logic [14:0] magnitude_imag_q;
+
+  logic        metric_mark_q;
+  logic        metric_end_q;
+  logic        metric_skip_q;
+  logic [2:0]  metric_subband_q;
+  logic [23:0] metric_index_q;
+  logic [23:0] metric_last_q;
+  family_t     metric_family_q;
+  logic [14:0] metric_q;
+
+  logic        judged_pending_q;
+  logic [2:0]  judged_pending_subband_q;
+  logic [23:0] judged_pending_index_q;
+
+  // Hold the thresholds next to the compare
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      threshold_q[FAMILY_LTE]  <= '0;
+      threshold_q[FAMILY_NR15] <= '0;
+      threshold_q[FAMILY_NR30] <= '0;
+    end else begin
+      threshold_q[FAMILY_LTE]  <= threshold_lte;
+      threshold_q[FAMILY_NR15] <= threshold_nr15;
+      threshold_q[FAMILY_NR30] <= threshold_nr30;
+    end
+  end
+
+  always_comb begin
+    if (load_reference < 4'd3) begin
+      load_family = FAMILY_LTE;
+    end else if (load_reference < 4'd6) begin
+      load_family = FAMILY_NR15;
+    end else begin
+      load_family = FAMILY_NR30;
+    end
+  end
+
+  // Count the lanes out of the drain set
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_active <= 1'b0;
+      drain_lane_q <= '0;
+      drain_subband_q <= '0;
+      drain_batch_q <= '0;
+      drain_family_q <= FAMILY_LTE;
+      drain_end_q <= 1'b0;
+      drain_skip_q <= 1'b0;
+    end else begin
+      if (drain_load) begin
+        drain_active <= 1'b1;
+        drain_lane_q <= '0;
+        drain_subband_q <= load_subband;
+        drain_batch_q <= load_batch;
+        drain_family_q <= load_family;
+        drain_end_q <= load_end;
+        drain_skip_q <= load_skip;
+      end else if (drain_active) begin
+        drain_lane_q <= drain_lane_q + 1'b1;
+        if (drain_lane_q == LANE_BITS'(LANES - 1)) begin
+          drain_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Take the magnitudes. A skipped batch enters here while the drain is idle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      magnitude_mark_q <= 1'b0;
+      magnitude_end_q <= 1'b0;
+      magnitude_skip_q <= 1'b0;
+      magnitude_subband_q <= '0;
+      magnitude_index_q <= '0;
+      magnitude_family_q <= FAMILY_LTE;
+      magnitude_real_q <= '0;
+      magnitude_imag_q <= '0;
+    end else if (inject_skip) begin
+      magnitude_mark_q <= 1'b0;
+      magnitude_end_q <= 1'b1;
+      magnitude_skip_q <= 1'b1;
+      magnitude_subband_q <= inject_subband;
+      magnitude_index_q <= {inject_batch, LANE_BITS'(LANES - 1)};
+    end else begin
+      magnitude_mark_q <= drain_active;
+      magnitude_end_q <= drain_active && drain_end_q && drain_lane_q == LANE_BITS'(LANES - 1);
+      magnitude_skip_q <= drain_skip_q;
+      magnitude_subband_q <= drain_subband_q;
+      magnitude_index_q <= {drain_batch_q, drain_lane_q};
+      magnitude_family_q <= drain_family_q;
+      magnitude_real_q <= drain_real[14] ? 15'(-drain_real) : drain_real;
+      magnitude_imag_q <= drain_imag[14] ? 15'(-drain_imag) : drain_imag;
+    end
+  end
+
+  // Add the magnitudes and find the end of the marked span
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      metric_mark_q <= 1'b0;
+      metric_end_q <= 1'b0;
+      metric_skip_q <= 1'b0;
+      metric_subband_q <= '0;
+      metric_index_q <= '0;
+      metric_last_q <= '0;
+      metric_family_q <= FAMILY_LTE;
+      metric_q <= '0;
+    end else begin
+      metric_mark_q <= magnitude_mark_q;
+      metric_end_q <= magnitude_end_q;
+      metric_skip_q <= magnitude_skip_q;
+      metric_subband_q <= magnitude_subband_q;
+      metric_index_q <= magnitude_index_q;
+      metric_last_q <= magnitude_index_q + ((magnitude_family_q == FAMILY_NR30) ? 24'd255 : 24'd511);
+      metric_family_q <= magnitude_family_q;
+      metric_q <= magnitude_real_q + magnitude_imag_q;
+    end
+  end
+
+  // Compare and report. Judged follows one cycle after the last mark of the batch.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_valid <= 1'b0;
+      mark_subband <= '0;
+      mark_first <= '0;
+      mark_last <= '0;
+      skip_valid <= 1'b0;
+      skip_subband <= '0;
+      skip_first <= '0;
+      skip_last <= '0;
+      judged_pending_q <= 1'b0;
+      judged_pending_subband_q <= '0;
+      judged_pending_index_q <= '0;
+      judged_valid <= 1'b0;
+      judged_subband <= '0;
+      judged_index <= '0;
+    end else begin
+      mark_valid <= metric_mark_q && {1'b0, metric_q} >= threshold_q[metric_family_q];
+      mark_subband <= metric_subband_q;
+      mark_first <= metric_index_q;
+      mark_last <= metric_last_q;
+      skip_valid <= metric_end_q && metric_skip_q;
+      skip_subband <= metric_subband_q;
+      skip_first <= {metric_index_q[23:LANE_BITS], LANE_BITS'(0)};
+      skip_last <= metric_index_q;
+      judged_pending_q <= metric_end_q;
+      judged_pending_subband_q <= metric_subband_q;
+      judged_pending_index_q <= metric_index_q;
+      judged_valid <= judged_pending_q;
+      judged_subband <= judged_pending_subband_q;
+      judged_index <= judged_pending_index_q;
+    end
+  end
+
+  assign detect_pulse = mark_valid;
+
+endmodule
