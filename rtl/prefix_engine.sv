@@ -106,7 +106,6 @@ module prefix_engine #(
     logic [7:0]  sample;
   } entry_t;
 
-
   typedef struct packed {
     logic       valid;
     logic [3:0] slot;

@@ -17,6 +17,9 @@ module pulse_detector (
   localparam logic [11:0] WIDTH_LIMIT = 12'd4095;
 
   // Per-sub-band state
+  // The state is read at stages 1 and 3 and written at stage 5, so two samples
+  // of one sub-band must be at least five cycles apart. The front end gives
+  // sixteen at the least.
   logic [31:0] noise_floor [8];
   logic [23:0] pulse_start [8];
   logic [23:0] pulse_peak [8];
@@ -160,7 +163,6 @@ module pulse_detector (
   logic [23:0] peak_s4;
   logic [7:0]  coincidence_s4;
   logic [11:0] width_s4;
-  logic        above_peak_s4;
   logic        above_min_s4;
   logic [31:0] next_floor_s4;
   logic        above_on_s4;
@@ -180,7 +182,6 @@ module pulse_detector (
     peak_s4 <= pulse_peak[subband_s3];
     coincidence_s4 <= coincidence[subband_s3];
     width_s4 <= index_s3[11:0] - pulse_start[subband_s3][11:0];
-    above_peak_s4 <= value_s3 > pulse_peak[subband_s3];
     above_min_s4 <= above_min_s3;
     next_floor_s4 <= next_floor_s3;
     above_on_s4 <= (on_product_s3[31:27] == 5'd0) && (value_s3 > on_product_s3[26:3]);
@@ -190,6 +191,8 @@ module pulse_detector (
   // Stage 5: decision
   // The other sub-bands are read here, not at stage 1, so that a sample of
   // another sub-band that entered one cycle earlier has already updated them.
+  // Each sub-band must have reached index n - 1 and not yet n + 1 when a
+  // sample n arrives, which holds while the two groups' beats interleave.
   logic [7:0] activity;
   logic [7:0] final_mask;
   logic       ends;
@@ -226,7 +229,7 @@ module pulse_detector (
       if (active_s4) begin
         in_pulse[subband_s4] <= !ends;
         coincidence[subband_s4] <= final_mask;
-        if (above_peak_s4) begin
+        if (value_s4 > peak_s4) begin
           pulse_peak[subband_s4] <= value_s4;
         end
       end else if (starts) begin
