@@ -79,18 +79,16 @@ module envelope_power (
     c_phase_q <= r_phase_q;
   end
 
-  // Fetch the partial sum a cycle early; while the previous sample of the
-  // same group turns the ring, its next slot becomes the head
+  // The rings turn in every cycle, so the slot after the head is the head of
+  // the next cycle; fetch it a cycle early
   logic [25:0]           accumulator_q [2][4];
   logic                  group;
   logic                  fetch_group;
-  logic                  ring_turning;
   logic [25:0]           head_q;
   logic [25:0]           total;
 
   assign group = p_subband_q[2];
   assign fetch_group = c_subband_q[2];
-  assign ring_turning = valid_q[3] && group == fetch_group;
 
   always_ff @(posedge clk) begin
     p_power_q <= c_sum_q + c_carry_q;
@@ -98,23 +96,23 @@ module envelope_power (
     p_phase_q <= c_phase_q;
     if (c_phase_q == 2'd0) begin
       head_q <= '0;
-    end else if (ring_turning) begin
-      head_q <= accumulator_q[fetch_group][1];
     end else begin
-      head_q <= accumulator_q[fetch_group][0];
+      head_q <= accumulator_q[fetch_group][1];
     end
   end
 
-  // Accumulate per sub-band; the ring rotates through the four sub-bands of a group
+  // Accumulate per sub-band; each ring holds the four sub-bands of a group
   assign total = head_q + 26'(p_power_q);
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        accumulator_q[g][slot] <= accumulator_q[g][slot+1];
+      end
       if (valid_q[3] && group == 1'(g)) begin
-        for (int slot = 0; slot < 3; slot++) begin
-          accumulator_q[g][slot] <= accumulator_q[g][slot+1];
-        end
         accumulator_q[g][3] <= total;
+      end else begin
+        accumulator_q[g][3] <= accumulator_q[g][0];
       end
     end
   end

@@ -27,7 +27,8 @@ module front_end (
   output logic [15:0]  capture_sample
 );
 
-  // Beat sequencing, one sub-band per cycle
+  // Beats start on a four-cycle grid, so lane k of every beat is processed
+  // at the same cycle modulo 4; the history rings rely on that
   logic         busy_q;
   logic [1:0]   lane_q;
   logic         group_q;
@@ -36,7 +37,7 @@ module front_end (
   logic [1:0][1:0] phase_q;
   logic         pop;
 
-  assign beat_ready = !busy_q || lane_q == 2'd3;
+  assign beat_ready = (lane_q == 2'd3);
   assign pop = beat_valid && beat_ready;
 
   always_ff @(posedge clk) begin
@@ -45,14 +46,12 @@ module front_end (
       lane_q <= '0;
       phase_q <= '0;
     end else begin
+      lane_q <= lane_q + 2'd1;
+      if (lane_q == 2'd3) begin
+        busy_q <= pop;
+      end
       if (pop) begin
-        busy_q <= 1'b1;
-        lane_q <= '0;
         phase_q[beat_group] <= phase_q[beat_group] + 2'd1;
-      end else if (lane_q == 2'd3) begin
-        busy_q <= 1'b0;
-      end else if (busy_q) begin
-        lane_q <= lane_q + 2'd1;
       end
     end
   end

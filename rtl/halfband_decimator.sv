@@ -18,8 +18,10 @@ module halfband_decimator (
   typedef logic signed [15:0] sample_t;
   typedef sample_t [1:0] complex_t;
 
-  // Histories rotate through the four sub-bands of a group, so the head slot
-  // always belongs to the sub-band that the stage is working on.
+  // Each group's histories turn by one slot in every cycle. Lane k of a beat
+  // always reaches a stage at the same cycle modulo 4, so the head slot
+  // belongs to the sub-band that the stage is working on, and only the
+  // slot written back needs a select.
   complex_t [FIRST_TAPS-1:0]  first_history_q [2][4];
   complex_t [SECOND_TAPS-1:0] second_history_q [2][4];
   logic [2:0] first_count_q [2];
@@ -63,11 +65,13 @@ module halfband_decimator (
   // Rotate the first-stage histories
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        first_history_q[g][slot] <= first_history_q[g][slot+1];
+      end
       if (sample_valid && input_group == 1'(g)) begin
-        for (int slot = 0; slot < 3; slot++) begin
-          first_history_q[g][slot] <= first_history_q[g][slot+1];
-        end
         first_history_q[g][3] <= {first_head[FIRST_TAPS-2:0], input_sample};
+      end else begin
+        first_history_q[g][3] <= first_history_q[g][0];
       end
     end
   end
@@ -186,15 +190,13 @@ module halfband_decimator (
   // Rotate the second-stage histories
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
-      if (h4_valid_q && second_group == 1'(g)) begin
-        for (int slot = 0; slot < 3; slot++) begin
-          second_history_q[g][slot] <= second_history_q[g][slot+1];
-        end
-        if (second_write) begin
-          second_history_q[g][3] <= {second_head[SECOND_TAPS-2:0], h4_output_q};
-        end else begin
-          second_history_q[g][3] <= second_head;
-        end
+      for (int slot = 0; slot < 3; slot++) begin
+        second_history_q[g][slot] <= second_history_q[g][slot+1];
+      end
+      if (h4_valid_q && second_write && second_group == 1'(g)) begin
+        second_history_q[g][3] <= {second_head[SECOND_TAPS-2:0], h4_output_q};
+      end else begin
+        second_history_q[g][3] <= second_history_q[g][0];
       end
     end
   end

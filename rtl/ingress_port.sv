@@ -43,10 +43,11 @@ module ingress_port (
     pin_group_q <= ingress_tuser;
   end
 
-  // A beat that meets a full buffer is lost even if a pop happens in the same cycle
-  assign full = (count_q == 3'(DEPTH));
-  assign push = pin_valid_q && !full;
+  // A pop in the same cycle makes room, so five beats in a row always fit
+  // while the front end waits up to three cycles for its next beat slot
   assign pop = beat_valid && beat_ready;
+  assign full = (count_q == 3'(DEPTH)) && !pop;
+  assign push = pin_valid_q && !full;
 
   // Write the buffer
   always_ff @(posedge clk) begin
