@@ -1,0 +1,779 @@
+// Radar detector testbench: tests
+
+  // Time of the last core reset edges, for the register-port checks
+  real core_fall_ns = -1.0e9;
+  real core_rise_ns = -1.0e9;
+  bit ack_before = 1'b0;
+
+  always @(negedge rst_n) core_fall_ns = $realtime;
+  always @(posedge rst_n) core_rise_ns = $realtime;
+
+  // A request is never acknowledged inside a core reset
+  always @(negedge reg_clk) begin
+    if (reg_ack && !ack_before && !rst_n && $realtime - core_fall_ns > 4.0 * reg_period_ns)
+      fail("reg_ack rose during the core reset");
+    ack_before = reg_ack;
+  end
+
+  // Fast traffic: with ARRAY_DISABLE set only the prefix correlator bounds the rate
+  bit fast = 1'b0;
+
+  task automatic directed_setup(input bit fast_mode, input logic [31:0] subband_config);
+    fast = fast_mode;
+    configure_subbands(subband_config);
+    write_default_tree();
+    if (fast) reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
+  endtask
+
+  function automatic int traffic_gap();
+    return fast ? 10 : 16;
+  endfunction
+
+  // Add a pulse, marked not judged when the array is disabled throughout
+  function automatic void pulse(input int subband, input int first, input int width, input int shape = SHAPE_DC,
+                                input int amplitude = 4096);
+    add_pulse(subband, first, width, shape, amplitude);
+    pulses[pulses.size() - 1].not_judged = fast;
+  endfunction
+
+  // Counters that every directed test ends with
+  task automatic final_checks(input int desc_drops);
+    check_reg(ADDR_REPORT_COUNT, reports_received, "REPORT_COUNT");
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS");
+    check_reg(ADDR_SLOT_DROPS, 0, "SLOT_DROPS");
+    check_reg(ADDR_DESC_DROPS, desc_drops, "DESC_DROPS");
+    if (reports_received != reports_expected_total)
+      fail($sformatf("%0d reports received, %0d expected", reports_received, reports_expected_total));
+  endtask
+
+  // Freeze span of a trigger: the last whole word before the request, up to 64 samples after the acknowledge
+  int trigger_first [8];
+  int trigger_last [8];
+
+  task automatic capture_trigger();
+    for (int sb = 0; sb < 8; sb++) trigger_first[sb] = t_count[sb / 4] - 9;
+    reg_write_word(ADDR_CAPTURE_TRIGGER, 32'h1);
+    for (int sb = 0; sb < 8; sb++) trigger_last[sb] = t_count[sb / 4] + 64;
+  endtask
+
+  task automatic expect_trigger_packets(input bit check_data);
+    for (int sb = 0; sb < 8; sb++) expect_packet(sb, trigger_first[sb], trigger_last[sb], check_data);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [31:0] ingress_drops;
+    logic [31:0] slot_drops;
+    logic [31:0] desc_drops;
+    logic [31:0] report_count;
+    logic [31:0] idle_min;
+    logic [31:0] prefix_detects;
+    logic [31:0] sync_detects;
+    watchdog_cycles = 600_000;
+    if (!case_present("workload")) begin
+      fail("tests/cases/workload/meta.hex is missing");
+      return;
+    end
+    load_case("workload");
+    run_case();
+
+    // Counters at the end of the run
+    reg_read_word(ADDR_INGRESS_DROPS, ingress_drops);
+    reg_read_word(ADDR_SLOT_DROPS, slot_drops);
+    reg_read_word(ADDR_DESC_DROPS, desc_drops);
+    reg_read_word(ADDR_REPORT_COUNT, report_count);
+    reg_read_word(ADDR_ARRAY_IDLE_MIN, idle_min);
+    reg_read_word(ADDR_PREFIX_DETECTS, prefix_detects);
+    reg_read_word(ADDR_SYNC_DETECTS, sync_detects);
+    $display("[%0t] window: %0d beats in %0.1f ns from beat %0d", $realtime, window_beats,
+             window_last_ns - window_start_ns, window_first);
+    $display("[%0t] INGRESS_DROPS %0d SLOT_DROPS %0d DESC_DROPS %0d REPORT_COUNT %0d ARRAY_IDLE_MIN %0d",
+             $realtime, ingress_drops, slot_drops, desc_drops, report_count, idle_min);
+    $display("[%0t] PREFIX_DETECTS %0d (at least %0d) SYNC_DETECTS %0d", $realtime, prefix_detects,
+             case_meta[6], sync_detects);
+    $display("FIGURE ingress_beats %0d", window_beats);
+    $display("FIGURE dropped_beats %0d", longint'(ingress_drops) + longint'(slot_drops));
+    $display("FIGURE array_idle_cycles %0d", idle_min);
+    $display("FIGURE window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE window_end_ns %0d", longint'(window_last_ns));
+
+    if (report_count != case_meta[2])
+      fail($sformatf("REPORT_COUNT %0d, expected %0d", report_count, case_meta[2]));
+    if (reports_received != int'(case_meta[2]))
+      fail($sformatf("%0d reports received, expected %0d", reports_received, case_meta[2]));
+    if (packets_received != int'(case_meta[5]))
+      fail($sformatf("%0d capture packets received, expected %0d", packets_received, case_meta[5]));
+    if (prefix_detects < case_meta[6])
+      fail($sformatf("PREFIX_DETECTS %0d, expected at least %0d", prefix_detects, case_meta[6]));
+    if (desc_drops != 0) fail($sformatf("DESC_DROPS %0d in the workload", desc_drops));
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    logic [31:0] reset;
+    string name;
+  } register_t;
+
+  task automatic test_registers();
+    register_t rw [$];
+    register_t entry;
+    logic [31:0] patterns [4];
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [27:0] nodes [0:63];
+    logic [15:0] unlisted [$];
+    int n_disable;
+    int n_clear;
+    int base;
+    longint beats_at_request;
+    longint beats_at_ack;
+    longint beats_at_end;
+    logic [63:0] seen [8];
+    bit seen_new [8];
+    int busy_reads;
+    watchdog_cycles = 400_000;
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+
+    // Reset values
+    $display("[%0t] reset values", $realtime);
+    check_reg(ADDR_ID, ID_VALUE, "ID");
+    check_reg(ADDR_CAPTURE_TRIGGER, 0, "CAPTURE_TRIGGER");
+    check_reg(ADDR_STATUS, 0, "STATUS");
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS");
+    check_reg(ADDR_SLOT_DROPS, 0, "SLOT_DROPS");
+    check_reg(ADDR_DESC_DROPS, 0, "DESC_DROPS");
+    check_reg(ADDR_REPORT_COUNT, 0, "REPORT_COUNT");
+    check_reg(ADDR_ARRAY_IDLE_MIN, 32'hFFFF_FFFF, "ARRAY_IDLE_MIN");
+    check_reg(ADDR_SYNC_DETECTS, 0, "SYNC_DETECTS");
+    check_reg(ADDR_PREFIX_DETECTS, 0, "PREFIX_DETECTS");
+    rw.push_back('{ADDR_CONTROL, 32'h3, 32'h0, "CONTROL"});
+    for (int sb = 0; sb < 8; sb++)
+      rw.push_back('{ADDR_SUBBAND_CONFIG + 16'(sb), 32'hFFF, 32'h0, $sformatf("SUBBAND_CONFIG[%0d]", sb)});
+    rw.push_back('{ADDR_PULSE_THRESHOLD, 32'hFFFF, 32'h1020, "PULSE_THRESHOLD"});
+    rw.push_back('{ADDR_PULSE_MIN_LEVEL, 32'hFF_FFFF, 32'h40, "PULSE_MIN_LEVEL"});
+    rw.push_back('{ADDR_PREFIX_THRESHOLD, 32'hFF, 32'hA0, "PREFIX_THRESHOLD"});
+    rw.push_back('{ADDR_SYNC_THRESHOLD_LTE, 32'hFFFF, 32'h400, "SYNC_THRESHOLD_LTE"});
+    rw.push_back('{ADDR_SYNC_THRESHOLD_NR15, 32'hFFFF, 32'h400, "SYNC_THRESHOLD_NR15"});
+    rw.push_back('{ADDR_SYNC_THRESHOLD_NR30, 32'hFFFF, 32'h200, "SYNC_THRESHOLD_NR30"});
+    rw.push_back('{ADDR_DESC_ADDR, 32'hFF, 32'h0, "DESC_ADDR"});
+    foreach (rw[k]) check_reg(rw[k].address, rw[k].reset, rw[k].name);
+
+    // Read and write every field; bits outside the fields read 0
+    $display("[%0t] read and write", $realtime);
+    foreach (patterns[p]) begin
+      foreach (rw[k]) reg_write_word(rw[k].address, patterns[p] ^ (32'h0101_0101 * k));
+      foreach (rw[k]) check_reg(rw[k].address, (patterns[p] ^ (32'h0101_0101 * k)) & rw[k].mask, rw[k].name);
+    end
+    foreach (rw[k]) reg_write_word(rw[k].address, rw[k].reset);
+    foreach (rw[k]) check_reg(rw[k].address, rw[k].reset, rw[k].name);
+
+    // Writes to read-only registers are ignored, counters clear
+    $display("[%0t] read-only registers and counters", $realtime);
+    reg_write_word(ADDR_ID, 32'h0);
+    check_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_reg(ADDR_STATUS, 0, "STATUS after a write");
+    reg_write_word(ADDR_CAPTURE_TRIGGER, 32'hFFFF_FFFE);
+    check_reg(ADDR_STATUS, 0, "STATUS after a trigger write with bit 0 clear");
+    for (logic [15:0] a = ADDR_INGRESS_DROPS; a <= ADDR_PREFIX_DETECTS; a++) reg_write_word(a, 32'h1234_5678);
+    for (logic [15:0] a = ADDR_INGRESS_DROPS; a <= ADDR_PREFIX_DETECTS; a++)
+      check_reg(a, a == ADDR_ARRAY_IDLE_MIN ? 32'hFFFF_FFFF : 32'h0, $sformatf("counter %h after a write", a));
+    reg_write_word(ADDR_DESC_ADDR, 8'h10);
+    reg_read_word(ADDR_DESC_DATA_LO, old_value);
+    reg_write_word(ADDR_DESC_DATA_LO, ~old_value);
+    check_reg(ADDR_DESC_DATA_LO, old_value, "DESC_DATA_LO after a write");
+    reg_read_word(ADDR_DESC_DATA_HI, old_value);
+    reg_write_word(ADDR_DESC_DATA_HI, ~old_value);
+    check_reg(ADDR_DESC_DATA_HI, old_value, "DESC_DATA_HI after a write");
+    reg_write_word(ADDR_DESC_ADDR, 0);
+
+    // Unlisted addresses read 0 and write nothing
+    $display("[%0t] unlisted addresses", $realtime);
+    unlisted = '{16'h000B, 16'h000C, 16'h000F, 16'h001E, 16'h001F, 16'h0023,
+                 16'h0024, 16'h003F, 16'h0040, 16'h0100, 16'h0FFF, 16'h1140, 16'h11FF, 16'h1200,
+                 16'h2000, 16'h4000, 16'h8000, 16'hFFFF};
+    foreach (unlisted[k]) reg_write_word(unlisted[k], 32'hFFFF_FFFF);
+    foreach (unlisted[k]) check_reg(unlisted[k], 0, "unlisted address");
+    foreach (rw[k]) check_reg(rw[k].address, rw[k].reset, {rw[k].name, " after unlisted writes"});
+
+    // Capture trigger with no samples: eight packets in sub-band order
+    $display("[%0t] capture trigger without samples", $realtime);
+    capture_ready_mode = 2;
+    capture_trigger();
+    expect_trigger_packets(1'b0);
+    reg_read_word(ADDR_STATUS, value);
+    if (value[7:0] == 8'h00) fail($sformatf("STATUS %h shows no frozen sub-band after the trigger", value));
+    wait_packets(5000, "trigger without samples");
+    check_reg(ADDR_STATUS, 0, "STATUS after the readout");
+
+    // Traffic with the array running: both correlators see zeros, pulses survive.
+    // The memories are checked while the array waits for its first batch.
+    $display("[%0t] traffic", $realtime);
+    configure_subbands(32'h0FF);
+    start_traffic(10);
+
+    // Reference and tree memories
+    $display("[%0t] reference and tree memories", $realtime);
+    for (int w = 0; w < 256; w++) reg_write_word(ADDR_REFERENCE + 16'(w), mix(9, w));
+    for (int w = 0; w < 256; w++) check_reg(ADDR_REFERENCE + 16'(w), mix(9, w), $sformatf("REFERENCE[%0d]", w));
+    for (int w = 0; w < 64; w++) reg_write_word(ADDR_TREE + 16'(w), mix(10, w));
+    for (int w = 0; w < 64; w++) check_reg(ADDR_TREE + 16'(w), mix(10, w) & 32'h0FFF_FFFF, $sformatf("TREE[%0d]", w));
+
+    // Write after write on the same word keeps the last write
+    reg_write_word(ADDR_REFERENCE + 16'd5, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_REFERENCE + 16'd5, 32'h0000_0000);
+    check_reg(ADDR_REFERENCE + 16'd5, 32'h0000_0000, "REFERENCE[5] after two writes");
+    reg_write_word(ADDR_REFERENCE + 16'd5, 32'h0F0F_3C3C);
+    reg_write_word(ADDR_REFERENCE + 16'd5, 32'hF0F0_C3C3);
+    check_reg(ADDR_REFERENCE + 16'd5, 32'hF0F0_C3C3, "REFERENCE[5] after two writes");
+    reg_write_word(ADDR_REFERENCE + 16'd5, mix(9, 5));
+    reg_write_word(ADDR_TREE + 16'd7, 32'h0FFF_FFFF);
+    reg_write_word(ADDR_TREE + 16'd7, 32'h0000_0001);
+    check_reg(ADDR_TREE + 16'd7, 32'h0000_0001, "TREE[7] after two writes");
+
+    // Every walk from here on meets a chain of fifteen nodes, so a walk cut by TREE_HOLD still ends on leaf 15
+    foreach (nodes[k]) nodes[k] = tree_leaf(8'hE1, 1'b0);
+    for (int k = 0; k < 15; k++) nodes[k] = tree_node(0, 0, k + 1, k + 1);
+    nodes[15] = tree_leaf(8'h41, 1'b0);
+    write_tree(nodes);
+    wait_sample(0, 264);
+    capture_trigger();
+    expect_trigger_packets(1'b1);
+    wait_packets(5000, "trigger with samples");
+    if (t_count[0] / 4 > 500) fail("bench timing: the array started before the traffic slowed down");
+    synth_gap = 16;
+    wait_sample(0, 600);
+
+    // Array busy and reference reads while it runs
+    busy_reads = 0;
+    for (int k = 0; k < 12; k++) begin
+      reg_read_word(ADDR_STATUS, value);
+      if (value[17]) busy_reads++;
+    end
+    if (busy_reads == 0) fail("STATUS never shows the array busy in traffic");
+    longest_access_cycles = 0;
+    for (int w = 0; w < 256; w += 100)
+      check_reg(ADDR_REFERENCE + 16'(w), mix(9, w), $sformatf("REFERENCE[%0d] with the array busy", w));
+    $display("[%0t] longest reference read with the array busy: %0d reg_clk cycles", $realtime,
+             longest_access_cycles);
+    if (longest_access_cycles > 1000) fail("a reference read waited longer than one batch");
+    reg_read_word(ADDR_ARRAY_IDLE_MIN, value);
+    $display("[%0t] ARRAY_IDLE_MIN %0d at one batch per 4096 cycles", $realtime, value);
+    if (value == 0 || value > 256) fail($sformatf("ARRAY_IDLE_MIN %0d, expected 1 to 256", value));
+
+    // ARRAY_DISABLE with a reference rewrite; a pulse in the skipped range is not judged
+    $display("[%0t] ARRAY_DISABLE and reference rewrite", $realtime);
+    n_disable = t_count[0] / 4;
+    reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
+    add_pulse(2, n_disable + 20, 6, SHAPE_DC, 4096);
+    pulses[pulses.size() - 1].not_judged = 1'b1;
+    commit_pulses();
+    for (int w = 0; w < 240; w++) reg_write_word(ADDR_REFERENCE + 16'(w), mix(11, w));
+    for (int w = 0; w < 240; w += 13) check_reg(ADDR_REFERENCE + 16'(w), mix(11, w), "REFERENCE after the rewrite");
+    reg_read_word(ADDR_STATUS, value);
+    if (value[17]) fail("STATUS shows the array busy under ARRAY_DISABLE");
+    reg_write_word(ADDR_ARRAY_IDLE_MIN, 0);
+    check_reg(ADDR_ARRAY_IDLE_MIN, 32'hFFFF_FFFF, "ARRAY_IDLE_MIN cleared under ARRAY_DISABLE");
+    wait_sample(2, n_disable + 110);
+    n_clear = t_count[0] / 4;
+    reg_write_word(ADDR_CONTROL, 0);
+    pulse(2, n_clear + 60, 6);
+    commit_pulses();
+
+    // Eight pulses whose walks meet TREE_HOLD and a tree rewrite
+    $display("[%0t] TREE_HOLD", $realtime);
+    base = n_clear + 80;
+    for (int sb = 0; sb < 8; sb++) begin
+      pulse(sb, base + 6 * sb, 3);
+      pulses[pulses.size() - 1].alt_label = 8'h42;
+      pulses[pulses.size() - 1].alt_set = 1;
+    end
+    commit_pulses();
+
+    // Descriptor reads while the pulses end
+    foreach (seen_new[k]) seen_new[k] = 1'b0;
+    while (t_count[1] < 4 * (base + 6 * 7 + 3) + 40) begin
+      for (int k = 0; k < 8; k++) begin
+        reg_write_word(ADDR_DESC_ADDR, 32'(k + 2));
+        reg_read_word(ADDR_DESC_DATA_LO, value);
+        seen[k][31:0] = value;
+        reg_read_word(ADDR_DESC_DATA_HI, value);
+        seen[k][63:32] = value;
+        if (seen[k] == pulses[pulses.size() - 8 + k].descriptor) seen_new[k] = 1'b1;
+        else if (seen_new[k]) fail($sformatf("descriptor word %0d changed after its pulse was written", k + 2));
+      end
+    end
+    reg_read_word(ADDR_STATUS, value);
+    if (value[16:8] != expected.size())
+      fail($sformatf("STATUS shows %0d descriptors queued, expected %0d", value[16:8], expected.size()));
+
+    // Tree reads while walks run, then hold, rewrite and release
+    wait_sample(0, judge_sample(base + 3) - 2);
+    for (int k = 0; k < 16; k++) check_reg(ADDR_TREE + 16'(k), {4'd0, nodes[k]}, "TREE during walks");
+    wait_sample(3, judge_sample(base + 6 * 3 + 3) - 2);
+    reg_write_word(ADDR_CONTROL, CONTROL_TREE_HOLD);
+    nodes[15] = tree_leaf(8'h42, 1'b0);
+    write_tree(nodes);
+    for (int k = 0; k < 64; k += 5) check_reg(ADDR_TREE + 16'(k), {4'd0, nodes[k]}, "TREE under TREE_HOLD");
+    reg_write_word(ADDR_CONTROL, 0);
+    wait_reports(200_000, "registers");
+
+    // Descriptor memory holds every pulse, in the order written
+    for (int k = 0; k < pulses.size(); k++) begin
+      reg_write_word(ADDR_DESC_ADDR, 32'(k));
+      reg_read_word(ADDR_DESC_DATA_LO, value);
+      seen[0][31:0] = value;
+      reg_read_word(ADDR_DESC_DATA_HI, value);
+      seen[0][63:32] = value;
+      if (seen[0] != pulses[k].descriptor)
+        fail($sformatf("descriptor %0d reads %h, expected %h", k, seen[0], pulses[k].descriptor));
+    end
+
+    // Counters, then a counter write in a stream of drops
+    check_reg(ADDR_SYNC_DETECTS, 0, "SYNC_DETECTS");
+    check_reg(ADDR_PREFIX_DETECTS, 0, "PREFIX_DETECTS");
+    final_checks(0);
+    reg_write_word(ADDR_REPORT_COUNT, 0);
+    check_reg(ADDR_REPORT_COUNT, 0, "REPORT_COUNT after a write");
+    reg_read_word(ADDR_ARRAY_IDLE_MIN, value);
+    if (value == 0 || value > 256) fail($sformatf("ARRAY_IDLE_MIN %0d after the rewrite, expected 1 to 256", value));
+
+    $display("[%0t] counter write during drops", $realtime);
+    stop_traffic();
+    wait_cycles(50);
+    burst_left = 3000;
+    wait_cycles(1000);
+    beats_at_request = beats_sent;
+    reg_write_word(ADDR_INGRESS_DROPS, 0);
+    beats_at_ack = beats_sent;
+    while (burst_left > 0) @(negedge clk);
+    beats_at_end = beats_sent;
+    wait_cycles(100);
+    reg_read_word(ADDR_INGRESS_DROPS, value);
+    $display("[%0t] INGRESS_DROPS %0d after a clear with %0d beats to go", $realtime, value,
+             beats_at_end - beats_at_request);
+    if (longint'(value) > beats_at_end - beats_at_request
+        || longint'(value) < (beats_at_end - beats_at_ack) * 3 / 4 - 8)
+      fail($sformatf("INGRESS_DROPS %0d does not fit a clear between %0d and %0d beats before the end", value,
+                     beats_at_end - beats_at_request, beats_at_end - beats_at_ack));
+    reg_write_word(ADDR_INGRESS_DROPS, 32'hFFFF_FFFF);
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS after a write");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Reset over one register access: which edge, and when after the request rises
+  task automatic access_under_reset(input bit core, input bit write, input logic [15:0] address,
+                                    input logic [31:0] data, input real offset_ns, output bit acked,
+                                    output logic [31:0] read_data);
+    acked = 1'b0;
+    read_data = '0;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    if (core) begin
+      fork
+        begin
+          #(offset_ns);
+          rst_n = 1'b0;
+          repeat (9) @(posedge clk);
+          #(0.1);
+          rst_n = 1'b1;
+          core_reset_state();
+        end
+        begin
+          int cycles;
+          cycles = 0;
+          while (!reg_ack && cycles < reg_timeout) begin
+            @(negedge reg_clk);
+            cycles++;
+          end
+          acked = reg_ack;
+          read_data = reg_rdata;
+          reg_req = 1'b0;
+          while (reg_ack && cycles < 2 * reg_timeout) begin
+            @(negedge reg_clk);
+            cycles++;
+          end
+        end
+      join
+    end else begin
+      fork
+        begin
+          #(offset_ns);
+          reg_rst_n = 1'b0;
+          repeat (9) @(posedge reg_clk);
+          #(0.1);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          while (reg_rst_n) begin
+            @(negedge reg_clk);
+            if (!reg_rst_n) break;
+            if (reg_req && reg_ack) begin
+              acked = 1'b1;
+              read_data = reg_rdata;
+              reg_req = 1'b0;
+            end
+          end
+          reg_req = 1'b0;
+        end
+      join
+      @(negedge reg_clk);
+      if (reg_ack) fail("reg_ack high right after the register-port reset");
+    end
+  endtask
+
+  // Both resets at their least length from a random time
+  task automatic short_resets(input bit core, input bit port);
+    real core_delay;
+    real port_delay;
+    core_delay = 0.001 * $urandom_range(0, 9999);
+    port_delay = 0.001 * $urandom_range(0, 9999);
+    fork
+      if (core) begin
+        #(core_delay);
+        rst_n = 1'b0;
+        #(8.0 * period_ns);
+        rst_n = 1'b1;
+        core_reset_state();
+      end
+      if (port) begin
+        #(port_delay);
+        reg_rst_n = 1'b0;
+        #(8.0 * reg_period_ns);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit acked;
+    int packets_before;
+    int aborted_before;
+    watchdog_cycles = 300_000;
+    directed_setup(1'b1, 32'h0FF);
+    start_traffic(traffic_gap());
+
+    // Core reset alone in traffic: a pending pulse is lost, beats in reset are not counted
+    $display("[%0t] rst_n alone in traffic", $realtime);
+    pulse(6, 40, 5);
+    commit_pulses();
+    reg_write_word(ADDR_PULSE_MIN_LEVEL, 32'h41);
+    wait_sample(6, 60);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    source = SOURCE_NONE;
+    rst_n = 1'b1;
+    core_reset_state();
+    check_reg(ADDR_PULSE_MIN_LEVEL, 32'h40, "PULSE_MIN_LEVEL after rst_n");
+    check_reg(ADDR_SUBBAND_CONFIG + 16'd6, 32'h0, "SUBBAND_CONFIG[6] after rst_n");
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS after beats in reset");
+    check_reg(ADDR_STATUS, 0, "STATUS after rst_n");
+    check_reg(ADDR_REPORT_COUNT, 0, "REPORT_COUNT after rst_n");
+
+    // Register-port reset alone in traffic: the core carries on, and its sample counts restarted
+    // at the core reset, so the first pulse of sub-band 6 has interval 0 again
+    $display("[%0t] reg_rst_n alone in traffic", $realtime);
+    directed_setup(1'b1, 32'h0FF);
+    start_traffic(traffic_gap());
+    pulse(6, 40, 5);
+    pulse(3, 50, 5);
+    pulse(6, 60, 9);
+    commit_pulses();
+    wait_sample(3, 100);
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (10) @(posedge reg_clk);
+    #(0.1);
+    reg_rst_n = 1'b1;
+    check_reg(ADDR_SUBBAND_CONFIG + 16'd3, 32'h0FF, "SUBBAND_CONFIG[3] after reg_rst_n");
+    check_reg(ADDR_CONTROL, CONTROL_ARRAY_DISABLE, "CONTROL after reg_rst_n");
+    wait_reports(100_000, "reg_rst_n in traffic");
+    final_checks(0);
+    stop_traffic();
+
+    // Least-length resets from random times, with an access right after each
+    $display("[%0t] least-length resets", $realtime);
+    for (int k = 0; k < 2; k++) begin
+      reg_write_word(ADDR_PULSE_MIN_LEVEL, 32'h123);
+      short_resets(1'b1, 1'b0);
+      check_reg(ADDR_PULSE_MIN_LEVEL, 32'h40, "PULSE_MIN_LEVEL after a short rst_n");
+      reg_write_word(ADDR_PULSE_MIN_LEVEL, 32'h123);
+      short_resets(1'b0, 1'b1);
+      check_reg(ADDR_PULSE_MIN_LEVEL, 32'h123, "PULSE_MIN_LEVEL after a short reg_rst_n");
+      short_resets(1'b1, 1'b1);
+      check_reg(ADDR_PULSE_MIN_LEVEL, 32'h40, "PULSE_MIN_LEVEL after both short resets");
+      check_reg(ADDR_ID, ID_VALUE, "ID after both short resets");
+    end
+
+    // Each reset swept over the phases of one access
+    $display("[%0t] resets over an access", $realtime);
+    for (int step = 0; step < 18; step++) begin
+      real offset;
+      offset = 2.5 * step + 0.001 * $urandom_range(0, 999);
+
+      reg_write_word(ADDR_PULSE_THRESHOLD, 32'h2233);
+      access_under_reset(1'b0, 1'b0, ADDR_PULSE_THRESHOLD, 0, offset, acked, value);
+      if (acked && value != 32'h2233)
+        fail($sformatf("read cut by reg_rst_n at %0.1f ns returns %h", offset, value));
+      check_reg(ADDR_PULSE_THRESHOLD, 32'h2233, "PULSE_THRESHOLD after reg_rst_n in a read");
+
+      reg_write_word(ADDR_PULSE_MIN_LEVEL, 32'h40);
+      access_under_reset(1'b0, 1'b1, ADDR_PULSE_MIN_LEVEL, 32'h300 + step, offset, acked, value);
+      reg_read_word(ADDR_PULSE_MIN_LEVEL, value);
+      if (value != 32'h40 && value != 32'h300 + step)
+        fail($sformatf("write cut by reg_rst_n at %0.1f ns leaves %h", offset, value));
+
+      access_under_reset(1'b1, 1'b0, ADDR_PULSE_THRESHOLD, 0, offset, acked, value);
+      if (!acked) fail($sformatf("read with rst_n at %0.1f ns never acknowledged", offset));
+      else if (value != 32'h2233 && value != 32'h1020)
+        fail($sformatf("read with rst_n at %0.1f ns returns %h, neither the value nor the reset value",
+                       offset, value));
+
+      access_under_reset(1'b1, 1'b1, ADDR_PULSE_MIN_LEVEL, 32'h500 + step, offset, acked, value);
+      if (!acked) fail($sformatf("write with rst_n at %0.1f ns never acknowledged", offset));
+      reg_read_word(ADDR_PULSE_MIN_LEVEL, value);
+      if (value != 32'h40 && value != 32'h500 + step)
+        fail($sformatf("write with rst_n at %0.1f ns leaves %h", offset, value));
+    end
+
+    // Core reset in a readout: the packet stops, the next one is whole
+    $display("[%0t] rst_n in a readout", $realtime);
+    core_reset(16);
+    directed_setup(1'b1, 32'h0FF);
+    start_traffic(traffic_gap());
+    wait_sample(0, 270);
+    capture_ready_mode = 2;
+    capture_trigger();
+    expect_trigger_packets(1'b1);
+    packets_before = packets_received;
+    aborted_before = packets_aborted;
+    while (!(packets_received == packets_before + 1 && packet_beat >= 40)) @(negedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(16);
+    source = SOURCE_NONE;
+    rst_n = 1'b1;
+    core_reset_state();
+    if (packets_aborted != aborted_before + 1) fail("the capture packet did not stop at the core reset");
+    directed_setup(1'b1, 32'h0FF);
+    start_traffic(traffic_gap());
+    wait_sample(0, 100);
+    capture_trigger();
+    expect_trigger_packets(1'b1);
+    wait_packets(20_000, "after rst_n in a readout");
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_burst();
+    logic [31:0] value;
+    logic [31:0] drops;
+    watchdog_cycles = 300_000;
+    if (!case_present("burst")) begin
+      fail("tests/cases/burst/meta.hex is missing");
+      return;
+    end
+    load_case("burst");
+    run_case();
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS in the burst case");
+    check_reg(ADDR_SLOT_DROPS, 0, "SLOT_DROPS in the burst case");
+
+    // Five beats back to back from an empty buffer, then six and twelve: the buffer overflows
+    burst_left = 5;
+    wait_cycles(200);
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS after five beats back to back");
+    burst_left = 6;
+    wait_cycles(200);
+    reg_read_word(ADDR_INGRESS_DROPS, drops);
+    $display("[%0t] INGRESS_DROPS %0d after six beats back to back", $realtime, drops);
+    if (drops > 1) fail($sformatf("six beats back to back lose %0d", drops));
+    burst_left = 12;
+    wait_cycles(200);
+    reg_read_word(ADDR_INGRESS_DROPS, value);
+    $display("[%0t] INGRESS_DROPS %0d after twelve beats back to back", $realtime, value);
+    if (value - drops < 4 || value - drops > 7)
+      fail($sformatf("twelve beats back to back lose %0d, expected 4 to 7", value - drops));
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int base;
+    int first_ready;
+    watchdog_cycles = 300_000;
+    directed_setup(1'b0, 32'h0FF);
+    start_traffic(16);
+
+    // Report stream held: 34 pulses in every sub-band, the last 16 find the descriptor memory full
+    report_ready_mode = 1;
+    base = 100;
+    for (int step = 0; step < 34; step++)
+      for (int sb = 0; sb < 8; sb++) begin
+        pulse(sb, base + 6 * step, 1);
+        pulses[pulses.size() - 1].dropped = step >= 32;
+      end
+    commit_pulses();
+
+    // Capture stream held for 20 us while every sub-band is frozen
+    wait_sample(0, 270);
+    capture_ready_mode = 1;
+    for (int sb = 0; sb < 8; sb++) begin
+      trigger_first[sb] = 4 * (base + 1) + 3;
+      trigger_last[sb] = 4 * (base + 1) + 3 + 64;
+    end
+    reg_write_word(ADDR_CAPTURE_TRIGGER, 32'h1);
+    expect_trigger_packets(1'b1);
+    wait_cycles(20_000);
+    reg_read_word(ADDR_STATUS, value);
+    if (value[7:0] != 8'hFF) fail($sformatf("STATUS %h under capture back-pressure, expected FF frozen", value));
+    if (!capture_tvalid || capture_beats != 0) fail("capture readout does not wait for capture_tready");
+    capture_ready_mode = 2;
+    wait_packets(20_000, "capture back-pressure");
+
+    // Descriptor memory full, then the reports drain
+    wait_sample(7, base + 6 * 33 + 10);
+    reg_read_word(ADDR_STATUS, value);
+    if (value[16:8] != 256) fail($sformatf("STATUS shows %0d descriptors queued, expected 256", value[16:8]));
+    check_reg(ADDR_DESC_DROPS, 16, "DESC_DROPS with the descriptor memory full");
+    first_ready = base + 1 + 548;
+    wait_sample(7, first_ready + 60);
+    if (reports_received != 0) fail("a report moved while report_tready was low");
+    report_ready_mode = 2;
+    wait_reports(200_000, "report back-pressure");
+    report_ready_mode = 0;
+    final_checks(16);
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_capture();
+    logic [31:0] value;
+    logic [27:0] nodes [0:63];
+    int pending_end;
+    int sb6_end;
+    watchdog_cycles = 300_000;
+    if (case_present("capture")) begin
+      load_case("capture");
+      run_case();
+      core_reset(16);
+    end
+
+    // Short pulses keep their capture, longer ones do not
+    directed_setup(1'b1, 32'h0FF);
+    foreach (nodes[k]) nodes[k] = tree_leaf(8'hE2, 1'b0);
+    nodes[0] = tree_node(0, 6, 1, 2);
+    nodes[1] = tree_leaf(8'h31, 1'b1);
+    nodes[2] = tree_leaf(8'h32, 1'b0);
+    write_tree(nodes);
+    start_traffic(traffic_gap());
+
+    // Pulses are judged one array batch (32 samples) or more apart, so that the readout order is fixed.
+    // A pending freeze released by its label
+    pulse(2, 30, 8);
+    // Kept pulses, two of them at the sub-band edges
+    pulse(5, 290, 4);
+    pulse(0, 330, 4, SHAPE_UPPER_EDGE, 6000);
+    pulse(7, 370, 4, SHAPE_LOWER_EDGE, 6000);
+    // A kept pulse read out under back-pressure, and a pending one at the trigger
+    pulse(6, 410, 4);
+    pulse(3, 422, 8);
+    commit_pulses();
+    foreach (pulses[k])
+      if (pulse_keeps(k)) expect_packet(pulses[k].subband, 4 * pulses[k].last + 3, 4 * pulses[k].last + 67, 1'b1);
+    sb6_end = 4 * 414 + 3;
+    pending_end = 4 * 430 + 3;
+    void'(packets_expected.pop_back());
+
+    wait_sample(2, 40);
+    reg_read_word(ADDR_STATUS, value);
+    if (!value[2]) fail($sformatf("STATUS %h: sub-band 2 not frozen while its pulse is pending", value));
+    wait_sample(2, judge_sample(38) + 20);
+    reg_read_word(ADDR_STATUS, value);
+    if (value[2]) fail($sformatf("STATUS %h: sub-band 2 still frozen after a label without keep", value));
+
+    // Sub-bands 5, 0 and 7 kept in label order
+    wait_sample(7, judge_sample(374) + 4);
+    wait_packets(10_000, "kept pulses");
+
+    // Trigger while sub-band 6 is read out under back-pressure; sub-band 3 is still pending
+    capture_ready_mode = 1;
+    while (!capture_tvalid) @(negedge clk);
+    if (t_count[0] / 4 + 10 > judge_sample(430)) fail("bench timing: sub-band 3 is no longer pending at the trigger");
+    if (capture_tuser != 3'd6) fail($sformatf("readout of sub-band %0d, expected 6", capture_tuser));
+    expect_packet(6, sb6_end, sb6_end + 64, 1'b1);
+    capture_trigger();
+    // Sub-bands 0, 5 and 7 resumed recording less than 1,024 samples ago, so only their framing is checked
+    for (int sb = 0; sb < 8; sb++)
+      if (sb == 3) expect_packet(3, pending_end, pending_end + 64, 1'b1);
+      else if (sb != 6) expect_packet(sb, trigger_first[sb], trigger_last[sb], sb != 0 && sb != 5 && sb != 7);
+    reg_read_word(ADDR_STATUS, value);
+    if (value[7:0] != 8'hFF) fail($sformatf("STATUS %h after the trigger, expected FF frozen", value));
+    wait_cycles(2000);
+    capture_ready_mode = 2;
+    wait_packets(20_000, "trigger during a readout");
+    wait_reports(100_000, "capture");
+    check_reg(ADDR_STATUS, 0, "STATUS after every readout");
+    final_checks(0);
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_tone();
+    watchdog_cycles = 300_000;
+    if (!case_present("tone")) begin
+      fail("tests/cases/tone/meta.hex is missing");
+      return;
+    end
+    load_case("tone");
+    run_case();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_offcentre();
+    watchdog_cycles = 300_000;
+    if (!case_present("offcentre")) begin
+      fail("tests/cases/offcentre/meta.hex is missing");
+      return;
+    end
+    load_case("offcentre");
+    run_case();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  task automatic test_looptree();
+    logic [27:0] nodes [0:63];
+    watchdog_cycles = 300_000;
+    if (case_present("looptree")) begin
+      load_case("looptree");
+      run_case();
+      core_reset(16);
+    end
+
+    // Fifteen internal nodes reach a leaf, sixteen and a loop give 255
+    directed_setup(1'b1, 32'h0FF);
+    foreach (nodes[k]) nodes[k] = tree_leaf(8'hE3, 1'b0);
+    nodes[0] = tree_node(0, 10, 1, 20);
+    for (int k = 1; k < 15; k++) nodes[k] = tree_node(0, 0, k + 1, k + 1);
+    nodes[15] = tree_leaf(8'h5A, 1'b0);
+    nodes[20] = tree_node(0, 20, 21, 40);
+    for (int k = 21; k < 35; k++) nodes[k] = tree_node(0, 0, k + 1, k + 1);
+    nodes[35] = tree_leaf(8'h77, 1'b0);
+    nodes[40] = tree_node(1, 0, 40, 40);
+    write_tree(nodes);
+    start_traffic(traffic_gap());
+    pulse(1, 40, 5);
+    pulse(4, 60, 15);
+    pulse(6, 80, 25);
+    pulse(1, 120, 5);
+    commit_pulses();
+    wait_reports(100_000, "looptree");
+    final_checks(0);
+    stop_traffic();
+  endtask
