@@ -80,8 +80,13 @@ module capture_writer (
           closing[sb] <= 1'b0;
         end
       end
+      // Decode the slot rather than write at a variable offset, which Verilator misreads in the Yosys netlist
       if (take[sb] && !word_complete[sb]) begin
-        partial_word[sb][16 * sample_count[sb] +: 16] <= sample_q2;
+        for (int slot = 0; slot < 7; slot++) begin
+          if (sample_count[sb] == 3'(slot)) begin
+            partial_word[sb][16*slot +: 16] <= sample_q2;
+          end
+        end
       end
     end
   end

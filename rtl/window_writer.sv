@@ -129,7 +129,13 @@ module window_writer #(
           written_last[sb] <= last_index_q[sb];
         end
         if (arrive[sb]) begin
-          assembly_q[sb][8*sample_index_q[2:0] +: 8] <= sample_q;
+          // Decode the byte rather than write at a variable offset. Yosys emits such a write as a
+          // part-select with a negative base, and Verilator simulates that netlist wrongly.
+          for (int slot = 0; slot < 8; slot++) begin
+            if (sample_index_q[2:0] == 3'(slot)) begin
+              assembly_q[sb][8*slot +: 8] <= sample_q;
+            end
+          end
           last_index_q[sb] <= sample_index_q;
           if (arrive_complete) begin
             pending_q[sb] <= assembly_q[sb];
