@@ -1,0 +1,193 @@
+# radar_detector build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: help
+help:
+	@echo "Physical flow:"
+	@echo "  make synth       ORFS synthesis at the slow corner"
+	@echo "  make floorplan   outline, macros, pins, taps, power grid, scan flops"
+	@echo "  make place       global placement, scan chains, detailed placement, timing"
+	@echo "  make flow-ci     through global placement, with the constraint and layout checks"
+	@echo "  make congestion  global route estimate on the placed design"
+
+# ---------------------------------------------------------------------------
+# Physical flow
+# ---------------------------------------------------------------------------
+
+include flow/settings.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+FLOW_BUILD := build/flow
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+
+# RTL sources from design.json, unless given on the command line
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Stage results
+SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
+FLOORPLAN_DB := $(FLOW_BUILD)/2_floorplan.odb
+GLOBAL_PLACE_DB := $(FLOW_BUILD)/3_1_global_place.odb
+DETAIL_PLACE_DB := $(FLOW_BUILD)/3_2_detail_place.odb
+PLACE_REPORT := $(FLOW_REPORTS)/3_place_timing.rpt
+FLOW_CI_STAMP := $(FLOW_BUILD)/flow_ci.ok
+
+# Settings read by the own Tcl stages
+export FLOW_HOME DESIGN_NAME PLATFORM FLOW_THREADS ASAP7_USE_VT DONT_USE_CELLS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PIN_ORDER_FILE
+export POWER_PIN_LAYER PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_REPORTS
+
+# A stage reruns only when the digest of its inputs changes: the stamp is rewritten
+# only then, so dates from a checkout or a copy do not matter.
+# $(1): input files, $(2): names of the settings that the stage reads
+define digest
+	@mkdir -p $(@D)
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# $(1): stage script, $(2): log name, $(3): settings for this run only
+define run_openroad
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@echo "openroad $(1) $(3)"
+	@start=$$(date +%s); \
+	$(3) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_LOGS)/$(2).log $(1) > /dev/null \
+		|| { grep -E '^\[(ERROR|WARNING)|^Error' $(FLOW_LOGS)/$(2).log | tail -20; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
+endef
+
+.PHONY: synth floorplan place flow-ci FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(DETAIL_PLACE_DB) $(PLACE_REPORT)
+flow-ci: $(FLOW_CI_STAMP)
+
+# Synthesis (ORFS)
+ORFS_WORK := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+	NUM_CORES=$(FLOW_THREADS) RTL_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+SYNTH_SETTINGS := DESIGN_NAME PLATFORM SYNTH_CORNER ASAP7_USE_VT SYNTH_ARGS ABC_AREA DONT_USE_CELLS
+
+$(FLOW_BUILD)/synth.digest: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json has no file list"; exit 1; }
+	$(call digest,$(RTL_FILES) $(SDC_FUNC) flow/config.mk flow/synth_canonicalize.tcl,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.digest
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -rf $(ORFS_WORK)
+	@start=$$(date +%s); \
+	$(ORFS) synth > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
+	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(FLOW_REPORTS)/1_synth_stat.txt
+	@awk '$$NF ~ /_ASAP7_75t_/ { total += $$1; if ($$NF ~ /_SL$$/) slvt += $$1 } \
+		END { printf "1_synth: %d cells, %.1f%% SLVT\n", total, 100 * slvt / total }' $(FLOW_REPORTS)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan
+FLOORPLAN_SETTINGS := DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT CORE_MARGIN \
+	MACRO_CHANNEL MACRO_HALO POWER_PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(PIN_ORDER_FILE) flow/platform.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+
+$(FLOW_BUILD)/floorplan.digest: FORCE $(SYNTH_NETLIST)
+	$(call digest,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan.digest $(SYNTH_NETLIST)
+	$(call run_openroad,flow/floorplan.tcl,2_floorplan)
+
+# Placement
+PLACE_SETTINGS := DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS PLACE_DENSITY SCAN_CHAINS MACRO_CHANNEL
+GLOBAL_PLACE_INPUTS := $(FLOORPLAN_DB) $(SDC_FUNC) flow/platform.tcl flow/global_place.tcl flow/scan.tcl
+DETAIL_PLACE_INPUTS := $(GLOBAL_PLACE_DB) $(SDC_FUNC) flow/platform.tcl flow/detail_place.tcl
+
+$(FLOW_BUILD)/global_place.digest: FORCE $(FLOORPLAN_DB)
+	$(call digest,$(GLOBAL_PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(GLOBAL_PLACE_DB): $(FLOW_BUILD)/global_place.digest $(FLOORPLAN_DB)
+	$(call run_openroad,flow/global_place.tcl,3_1_global_place)
+
+$(FLOW_BUILD)/detail_place.digest: FORCE $(GLOBAL_PLACE_DB)
+	$(call digest,$(DETAIL_PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(DETAIL_PLACE_DB): $(FLOW_BUILD)/detail_place.digest $(GLOBAL_PLACE_DB)
+	$(call run_openroad,flow/detail_place.tcl,3_2_detail_place)
+
+# Timing at SS and FF in both modes, and a picture
+PLACE_PICTURE := $(FLOW_REPORTS)/3_place.png
+REPORT_INPUTS := $(DETAIL_PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/report.tcl flow/layout_image.py
+
+$(FLOW_BUILD)/report.digest: FORCE $(DETAIL_PLACE_DB)
+	$(call digest,$(REPORT_INPUTS),DESIGN_NAME ASAP7_USE_VT MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(PLACE_REPORT): $(FLOW_BUILD)/report.digest $(DETAIL_PLACE_DB)
+	$(call run_openroad,flow/report.tcl,3_place_report_func,TIMING_MODE=func)
+	$(call run_openroad,flow/report.tcl,3_place_report_shift,TIMING_MODE=shift)
+	klayout -zz -r flow/layout_image.py -rd def_path=$(FLOW_BUILD)/3_2_detail_place.def -rd png_path=$(PLACE_PICTURE)
+	cat $(FLOW_REPORTS)/3_place_timing_func.rpt $(FLOW_REPORTS)/3_place_timing_shift.rpt > $@
+	@grep -h "^Timing:" $(FLOW_LOGS)/3_place_report_*.log
+
+# Congestion estimate by global route, on demand
+.PHONY: congestion
+congestion: $(DETAIL_PLACE_DB)
+	$(call run_openroad,flow/congestion.tcl,3_place_congestion)
+
+# Checks for CI, through global placement
+# An STA warning while the constraints are read (a name that matches nothing) counts as an error.
+CI_INPUTS := $(FLOORPLAN_DB) $(GLOBAL_PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(PIN_ORDER_FILE) \
+	flow/platform.tcl flow/checks.tcl scripts/check_floorplan.tcl signoff/radar_detector.limits.toml
+CI_SETTINGS := MAX_ROUTING_LAYER POWER_PIN_LAYER SCAN_CHAINS CORE_UTILIZATION MACRO_HALO
+
+$(FLOW_BUILD)/flow_ci.digest: FORCE $(FLOORPLAN_DB) $(GLOBAL_PLACE_DB)
+	$(call digest,$(CI_INPUTS),$(CI_SETTINGS))
+
+$(FLOW_CI_STAMP): $(FLOW_BUILD)/flow_ci.digest $(FLOORPLAN_DB) $(GLOBAL_PLACE_DB)
+	rm -f $@
+	for mode in func shift; do \
+		TIMING_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/flow_ci_$$mode.log flow/checks.tcl > /dev/null \
+			|| { grep "^Checks:" $(FLOW_LOGS)/flow_ci_$$mode.log; exit 1; }; \
+		grep "^Checks:" $(FLOW_LOGS)/flow_ci_$$mode.log; \
+		if sed -n '/^Checks: reading/,/^Checks: constraints read/p' $(FLOW_LOGS)/flow_ci_$$mode.log | grep -E '^\[(WARNING|ERROR) STA'; then \
+			echo "Checks: FAIL STA warnings while reading the $$mode constraints"; exit 1; fi; \
+		if grep -E '^\[(WARNING|ERROR) PSM' $(FLOW_LOGS)/flow_ci_$$mode.log; then \
+			echo "Checks: FAIL power grid warnings in $$mode"; exit 1; fi; \
+	done
+	FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(GLOBAL_PLACE_DB) \
+		$(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+		|| { grep -v '^\[INFO' $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	grep -v '^\[INFO' $(FLOW_LOGS)/check_floorplan.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+.PHONY: ci cases xcheck function early
+
+# The test command of the README
+ci:
+	scripts/ci.sh
+
+# Regenerate the test cases from the model
+cases:
+	python3 tests/generate_cases.py --out tests/cases
+
+# Four-state reset simulation in Icarus
+xcheck:
+	scripts/reset_xcheck
+
+# Bench, mutants and coverage through the sign-off command
+function:
+	signoff run signoff/radar_detector.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the globally placed database
+early: $(GLOBAL_PLACE_DB)
+	signoff run signoff/radar_detector.toml --early $(GLOBAL_PLACE_DB) --out build/signoff/early

@@ -1,0 +1,36 @@
+# radar_detector detailed placement
+
+source flow/platform.tcl
+read_db $::env(FLOW_BUILD)/3_1_global_place.odb
+read_sdc $::env(SDC_FUNC)
+set_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+
+# Repair setup on the legal placement, then legalize the new cells
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 4
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report and save
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+write_db $::env(FLOW_BUILD)/3_2_detail_place.odb
+write_def $::env(FLOW_BUILD)/3_2_detail_place.def

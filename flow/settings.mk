@@ -1,0 +1,38 @@
+# Flow settings for radar_detector
+
+# Design
+DESIGN_NAME := radar_detector
+PLATFORM := asap7
+
+# Run
+FLOW_THREADS := 8
+
+# Synthesis
+SYNTH_CORNER := WC
+ASAP7_USE_VT := LVT RVT SLVT
+SYNTH_ARGS := -noabc
+ABC_AREA := 0
+# The platform sets DONT_USE_CELLS with '=', so it is passed on make's command line.
+# DFFHQx4 has no scan twin, and every other flop must be swappable for SDFH.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+CORE_UTILIZATION := 53
+CORE_ASPECT := 2
+CORE_MARGIN := 2.16
+MACRO_CHANNEL := 12
+MACRO_HALO := 2
+PIN_ORDER_FILE := constraints/pin_order.txt
+
+# Power grid
+POWER_PIN_LAYER := M9
+
+# Placement
+PLACE_DENSITY := 0.62
+SCAN_CHAINS := 8
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# Timing
+SDC_FUNC := constraints/radar_detector.func.sdc
+SDC_SHIFT := constraints/radar_detector.shift.sdc
