@@ -133,7 +133,7 @@ configuration write during traffic                  takes effect from the next s
 Resets
 ------
 
-``rst_n`` alone resets the core. Ingress beats are ignored, both streams hold ``tvalid`` low, and no register request is acknowledged until the reset has ended and its pipeline has released (4 cycles of ``clk`` after ``rst_n`` rises). A capture packet in progress stops without ``capture_tlast``. A register request that was waiting is then served as if it had just arrived, so a write can take effect twice and a read returns fresh data. The core's read-data register has no reset, so a read that meets a core reset never returns a reset value with a normal acknowledge.
+``rst_n`` alone resets the core. Ingress beats are ignored, both streams hold ``tvalid`` low, and no register request is acknowledged until the reset has ended and its pipeline has released (5 cycles of ``clk`` after ``rst_n`` rises). A capture packet in progress stops without ``capture_tlast``. A register request that was waiting is then served as if it had just arrived, so a write can take effect twice and a read returns fresh data. The core's read-data register has no reset, so a read that meets a core reset never returns a reset value with a normal acknowledge.
 
 ``reg_rst_n`` alone resets the register-port side. ``reg_ack`` goes low and a request in progress is abandoned. Its write may or may not have taken effect. The core and both streams carry on.
 

@@ -259,16 +259,16 @@ shift    scan_mode = 1, scan_enable free             clk 10 ns clocks every flip
 
 In scan mode the clock mux ``scan_clock_mux`` puts the register-port flip-flops on ``clk``, so the eight chains need no lockup latch. Clock gates (``clock_gate``, an ICGx1) take ``scan_enable`` on their test input. ASAP7 scan flip-flops have no asynchronous reset, so every functional register has a synchronous reset from its domain's reset pipeline. Synchronizers and reset synchronizers are not on the chains.
 
-Both resets assert asynchronously into a two-stage reset synchronizer and release through it, followed by a two-stage reset pipeline that drives the synchronous resets. Every clock gate's enable includes its domain's reset, so that gated registers see an edge during reset.
+Both resets assert asynchronously into a two-stage reset synchronizer and release through it, followed by a two-stage reset pipeline at the top. Every module with resettable flip-flops takes one more copy of the pipeline output (``reset_local_q``) and resets its own registers from it, which keeps each reset net local on the 360 x 180 um die. A module passes the pipeline output to its submodules unchanged, so every register sees one local stage and all units leave reset in the same cycle. The two-flop synchronizers on both sides of the register port take the pipeline output directly. Every clock gate's enable includes its module's local reset, so that gated registers see an edge during reset.
 
-==========  ===================  ===============================================================
-reset       minimum length       what it clears
-==========  ===================  ===============================================================
-rst_n       8 cycles of clk      the core: ingress, datapath, classifier, capture, register bank
-reg_rst_n   8 cycles of reg_clk  the register-port side: its request, acknowledge and synchronizers
-==========  ===================  ===============================================================
+==========  ===================  ===================  ===============================================================
+reset       minimum length       release after        what it clears
+==========  ===================  ===================  ===============================================================
+rst_n       8 cycles of clk      5 cycles of clk      the core: ingress, datapath, classifier, capture, register bank
+reg_rst_n   8 cycles of reg_clk  5 cycles of reg_clk  the register-port side: its request, acknowledge and synchronizers
+==========  ===================  ===================  ===============================================================
 
-The core reset needs two cycles for the synchronizer, two for the pipeline and one gated edge, so 8 cycles leave three in hand. The register-port reset must last long enough for the core to see the request fall and drop its acknowledge (about 3 ns) before the register-port side samples the acknowledge again, and 40 ns covers it. Memory contents are not cleared by either reset. The interface document gives what each reset alone does at the ports.
+The core reset needs two cycles for the synchronizer, two for the pipeline, one for the local stage and one gated edge, so 8 cycles leave two in hand. The register-port reset must last long enough for the core to see the request fall and drop its acknowledge (about 3 ns) before the register-port side samples the acknowledge again, and 40 ns covers it. Memory contents are not cleared by either reset. The interface document gives what each reset alone does at the ports.
 
 Floorplan
 ---------

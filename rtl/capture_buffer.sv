@@ -33,6 +33,13 @@ module capture_buffer (
   capture_state_t state [8];
   logic [7:0]     owner [8];
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Writer
   logic [7:0]   recording;
   logic [7:0]   freeze_finish;
@@ -151,7 +158,7 @@ module capture_buffer (
 
   always_ff @(posedge clk) begin
     for (int sb = 0; sb < 8; sb++) begin
-      if (reset) begin
+      if (reset_local_q) begin
         state[sb] <= RECORDING;
         owner[sb] <= 8'd0;
       end else begin

@@ -28,6 +28,13 @@ module capture_readout (
   logic [1:0] credit;
   logic       accept;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   assign idle = !active;
   assign accept = capture_tvalid && capture_tready;
   assign done = accept && capture_tlast;
@@ -40,7 +47,7 @@ module capture_readout (
                       && !(write_valid && write_bank == read_bank);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       active <= 1'b0;
       subband <= 3'd0;
       pointer <= 7'd0;
@@ -80,7 +87,7 @@ module capture_readout (
   logic [127:0] carry_word;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       issued_valid <= 1'b0;
       data_valid <= 1'b0;
       carry_valid <= 1'b0;
@@ -114,7 +121,7 @@ module capture_readout (
   assign pin_free = !capture_tvalid || capture_tready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       capture_tvalid <= 1'b0;
       capture_tlast <= 1'b0;
       capture_tuser <= 3'd0;

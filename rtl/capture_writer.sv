@@ -16,6 +16,13 @@ module capture_writer (
   output logic [6:0]   write_pointer [8]
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Carry the samples across the die
   logic        valid_q1;
   logic [2:0]  subband_q1;
@@ -25,7 +32,7 @@ module capture_writer (
   logic [15:0] sample_q2;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_q1 <= 1'b0;
       valid_q2 <= 1'b0;
     end else begin
@@ -56,7 +63,7 @@ module capture_writer (
 
   always_ff @(posedge clk) begin
     for (int sb = 0; sb < 8; sb++) begin
-      if (reset) begin
+      if (reset_local_q) begin
         sample_count[sb] <= 3'd0;
         write_pointer[sb] <= 7'd0;
         closing[sb] <= 1'b0;
@@ -93,7 +100,7 @@ module capture_writer (
 
   // Register the memory write
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       write_valid <= 1'b0;
     end else begin
       write_valid <= |word_complete;

@@ -37,6 +37,13 @@ module descriptor_store (
   logic [7:0]  memory_address;
   logic [63:0] memory_read_data;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   assign full = queue_count[8];
   assign write_accept = write_valid && !full;
   assign head_address = read_pointer;
@@ -67,7 +74,7 @@ module descriptor_store (
 
   // Track queue pointers
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
       queue_count <= 9'd0;
@@ -84,7 +91,7 @@ module descriptor_store (
 
   // Hold requests until the port is free
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       head_pending <= 1'b0;
       register_pending <= 1'b0;
       request_previous <= 1'b0;
@@ -115,7 +122,7 @@ module descriptor_store (
   assign head_data = memory_read_data;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       descriptor_done <= 1'b0;
     end else begin
       descriptor_done <= register_issued;
@@ -127,7 +134,7 @@ module descriptor_store (
 
   // Report writes and drops
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       written_valid <= 1'b0;
       drop_pulse <= 1'b0;
       written_subband <= 3'd0;

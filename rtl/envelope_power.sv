@@ -14,6 +14,13 @@ module envelope_power (
 
   logic [3:0] valid_q;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Take the magnitudes of the upper 12 bits
   logic [2:0]         m_subband_q;
   logic [1:0]         m_phase_q;
@@ -124,7 +131,7 @@ module envelope_power (
 
   // Track the valid flags
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_q <= '0;
       envelope_valid <= 1'b0;
     end else begin

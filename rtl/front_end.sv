@@ -27,6 +27,13 @@ module front_end (
   output logic [15:0]  capture_sample
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Beats start on a four-cycle grid, so lane k of every beat is processed
   // at the same cycle modulo 4; the history rings rely on that
   logic         busy_q;
@@ -41,7 +48,7 @@ module front_end (
   assign pop = beat_valid && beat_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       busy_q <= 1'b0;
       lane_q <= '0;
       phase_q <= '0;
@@ -120,7 +127,7 @@ module front_end (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       sync_valid_q <= '0;
       sync_count_q <= '0;
     end else begin
@@ -166,7 +173,7 @@ module front_end (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       prefix_valid_q <= '0;
       prefix_count_q <= '0;
     end else begin
@@ -209,7 +216,7 @@ module front_end (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       envelope_valid <= 1'b0;
       envelope_count_q <= '0;
     end else begin
@@ -248,7 +255,7 @@ module front_end (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= sample_valid;

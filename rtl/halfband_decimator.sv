@@ -18,6 +18,13 @@ module halfband_decimator (
   typedef logic signed [15:0] sample_t;
   typedef sample_t [1:0] complex_t;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Each group's histories turn by one slot in every cycle. Lane k of a beat
   // always reaches a stage at the same cycle modulo 4, so the head slot
   // belongs to the sub-band that the stage is working on, and only the
@@ -77,7 +84,7 @@ module halfband_decimator (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       first_count_q[0] <= '0;
       first_count_q[1] <= '0;
     end else begin
@@ -202,7 +209,7 @@ module halfband_decimator (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       second_count_q[0] <= '0;
       second_count_q[1] <= '0;
     end else begin
@@ -313,7 +320,7 @@ module halfband_decimator (
 
   // Valid flags; only phase 3 gives a second-stage output
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       h1_valid_q <= 1'b0;
       h2_valid_q <= 1'b0;
       h3_valid_q <= 1'b0;

@@ -29,9 +29,16 @@ module ingress_port (
   logic push;
   logic pop;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Register the pins
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       pin_valid_q <= 1'b0;
     end else begin
       pin_valid_q <= ingress_tvalid;
@@ -59,7 +66,7 @@ module ingress_port (
 
   // Move the pointers
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
@@ -80,7 +87,7 @@ module ingress_port (
 
   // Count lost beats
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       drop_pulse <= 1'b0;
     end else begin
       drop_pulse <= pin_valid_q && full;

@@ -22,6 +22,13 @@ module mark_map (
   output logic        query_marked
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   function automatic logic [127:0] slot_range(input logic [6:0] first, input logic [6:0] last);
     for (int k = 0; k < 128; k++) begin
       if (first <= last) begin
@@ -48,7 +55,7 @@ module mark_map (
   logic [6:0] clear_slot_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       prefix_valid_q <= 1'b0;
       sync_valid_q <= 1'b0;
       clear_valid_q <= 1'b0;
@@ -80,7 +87,7 @@ module mark_map (
 
   always_ff @(posedge clk) begin
     for (int sb = 0; sb < 8; sb++) begin
-      if (reset) begin
+      if (reset_local_q) begin
         slots[sb] <= 128'd0;
       end else begin
         slots[sb] <= (slots[sb]
@@ -99,7 +106,7 @@ module mark_map (
   assign selected = slots[query_subband] & slot_range(query_first, query_last);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       partial_valid <= 1'b0;
       query_done <= 1'b0;
       query_marked <= 1'b0;

@@ -17,13 +17,20 @@ module prefix_compare (
   output logic               result_pass
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Tags follow the four arithmetic stages
   logic [3:0]      valid_q;
   logic [3:0]      engine_q;
   logic [3:0][2:0] tag_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_q <= '0;
       result_valid <= 1'b0;
     end else begin

@@ -44,6 +44,13 @@ module prefix_correlator (
   logic [1:0][255:0]        ram_write_data;
   logic [1:0][255:0]        ram_read_data;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Engine 0 takes sub-bands 0 to 3, engine 1 takes 4 to 7
   for (genvar e = 0; e < 2; e++) begin : g_engine
     prefix_engine #(.ENGINE(e)) u_engine (
@@ -130,7 +137,7 @@ module prefix_correlator (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       mark_valid <= 1'b0;
       judged_valid <= 1'b0;
       detect_pulse <= 1'b0;

@@ -35,6 +35,13 @@ module prefix_engine #(
   output logic               drop_pulse
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Every sample takes a frame of 16 cycles with a fixed schedule. Slot k
   // (0 to 14) reads one older sample; per numerology the order is x[n-W],
   // x[n-N], x[n-W-N], x[n-Nc], x[n-W-Nc]. The engines start their frames one
@@ -135,7 +142,7 @@ module prefix_engine #(
   logic [3:0] frame_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       frame_q <= (ENGINE == 0) ? 4'd0 : 4'd15;
     end else begin
       frame_q <= frame_q + 4'd1;
@@ -167,7 +174,7 @@ module prefix_engine #(
   // A lost sample restarts the running sums of its sub-band, so that the
   // sums never take a term out that was not put in
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       queue_count_q <= '0;
@@ -198,7 +205,7 @@ module prefix_engine #(
   assign head_count = head.restart ? 10'd0 : count_q[head.subband];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       current_q.valid <= 1'b0;
     end else if (frame_q == 4'd0) begin
       current_q.valid <= pop;
@@ -227,7 +234,7 @@ module prefix_engine #(
   for (genvar s = 0; s < 4; s++) begin : g_word
     logic [63:0] word_q;
 
-    assign word_enable[s] = reset || (pop && head.subband == 2'(s));
+    assign word_enable[s] = reset_local_q || (pop && head.subband == 2'(s));
 
     clock_gate u_word_gate (
       .clk(clk),
@@ -265,7 +272,7 @@ module prefix_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       ram_enable <= '0;
       ram_write <= 1'b0;
       ram_address <= '0;
@@ -290,7 +297,7 @@ module prefix_engine #(
   tag_t update_tag_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       memory_tag_q <= '0;
       output_tag_q <= '0;
       product_tag_q <= '0;
@@ -375,7 +382,7 @@ module prefix_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       update_tag_q <= '0;
     end else begin
       update_tag_q <= delta_tag_q;
@@ -420,14 +427,14 @@ module prefix_engine #(
 
     clock_gate u_lag_gate (
       .clk(clk),
-      .enable(reset || (update_lag && update_tag_q.subband == 2'(s))),
+      .enable(reset_local_q || (update_lag && update_tag_q.subband == 2'(s))),
       .test_enable(scan_enable),
       .gated_clk(lag_clock)
     );
 
     clock_gate u_power_gate (
       .clk(clk),
-      .enable(reset || (update_power && update_tag_q.subband == 2'(s))),
+      .enable(reset_local_q || (update_power && update_tag_q.subband == 2'(s))),
       .test_enable(scan_enable),
       .gated_clk(power_clock)
     );
@@ -457,7 +464,7 @@ module prefix_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       compare_valid <= 1'b0;
     end else begin
       compare_valid <= update_lag;
@@ -486,7 +493,7 @@ module prefix_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       detect_q <= 1'b0;
       last_q <= 1'b0;
       judge_q <= '0;

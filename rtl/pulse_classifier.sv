@@ -54,6 +54,13 @@ module pulse_classifier (
   output logic [8:0]  queue_count
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Pulse detection
   logic        new_valid;
   logic [63:0] new_descriptor;
@@ -229,7 +236,7 @@ module pulse_classifier (
   // Merge labels of dropped and walked pulses
   // The judge handles one descriptor at a time, so the two never coincide.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       label_valid <= 1'b0;
       label_subband <= 3'd0;
       label_address <= 8'd0;
@@ -252,7 +259,7 @@ module pulse_classifier (
   logic [2:0] stale_waiting;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       stale_waiting <= 3'd0;
       descriptor_drop_pulse <= 1'b0;
     end else begin

@@ -16,6 +16,13 @@ module pulse_detector (
 
   localparam logic [11:0] WIDTH_LIMIT = 12'd4095;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Per-sub-band state
   // The state is read at stages 1 and 3 and written at stage 5, so two samples
   // of one sub-band must be at least five cycles apart. The front end gives
@@ -38,7 +45,7 @@ module pulse_detector (
   logic [23:0] value_s0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_s0 <= 1'b0;
     end else begin
       valid_s0 <= envelope_valid;
@@ -61,7 +68,7 @@ module pulse_detector (
   logic        above_min_s1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_s1 <= 1'b0;
     end else begin
       valid_s1 <= valid_s0;
@@ -110,7 +117,7 @@ module pulse_detector (
   logic [32:0] error_s2;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_s2 <= 1'b0;
     end else begin
       valid_s2 <= valid_s1;
@@ -138,7 +145,7 @@ module pulse_detector (
   logic [31:0] off_product_s3;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_s3 <= 1'b0;
     end else begin
       valid_s3 <= valid_s2;
@@ -169,7 +176,7 @@ module pulse_detector (
   logic        below_off_s4;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       valid_s4 <= 1'b0;
     end else begin
       valid_s4 <= valid_s3;
@@ -213,7 +220,7 @@ module pulse_detector (
   assign starts = !active_s4 && above_on_s4 && above_min_s4;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       for (int i = 0; i < 8; i++) begin
         noise_floor[i] <= 32'd0;
         pulse_start[i] <= 24'd0;
@@ -245,7 +252,7 @@ module pulse_detector (
 
   // Descriptor output
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       descriptor_valid <= 1'b0;
     end else begin
       descriptor_valid <= valid_s4 && ends;

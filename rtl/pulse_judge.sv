@@ -49,6 +49,13 @@ module pulse_judge (
   localparam logic signed [23:0] STALE_DELAY = 24'sd896;
   localparam logic signed [23:0] SKIP_REACH = -24'sd511;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Progress of each sub-band
   logic [23:0] prefix_judged [8];
   logic [23:0] sync_judged [8];
@@ -70,7 +77,7 @@ module pulse_judge (
   logic [23:0] sync_judged_index_q [4];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       prefix_judged_valid_q <= 1'b0;
       sync_judged_valid_q <= 4'd0;
     end else begin
@@ -95,7 +102,7 @@ module pulse_judge (
   logic [23:0] skip_step;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       skip_valid_q <= 1'b0;
     end else begin
       skip_valid_q <= sync_skip_valid;
@@ -120,7 +127,7 @@ module pulse_judge (
   logic        skip_follows_e;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       skip_valid_d <= 1'b0;
       skip_valid_e <= 1'b0;
     end else begin
@@ -143,7 +150,7 @@ module pulse_judge (
   assign skip_follows_e = skip_known_e && skip_step_e == 24'd1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       for (int i = 0; i < 8; i++) begin
         prefix_judged[i] <= 24'hFFFFFF;
         sync_judged[i] <= 24'hFFFFFF;
@@ -292,7 +299,7 @@ module pulse_judge (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       state <= IDLE;
       prepare_count <= 2'd0;
       selected_valid <= 1'b0;

@@ -145,6 +145,13 @@ module reg_bank (
   logic [8:0]  queue_count_q;
   logic        array_busy_q;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Synchronize the port request
   synchronizer #(.WIDTH(1)) u_request_sync (
     .clk      (clk),
@@ -164,7 +171,7 @@ module reg_bank (
 
   // Sequence one access per request
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       state                <= IDLE;
       core_acknowledge     <= 1'b0;
       access_write         <= 1'b0;
@@ -278,7 +285,7 @@ module reg_bank (
 
   // Write configuration registers
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       array_disable      <= 1'b0;
       tree_hold          <= 1'b0;
       capture_trigger    <= 1'b0;
@@ -331,7 +338,7 @@ module reg_bank (
 
   // Register unit events and status
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       ingress_drop_q    <= 1'b0;
       prefix_drop_q     <= 1'b0;
       array_drop_q      <= 1'b0;
@@ -401,7 +408,7 @@ module reg_bank (
 
   // Update counters; a write clears and wins over an increment
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       for (int c = 0; c < COUNTERS; c++) begin
         counter_value[c] <= '0;
         nibble_full[c]   <= '0;
@@ -426,7 +433,7 @@ module reg_bank (
 
   // Keep the least idle count of any batch
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       array_idle_min <= '1;
     end else if (register_write && access_address == ADDRESS_ARRAY_IDLE_MIN) begin
       array_idle_min <= '1;

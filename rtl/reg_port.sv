@@ -29,6 +29,13 @@ module reg_port (
   port_state_t state;
   logic        acknowledge_sync;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Synchronize the core acknowledge
   synchronizer #(.WIDTH(1)) u_acknowledge_sync (
     .clk      (clk),
@@ -39,7 +46,7 @@ module reg_port (
 
   // Run the four-phase handshake on both sides
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       state           <= IDLE;
       core_request    <= 1'b0;
       core_write      <= 1'b0;

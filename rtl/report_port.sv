@@ -12,6 +12,13 @@ module report_port (
   output logic        sent_pulse
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Report queue
   logic [63:0] queue_data [4];
   logic [1:0]  queue_write;
@@ -29,7 +36,7 @@ module report_port (
   assign transfer = queue_count != 3'd0 && !spare_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
@@ -55,7 +62,7 @@ module report_port (
   assign pin_free = !report_tvalid || report_tready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       report_tvalid <= 1'b0;
       spare_valid <= 1'b0;
       sent_pulse <= 1'b0;

@@ -26,10 +26,17 @@ module sample_window #(
   logic [WIDTH-1:0] head_next;
   logic [WIDTH-1:0] window_q;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Gate the wide registers instead of fanning their enables out
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (reset | stream_valid),
+    .enable      (reset_local_q | stream_valid),
     .test_enable (scan_enable),
     .gated_clk   (window_clk)
   );
@@ -38,14 +45,14 @@ module sample_window #(
 
   clock_gate u_head_current_gate (
     .clk         (clk),
-    .enable      (reset | head_swap),
+    .enable      (reset_local_q | head_swap),
     .test_enable (scan_enable),
     .gated_clk   (head_current_clk)
   );
 
   // Reload the window at a reference start, shift one word in otherwise
   always_ff @(posedge window_clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       window_q <= '0;
     end else if (stream_first_step) begin
       window_q <= stream_new_subband ? head_next : head_current_q;
@@ -59,7 +66,7 @@ module sample_window #(
 
   // Keep the head of the running sub-band
   always_ff @(posedge head_current_clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       head_current_q <= '0;
     end else begin
       head_current_q <= head_next;
@@ -73,7 +80,7 @@ module sample_window #(
 
     clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (reset | (head_valid && head_word == 3'(word))),
+      .enable      (reset_local_q | (head_valid && head_word == 3'(word))),
       .test_enable (scan_enable),
       .gated_clk   (head_word_clk)
     );
@@ -81,7 +88,7 @@ module sample_window #(
     assign head_next[64*word +: 64] = head_word_q;
 
     always_ff @(posedge head_word_clk) begin
-      if (reset) begin
+      if (reset_local_q) begin
         head_word_q <= '0;
       end else begin
         head_word_q <= head_data;

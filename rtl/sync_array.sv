@@ -61,6 +61,13 @@ module sync_array (
     logic                  skip;
   } drain_token_t;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Scheduler
   logic             run_valid;
   logic [2:0]       run_subband;
@@ -231,7 +238,7 @@ module sync_array (
 
   // Give the reference memory to register accesses only in cycles without a step
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       request_q <= 1'b0;
       access_pending_q <= 1'b0;
       access_write_q <= 1'b0;
@@ -287,7 +294,7 @@ module sync_array (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       token_read_q <= '0;
       read_half_q <= 1'b0;
       token_sum_q <= '0;
@@ -342,7 +349,7 @@ module sync_array (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       negated_real_q <= '0;
       negated_imag_q <= '0;
     end else begin

@@ -18,6 +18,13 @@ module sync_lane (
   output logic signed [14:0] drain_imag
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Add three vectors in full adders, returning the carry vector shifted
   function automatic logic [17:0] compress(input logic [8:0] first, input logic [8:0] second, input logic [8:0] third);
     logic [8:0] sum_bits;
@@ -96,14 +103,14 @@ module sync_lane (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (reset | clock_enable),
+    .enable      (reset_local_q | clock_enable),
     .test_enable (scan_enable),
     .gated_clk   (lane_clk)
   );
 
   // Capture the taps of this step
   always_ff @(posedge lane_clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       taps_q <= '0;
     end else begin
       taps_q <= taps;
@@ -122,7 +129,7 @@ module sync_lane (
 
   // Sum the step, and keep local copies of the step controls to avoid a wide fan-out
   always_ff @(posedge lane_clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       sum_real_q <= '0;
       sum_imag_q <= '0;
       accumulate_first_q <= 1'b0;
@@ -143,7 +150,7 @@ module sync_lane (
   assign total_imag = accumulate(accumulate_first_q ? start_value : accumulator_imag_q, sum_imag_q);
 
   always_ff @(posedge lane_clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       accumulator_real_q <= '0;
       accumulator_imag_q <= '0;
       drain_real <= '0;

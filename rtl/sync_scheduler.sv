@@ -31,6 +31,13 @@ module sync_scheduler #(
   output logic [15:0]      batch_idle_cycles
 );
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Last sample of a batch, relative to its first output
   localparam logic [23:0] BATCH_REACH = 24'(LANES + 510);
   localparam logic [23:0] BATCH_STEP  = 24'(LANES);
@@ -81,7 +88,7 @@ module sync_scheduler #(
 
   // Register the control bit and the pipeline state. A pipeline that is quiet without a step stays quiet in the next cycle.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       disable_q <= 1'b0;
       quiet_q <= 1'b0;
     end else begin
@@ -92,7 +99,7 @@ module sync_scheduler #(
 
   // Step through the references of the running sub-band
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       run_valid <= 1'b0;
       run_subband <= '0;
       run_first <= '0;
@@ -120,7 +127,7 @@ module sync_scheduler #(
 
   // Move to the next sub-band of the order, and to the next batch after sub-band 7
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       next_position <= '0;
       next_first <= '0;
     end else if (advance) begin
@@ -133,7 +140,7 @@ module sync_scheduler #(
 
   // Check the samples of the next sub-band. The target lags an advance by a cycle, so readiness waits two.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       next_target_q <= BATCH_REACH;
       next_ready_q <= 1'b0;
       advance_q <= 1'b0;
@@ -146,7 +153,7 @@ module sync_scheduler #(
 
   // Read the head of the next sub-band during the last reference, or at once when idle
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       head_state_q <= HEAD_EMPTY;
       head_count_q <= '0;
     end else if (advance) begin
@@ -183,7 +190,7 @@ module sync_scheduler #(
 
   // Count idle cycles from one batch start to the next
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       batch_done <= 1'b0;
       batch_idle_cycles <= '0;
       period_valid_q <= 1'b0;

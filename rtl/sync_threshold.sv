@@ -73,9 +73,16 @@ module sync_threshold #(
   logic [2:0]  judged_pending_subband_q;
   logic [23:0] judged_pending_index_q;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Hold the thresholds next to the compare
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       threshold_q[FAMILY_LTE]  <= '0;
       threshold_q[FAMILY_NR15] <= '0;
       threshold_q[FAMILY_NR30] <= '0;
@@ -98,7 +105,7 @@ module sync_threshold #(
 
   // Count the lanes out of the drain set
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       drain_active <= 1'b0;
       drain_lane_q <= '0;
       drain_subband_q <= '0;
@@ -126,7 +133,7 @@ module sync_threshold #(
 
   // Take the magnitudes. A skipped batch enters here while the drain is idle.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       magnitude_mark_q <= 1'b0;
       magnitude_end_q <= 1'b0;
       magnitude_skip_q <= 1'b0;
@@ -155,7 +162,7 @@ module sync_threshold #(
 
   // Add the magnitudes and find the end of the marked span
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       metric_mark_q <= 1'b0;
       metric_end_q <= 1'b0;
       metric_skip_q <= 1'b0;
@@ -178,7 +185,7 @@ module sync_threshold #(
 
   // Compare and report. Judged follows one cycle after the last mark of the batch.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       mark_valid <= 1'b0;
       mark_subband <= '0;
       mark_first <= '0;

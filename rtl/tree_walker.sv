@@ -45,6 +45,13 @@ module tree_walker (
   logic [7:0]  label;
   logic        keep;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Features of the pulse
   logic [12:0] feature [4];
 
@@ -92,7 +99,7 @@ module tree_walker (
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       register_pending <= 1'b0;
       request_previous <= 1'b0;
       register_issued <= 1'b0;
@@ -119,7 +126,7 @@ module tree_walker (
 
   // Walk one node every two cycles
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       state <= IDLE;
       node <= 28'd0;
       node_loaded <= 1'b0;
@@ -180,7 +187,7 @@ module tree_walker (
   assign send = state == SEND && (!report_valid || report_ready);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       report_valid <= 1'b0;
       label_valid <= 1'b0;
       report_data <= 64'd0;

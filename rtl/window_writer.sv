@@ -50,9 +50,16 @@ module window_writer #(
   logic             lost;
   logic [23:0]      check_distance;
 
+  logic reset_local_q;
+
+  // Register the local reset
+  always_ff @(posedge clk) begin
+    reset_local_q <= reset;
+  end
+
   // Register the incoming sample
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       sample_valid_q <= 1'b0;
       sample_subband_q <= '0;
       sample_index_q <= '0;
@@ -111,7 +118,7 @@ module window_writer #(
 
   // Assemble words per sub-band and track the newest sample in memory
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       assembly_q <= '0;
       assembly_dirty_q <= '0;
       pending_q <= '0;
@@ -170,7 +177,7 @@ module window_writer #(
   assign check_distance = check_index_q - check_first_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_local_q) begin
       check_valid_q <= 1'b0;
       check_lost_q <= 1'b0;
       check_index_q <= '0;
