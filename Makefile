@@ -131,7 +131,9 @@ $(FLOW_BUILD)/report.digest: FORCE $(DETAIL_PLACE_DB)
 $(PLACE_REPORT): $(FLOW_BUILD)/report.digest $(DETAIL_PLACE_DB)
 	$(call run_openroad,flow/report.tcl,3_place_report_func,TIMING_MODE=func)
 	$(call run_openroad,flow/report.tcl,3_place_report_shift,TIMING_MODE=shift)
-	klayout -zz -r flow/layout_image.py -rd def_path=$(FLOW_BUILD)/3_2_detail_place.def -rd png_path=$(PLACE_PICTURE)
+	python3 flow/layout_image.py $(FLOW_BUILD)/3_2_detail_place.def $(PLACE_PICTURE) \
+		$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
 	cat $(FLOW_REPORTS)/3_place_timing_func.rpt $(FLOW_REPORTS)/3_place_timing_shift.rpt > $@
 	@grep -h "^Timing:" $(FLOW_LOGS)/3_place_report_*.log
 

@@ -55,7 +55,8 @@ set tree [find_macros fakeram7_64x28 u_tree_ram 1]
 # Each column stacks macros from the top edge down, so that two 42 um memories fill the 84 um
 # band beside the 84 um capture memories. A pair of columns faces its pins across one channel
 # (MY then R0). A single column keeps a channel on its pin side. Non-pin edges abut, which puts
-# the reference memory between the two window columns.
+# the reference memory between the two window columns. The tree memory sits above the descriptor
+# memory at the core edge, because below it the 6 um macro lost its supply connection to M6.
 set units [list \
   [list [lrange $capture 0 0] [lrange $capture 1 1]] \
   [list [lrange $capture 2 2] [lrange $capture 3 3]] \
@@ -63,7 +64,7 @@ set units [list \
   [list [lrange $window 2 3]] \
   [list [lrange $delay_lines 0 1] [lrange $delay_lines 2 3]] \
   [list [lrange $delay_lines 4 5] [lrange $delay_lines 6 7]] \
-  [list [concat $descriptor $tree]]]
+  [list [concat $tree $descriptor]]]
 set channel $::env(MACRO_CHANNEL)
 set band_width 0.0
 set band_depth 0.0

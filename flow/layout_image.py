@@ -1,49 +1,80 @@
-# radar_detector layout picture from a DEF, drawn by KLayout in batch mode
-import os
+# radar_detector layout picture
+# Reads a DEF's die, components and pins, and draws each placed cell coloured by its unit.
+import re
+import struct
+import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import numpy as np
 
-def_file, png_file = def_path, png_path  # noqa: F821 (set by klayout -rd)
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-tags = [vt[:-2] for vt in os.environ["ASAP7_USE_VT"].split()]
-macros = ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128", "fakeram7_64x28"]
+def_path, png_path = sys.argv[1], sys.argv[2]
+scale = 4.0  # pixels per um
 
-# Read the DEF with the technology, cell and macro LEF
-config = db.LEFDEFReaderConfiguration()
-config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-config.lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in tags]
-config.lef_files += [os.path.join(platform, "lef", f"{name}.lef") for name in macros]
-config.produce_cell_outlines = True
-config.produce_labels = False
-config.produce_lef_labels = False
-config.produce_pin_names = False
-options = db.LoadLayoutOptions()
-options.lefdef_config = config
-print(f"layout image: reading {def_file}")
+units = [
+    ("u_array", (70, 110, 200)),
+    ("u_front_end", (230, 150, 40)),
+    ("u_ingress", (230, 200, 40)),
+    ("u_prefix", (60, 170, 90)),
+    ("u_classifier", (190, 70, 160)),
+    ("u_report", (150, 60, 200)),
+    ("u_capture", (200, 60, 60)),
+    ("u_reg", (110, 110, 110)),
+]
+macro_colour = (40, 40, 40)
+other_colour = (170, 170, 170)
 
-# Flatten, so that the view draws every cell's outline without cell frames
-layout = db.Layout()
-layout.read(def_file, options)
-layout.top_cell().flatten(True)
+# Read the DEF
+text = open(def_path).read()
+units_per_um = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = re.search(r"COMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group(1)
+print(f"layout image: reading {def_path}")
 
-# Draw and save
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
-view.show_layout(layout, False)
-view.add_missing_layers()
-view.max_hier()
+# Read cell and macro sizes from the LEF files named on the command line
+sizes = {}
+for lef_path in sys.argv[3:]:
+    for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef_path).read(), re.S | re.M):
+        sizes[name] = (float(width), float(height))
 
-# Hide the power grid above M4, so that cells, macros and pins show
-hidden = {"M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    properties.visible = properties.source.split()[0].split("@")[0].split("/")[0] not in hidden
-    view.set_layer_properties(layer, properties)
-    layer.next()
+width_px = int((die[2] - die[0]) / units_per_um * scale) + 1
+height_px = int((die[3] - die[1]) / units_per_um * scale) + 1
+image = np.full((height_px, width_px, 3), 255, dtype=np.uint8)
 
-view.zoom_fit()
-view.save_image(png_file, 2400, 700)
-print(f"layout image: wrote {png_file}")
+# Draw the cells, macros last
+pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
+macros = []
+drawn = 0
+for name, master, x, y, orientation in pattern.findall(components):
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orientation in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    box = (int(x) / units_per_um, int(y) / units_per_um, width, height)
+    if master.startswith("fakeram"):
+        macros.append(box)
+        continue
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    colour = next((rgb for word, rgb in units if name.lstrip("\\").startswith(word)), other_colour)
+    x0 = int(box[0] * scale)
+    y0 = int(box[1] * scale)
+    x1 = max(x0 + 1, int((box[0] + box[2]) * scale))
+    y1 = max(y0 + 1, int((box[1] + box[3]) * scale))
+    image[height_px - y1:height_px - y0, x0:x1] = colour
+    drawn += 1
+for box in macros:
+    x0, y0 = int(box[0] * scale), int(box[1] * scale)
+    x1, y1 = int((box[0] + box[2]) * scale), int((box[1] + box[3]) * scale)
+    image[height_px - y1:height_px - y0, x0:x1] = macro_colour
+    image[height_px - y1 + 2:height_px - y0 - 2, x0 + 2:x1 - 2] = (120, 120, 120)
+print(f"layout image: {drawn} cells, {len(macros)} macros")
+
+# Write the PNG
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height_px))
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0))
+png += chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b"")
+open(png_path, "wb").write(png)
+print(f"layout image: wrote {png_path}")
