@@ -33,9 +33,9 @@ verdict() {
 }
 
 mkdir -p build/ci
-step function verdict build/ci/function.log signoff run signoff/radar_detector.toml --only "${CI_CHECKS:-lock,design,bench,mutants}" --out build/ci/function
+step function verdict build/ci/function.log signoff run signoff/radar_detector.toml -j 8 --only "${CI_CHECKS:-lock,design,bench,mutants}" --out build/ci/function
 step flow make flow-ci
-step early verdict build/ci/early.log signoff run signoff/radar_detector.toml --early build/flow/3_1_global_place.odb --out build/ci/early
+step early verdict build/ci/early.log signoff run signoff/radar_detector.toml -j 8 --early build/flow/3_1_global_place.odb --out build/ci/early
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

@@ -40,6 +40,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the eight chains are inserted by the layout flow"
 
+# Ports that the locked limits leave out, as the specification sets them
+[[timing.port]]
+name = ["report_tready", "capture_tready", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Scan shift at 10 ns: every port has 2 ns each way
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
 # Register port crossings between reg_clk and clk
 [[crossing]]
 scheme = "reset"
