@@ -193,3 +193,8 @@ function:
 # Constraints and taps on the globally placed database
 early: $(GLOBAL_PLACE_DB)
 	signoff run signoff/radar_detector.toml --early $(GLOBAL_PLACE_DB) --out build/signoff/early
+
+# SLVT share of the placed cells, at most 25%
+.PHONY: check-slvt
+check-slvt: $(DETAIL_PLACE_DB)
+	CHECK_DB=$(DETAIL_PLACE_DB) $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl

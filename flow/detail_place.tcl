@@ -10,7 +10,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
+# The case analysis of this mode holds scan_enable, so repair would leave its 25,000 loads on one
+# unbuffered net for the shift mode. The case is lifted while the design is repaired.
+unset_case_analysis [get_ports scan_enable]
 repair_design
+set_case_analysis 0 [get_ports scan_enable]
 
 # Legalize
 set_placement_padding -global -left 1 -right 1
