@@ -49,7 +49,7 @@ The eight sub-bands at 30.72 Msps give 61.44 Mbeat/s, which is one beat per 16.2
 Ingress
 -------
 
-A beat carries one sample of each of four sub-bands. Sub-band 4g + k (g = ``ingress_tuser``, k = 0 to 3) takes bits [32k + 31 : 32k], with I in the lower and Q in the upper 16 bits, both two's complement. The port has no ready signal. The beat is registered at the pins and written to a four-entry buffer. The front end takes one beat from the buffer every fourth cycle at most, so a burst of up to five beats in consecutive cycles is accepted when the buffer starts empty. A beat that finds the buffer full is dropped and counted in ``INGRESS_DROPS``. Beats that arrive while the core is in reset are ignored and not counted.
+A beat carries one sample of each of four sub-bands. Sub-band 4g + k (g = ``ingress_tuser``, k = 0 to 3) takes bits [32k + 31 : 32k], with I in the lower and Q in the upper 16 bits, both two's complement. The port has no ready signal. The beat is registered at the pins and written to a four-entry buffer. The front end takes a beat from the buffer only on the first cycle of a free-running four-cycle frame, so that each sub-band's history rotates through one arithmetic unit in every cycle. A beat is accepted when a pop frees a place in the same cycle, so a burst of up to five beats in consecutive cycles is accepted when the buffer starts empty, whatever its phase against the frame. A sixth beat is lost or not depending on that phase. A beat that finds the buffer full is dropped and counted in ``INGRESS_DROPS``. Beats that arrive while the core is in reset are ignored and not counted.
 
 Halfband decimators
 -------------------
@@ -104,7 +104,7 @@ where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and |C|^2 = Re(C)^2 + Im(C)^2. The 
 
 The samples are 4-bit, so |Re(C)| and |Im(C)| stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum against a 34-bit product, which is computed exactly.
 
-Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count.
+Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count. A sample that finds the input queue full is lost, and the next accepted sample of that sub-band restarts its sums as if it were the first, so that the sums stay exact.
 
 After finishing sample n of a sub-band the correlator reports n as judged. The detections of sample n reach the classifier before that report.
 
@@ -143,9 +143,9 @@ window memory reads per busy cycle               one 64-bit word (8 samples)
 
 A batch covers outputs m0 to m0 + 31 of every sub-band, with m0 a multiple of 32. The sub-bands are processed in the order 0, 2, 4, 6, 1, 3, 5, 7 and the references in the order 0 to 8. Sub-band sb can start once its sample m0 + 32 + 510 has been written to the window memory.
 
-The four window memories hold sub-bands 2w and 2w + 1 in memory w, 128 words (1,024 samples) each, sample n at word 128 (sb mod 2) + ((n >> 3) mod 128). Consecutive sub-bands of the order lie in different memories. The window register holds 40 samples and shifts by 8 samples in every busy cycle. Lane k reads window samples k to k + 7 by fixed wiring. A head register keeps the first 40 samples of the current sub-band, captured during its first reference, and reloads the window in one cycle for the other eight. The next sub-band's head is read into a second head register during the current sub-band's last reference, from the other memory. Sample writes go through a write buffer into a memory that is not being read.
+The four window memories hold sub-bands 2w and 2w + 1 in memory w, 128 words (1,024 samples) each, sample n at word 128 (sb mod 2) + ((n >> 3) mod 128). Consecutive sub-bands of the order lie in different memories. The window register holds 40 samples and shifts by 8 samples in every busy cycle. Lane k reads window samples k to k + 7 by fixed wiring. A head register keeps the first 40 samples of the current sub-band and reloads the window in one cycle at the start of every reference. The head of the next sub-band is read (five words) into a second head register during the current sub-band's last reference, from the other memory, or at once when the array is idle. The first step of each reference therefore takes its samples from the head, and the window memory is read in the other steps. Sample writes go through a write buffer into a memory that is not being read.
 
-The reference memory sits at the middle of the array's north edge. Each word is read in two consecutive cycles, one for each half word, because the memory model gives no held output. The selected eight taps reach every lane's tap register in the cycle after the memory's output, with no register between. Each lane sums its 16 conditionally negated terms of I and Q in a carry-save tree, registers the two sums, and adds them to its accumulators in the next stage. At the end of a reference the accumulators move to a second set, which drains one lane per cycle into the shared threshold compare while the next reference runs. A 256-tap reference lasts 32 cycles, so the drain of 32 lanes fits.
+The reference memory sits at the middle of the array's north edge. Each word is read in two consecutive cycles, one for each half word, because the memory model gives no held output. The selected eight taps reach every lane's tap register in the cycle after the memory's output, with no register between. Each lane sums its 16 conditionally negated terms of I and Q in a carry-save tree, registers the two sums, and adds them to its accumulators in the next stage. At the end of a reference the accumulators move to a second set, which shifts from lane k + 1 to lane k and drains one lane per cycle from lane 0 into the shared threshold compare while the next reference runs. A 256-tap reference lasts 32 cycles, so the drain of 32 lanes fits.
 
 After the last reference of sub-band sb, the array reports m0 + 31 as judged for sb. The batch's idle cycles are the cycles of its period in which no lane accumulated. ``ARRAY_IDLE_MIN`` keeps the least idle count of any completed batch. A value of 0 means that the array ran a batch back to back with the next and is falling behind.
 
@@ -160,9 +160,9 @@ The envelope of sample n is the power of the ingress samples t = 4n to 4n + 3, t
 
    e[n] = (sum over t of (I_t >>> 4)^2 + (Q_t >>> 4)^2) >> 2     (24 bits)
 
-Each sub-band tracks a noise floor F (24 integer and 8 fraction bits), cleared by reset. Outside a pulse, after the threshold test of sample n, F is updated as F = F + (256 e[n] - F) >>> 6. A pulse starts at n when e[n] > (F >> 8) x K_on >> 3 and e[n] > ``PULSE_MIN_LEVEL``. It ends at the first later sample with e[n] <= (F >> 8) x K_off >> 3, or when its width reaches 4,095 samples. K_on and K_off come from ``PULSE_THRESHOLD``. A pulse that starts at s and ends at n has width w = n - s, its peak is the largest e over [s, n - 1], and its coincidence mask has bit i set when sub-band i was inside a pulse at any sample index in [s, n - 1] (its own bit included). A sample of the other group with the same index counts as coincident.
+Each sub-band tracks a noise floor F (24 integer and 8 fraction bits), cleared by reset. F is updated as F = F + (256 e[n] - F) >>> 6 on a sample that is outside a pulse and does not start one. The sample that ends a pulse neither updates F nor starts a new pulse. A pulse starts at n when e[n] > (F >> 8) x K_on >> 3 and e[n] > ``PULSE_MIN_LEVEL``. It ends at the first later sample with e[n] <= (F >> 8) x K_off >> 3, or when its width reaches 4,095 samples. K_on and K_off come from ``PULSE_THRESHOLD``. A pulse that starts at s and ends at n has width w = n - s, its peak is the largest e over [s, n - 1], and its coincidence mask has bit i set when sub-band i was inside a pulse at any sample index in [s, n - 1] (its own bit included). A sample of the other group with the same index counts as coincident.
 
-The descriptor is written into the descriptor memory in the cycle after the pulse ends.
+The descriptor is written into the descriptor memory a few cycles after the sample that ends the pulse.
 
 =========  =======================================
 bits       descriptor field
@@ -182,12 +182,12 @@ Judging, blanking and the decision tree
 
 The classifier keeps a map of cellular marks for each sub-band, one bit for every 16 samples, in a ring of 128 slots (2,048 samples). A mark [a, b] from either correlator sets the slots a >> 4 to b >> 4. When the sub-band's envelope enters slot k, slot (k + 8) mod 128 is cleared, so the map covers the last 1,920 samples.
 
-The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 548 and the sync array has reported e + 31 as judged for its sub-band. That is about 80 us after the pulse. The judge then reads the slots max(s, e - 1024) >> 4 to (e - 1) >> 4, one per cycle, and drops the pulse if any of them is marked. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. Because a slot covers 16 samples, a mark whose span starts after e but inside the pulse's last slot also drops the pulse when it arrives before the judge reads that slot. Only a 15 kHz prefix detection at e + 549 to e + 562 can do that, so whether it counts depends on timing. If the sub-band's envelope has already passed e + 896 when the judge takes the descriptor, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
+The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 548 and the sync array has reported e + 31 as judged for its sub-band. That is about 80 us after the pulse. The judge then tests the slots max(s, e - 1024) >> 4 to (e - 1) >> 4 together and drops the pulse if any of them is marked. A mark and a clear of the same slot in one cycle leave it clear. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. Because a slot covers 16 samples, a mark whose span starts after e but inside the pulse's last slot also drops the pulse when it arrives before the judge reads that slot. Only a 15 kHz prefix detection at e + 549 to e + 562 can do that, so whether it counts depends on timing. If the sub-band's envelope passes e + 896 while the head descriptor waits, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
 
 A surviving pulse gets its repetition interval and bandwidth:
 
 - PRI = min(s - s_prev, 65535) in samples, modulo 2^24, where s_prev is the start of the previous surviving pulse of the sub-band. It is 0 for the first one after reset.
-- The bandwidth B is the length of the run of set bits in the coincidence mask that contains the sub-band's own bit (1 to 8, in units of 20 MHz).
+- The bandwidth B is the length of the run of set bits in the coincidence mask that contains the sub-band's own bit (1 to 8, in units of 20 MHz). The run does not wrap from sub-band 7 to 0.
 
 The decision tree walks the 64 nodes of the tree memory from node 0, one node every two cycles. A node is a 28-bit word.
 
@@ -200,7 +200,7 @@ bits       internal node (bit 27 = 0)      leaf (bit 27 = 1)
 [5:0]      next node otherwise             [8] capture keep, [7:0] label
 =========  ==============================  ====================================
 
-The features are 0: width, 1: min(PRI >> 3, 8191), 2: B, 3: min(peak field >> 3, 8191). A walk that has visited 16 nodes without reaching a leaf stops with label 255 and no capture keep, so a malformed or looping tree cannot hang the classifier. The largest useful depth is therefore 15 internal nodes.
+The features are 0: width, 1: min(PRI >> 3, 8191), 2: B, 3: min(peak field >> 3, 8191). Every node read counts as a visit, and a leaf read as the 16th visit is accepted. A walk that has visited 16 nodes without reaching a leaf stops with label 255 and no capture keep, so a malformed or looping tree cannot hang the classifier. The largest useful depth is therefore 15 internal nodes.
 
 While ``TREE_HOLD`` is set, the walker starts no node read, and the walk in progress and all later descriptors wait. Software sets it before rewriting the tree and clears it afterwards, so that no walk sees a mix of old and new nodes.
 
@@ -236,7 +236,7 @@ KEPT        frozen and waiting for readout                     no
 READOUT     being sent on the capture stream                   no
 ==========  =================================================  ===========================
 
-A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped as cellular, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every RECORDING or PENDING sub-band to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 80 us of a pending freeze are lost to the capture. The partial word being assembled at the freeze is discarded, and recording resumes with a new word.
+A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped as cellular, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every RECORDING or PENDING sub-band to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 80 us of a pending freeze are lost to the capture. A freeze by a descriptor first completes the word being assembled, so that the record ends between 0 and 64 samples after the pulse's last sample (t = 4e + 3). A freeze by the trigger or by a kept label discards the partial word. Recording resumes with a new word.
 
 The readout takes the lowest KEPT sub-band whenever it is idle and sends its 128 words oldest first, starting at the word that the writer would have written next. ``capture_tuser`` carries the sub-band number and ``capture_tlast`` marks the 128th beat. The sub-band returns to RECORDING when its last beat has been accepted. Words that were never written since reset hold unknown data. A capture write wins over a readout read of the same memory in the same cycle, and the read follows in the next cycle.
 
