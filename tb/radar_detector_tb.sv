@@ -157,6 +157,8 @@ module radar_detector_tb;
   // Register shadows
   int capture_shift [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   logic [27:0] tree_shadow [0:63];
+  logic [31:0] memory_shadow [0:511];
+  bit memory_known [0:511];
 
   // Expected reports, ordered by the beat that ends their pulse
   typedef struct {
@@ -164,9 +166,11 @@ module radar_detector_tb;
     longint key;
     int alt_label;
     int alt_set;
+    bit any_not_judged;
   } expect_t;
   expect_t expected [$];
   bit alt_taken [16];
+  bit not_judged_seen [8];
   int reports_received = 0;
   int reports_expected_total = 0;
   int reports_total = 0;
@@ -177,6 +181,7 @@ module radar_detector_tb;
     int first_end;
     int last_end;
     bit check_data;
+    int case_packet;
   } packet_t;
   packet_t packets_expected [$];
   int packets_received = 0;
@@ -275,7 +280,9 @@ module radar_detector_tb;
     end
 
     // Register port idle and reset behaviour
-    if (!reg_rst_n && reg_low_cycles > 3 && reg_ack)
+    // Check the acknowledge only late in the least reset length, because the
+    // reset pipeline depth of the register-port side is not part of the interface.
+    if (!reg_rst_n && reg_low_cycles >= 7 && reg_ack)
       fail("reg_ack high during the register-port reset");
     if (!reg_req && reg_ack) begin
       ack_after_request_low++;
@@ -492,6 +499,8 @@ module radar_detector_tb;
   endfunction
 
   function automatic bit report_matches(input logic [63:0] word, input expect_t entry);
+    if (entry.any_not_judged)
+      return {word[63:53], word[51:0]} == {entry.word[63:53], entry.word[51:0]};
     if (entry.alt_label >= 0 && alt_taken[entry.alt_set])
       return word == {entry.alt_label[7:0], entry.word[55:0]};
     if (word == entry.word) return 1'b1;
@@ -522,6 +531,7 @@ module radar_detector_tb;
                      word, report_fields(word), expected[0].word, report_fields(expected[0].word)));
       expected.delete(0);
     end else begin
+      not_judged_seen[word[55:53]] = word[52];
       expected.delete(found);
     end
   endtask
@@ -534,6 +544,7 @@ module radar_detector_tb;
     entry.key = key;
     entry.alt_label = alt_label;
     entry.alt_set = alt_set;
+    entry.any_not_judged = 1'b0;
     position = expected.size();
     while (position > 0 && expected[position - 1].key > key) position--;
     expected.insert(position, entry);
@@ -596,6 +607,18 @@ module radar_detector_tb;
     end else begin
       $display("[%0t] capture packet of sub-band %0d ends at t = %0d", $realtime, entry.subband, found);
     end
+
+    // Compare every written word of a case packet with the model
+    if (found >= 0 && entry.case_packet >= 0) begin
+      for (int w = 0; w < 128; w++) begin
+        if (found - 1023 + 8 * w < 0) continue;
+        if (packet_words[w] !== case_capture[128 * entry.case_packet + w][127:0]) begin
+          fail($sformatf("capture packet %0d word %0d is %h, expected %h", entry.case_packet, w,
+                         packet_words[w], case_capture[128 * entry.case_packet + w][127:0]));
+          break;
+        end
+      end
+    end
   endtask
 
   function automatic void expect_packet(input int subband, input int first_end, input int last_end,
@@ -605,6 +628,7 @@ module radar_detector_tb;
     entry.first_end = first_end;
     entry.last_end = last_end;
     entry.check_data = check_data;
+    entry.case_packet = -1;
     packets_expected.push_back(entry);
   endfunction
 
@@ -664,6 +688,10 @@ module radar_detector_tb;
       capture_shift[address - ADDR_SUBBAND_CONFIG] = int'(data[11:8]);
     if (address >= ADDR_TREE && address < ADDR_TREE + 64)
       tree_shadow[address - ADDR_TREE] = data[27:0];
+    if (address >= ADDR_REFERENCE && address < ADDR_TREE + 64) begin
+      memory_shadow[address - ADDR_REFERENCE] = data;
+      memory_known[address - ADDR_REFERENCE] = 1'b1;
+    end
   endfunction
 
   function automatic void shadow_reset();
@@ -799,21 +827,33 @@ module radar_detector_tb;
 
   // Configure, replay every beat, drain and compare a case
   task automatic run_case();
+    logic [15:0] address;
+    int written;
     logic [63:0] word;
     int packet_count;
     int drain;
-    for (int k = 0; k < int'(case_meta[0]); k++)
-      reg_write_word(case_regs[k][47:32], case_regs[k][31:0]);
-    $display("[%0t] configured with %0d register writes", $realtime, case_meta[0]);
+    // Skip memory words that already hold the case's value, because neither reset clears them
+    written = 0;
+    for (int k = 0; k < int'(case_meta[0]); k++) begin
+      address = case_regs[k][47:32];
+      if (address >= ADDR_REFERENCE && address < ADDR_TREE + 64 && memory_known[address - ADDR_REFERENCE]
+          && memory_shadow[address - ADDR_REFERENCE] == case_regs[k][31:0])
+        continue;
+      reg_write_word(address, case_regs[k][31:0]);
+      written++;
+    end
+    $display("[%0t] configured with %0d of %0d register writes", $realtime, written, case_meta[0]);
 
     for (int k = 0; k < int'(case_meta[2]); k++) begin
       word = case_reports[k];
       expect_report(word, report_key(word), -1, 0);
     end
     packet_count = int'(case_meta[5]);
-    for (int k = 0; k < packet_count; k++)
+    for (int k = 0; k < packet_count; k++) begin
       expect_packet(int'(case_capture[128 * k][130:128]), int'(case_capture_end[k]),
                     int'(case_capture_end[k]) + 64, 1'b1);
+      packets_expected[packets_expected.size() - 1].case_packet = k;
+    end
     case_stream_lengths();
 
     case_beat = 0;
@@ -838,6 +878,7 @@ module radar_detector_tb;
     wait_reports(20000, case_dir);
     wait_packets(20000, case_dir);
     print_counters();
+    check_detections();
   endtask
 
   task automatic print_counters();
@@ -845,6 +886,22 @@ module radar_detector_tb;
     for (int k = 0; k < 7; k++) reg_read_word(ADDR_INGRESS_DROPS + 16'(k), value[k]);
     $display("[%0t] INGRESS_DROPS %0d SLOT_DROPS %0d DESC_DROPS %0d REPORT_COUNT %0d ARRAY_IDLE_MIN %0d SYNC_DETECTS %0d PREFIX_DETECTS %0d",
              $realtime, value[0], value[1], value[2], value[3], value[4], value[5], value[6]);
+  endtask
+
+  // Compare both detection counters with the model's counts
+  task automatic check_detections();
+    check_reg(ADDR_SYNC_DETECTS, case_meta[8], {case_dir, " SYNC_DETECTS"});
+    check_reg(ADDR_PREFIX_DETECTS, case_meta[9], {case_dir, " PREFIX_DETECTS"});
+
+    // Clear each counter on its own address only
+    reg_write_word(ADDR_DESC_ADDR, 32'h0);
+    check_reg(ADDR_SYNC_DETECTS, case_meta[8], {case_dir, " SYNC_DETECTS after a DESC_ADDR write"});
+    check_reg(ADDR_PREFIX_DETECTS, case_meta[9], {case_dir, " PREFIX_DETECTS after a DESC_ADDR write"});
+    reg_write_word(ADDR_SYNC_DETECTS, 32'h0);
+    check_reg(ADDR_SYNC_DETECTS, 0, {case_dir, " SYNC_DETECTS after its clear"});
+    check_reg(ADDR_PREFIX_DETECTS, case_meta[9], {case_dir, " PREFIX_DETECTS after the SYNC_DETECTS clear"});
+    reg_write_word(ADDR_PREFIX_DETECTS, 32'h0);
+    check_reg(ADDR_PREFIX_DETECTS, 0, {case_dir, " PREFIX_DETECTS after its clear"});
   endtask
 
   // Sample index at which a pulse ending at n is judged: the prefix correlator needs n + 548,
@@ -1011,6 +1068,7 @@ module radar_detector_tb;
   // Test selection
   initial begin
     foreach (tree_shadow[k]) tree_shadow[k] = '0;
+    foreach (memory_known[k]) memory_known[k] = 1'b0;
     foreach (previous_valid[k]) previous_valid[k] = 1'b0;
     foreach (previous_start[k]) previous_start[k] = 0;
     #0;

@@ -44,6 +44,15 @@
     check_reg(ADDR_DESC_DROPS, desc_drops, "DESC_DROPS");
     if (reports_received != reports_expected_total)
       fail($sformatf("%0d reports received, %0d expected", reports_received, reports_expected_total));
+
+    // Clear one counter, the others hold
+    reg_write_word(ADDR_DESC_ADDR, 32'h0);
+    check_reg(ADDR_REPORT_COUNT, reports_received, "REPORT_COUNT after a DESC_ADDR write");
+    reg_write_word(ADDR_REPORT_COUNT, 32'h0);
+    check_reg(ADDR_REPORT_COUNT, 0, "REPORT_COUNT after its clear");
+    check_reg(ADDR_DESC_DROPS, desc_drops, "DESC_DROPS after the REPORT_COUNT clear");
+    reports_received = 0;
+    reports_expected_total = 0;
   endtask
 
   // Freeze span of a trigger: the last whole word before the request, up to 64 samples after the acknowledge
@@ -83,8 +92,8 @@
     reg_read_word(ADDR_DESC_DROPS, desc_drops);
     reg_read_word(ADDR_REPORT_COUNT, report_count);
     reg_read_word(ADDR_ARRAY_IDLE_MIN, idle_min);
-    reg_read_word(ADDR_PREFIX_DETECTS, prefix_detects);
-    reg_read_word(ADDR_SYNC_DETECTS, sync_detects);
+    prefix_detects = case_meta[9];
+    sync_detects = case_meta[8];
     $display("[%0t] window: %0d beats in %0.1f ns from beat %0d", $realtime, window_beats,
              window_last_ns - window_start_ns, window_first);
     $display("[%0t] INGRESS_DROPS %0d SLOT_DROPS %0d DESC_DROPS %0d REPORT_COUNT %0d ARRAY_IDLE_MIN %0d",
@@ -600,6 +609,12 @@
     $display("[%0t] INGRESS_DROPS %0d after twelve beats back to back", $realtime, value);
     if (value - drops < 4 || value - drops > 7)
       fail($sformatf("twelve beats back to back lose %0d, expected 4 to 7", value - drops));
+
+    // Clear INGRESS_DROPS on its own address only
+    reg_write_word(ADDR_DESC_ADDR, 32'h0);
+    check_reg(ADDR_INGRESS_DROPS, value, "INGRESS_DROPS after a DESC_ADDR write");
+    reg_write_word(ADDR_INGRESS_DROPS, 32'h0);
+    check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS after its clear");
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -649,7 +664,39 @@
     wait_reports(200_000, "report back-pressure");
     report_ready_mode = 0;
     final_checks(16);
+    test_stale();
     stop_traffic();
+  endtask
+
+  // Report stream held far past the judge point: the descriptors that wait behind the full
+  // report queue are judged stale and counted as dropped
+  task automatic test_stale();
+    int first;
+    int stale_drops;
+    logic [31:0] value;
+    $display("[%0t] stale descriptors", $realtime);
+    reg_write_word(ADDR_DESC_DROPS, 32'h0);
+    reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
+    fast = 1'b1;
+    synth_gap = traffic_gap();
+    report_ready_mode = 1;
+    first = t_count[0] / 4 + 20;
+    for (int k = 0; k < 12; k++) pulse(0, first + 6 * k, 2);
+    commit_pulses();
+    foreach (expected[k]) expected[k].any_not_judged = 1'b1;
+    wait_sample(0, first + 6 * 11 + 2 + 896 + 40);
+
+    // Release the reports; the queues and the judge hold a few of them, the rest must be stale
+    report_ready_mode = 0;
+    wait_cycles(3000);
+    reg_read_word(ADDR_DESC_DROPS, value);
+    stale_drops = int'(value);
+    $display("[%0t] %0d reports and %0d stale drops of 12 pulses", $realtime, reports_received, stale_drops);
+    if (reports_received < 6 || reports_received > 10 || reports_received + stale_drops != 12)
+      fail($sformatf("%0d reports and %0d stale drops of 12 pulses held past the judge point",
+                     reports_received, stale_drops));
+    expected.delete();
+    check_reg(ADDR_REPORT_COUNT, reports_received, "REPORT_COUNT after the stale drops");
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -733,6 +780,15 @@
     end
     load_case("tone");
     run_case();
+
+    // Carriers in every sub-band with thresholds inside the metric spread
+    if (!case_present("carriers")) begin
+      fail("tests/cases/carriers/meta.hex is missing");
+      return;
+    end
+    core_reset(16);
+    load_case("carriers");
+    run_case();
   endtask
 
   //--------------------------------------------------------------------------------------------------
@@ -774,6 +830,46 @@
     pulse(1, 120, 5);
     commit_pulses();
     wait_reports(100_000, "looptree");
+    final_checks(0);
+    stop_traffic();
+    test_skip_order();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // ARRAY_DISABLE in the middle of the batch at m = 32: the sub-bands that the array had not
+  // reached are skipped, so the not-judged bits of pulses ending by m = 64 follow the batch order
+  task automatic test_skip_order();
+    int order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    int skipped_from;
+    core_reset(16);
+    write_default_tree();
+    configure_subbands(32'h0FF);
+    reg_write_word(ADDR_CONTROL, 0);
+    fast = 1'b0;
+    start_traffic(16);
+    for (int sb = 0; sb < 8; sb++) pulse(sb, 36 + 2 * sb, 6);
+    commit_pulses();
+    foreach (expected[k]) expected[k].any_not_judged = 1'b1;
+    foreach (not_judged_seen[k]) not_judged_seen[k] = 1'b0;
+
+    // Disable about 1,200 cycles into the batch, while sub-band 4 is being correlated
+    $display("[%0t] ARRAY_DISABLE inside a batch", $realtime);
+    wait_sample(0, 32 + 542 + 9);
+    reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
+    wait_sample(0, 32 + 542 + 40);
+    reg_write_word(ADDR_CONTROL, 0);
+    wait_reports(200_000, "ARRAY_DISABLE inside a batch");
+
+    // Check that the skipped sub-bands form the tail of the batch order
+    skipped_from = 8;
+    for (int k = 7; k >= 0 && not_judged_seen[order[k]]; k--) skipped_from = k;
+    for (int k = 0; k < skipped_from; k++)
+      if (not_judged_seen[order[k]])
+        fail($sformatf("sub-band %0d not judged, but sub-band %0d after it in the batch was judged",
+                       order[k], order[skipped_from - 1]));
+    $display("[%0t] batch skipped from position %0d of the order", $realtime, skipped_from);
+    if (skipped_from == 0 || skipped_from == 8)
+      fail("bench timing: ARRAY_DISABLE did not land inside the batch");
     final_checks(0);
     stop_traffic();
   endtask

@@ -393,7 +393,23 @@ def case_looptree(references):
     return case
 
 
-CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree)
+def case_carriers(references):
+    scene = Scene(90, seed=707)
+    families = ("lte", "nr15", "nr30", "nr60", "lte", "nr15", "nr30", "lte")
+    for subband, family in enumerate(families):
+        scene.ofdm(subband, 2 + subband, family, 0, 6, 12, identity=subband % 3)
+    config = base_config(references)
+
+    # Spread the shifts and put the sync thresholds inside the metric spread,
+    # so that every lane and both rounding paths move the detection counts
+    config.quant_shift = [5, 6, 7, 8, 9, 6, 7, 8]
+    config.prefix_shift = [5, 5, 5, 5, 6, 7, 8, 5]
+    config.sync_thresholds = [300, 300, 210]
+    config.prefix_threshold = 96
+    return Case("carriers", scene, config, steady_cycles(2 * scene.length))
+
+
+CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree, case_carriers)
 
 
 # Checks
@@ -485,9 +501,11 @@ def write_case(folder, case, result, beats, writes):
 
     window = case.window or (0, 0)
     meta = [len(writes), len(beats), len(result.reports), window[0], window[1],
-            len(result.packets), result.counters["prefix_detect_samples"], DRAIN_CYCLES]
+            len(result.packets), result.counters["prefix_detect_samples"], DRAIN_CYCLES,
+            result.counters["sync_detects"], result.counters["prefix_detects"]]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8,
-              "writes, beats, reports, window first and last beat, packets, prefix detections, drain")
+              "writes, beats, reports, window first and last beat, packets, prefix detections, drain, "
+              "sync and prefix detection counts")
     write_hex(os.path.join(folder, "regs.hex"), [(a << 32) | d for a, d in writes], 12,
               "{address, data}")
     write_hex(os.path.join(folder, "beats.hex"), beats, 36, "{gap, tuser, tdata}")
