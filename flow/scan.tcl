@@ -1,7 +1,8 @@
 # radar_detector scan insertion by database edit
 
 # Swap every DFFHQN for the SDFH of the same drive and threshold voltage
-# Synchronizer stages (sync_stage_q) stay plain flops, off the chains.
+# Synchronizer flops stay plain, off the chains. Every synchronizer instance name ends in _sync,
+# and synthesis names the last stage after the output net, so the instance is matched.
 proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -14,7 +15,7 @@ proc swap_scan_flops {} {
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive tag]} continue
-    if {[string match "*sync_stage_q*" [$inst getName]]} {
+    if {[string match "*_sync.*" [$inst getName]]} {
       incr kept
       continue
     }

@@ -65,11 +65,20 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {[llength $macros] == 19}] "19 macros ([llength $macros] found)"
+set column_tops {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  dict set column_tops [$box xMin] [expr {max([dict exists $column_tops [$box xMin]] ? [dict get $column_tops [$box xMin]] : 0, [$box yMax])}]
+}
+dict for {column top} $column_tops {
+  check [expr {$top == [$core yMax]}] "column at x [expr {$column / double([$block getDbUnitsPerMicron])}] um flush with the north core edge"
+}
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   check [expr {[$inst getOrient] in {R0 MY}}] "$name orientation [$inst getOrient]"
-  check [expr {[$box yMax] == [$core yMax]}] "$name flush with the north core edge"
+  set band_bottom [expr {[$core yMax] - round(84.0 * [$block getDbUnitsPerMicron])}]
+  check [expr {[$box yMax] <= [$core yMax] && [$box yMin] >= $band_bottom}] "$name inside the 84 um band at the north core edge"
   check [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] "$name inside the core"
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
   set halo [$inst getHalo]
@@ -153,6 +162,15 @@ finish_group
 
 # Scan chains
 puts "Scan chains"
+set synchronizer_flops 0
+foreach inst [$block getInsts] {
+  if {[string match "*_sync.*" [$inst getName]] && [string match "*DFF*" [[$inst getMaster] getName]]} {
+    incr synchronizer_flops
+  } elseif {[string match "*_sync.*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    check 0 "[$inst getName] is a scan flop"
+  }
+}
+check [expr {$synchronizer_flops == 8}] "8 synchronizer flops kept off the chains ($synchronizer_flops found)"
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
