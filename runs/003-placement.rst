@@ -44,4 +44,6 @@ SLVT share         13.1%     10.9%     at most 25%
 
 The SLVT check was seen to fail on a copy of this database with every RVT cell swapped for its SLVT twin (80.1%, FAIL).
 
-Not run: global routing for congestion, the clock tree, hold repair.
+In this run the second stage of each two-flop synchronizer was swapped for a scan flop and put on a chain, because synthesis names it after the output net and the scan swap matched only ``sync_stage_q``. The flow now keeps every flop of a synchronizer instance off the chains, and the floorplan check counts them.
+
+Not run: global routing for congestion (five rounds did not finish within 40 minutes), the clock tree, hold repair.
