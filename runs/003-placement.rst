@@ -46,4 +46,18 @@ The SLVT check was seen to fail on a copy of this database with every RVT cell s
 
 In this run the second stage of each two-flop synchronizer was swapped for a scan flop and put on a chain, because synthesis names it after the output net and the scan swap matched only ``sync_stage_q``. The flow now keeps every flop of a synchronizer instance off the chains, and the floorplan check counts them.
 
-Not run: global routing for congestion (five rounds did not finish within 40 minutes), the clock tree, hold repair.
+Global routing with at most five congestion rounds (``make congestion``, 25 minutes) found no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1275741        504307           39.53%             0 /  0 /  0
+   M3             1776211        738869           41.60%             0 /  0 /  0
+   M4             1364753        258422           18.94%             0 /  0 /  0
+   M5             1459666         95506            6.54%             0 /  0 /  0
+   M6             1080056         51716            4.79%             0 /  0 /  0
+   M7             1092668          3018            0.28%             0 /  0 /  0
+   Total          8049095       1651838           20.52%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1211293 um
+
+Not run: the clock tree, hold repair, detailed routing.

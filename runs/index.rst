@@ -8,5 +8,5 @@ run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
 001    8a0b353     synthesis                     -         -            -          -         -      18,365
 002    8a0b353     detailed placement            -404      -89.7        -          -         -      21,099
-003    7e70906     detailed placement            -3.1      -0.015       -12.7      not run   -      21,649
+003    7e70906     detailed placement            -3.1      -0.015       -12.7      0         -      21,649
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============

@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL, the testbench and the flow through pl
 
 ## Targets and results
 
-Bench figures are from the `signoff` run of the last landing's CI. Layout figures are from run 003 at commit `7e70906`. Each figure names the run that made it. Runs are listed in `runs/index.rst`.
+Bench figures are from `signoff run --only lock,design,bench,mutants` at commit `0be3ecd`. Layout figures are from run 003 at commit `7e70906`. Each figure names the run that made it. Runs are listed in `runs/index.rst`.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -24,6 +24,7 @@ Bench figures are from the `signoff` run of the last landing's CI. Layout figure
 | setup WNS at SS, shift mode | 0 or better | 0 ps | run 003 |
 | SLVT share of cells | at most 25% | 10.9% | run 003 |
 | scan chains | eight of near-equal length | 3,187 to 3,188 flops | run 003 |
+| global route overflow after placement | 0 | 0 (20.5% of resources used) | run 003 |
 | hold at FF, placed, ideal clocks | 0 or better after the tree | -12.7 ps | run 003 (no tree yet) |
 | core skew, insertion delay | 80 ps, 350 ps | not built | - |
 | hold buffers | under 10% of cell area | not built | - |
@@ -46,7 +47,6 @@ Open:
 - Clock tree with the scheduled macro branch, hold repair, routing, GDS, the ECO stage and the first full `signoff` run in both modes. Hold at FF reads -12.7 ps with ideal clocks.
 - The macro clock table, skew and insertion delay, hold-buffer area, the scan-shift simulation and static IR drop have no figures yet.
 - Coverage has not been measured.
-- Congestion has not been estimated. A global route with five congestion rounds did not finish within 40 minutes.
 - The nine bench runs take about 46 s together, over the 40 s aimed at, after the additions that the mutant bars needed.
 - The netlist has 136,793 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
 
