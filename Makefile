@@ -41,6 +41,7 @@ export FLOW_HOME DESIGN_NAME PLATFORM FLOW_THREADS ASAP7_USE_VT DONT_USE_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PIN_ORDER_FILE
 export POWER_PIN_LAYER PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_REPORTS
+export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN
 
 # A stage reruns only when the digest of its inputs changes: the stamp is rewritten
 # only then, so dates from a checkout or a copy do not matter.
@@ -121,6 +122,80 @@ $(FLOW_BUILD)/detail_place.digest: FORCE $(GLOBAL_PLACE_DB)
 $(DETAIL_PLACE_DB): $(FLOW_BUILD)/detail_place.digest $(GLOBAL_PLACE_DB)
 	$(call run_openroad,flow/detail_place.tcl,3_2_detail_place)
 
+# Clock tree, with the scheduled macro branch and timing repair
+CTS_DB := $(FLOW_BUILD)/4_cts.odb
+CTS_SETTINGS := DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD \
+	SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_INPUTS := $(DETAIL_PLACE_DB) $(SDC_FUNC) flow/platform.tcl flow/cts.tcl flow/clock_branch.tcl
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+$(FLOW_BUILD)/cts.digest: FORCE $(DETAIL_PLACE_DB)
+	$(call digest,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(CTS_DB): $(FLOW_BUILD)/cts.digest $(DETAIL_PLACE_DB)
+	$(call run_openroad,flow/cts.tcl,4_cts)
+
+# Routing, ECO and fill
+GLOBAL_ROUTE_DB := $(FLOW_BUILD)/5_1_global_route.odb
+DETAIL_ROUTE_DB := $(FLOW_BUILD)/5_2_detail_route.odb
+ECO_DB := $(FLOW_BUILD)/5_3_eco.odb
+FINAL_DB := $(FLOW_BUILD)/final.odb
+FINAL_GDS := $(FLOW_BUILD)/final.gds
+ROUTE_SETTINGS := DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS CLOCK_ROUTING_LAYERS SETUP_MARGIN HOLD_MARGIN \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN
+
+.PHONY: global-route route eco final gds
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(DETAIL_ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+$(FLOW_BUILD)/global_route.digest: FORCE $(CTS_DB)
+	$(call digest,$(CTS_DB) $(SDC_FUNC) flow/platform.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
+
+$(GLOBAL_ROUTE_DB): $(FLOW_BUILD)/global_route.digest $(CTS_DB)
+	$(call run_openroad,flow/global_route.tcl,5_1_global_route)
+
+$(FLOW_BUILD)/detail_route.digest: FORCE $(GLOBAL_ROUTE_DB)
+	$(call digest,$(GLOBAL_ROUTE_DB) flow/platform.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(DETAIL_ROUTE_DB): $(FLOW_BUILD)/detail_route.digest $(GLOBAL_ROUTE_DB)
+	$(call run_openroad,flow/detail_route.tcl,5_2_detail_route)
+
+$(FLOW_BUILD)/eco.digest: FORCE $(DETAIL_ROUTE_DB)
+	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) flow/platform.tcl flow/eco.tcl,$(ROUTE_SETTINGS))
+
+$(ECO_DB): $(FLOW_BUILD)/eco.digest $(DETAIL_ROUTE_DB)
+	$(call run_openroad,flow/eco.tcl,5_3_eco)
+
+$(FLOW_BUILD)/final.digest: FORCE $(ECO_DB)
+	$(call digest,$(ECO_DB) flow/platform.tcl flow/final.tcl,DESIGN_NAME ASAP7_USE_VT)
+
+$(FINAL_DB): $(FLOW_BUILD)/final.digest $(ECO_DB)
+	$(call run_openroad,flow/final.tcl,6_final)
+
+# Stream out through KLayout
+# The technology file names the LEFs relative to the DEF's folder, so it is written there.
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(ram).lef)
+FLOW_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/merged.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+	@if grep -E '^\[(ERROR|WARNING)\]|Warning' $(FLOW_LOGS)/6_gds.log; then echo "GDS: warnings in the merge"; exit 1; fi
+	mv $(FLOW_BUILD)/merged.gds $@
+
 # Timing at SS and FF in both modes, and a picture
 PLACE_PICTURE := $(FLOW_REPORTS)/3_place.png
 REPORT_INPUTS := $(DETAIL_PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/report.tcl flow/layout_image.py
@@ -129,13 +204,29 @@ $(FLOW_BUILD)/report.digest: FORCE $(DETAIL_PLACE_DB)
 	$(call digest,$(REPORT_INPUTS),DESIGN_NAME ASAP7_USE_VT MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(PLACE_REPORT): $(FLOW_BUILD)/report.digest $(DETAIL_PLACE_DB)
-	$(call run_openroad,flow/report.tcl,3_place_report_func,TIMING_MODE=func)
-	$(call run_openroad,flow/report.tcl,3_place_report_shift,TIMING_MODE=shift)
+	$(call run_openroad,flow/report.tcl,3_place_report_func,REPORT_STAGE=3_place TIMING_MODE=func)
+	$(call run_openroad,flow/report.tcl,3_place_report_shift,REPORT_STAGE=3_place TIMING_MODE=shift)
 	python3 flow/layout_image.py $(FLOW_BUILD)/3_2_detail_place.def $(PLACE_PICTURE) \
 		$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
 	cat $(FLOW_REPORTS)/3_place_timing_func.rpt $(FLOW_REPORTS)/3_place_timing_shift.rpt > $@
 	@grep -h "^Timing:" $(FLOW_LOGS)/3_place_report_*.log
+
+# Timing of the final database on extracted parasitics, and its picture
+FINAL_REPORT := $(FLOW_REPORTS)/6_final_timing.rpt
+FINAL_PICTURE := $(FLOW_REPORTS)/6_final.png
+
+.PHONY: final-report
+final-report: $(FINAL_REPORT)
+
+$(FINAL_REPORT): $(FINAL_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/report.tcl flow/layout_image.py
+	$(call run_openroad,flow/report.tcl,6_final_report_func,REPORT_STAGE=6_final TIMING_MODE=func)
+	$(call run_openroad,flow/report.tcl,6_final_report_shift,REPORT_STAGE=6_final TIMING_MODE=shift)
+	python3 flow/layout_image.py $(FLOW_BUILD)/final.def $(FINAL_PICTURE) \
+		$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
+	cat $(FLOW_REPORTS)/6_final_timing_func.rpt $(FLOW_REPORTS)/6_final_timing_shift.rpt > $@
+	@grep -h "^Timing:" $(FLOW_LOGS)/6_final_report_*.log
 
 # Congestion estimate by global route, on demand
 .PHONY: congestion
@@ -196,5 +287,11 @@ early: $(GLOBAL_PLACE_DB)
 
 # SLVT share of the placed cells, at most 25%
 .PHONY: check-slvt
-check-slvt: $(DETAIL_PLACE_DB)
-	CHECK_DB=$(DETAIL_PLACE_DB) $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl
+SLVT_DB ?= $(DETAIL_PLACE_DB)
+check-slvt: $(SLVT_DB)
+	CHECK_DB=$(SLVT_DB) $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl
+
+# Layout to GDS, the sign-off command on the whole design, and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

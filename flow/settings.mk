@@ -33,6 +33,18 @@ SCAN_CHAINS := 8
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
+# Clock tree
+# The macro lead is in ps, against the flops that each macro reads from and writes to.
+CLOCK_ROUTING_LAYERS := M5-M7
+MACRO_CLOCK_LEAD := 80
+SETUP_MARGIN := 5
+HOLD_MARGIN := 10
+
+# Routing
+ROUTING_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 64
+ECO_HOLD_MARGIN := 5
+
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
 SDC_SHIFT := constraints/radar_detector.shift.sdc

@@ -3,7 +3,7 @@ include = "signoff/radar_detector.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 

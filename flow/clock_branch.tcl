@@ -1,0 +1,251 @@
+# Scheduled macro clock branch
+
+# Pin of an instance, for STA
+proc sta_pin {inst_name pin_name} {
+  set pin [sta::find_pin "$inst_name/$pin_name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $inst_name/$pin_name"
+  }
+  return $pin
+}
+
+# Latest rising clock arrival at a pin at the slow corner, in seconds
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ ss \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
+    set arrival [$path arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDFH|DFFH|DFFL|ASYNC_DFF|DFFASRHQN)} [[$inst getMaster] getName]]
+}
+
+# Flip-flops within a few cells of a macro's pins, forward or backward
+proc nearby_flops {macro direction depth} {
+  set found {}
+  set visited {}
+  set frontier {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && $direction eq "in" || [$iterm isOutputSignal] && $direction eq "out"} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend frontier $net
+      }
+    }
+  }
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+        if {$direction eq "in" && ![$iterm isOutputSignal]} continue
+        if {$direction eq "out" && ![$iterm isInputSignal]} continue
+        set name [$inst getName]
+        if {[dict exists $visited $name]} continue
+        dict set visited $name 1
+        if {[is_flop $inst]} {
+          lappend found $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+          if {$direction eq "in" && [$other isInputSignal] || $direction eq "out" && [$other isOutputSignal]} {
+            lappend next $other_net
+          }
+        }
+      }
+      if {[dict size $visited] > 4000} break
+    }
+    set frontier [lsort -unique $next]
+  }
+  return $found
+}
+
+# Move every macro clock pin off the clock net onto a parked net
+proc park_macro_clocks {clock_net_name} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {[[$iterm getNet] getName] ne $clock_net_name} {
+      error "[$inst getName] is not clocked by $clock_net_name"
+    }
+    $iterm disconnect
+    set parked [odb::dbNet_create $block "[$inst getName]_clock"]
+    $parked setSigType CLOCK
+    $iterm connect $parked
+    lappend macros $inst
+  }
+  puts "Clock branch: [llength $macros] macro clock pins parked"
+  return $macros
+}
+
+# Mean clock arrival over a list of flops at the slow corner
+proc mean_flop_arrival {flops} {
+  set total 0.0
+  set count 0
+  foreach flop $flops {
+    set arrival [clock_arrival [sta_pin [$flop getName] CLK]]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+# Feed each parked macro clock from the tree net that best meets its target arrival
+# The target is the mean arrival at the flops that feed and read the macro, less the lead.
+# The branch buffer stands beside the tap's driver and drives the wire to the macro, so the tap
+# sees a short stub. A tap within reach is preferred, to keep the wire short.
+proc hang_macro_clocks {macros lead buffer_master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set buffer_delay 55e-12
+  set reach 150.0
+  sta::worst_slack_cmd max
+  set distance_cost 0.2e-12
+
+  set ::macro_branches {}
+  set ::macro_taps {}
+
+  # Collect the tree nets and their arrivals
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set arrival [clock_arrival [sta_pin [$inst getName] Y]]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $arrival $x $y]
+  }
+  puts "Clock branch: [llength $taps] tree nets to choose from"
+  set ::macro_taps $taps
+
+  set all_flops {}
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst] && ![string match *_sync.* [$inst getName]]} {
+      lappend all_flops $inst
+    }
+  }
+  set design_mean [mean_flop_arrival [lrange $all_flops 0 2000]]
+
+  foreach macro $macros {
+    set name [$macro getName]
+    set neighbours [concat [nearby_flops $macro in 4] [nearby_flops $macro out 6]]
+    set mean [mean_flop_arrival $neighbours]
+    if {$mean eq ""} {
+      set mean $design_mean
+    }
+    set target [expr {$mean - $lead}]
+    set pin [$macro findITerm clk]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+
+    # Pick the tree net
+    set best ""
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+      set cost [expr {abs($arrival + $buffer_delay - $target) + $distance_cost * $distance}]
+      if {$distance > $reach} {
+        set cost [expr {$cost + 1e-9}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $distance]
+      }
+    }
+    lassign $best cost net arrival distance
+
+    # Place the branch buffer beside the tap's driver
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect [$pin getNet]
+    lappend ::macro_branches [list $name $buffer $target $pin_x $pin_y]
+    puts [format "Clock branch: %s from %s, %d flops at %.1f ps, target %.1f ps, tap %.1f ps, %.0f um" \
+      $name [$net getName] [llength $neighbours] [expr {$mean * 1e12}] [expr {$target * 1e12}] \
+      [expr {$arrival * 1e12}] $distance]
+  }
+}
+
+# Print each macro's clock arrival at the slow corner
+proc report_macro_clocks {} {
+  sta::worst_slack_cmd max
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set arrival [clock_arrival [sta_pin [$inst getName] clk]]
+    puts [format "Macro clock: %s %.1f ps" [$inst getName] [expr {$arrival eq "" ? -1 : $arrival * 1e12}]]
+  }
+}
+
+# Move each branch buffer to the tree net that corrects its measured miss
+# The first choice cannot see the branch wire, so the measured miss is taken off the tap's arrival.
+proc correct_macro_clocks {rounds tolerance} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach 150.0
+  set distance_cost 0.2e-12
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    foreach branch $::macro_branches {
+      lassign $branch name buffer target pin_x pin_y
+      set arrival [clock_arrival [sta_pin $name clk]]
+      set input [$buffer findITerm A]
+      set current [$input getNet]
+      set miss [expr {$arrival - $target}]
+      if {abs($miss) <= $tolerance} continue
+
+      # Find the tap whose arrival is off the current one by the miss
+      set current_arrival ""
+      foreach tap $::macro_taps {
+        if {[lindex $tap 0] eq $current} {
+          set current_arrival [lindex $tap 1]
+        }
+      }
+      set wanted [expr {$current_arrival - $miss}]
+      set best ""
+      foreach tap $::macro_taps {
+        lassign $tap net tap_arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+        set cost [expr {abs($tap_arrival - $wanted) + $distance_cost * $distance}]
+        if {$distance > $reach} {
+          set cost [expr {$cost + 1e-9}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $net]
+        }
+      }
+      set net [lindex $best 1]
+      if {$net eq $current} continue
+      $input disconnect
+      $input connect $net
+      lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+      $buffer setLocation $driver_x $driver_y
+      incr moved
+      puts [format "Clock branch: round %d %s missed by %.1f ps, moved to %s" $round $name \
+        [expr {$miss * 1e12}] [$net getName]]
+    }
+    if {$moved == 0} break
+  }
+}

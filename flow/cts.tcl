@@ -1,0 +1,70 @@
+# radar_detector clock tree
+
+source flow/platform.tcl
+source flow/clock_branch.tcl
+read_db $::env(FLOW_BUILD)/3_2_detail_place.odb
+read_sdc $::env(SDC_FUNC)
+set_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_wire_rc -clock -layer M5
+
+# Park the macro clock pins
+# The tree builder would put the 19 macros on a macro tree of their own, clocked well before
+# the flip-flops. They are hung on the finished register tree instead, on a scheduled branch.
+set parked [park_macro_clocks clk]
+
+# Build the register tree from LVT buffers
+# Leaves of 30 sinks within 60 um take a level off the stock tree, which reached 475 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+write_db $::env(FLOW_BUILD)/4_1_tree.odb
+
+# Hang the macros on the tree
+# Each macro gets its own buffer, fed from the tree net whose arrival puts the macro clock
+# MACRO_CLOCK_LEAD ahead of the mean arrival at the flip-flops that it reads from and writes to.
+hang_macro_clocks $parked [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}] BUFx16f_ASAP7_75t_L
+global_connect
+correct_macro_clocks 3 10e-12
+report_macro_clocks
+
+# Legalize the tree buffers
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# Read the port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold with scan_enable free so that the shift paths are repaired too
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -max_passes 4 \
+  -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_enable]
+
+# Legalize and save
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_macro_clocks
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(FLOW_BUILD)/4_cts.odb

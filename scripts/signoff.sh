@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Full sign-off of radar_detector
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names=()
+
+# Run one step and count its outcome
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Pass on SIGNOFF PASS or OPEN, where only listed items fail
+verdict() {
+  local log=$1
+  shift
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)' && [ "$status" -eq 0 ]
+}
+
+final_db=build/flow/final.odb
+mkdir -p build/signoff
+
+# Build the layout
+if ! make gds final-report; then
+  echo "=== layout FAILED: nothing to sign off"
+  exit 1
+fi
+
+# Run the sign-off command on the whole design
+step signoff verdict build/signoff/full.log signoff run signoff/radar_detector.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full
+
+# Run the project's own checks
+step layout scripts/layout_checks --out build/signoff/layout "$final_db"
+step scan scripts/scan_check "$final_db" build/signoff/scan
+step slvt make check-slvt SLVT_DB="$final_db"
+step xcheck make xcheck
+step views scripts/write_views "$final_db" build/views/final
+
+echo "${passed} passed, ${failed} failed${names:+: ${names[*]}}"
+[ "$failed" -eq 0 ]
