@@ -291,6 +291,24 @@ SLVT_DB ?= $(DETAIL_PLACE_DB)
 check-slvt: $(SLVT_DB)
 	CHECK_DB=$(SLVT_DB) $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl
 
+# Utilization, clock skew and insertion delay, hold buffers and the macro clock table
+# Figures are on extracted parasitics where the sign-off run has left them.
+CHECK_DIR ?= build/checks/final
+SIGNOFF_SPEF := build/signoff/full/parasitics
+.PHONY: check-layout check-layout-cts scan-check
+check-layout: $(FINAL_DB) $(FLOORPLAN_DB)
+	scripts/layout_checks --floorplan $(FLOORPLAN_DB) \
+		$(if $(wildcard $(SIGNOFF_SPEF)/*.spef),--spef-ss $(firstword $(wildcard $(SIGNOFF_SPEF)/SS*.spef $(SIGNOFF_SPEF)/ss*.spef)) \
+		--spef-ff $(firstword $(wildcard $(SIGNOFF_SPEF)/FF*.spef $(SIGNOFF_SPEF)/ff*.spef))) \
+		--out $(CHECK_DIR) $(FINAL_DB)
+
+check-layout-cts: $(CTS_DB) $(FLOORPLAN_DB)
+	scripts/layout_checks --floorplan $(FLOORPLAN_DB) --out build/checks/cts $(CTS_DB)
+
+# Scan chains and the shift simulation
+scan-check: $(FINAL_DB)
+	scripts/scan_check $(FINAL_DB) build/scan/final
+
 # Layout to GDS, the sign-off command on the whole design, and the project's own checks
 .PHONY: signoff
 signoff:

@@ -45,8 +45,8 @@ fi
 step signoff verdict build/signoff/full.log signoff run signoff/radar_detector.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full
 
 # Run the project's own checks
-step layout scripts/layout_checks --out build/signoff/layout "$final_db"
-step scan scripts/scan_check "$final_db" build/signoff/scan
+step layout make check-layout CHECK_DIR=build/signoff/layout
+step scan make scan-check
 step slvt make check-slvt SLVT_DB="$final_db"
 step xcheck make xcheck
 step views scripts/write_views "$final_db" build/views/final
