@@ -73,6 +73,30 @@ proc nearby_flops {macro direction depth} {
   return $found
 }
 
+# True where a net is reached from the clock port through buffers alone
+# Nets behind a clock gate or the scan clock mux must never clock a macro.
+proc on_clock_trunk {net port_name} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
 # Move every macro clock pin off the clock net onto a parked net
 proc park_macro_clocks {clock_net_name} {
   set block [ord::get_db_block]
@@ -131,6 +155,7 @@ proc hang_macro_clocks {macros lead buffer_master} {
     if {![string match clkbuf* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {![on_clock_trunk [$output getNet] clk]} continue
     set arrival [clock_arrival [sta_pin [$inst getName] Y]]
     if {$arrival eq ""} continue
     lassign [$inst getLocation] x y

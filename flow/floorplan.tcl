@@ -28,6 +28,20 @@ foreach inst [$block getInsts] {
 }
 puts [format "Netlist: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cell_count $cell_area $macro_area]
 
+# Add the growth of the scan swap
+# Every flop but the synchronizer stages becomes an SDFH, which is larger.
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive tag]} continue
+  if {[string match "*_sync.*" [$inst getName]]} continue
+  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$tag]
+  set scan_growth [expr {$scan_growth + [um [$scan_master getWidth]] * [um [$scan_master getHeight]] \
+    - [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set cell_area [expr {$cell_area + $scan_growth}]
+puts [format "Netlist: %.1f um2 more for the scan flops" $scan_growth]
+
 # Find the macros by master and wrapper name
 # Names differ in their hierarchy separators between tools, so only the distinctive word is matched.
 proc find_macros {master_name word count} {
@@ -92,6 +106,14 @@ set halo $::env(MACRO_HALO)
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $target}]
+
+# Allow for the well taps and end caps, one each 25 um of row and two a row
+set tap_cell [[ord::get_db] findMaster TAPCELL_ASAP7_75t_$primary_tag]
+set tap_area [expr {[um [$tap_cell getWidth]] * [um [$tap_cell getHeight]]}]
+set tap_estimate [expr {$core_area / $row_height / 25.0 + 2.0 * sqrt($core_area / $aspect) / $row_height}]
+set cell_area [expr {$cell_area + $tap_estimate * $tap_area}]
+set core_area [expr {($cell_area + $macro_area) / $target}]
+puts [format "Core: %.0f taps and end caps estimated" $tap_estimate]
 set core_width [expr {sqrt($core_area * $aspect)}]
 if {$core_width < $band_width} {
   puts [format "Core: the macro band (%.1f um) is wider than the %.1f um that aspect %s gives" $band_width $core_width $aspect]
