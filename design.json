@@ -85,7 +85,8 @@
       "+test=capture",
       "+test=tone",
       "+test=offcentre",
-      "+test=looptree"
+      "+test=looptree",
+      "+test=longpulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -51,6 +51,7 @@ module radar_detector_tb;
   localparam int SHAPE_DC = 0;
   localparam int SHAPE_UPPER_EDGE = 1;
   localparam int SHAPE_LOWER_EDGE = 2;
+  localparam int SHAPE_GATED = 3;
 
   // Ports
   logic clk = 1'b0;
@@ -122,6 +123,13 @@ module radar_detector_tb;
   int core_high_cycles = 1000;
   int reg_low_cycles = 0;
   int reg_high_cycles = 1000;
+  bit reg_port_known = 1'b0;
+  bit ack_before = 1'b0;
+
+  // Time of the last core reset, which is asserted from time 0
+  real core_fall_ns = 0.0;
+
+  always @(negedge rst_n) core_fall_ns = $realtime;
 
   // Ingress state
   int source = SOURCE_NONE;
@@ -220,8 +228,16 @@ module radar_detector_tb;
   int previous_start [8];
   bit previous_valid [8];
 
+  // Prefix markers: a sample at n and its copy at n + 128, which only the 60 kHz lag correlates
+  typedef struct {
+    int subband;
+    int first;
+  } marker_t;
+  marker_t markers [$];
+
   // Register access bookkeeping
   int reg_timeout = 4000;
+  int reg_hold = 0;
   int last_access_cycles = 0;
   int longest_access_cycles = 0;
   bit reg_ack_seen_low = 1'b1;
@@ -279,12 +295,22 @@ module radar_detector_tb;
       reg_low_cycles = 0;
     end
 
+    // A request is never acknowledged inside a core reset. An acknowledge that was
+    // already in flight can still arrive in the first four cycles of reg_clk.
+    if (reg_port_known && reg_ack && !ack_before && !rst_n && $realtime - core_fall_ns > 4.0 * reg_period_ns)
+      fail("reg_ack rose during the core reset");
+    ack_before = reg_ack;
+
     // Register port idle and reset behaviour
     // Check the acknowledge only late in the least reset length, because the
     // reset pipeline depth of the register-port side is not part of the interface.
-    if (!reg_rst_n && reg_low_cycles >= 7 && reg_ack)
-      fail("reg_ack high during the register-port reset");
-    if (!reg_req && reg_ack) begin
+    // The port powers up in an unknown state, so reg_ack is judged only from this
+    // point of the first register-port reset, and a rise only from the edge after it.
+    if (!reg_rst_n && reg_low_cycles >= 7) begin
+      if (reg_ack) fail("reg_ack high during the register-port reset");
+      reg_port_known = 1'b1;
+    end
+    if (reg_port_known && !reg_req && reg_ack) begin
       ack_after_request_low++;
       if (ack_after_request_low > 40) begin
         fail("reg_ack stays high after reg_req fell");
@@ -333,12 +359,27 @@ module radar_detector_tb;
             i = 16'(pulses[k].amplitude);
             q = 16'(pulses[k].amplitude - 16 * int'(h[3:0]));
           end
+          // Leave the prefix sample (t = 4n + 3) at the background, so that the
+          // prefix correlator sees nothing of the pulse
+          SHAPE_GATED: begin
+            if (t % 4 != 3) begin
+              i = 16'(pulses[k].amplitude);
+              q = 16'(pulses[k].amplitude - 16 * int'(h[3:0]));
+            end
+          end
           default: begin
             phase = 2.0 * 3.141592653589793 * (pulses[k].shape == SHAPE_UPPER_EDGE ? 0.29 : -0.29) * t;
             i = 16'(int'(pulses[k].amplitude * $cos(phase)));
             q = 16'(int'(pulses[k].amplitude * $sin(phase)));
           end
         endcase
+      end
+    end
+    foreach (markers[k]) begin
+      if (markers[k].subband == subband
+          && (t == 4 * markers[k].first + 3 || t == 4 * (markers[k].first + 128) + 3)) begin
+        i = 16'sd32;
+        q = 16'sd32;
       end
     end
   endfunction
@@ -652,6 +693,15 @@ module radar_detector_tb;
       end
     end
     read_data = reg_rdata;
+
+    // Hold the request past the acknowledge when asked to
+    for (int k = 0; k < reg_hold && reg_ack; k++) begin
+      @(negedge reg_clk);
+      if (!reg_ack) fail($sformatf("reg_ack fell while the request to %h was held", address));
+      else if (reg_rdata !== read_data)
+        fail($sformatf("reg_rdata of %h changed from %h to %h while reg_ack was high", address, read_data,
+                       reg_rdata));
+    end
     reg_req = 1'b0;
     last_access_cycles = cycles;
     if (cycles > longest_access_cycles) longest_access_cycles = cycles;
@@ -760,6 +810,7 @@ module radar_detector_tb;
     reports_expected_total = 0;
     packets_expected.delete();
     pulses.delete();
+    markers.delete();
     foreach (previous_valid[k]) previous_valid[k] = 1'b0;
     foreach (alt_taken[k]) alt_taken[k] = 1'b0;
     shadow_reset();
@@ -1085,6 +1136,7 @@ module radar_detector_tb;
       "tone": test_tone();
       "offcentre": test_offcentre();
       "looptree": test_looptree();
+      "longpulse": test_longpulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,20 +1,5 @@
 // Radar detector testbench: tests
 
-  // Time of the last core reset edges, for the register-port checks
-  real core_fall_ns = -1.0e9;
-  real core_rise_ns = -1.0e9;
-  bit ack_before = 1'b0;
-
-  always @(negedge rst_n) core_fall_ns = $realtime;
-  always @(posedge rst_n) core_rise_ns = $realtime;
-
-  // A request is never acknowledged inside a core reset
-  always @(negedge reg_clk) begin
-    if (reg_ack && !ack_before && !rst_n && $realtime - core_fall_ns > 4.0 * reg_period_ns)
-      fail("reg_ack rose during the core reset");
-    ack_before = reg_ack;
-  end
-
   // Fast traffic: with ARRAY_DISABLE set only the prefix correlator bounds the rate
   bit fast = 1'b0;
 
@@ -147,7 +132,12 @@
 
     // Reset values
     $display("[%0t] reset values", $realtime);
-    check_reg(ADDR_ID, ID_VALUE, "ID");
+    reg_hold = 8;
+    check_reg(ADDR_ID, ID_VALUE, "ID with the request held");
+    reg_write_word(ADDR_DESC_ADDR, 32'h5A);
+    check_reg(ADDR_DESC_ADDR, 32'h5A, "DESC_ADDR written with the request held");
+    reg_hold = 0;
+    reg_write_word(ADDR_DESC_ADDR, 32'h0);
     check_reg(ADDR_CAPTURE_TRIGGER, 0, "CAPTURE_TRIGGER");
     check_reg(ADDR_STATUS, 0, "STATUS");
     check_reg(ADDR_INGRESS_DROPS, 0, "INGRESS_DROPS");
@@ -521,6 +511,24 @@
       check_reg(ADDR_ID, ID_VALUE, "ID after both short resets");
     end
 
+    // A request made 30 cycles into a long core reset waits for the release, then takes effect
+    $display("[%0t] request inside a core reset", $realtime);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        wait_cycles(80);
+        rst_n = 1'b1;
+        core_reset_state();
+      end
+      begin
+        wait_cycles(30);
+        reg_write_word(ADDR_PULSE_MIN_LEVEL, 32'h155);
+        if (!rst_n) fail("a write made inside the core reset finished before the release");
+      end
+    join
+    check_reg(ADDR_PULSE_MIN_LEVEL, 32'h155, "PULSE_MIN_LEVEL written inside a core reset");
+
     // Each reset swept over the phases of one access
     $display("[%0t] resets over an access", $realtime);
     for (int step = 0; step < 18; step++) begin
@@ -704,8 +712,9 @@
     logic [31:0] value;
     logic [27:0] nodes [0:63];
     int pending_end;
+    int second_end;
     int sb6_end;
-    watchdog_cycles = 300_000;
+    watchdog_cycles = 350_000;
     if (case_present("capture")) begin
       load_case("capture");
       run_case();
@@ -731,11 +740,15 @@
     // A kept pulse read out under back-pressure, and a pending one at the trigger
     pulse(6, 410, 4);
     pulse(3, 422, 8);
+    // A second pending one, in sub-band 2 once its record has refilled after the release
+    pulse(2, 886, 4);
     commit_pulses();
     foreach (pulses[k])
       if (pulse_keeps(k)) expect_packet(pulses[k].subband, 4 * pulses[k].last + 3, 4 * pulses[k].last + 67, 1'b1);
     sb6_end = 4 * 414 + 3;
     pending_end = 4 * 430 + 3;
+    second_end = 4 * 890 + 3;
+    void'(packets_expected.pop_back());
     void'(packets_expected.pop_back());
 
     wait_sample(2, 40);
@@ -753,12 +766,14 @@
     capture_ready_mode = 1;
     while (!capture_tvalid) @(negedge clk);
     if (t_count[0] / 4 + 10 > judge_sample(430)) fail("bench timing: sub-band 3 is no longer pending at the trigger");
+    if (t_count[0] / 4 < 900) fail("bench timing: the pulse of sub-band 2 has not ended at the trigger");
     if (capture_tuser != 3'd6) fail($sformatf("readout of sub-band %0d, expected 6", capture_tuser));
     expect_packet(6, sb6_end, sb6_end + 64, 1'b1);
     capture_trigger();
     // Sub-bands 0, 5 and 7 resumed recording less than 1,024 samples ago, so only their framing is checked
     for (int sb = 0; sb < 8; sb++)
-      if (sb == 3) expect_packet(3, pending_end, pending_end + 64, 1'b1);
+      if (sb == 2) expect_packet(2, second_end, second_end + 64, 1'b1);
+      else if (sb == 3) expect_packet(3, pending_end, pending_end + 64, 1'b1);
       else if (sb != 6) expect_packet(sb, trigger_first[sb], trigger_last[sb], sb != 0 && sb != 5 && sb != 7);
     reg_read_word(ADDR_STATUS, value);
     if (value[7:0] != 8'hFF) fail($sformatf("STATUS %h after the trigger, expected FF frozen", value));
@@ -870,6 +885,62 @@
     $display("[%0t] batch skipped from position %0d of the order", $realtime, skipped_from);
     if (skipped_from == 0 || skipped_from == 8)
       fail("bench timing: ARRAY_DISABLE did not land inside the batch");
+    final_checks(0);
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // A pulse longer than 1,024 samples is judged over its last 1,024 samples only. Every pulse
+  // below has a prefix mark that ends in the slot before, or in the first slot of, its judged span.
+  function automatic void marker(input int subband, input int first);
+    marker_t m;
+    m.subband = subband;
+    m.first = first;
+    markers.push_back(m);
+  endfunction
+
+  task automatic test_longpulse();
+    int marked [6] = '{1, 2, 3, 5, 6, 7};
+    logic [31:0] value;
+    watchdog_cycles = 300_000;
+    $display("[%0t] long pulses with prefix markers", $realtime);
+    directed_setup(1'b1, 32'h0FF);
+
+    // Prefix shift 5 on the marked sub-bands hides the background and keeps the markers
+    foreach (marked[k]) reg_write_word(ADDR_SUBBAND_CONFIG + 16'(marked[k]), 32'h05F);
+    start_traffic(traffic_gap());
+
+    // Width 1,000 from n = 160, judged over slots 10 to 72
+    pulse(1, 160, 1000, SHAPE_GATED);
+    pulses[pulses.size() - 1].dropped = 1'b1;
+    marker(1, 32);
+    pulse(2, 160, 1000, SHAPE_GATED);
+    marker(2, 16);
+
+    // Width 1,060 from n = 160, judged over slots 12 to 76
+    pulse(5, 160, 1060, SHAPE_GATED);
+    pulses[pulses.size() - 1].dropped = 1'b1;
+    marker(5, 64);
+    pulse(6, 160, 1060, SHAPE_GATED);
+    marker(6, 48);
+
+    // A mark that ends on the first sample of slot 14, in the last sub-band of its engine
+    pulse(7, 224, 100, SHAPE_GATED);
+    pulses[pulses.size() - 1].dropped = 1'b1;
+    marker(7, 88);
+
+    // Slots 122 and 123, with a mark from slot 124 that arrives before the judge
+    pulse(3, 1960, 20, SHAPE_GATED);
+    marker(3, 1992);
+    commit_pulses();
+
+    // Each marker gives nine detections, each in a sample of its own
+    wait_reports(250_000, "long pulses");
+    reg_read_word(ADDR_PREFIX_DETECTS, value);
+    $display("[%0t] %0d reports, PREFIX_DETECTS %0d", $realtime, reports_received, value);
+    if (value != 9 * markers.size())
+      fail($sformatf("PREFIX_DETECTS %0d, expected %0d from the markers", value, 9 * markers.size()));
+    check_reg(ADDR_SYNC_DETECTS, 0, "SYNC_DETECTS");
     final_checks(0);
     stop_traffic();
   endtask
