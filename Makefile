@@ -179,6 +179,8 @@ $(FINAL_DB): $(FLOW_BUILD)/final.digest $(ECO_DB)
 
 # Stream out through KLayout
 # The technology file names the LEFs relative to the DEF's folder, so it is written there.
+# The fakerams have no layout and stay empty cells, and KLayout scales the DEF's 1,000 units
+# to the platform's 4,000, with a warning for each.
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -193,8 +195,18 @@ $(FINAL_GDS): $(FINAL_DB)
 		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/merged.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
-	@if grep -E '^\[(ERROR|WARNING)\]|Warning' $(FLOW_LOGS)/6_gds.log; then echo "GDS: warnings in the merge"; exit 1; fi
+	@if grep -E '^\[(ERROR|WARNING)\]|Warning' $(FLOW_LOGS)/6_gds.log \
+		| grep -vE "LEF Cell 'fakeram\w+' ignored. Matches GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU"; then \
+		echo "GDS: warnings in the merge"; exit 1; fi
 	mv $(FLOW_BUILD)/merged.gds $@
+
+# Picture of the routed metals
+ROUTE_PICTURE := $(FLOW_REPORTS)/6_final_route.png
+.PHONY: route-picture
+route-picture: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(FINAL_GDS) flow/route_image.py
+	klayout -zz -rd gds=$(FINAL_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@ -r flow/route_image.py
 
 # Timing at SS and FF in both modes, and a picture
 PLACE_PICTURE := $(FLOW_REPORTS)/3_place.png
@@ -279,7 +291,7 @@ xcheck:
 
 # Bench, mutants and coverage through the sign-off command
 function:
-	signoff run signoff/radar_detector.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/radar_detector.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the globally placed database
 early: $(GLOBAL_PLACE_DB)

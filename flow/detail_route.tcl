@@ -6,7 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Route
 detailed_route -output_drc $::env(FLOW_REPORTS)/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 8 -verbose 1
 
 # Check and save

@@ -75,7 +75,6 @@ global_connect
 
 # Route the changed nets
 detailed_route -output_drc $::env(FLOW_REPORTS)/5_3_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # Report and save

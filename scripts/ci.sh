@@ -33,7 +33,7 @@ verdict() {
 }
 
 mkdir -p build/ci
-step function verdict build/ci/function.log signoff run signoff/radar_detector.toml -j 8 --only "${CI_CHECKS:-lock,design,bench,mutants}" --out build/ci/function
+step function verdict build/ci/function.log signoff run signoff/radar_detector.toml -j 8 --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
 step flow make flow-ci
 step early verdict build/ci/early.log signoff run signoff/radar_detector.toml -j 8 --early build/flow/3_1_global_place.odb --out build/ci/early
 

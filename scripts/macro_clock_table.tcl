@@ -196,7 +196,7 @@ foreach line $lines {
 set rule [join [lmap width $widths { string repeat = $width }] "  "]
 set handle [open $table_file w]
 set sources [lmap corner [lsort -decreasing [array names parasitics]] { string cat "$parasitics($corner) at [string toupper $corner]" }]
-puts $handle "Measured on ``$database`` with [expr {$tree_built ? {the clock tree} : {ideal clocks, before the clock tree}}], parasitics [join $sources {, }].\n"
+puts $handle "This table is written by ``scripts/macro_clock_table.tcl``. Measured on ``$database`` with [expr {$tree_built ? {the clock tree} : {ideal clocks, before the clock tree}}], parasitics [join $sources {, }].\n"
 puts $handle $rule
 puts $handle [string trimright [join [lmap width $widths cell $header { format "%-*s" $width $cell }] "  "]]
 puts $handle $rule

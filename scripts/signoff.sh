@@ -36,7 +36,7 @@ final_db=build/flow/final.odb
 mkdir -p build/signoff
 
 # Build the layout
-if ! make gds final-report; then
+if ! make gds final-report route-picture; then
   echo "=== layout FAILED: nothing to sign off"
   exit 1
 fi

@@ -2,10 +2,16 @@
 include = "signoff/radar_detector.limits.toml"
 design = "design.json"
 
+# 150,000 cells take longer than the default time-outs allow
+patience = 3
+
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # SRAM macros, simulated with the project's models because the kit's OR each write into the old word
 [[macro]]
@@ -87,3 +93,11 @@ reason = "address, write data and read data are held by the handshake until the 
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Scan chain 4 ends on a register-port flop, which reg_clk clocks in mode func
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_reg_port.reg_rdata[4]"]
+to = ["scan_out"]
+reason = "scan_out is read only in mode shift, where the scan clock mux clocks the last flop of chain 4 from clk; in mode func the port is idle"
