@@ -41,7 +41,7 @@ export FLOW_HOME DESIGN_NAME PLATFORM FLOW_THREADS ASAP7_USE_VT DONT_USE_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PIN_ORDER_FILE
 export POWER_PIN_LAYER PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_REPORTS
-export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN
+export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS
 
 # A stage reruns only when the digest of its inputs changes: the stamp is rewritten
 # only then, so dates from a checkout or a copy do not matter.
@@ -166,7 +166,7 @@ $(DETAIL_ROUTE_DB): $(FLOW_BUILD)/detail_route.digest $(GLOBAL_ROUTE_DB)
 	$(call run_openroad,flow/detail_route.tcl,5_2_detail_route)
 
 $(FLOW_BUILD)/eco.digest: FORCE $(DETAIL_ROUTE_DB)
-	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) flow/platform.tcl flow/eco.tcl,$(ROUTE_SETTINGS))
+	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) flow/platform.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS)
 
 $(ECO_DB): $(FLOW_BUILD)/eco.digest $(DETAIL_ROUTE_DB)
 	$(call run_openroad,flow/eco.tcl,5_3_eco)

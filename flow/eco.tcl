@@ -75,7 +75,7 @@ global_connect
 
 # Route the changed nets
 detailed_route -output_drc $::env(FLOW_REPORTS)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
 # Report and save
 extract_parasitics -ext_model_file $rules

@@ -44,6 +44,8 @@ HOLD_MARGIN := 10
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 ECO_HOLD_MARGIN := 5
+# The ECO routes a few changed nets, so it stops sooner than the first route.
+ECO_ROUTE_ITERATIONS := 8
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
