@@ -321,6 +321,16 @@ check-layout-cts: $(CTS_DB) $(FLOORPLAN_DB)
 scan-check: $(FINAL_DB)
 	scripts/scan_check $(FINAL_DB) build/scan/final
 
+# Hand-off views: netlists, LEF abstract, SPEF, Liberty one corner a session, SDC by mode
+VIEWS_DB ?= $(FINAL_DB)
+VIEWS_DIR ?= build/views/final
+.PHONY: views views-check
+views: $(VIEWS_DB)
+	scripts/write_views $(VIEWS_DB) $(VIEWS_DIR)
+
+views-check: $(VIEWS_DB)
+	scripts/write_views --check $(VIEWS_DB) $(VIEWS_DIR)
+
 # Layout to GDS, the sign-off command on the whole design, and the project's own checks
 .PHONY: signoff
 signoff:

@@ -49,7 +49,7 @@ step layout make check-layout CHECK_DIR=build/signoff/layout
 step scan make scan-check
 step slvt make check-slvt SLVT_DB="$final_db"
 step xcheck make xcheck
-step views scripts/write_views "$final_db" build/views/final
+step views make views
 
 echo "${passed} passed, ${failed} failed${names:+: ${names[*]}}"
 [ "$failed" -eq 0 ]
