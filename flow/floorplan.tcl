@@ -66,7 +66,7 @@ set descriptor [find_macros fakeram_256x64 u_descriptor_ram 1]
 set tree [find_macros fakeram7_64x28 u_tree_ram 1]
 
 # Arrange the band from west to east
-# Each column stacks macros from the top edge down, so that two 42 um memories fill the 84 um
+# Each column stacks macros from the top edge down, so that two 42 um memories fill the
 # band beside the 84 um capture memories. A pair of columns faces its pins across one channel
 # (MY then R0). A single column keeps a channel on its pin side. Non-pin edges abut, which puts
 # the reference memory between the two window columns. The tree memory sits above the descriptor
@@ -81,14 +81,19 @@ set units [list \
   [list [concat $tree $descriptor]]]
 set channel $::env(MACRO_CHANNEL)
 set band_width 0.0
+
+# Leave a gap between stacked macros
+# Abutted, the lower memory's topmost pin (rd_out[0]) lies within M4 spacing of the upper
+# memory's obstruction, and the router left a marker at each such pair.
+set stack_gap 2.16
 set band_depth 0.0
 foreach unit $units {
   foreach column $unit {
     set column_width 0.0
-    set column_depth 0.0
+    set column_depth [expr {-$stack_gap}]
     foreach inst $column {
       set column_width [expr {max($column_width, [um [[$inst getMaster] getWidth]])}]
-      set column_depth [expr {$column_depth + [um [[$inst getMaster] getHeight]]}]
+      set column_depth [expr {$column_depth + [um [[$inst getMaster] getHeight]] + $stack_gap}]
     }
     set band_width [expr {$band_width + $column_width}]
     set band_depth [expr {max($band_depth, $column_depth)}]
@@ -148,11 +153,11 @@ set x $core_lx
 foreach unit $units {
   set orientations [expr {[llength $unit] == 2 ? {MY R0} : {MY}}]
   foreach column $unit orientation $orientations {
-    set y $core_uy
+    set y [expr {$core_uy + $stack_gap}]
     set column_width 0.0
     foreach inst $column {
       set master [$inst getMaster]
-      set y [expr {$y - [um [$master getHeight]]}]
+      set y [expr {$y - $stack_gap - [um [$master getHeight]]}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
       set column_width [expr {max($column_width, [um [$master getWidth]])}]
     }

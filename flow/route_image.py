@@ -13,8 +13,9 @@ index = view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Show the signal and supply metals only, with the die outline
-shown = {"20/0", "30/0", "40/0", "50/0", "60/0", "70/0", "80/0", "90/0", "100/0", "235/0"}
+# Show the signal metals M3 to M7
+# M2 carries the row rails, M8 and M9 the supply straps and the boundary layer every cell outline, so each would hide the wiring.
+shown = {"30/0", "40/0", "50/0", "60/0", "70/0"}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
