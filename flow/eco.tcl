@@ -70,7 +70,11 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/5_3_eco_congestion.rpt
+
+# Route the changed nets around the finished wiring
+# The other nets' wires count as usage, so the incremental route reports congestion that the
+# detailed router then resolves.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/5_3_eco_congestion.rpt
 global_connect
 
 # Route the changed nets

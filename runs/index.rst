@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. Figures at the placement stage are from placement parasitics with ideal clocks at SS, with 5% OCV and 30 ps of setup uncertainty.
+Each run that decided something has a record beside this file. Figures at the placement stage are from placement parasitics with ideal clocks at SS, with 5% OCV and 30 ps of setup uncertainty. Later stages propagate the clocks.
 
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
 run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps)  overflow  DRC    cell area (um2)
@@ -9,4 +9,8 @@ run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps
 001    8a0b353     synthesis                     -         -            -          -         -      18,365
 002    8a0b353     detailed placement            -404      -89.7        -          -         -      21,099
 003    7e70906     detailed placement            -3.1      -0.015       -12.7      0         -      21,649
+004    4d196c8     clock tree (three trials)     +5.1      0            +2.2       -         -      23,148
+005    a9ee9a8     detailed route, GDS           -19.6     -0.020       +9.1       0         7      23,354
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
+
+Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record.

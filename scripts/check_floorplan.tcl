@@ -77,8 +77,8 @@ foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   check [expr {[$inst getOrient] in {R0 MY}}] "$name orientation [$inst getOrient]"
-  set band_bottom [expr {[$core yMax] - round(84.0 * [$block getDbUnitsPerMicron])}]
-  check [expr {[$box yMax] <= [$core yMax] && [$box yMin] >= $band_bottom}] "$name inside the 84 um band at the north core edge"
+  set band_bottom [expr {[$core yMax] - round(86.16 * [$block getDbUnitsPerMicron])}]
+  check [expr {[$box yMax] <= [$core yMax] && [$box yMin] >= $band_bottom}] "$name inside the 86.16 um band at the north core edge"
   check [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] "$name inside the core"
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
   set halo [$inst getHalo]

@@ -2,53 +2,67 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and is to be signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Placed layout](runs/images/placed.png)
+![Final layout, cells by unit](runs/images/005-final.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are in place, and placed timing is within 4 ps of the period. Clock tree, routing, GDS and the full sign-off run are open (see Status).
+The design is **not signed off**. It has been taken through the clock tree, routing and GDS once (run 005), and `signoff` has run whole on that layout. The open items are listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
-Bench figures are from `signoff run --only lock,design,bench,mutants` at commit `0be3ecd`. Layout figures are from run 003 at commit `7e70906`. Each figure names the run that made it. Runs are listed in `runs/index.rst`.
+Bench, coverage and mutant figures are from the whole `signoff` run of run 005 at commit `a9ee9a8` (`build/signoff/full_A`). Layout figures are from run 005, whose flow files are those of commit `a9ee9a8`, and from the project's own checks on its final database with the sign-off run's extracted parasitics. Each figure names the run that made it. Runs are listed in `runs/index.rst`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| ingress beats in the 90 us window | at least 5,529 | 5,530 | bench `test=workload` |
-| dropped beats | 0 | 0 | bench `test=workload` |
-| least idle array cycles in a batch | at least 1 | 324 | bench `test=workload` |
-| reports against the reference model | all match | 38 of 38 | bench `test=workload` |
-| bench runs | all pass | 9 of 9 | `signoff --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | `signoff --only mutants` |
-| synthesized cells | planned about 50,000, at most 150,000 | 136,793 | run 003 |
-| starting utilization, aspect | 53%, near 2:1 | 52.8%, 2.00:1 | run 003 |
-| setup WNS at SS, placed, ideal clocks | about -50 ps or better | -3.1 ps (TNS -15 ps) | run 003 |
-| setup WNS at SS, shift mode | 0 or better | 0 ps | run 003 |
-| SLVT share of cells | at most 25% | 10.9% | run 003 |
-| scan chains | eight of near-equal length | 3,187 to 3,188 flops | run 003 |
-| global route overflow after placement | 0 | 0 (20.5% of resources used) | run 003 |
-| hold at FF, placed, ideal clocks | 0 or better after the tree | -12.7 ps | run 003 (no tree yet) |
-| core skew, insertion delay | 80 ps, 350 ps | not built | - |
-| hold buffers | under 10% of cell area | not built | - |
-| static IR drop | 3% per rail | not run | - |
-| DRC, LVS, antennas | clean | not run | - |
-| macro clock table | every macro path closed at both corners | not built | - |
+| ingress beats in the 90 us window | at least 5,529 | 5,530 | 005, bench `test=workload` |
+| dropped beats | 0 | 0 | 005, bench `test=workload` |
+| least idle array cycles in a batch | at least 1 | 324 | 005, bench `test=workload` |
+| bench runs, RTL | all pass | 10 of 10 | 005 |
+| bench runs, synthesized and final netlists from four starts | all pass | 20 of 20 items | 005 |
+| line and branch coverage | 90% each | 99.4%, 99.2% | 005 |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 005 |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,580 | 005 |
+| utilization at the floorplan, final | 53%, at most 70% | 52.5%, 56.2% | 005 |
+| SLVT share of cells | at most 25% | 9.9% | 005 |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,187 to 3,188 flops, all flush | 005 |
+| core skew at SS | at most 80 ps | 104.8 ps | 005 (open) |
+| insertion delay at SS | at most 350 ps | 437.4 ps | 005 (open) |
+| hold buffers | under 10% of cell area | 4.9% (15,626 buffers) | 005 |
+| global route overflow | 0 | 0 (21.6% of resources) | 005 |
+| router markers | 0 | 7 (M4 spacing at stacked macros) | 005 (open) |
+| macro clock table | every macro path closed at both corners | one miss, -9.7 ps setup into a window memory at SS | 005 (open) |
+| LVS, equivalence, crossings, structure | clean | clean | 005 |
 
+The whole `signoff` run of run 005 (commit `a9ee9a8`) passed `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `power`, `drc`, `lvs`, `corners` and `parasitics`, and found nothing to judge for `frozen`, `antenna` and `rebuilt`. It failed `slack`, `electrical` and `ir`, whose figures stand in `signoff/pending`:
+
+| check | result in run 005 | specification |
+|---|---|---|
+| setup, func, SS | -9.7 ps, 9 endpoints into one window memory | 0 or better |
+| hold, func, FF | -4.7 ps, one endpoint from `ingress_tvalid` | 0 or better |
+| hold, shift, SS/TT/FF | -466 / -353 / -287 ps, 250 register-port endpoints | 0 or better |
+| max slew | 132 pins at SS, worst 1.224 ns | 0.32 ns |
+| ports without a buffer | 56 | 0 |
+| static IR drop, VDD and VSS | 3.27%, 3.46% at the tree memory | 3% |
+
+At the landing the run was still in its last checks: `macros`, `routing`, `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` had not reported, so their results on this layout are not known here (`macros` passed on the globally routed database, and `sdc`, `constrained` and `exceptions` pass in every CI run on the placed one). The router left 7 markers, so `routing` is expected to fail, and it stands in `signoff/pending`.
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`), including the three findings of the second review (product normalisation and control lag of the prefix metric, unfiltered prefix path).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and the macro clock table for integration (`doc/macro_clocks.rst`).
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with seven cases in `tests/cases/`.
-- Full RTL at 32 lanes. The testbench of nine runs passes under `signoff`, meets the three locked workload goals and the mutant bars.
-- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow through detailed placement on the 2:1 floorplan with the macro band, power grid to M9 and eight scan chains. Placed setup WNS is -3.1 ps at SS (run 003).
-- Own checks: floorplan and scan targets (`scripts/check_floorplan.tcl`, in CI), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`).
+- Full RTL at 32 lanes. The testbench of ten runs passes on the RTL and, from three random starts and from all ones, on the synthesized and the final netlists. It meets the three locked workload goals, the coverage bars and the mutant bars.
+- RTL freeze is declared from commit `a9ee9a8` on (see below). CI runs coverage with the bench and mutants.
+- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, clock tree with the scheduled macro branch, global and detailed routing, ECO, fill, KLayout stream-out.
+- Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), and the checks of the hand-off views (`make views`).
 
 Open:
 
-- Clock tree with the scheduled macro branch, hold repair, routing, GDS, the ECO stage and the first full `signoff` run in both modes. Hold at FF reads -12.7 ps with ideal clocks.
-- The macro clock table, skew and insertion delay, hold-buffer area, the scan-shift simulation and static IR drop have no figures yet.
-- Coverage has not been measured.
-- The nine bench runs take about 46 s together, over the 40 s aimed at, after the additions that the mutant bars needed.
-- The netlist has 136,793 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
+- The ECO stage fails on the routed database: after hold repair the incremental global route stops on congestion, and the detailed route then reroutes every net and crashes (run 005). Until it is mended, `make signoff` stops at that stage, and run 005's final database was made from the routed database without the ECO.
+- Seven router markers between stacked macros. A 2.16 um gap between them is committed and not yet run.
+- Core skew of 104.8 ps and insertion delay of 437.4 ps at SS, against 80 and 350 ps. The tree builder balances the register tree against the 63 gated branches with delay buffers, and the clock port's driver takes 75 ps into the wire to the core's centre (run 004).
+- Hold misses on extracted parasitics, setup into one window memory, and the items of `signoff/pending`.
+- The netlist has 137,580 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
+
+RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
 Known weaknesses:
 
@@ -56,6 +70,13 @@ Known weaknesses:
 - The coincidence mask is exact only while the two sub-band groups' beats interleave.
 - A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
 - Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
+- Seven mutants survive. Mutant 32 (`scan_mode` stuck at 0) survives because every bench run holds `scan_mode` at 0. Mutants 12 and 18 need spans or sample counts beyond bench time, and 9, 91, 95 and 107 were not analysed.
+- Four lines and a few branches stay uncovered: two same-cycle coincidences in `capture_buffer.sv` and `pulse_classifier.sv` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
+- The register-port rise check of `reg_ack` does not see a rise within four `reg_clk` cycles of a core reset's start. Other `reg_ack` checks catch a held acknowledge there.
+- The scan-shift simulation has no delays, so it shows function only. Shift timing at 100 MHz is judged by `signoff` in mode `shift`.
+- Scan chain 4 ends on a register-port flop, so `scan_out[4]` crosses from `reg_clk` in mode `func`. The crossing is listed with its reason (the port is idle in that mode) and is not verified by `signoff`.
+- The hand-off Liberty models carry no derates and no minimum clock-to-output, because `write_timing_model` writes neither. One nominal SPEF serves every corner, because the kit's extraction rules hold one model.
+- Static IR drop is fed at every M9 strap, the default of `signoff`, and not at bump positions.
 
 ## Building
 
@@ -63,12 +84,17 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, flow through global placement with its checks, `signoff --early` on the placed database |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, flow through global placement with its checks, `signoff --early` on the placed database |
+| `make signoff` | the whole flow to GDS from a clean checkout, `signoff` on the whole design, and every own check and view below (hours) |
 | `make cases` | regenerates `tests/cases/` from `tests/generate_cases.py` |
-| `make synth`, `make floorplan`, `make place` | the physical flow by stage, in `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` |
+| `make final-report`, `make route-picture` | timing of the final database in both modes at SS and FF on extracted parasitics, and pictures of the layout |
 | `make flow-ci`, `make early` | flow through global placement with its checks, and the early sign-off check |
-| `make check-slvt` | SLVT share of the placed cells |
+| `make check-layout` | utilization, skew and insertion delay, hold-buffer area and the macro clock table on the final database |
+| `make scan-check` | chain check and scan-shift simulation of the final database |
+| `make check-slvt` | SLVT share (`SLVT_DB=` another database) |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make views` | hand-off views in `build/views/final/`: netlists with and without supply pins, LEF abstract, SPEF, Liberty at SS, TT and FF (one corner a session), SDC by mode, each read back and checked |
 
 Each stage saves its database in `build/flow/` and is redone only when the content of its inputs changes.
 
