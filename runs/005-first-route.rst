@@ -83,4 +83,15 @@ Causes and fixes for the next run:
 
 The hand-off views were written from the same database by ``scripts/write_views`` into ``build/views/flowA`` and all 14 steps passed.
 
-At the landing the run was still in its last checks: ``macros``, ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` had not reported, so their results on this layout are not known here (``macros`` passed on the globally routed database, and ``sdc``, ``constrained`` and ``exceptions`` pass in every CI run on the placed one). The router left 7 markers, so ``routing`` is expected to fail, and it stands in ``signoff/pending``.
+The run then reported:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 5598 s
+   PASS  constrained  19 of 19 items passed, 5599 s
+   FAIL  clocks       11 of 13 items passed, 5599 s
+         fail slew/func/TT: 67.651 ps (at most 60), u_array.g_lane[26].u_lane.reset_local_q$_DFF_P_/CLK; 17 of 25509 pins over
+   PASS  sdc          21 of 21 items passed, 5599 s
+   PASS  macros       19 of 19 items passed, 5602 s
+
+At the landing it was still in ``routing``, with ``goals`` and ``record`` after it, so those results are not known here. The router left 7 markers, so ``routing`` is expected to fail, and it stands in ``signoff/pending``. Since the run did not complete, ``runs/signoff.csv`` was not written.

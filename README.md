@@ -4,7 +4,7 @@
 
 ![Final layout, cells by unit](runs/images/005-final.png)
 
-The design is **not signed off**. It has been taken through the clock tree, routing and GDS once (run 005), and `signoff` has run whole on that layout. The open items are listed under Status and in `signoff/pending`.
+The design is **not signed off**. It has been taken through the clock tree, routing and GDS once (run 005), and a whole `signoff` run on that layout reported every check but `routing`, `goals` and `record` before this landing. The open items are listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Bench, coverage and mutant figures are from the whole `signoff` run of run 005 a
 | macro clock table | every macro path closed at both corners | one miss, -9.7 ps setup into a window memory at SS | 005 (open) |
 | LVS, equivalence, crossings, structure | clean | clean | 005 |
 
-The whole `signoff` run of run 005 (commit `a9ee9a8`) passed `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `power`, `drc`, `lvs`, `corners` and `parasitics`, and found nothing to judge for `frozen`, `antenna` and `rebuilt`. It failed `slack`, `electrical` and `ir`, whose figures stand in `signoff/pending`:
+The whole `signoff` run of run 005 (commit `a9ee9a8`) passed `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `power`, `drc`, `lvs`, `corners` and `parasitics`, and found nothing to judge for `frozen`, `antenna` and `rebuilt`. It failed `slack`, `electrical` and `ir`, whose figures stand in `signoff/pending` with those below:
 
 | check | result in run 005 | specification |
 |---|---|---|
@@ -42,7 +42,7 @@ The whole `signoff` run of run 005 (commit `a9ee9a8`) passed `lock`, `design`, `
 | ports without a buffer | 56 | 0 |
 | static IR drop, VDD and VSS | 3.27%, 3.46% at the tree memory | 3% |
 
-At the landing the run was still in its last checks: `macros`, `routing`, `clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` had not reported, so their results on this layout are not known here (`macros` passed on the globally routed database, and `sdc`, `constrained` and `exceptions` pass in every CI run on the placed one). The router left 7 markers, so `routing` is expected to fail, and it stands in `signoff/pending`.
+`sdc`, `constrained`, `exceptions` and `macros` passed later in the same run, and `clocks` failed on clock-pin slew (67.7 ps at TT against 60 ps on 17 pins). At the landing the run was still in `routing`, with `goals` and `record` after it, so those three results on this layout are not known here. The router left 7 markers, so `routing` is expected to fail, and it stands in `signoff/pending`. The run was started with `--record`, so `runs/signoff.csv` does not exist until a run completes.
 ## Status
 
 Closed:
@@ -59,7 +59,7 @@ Open:
 - The ECO stage fails on the routed database: after hold repair the incremental global route stops on congestion, and the detailed route then reroutes every net and crashes (run 005). Until it is mended, `make signoff` stops at that stage, and run 005's final database was made from the routed database without the ECO.
 - Seven router markers between stacked macros. A 2.16 um gap between them is committed and not yet run.
 - Core skew of 104.8 ps and insertion delay of 437.4 ps at SS, against 80 and 350 ps. The tree builder balances the register tree against the 63 gated branches with delay buffers, and the clock port's driver takes 75 ps into the wire to the core's centre (run 004).
-- Hold misses on extracted parasitics, setup into one window memory, and the items of `signoff/pending`.
+- Shift-mode hold behind the scan clock mux, setup into one window memory, hold from `ingress_tvalid`, 132 slew misses, 56 ports without a buffer (the flow has no `buffer_ports` step yet), clock-pin slew on 17 pins, and static drop at the tree memory, as listed in `signoff/pending` with their causes (run 005).
 - The netlist has 137,580 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
