@@ -126,7 +126,8 @@ $(DETAIL_PLACE_DB): $(FLOW_BUILD)/detail_place.digest $(GLOBAL_PLACE_DB)
 CTS_DB := $(FLOW_BUILD)/4_cts.odb
 CTS_SETTINGS := DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD \
 	SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_INPUTS := $(DETAIL_PLACE_DB) $(SDC_FUNC) flow/platform.tcl flow/cts.tcl flow/clock_branch.tcl
+CTS_INPUTS := $(DETAIL_PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/cts.tcl flow/clock_branch.tcl \
+	flow/shift_hold.tcl
 
 .PHONY: cts
 cts: $(CTS_DB)
@@ -136,6 +137,7 @@ $(FLOW_BUILD)/cts.digest: FORCE $(DETAIL_PLACE_DB)
 
 $(CTS_DB): $(FLOW_BUILD)/cts.digest $(DETAIL_PLACE_DB)
 	$(call run_openroad,flow/cts.tcl,4_cts)
+	$(call run_openroad,flow/shift_hold.tcl,4_cts_shift)
 
 # Routing, ECO and fill
 GLOBAL_ROUTE_DB := $(FLOW_BUILD)/5_1_global_route.odb
@@ -165,11 +167,18 @@ $(FLOW_BUILD)/detail_route.digest: FORCE $(GLOBAL_ROUTE_DB)
 $(DETAIL_ROUTE_DB): $(FLOW_BUILD)/detail_route.digest $(GLOBAL_ROUTE_DB)
 	$(call run_openroad,flow/detail_route.tcl,5_2_detail_route)
 
-$(FLOW_BUILD)/eco.digest: FORCE $(DETAIL_ROUTE_DB)
-	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) flow/platform.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS)
+# Two rounds, a session each: func (slew, capacitance, setup, hold), then shift (hold)
+ECO_FUNC_DB := $(FLOW_BUILD)/5_3_eco_func.odb
 
+$(FLOW_BUILD)/eco.digest: FORCE $(DETAIL_ROUTE_DB)
+	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/extract.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS)
+
+# Each round reads the SPEF of its input, extracted in a session of its own
 $(ECO_DB): $(FLOW_BUILD)/eco.digest $(DETAIL_ROUTE_DB)
-	$(call run_openroad,flow/eco.tcl,5_3_eco)
+	$(call run_openroad,flow/extract.tcl,5_3_extract_route,EXTRACT_INPUT=$(DETAIL_ROUTE_DB) EXTRACT_SPEF=$(FLOW_BUILD)/5_2_detail_route.spef)
+	$(call run_openroad,flow/eco.tcl,5_3_eco_func,ECO_MODE=func ECO_INPUT=$(DETAIL_ROUTE_DB) ECO_SPEF=$(FLOW_BUILD)/5_2_detail_route.spef ECO_OUTPUT=$(ECO_FUNC_DB))
+	$(call run_openroad,flow/extract.tcl,5_3_extract_func,EXTRACT_INPUT=$(ECO_FUNC_DB) EXTRACT_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef)
+	$(call run_openroad,flow/eco.tcl,5_3_eco_shift,ECO_MODE=shift ECO_INPUT=$(ECO_FUNC_DB) ECO_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef ECO_OUTPUT=$(ECO_DB))
 
 $(FLOW_BUILD)/final.digest: FORCE $(ECO_DB)
 	$(call digest,$(ECO_DB) flow/platform.tcl flow/final.tcl,DESIGN_NAME ASAP7_USE_VT)

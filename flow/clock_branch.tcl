@@ -133,6 +133,24 @@ proc mean_flop_arrival {flops} {
   return [expr {$total / $count}]
 }
 
+# Tree nets of the ungated clk trunk, each with its arrival and its driver's place
+proc clock_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {![on_clock_trunk [$output getNet] clk]} continue
+    set arrival [clock_arrival [sta_pin [$inst getName] Y]]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $arrival $x $y]
+  }
+  puts "Clock branch: [llength $taps] tree nets to choose from"
+  set ::macro_taps $taps
+  return $taps
+}
+
 # Feed each parked macro clock from the tree net that best meets its target arrival
 # The target is the mean arrival at the flops that feed and read the macro, less the lead.
 # The branch buffer stands beside the tap's driver and drives the wire to the macro, so the tap
@@ -149,20 +167,7 @@ proc hang_macro_clocks {macros lead buffer_master} {
   set ::macro_branches {}
   set ::macro_taps {}
 
-  # Collect the tree nets and their arrivals
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {![on_clock_trunk [$output getNet] clk]} continue
-    set arrival [clock_arrival [sta_pin [$inst getName] Y]]
-    if {$arrival eq ""} continue
-    lassign [$inst getLocation] x y
-    lappend taps [list [$output getNet] $arrival $x $y]
-  }
-  puts "Clock branch: [llength $taps] tree nets to choose from"
-  set ::macro_taps $taps
+  set taps [clock_taps]
 
   set all_flops {}
   foreach inst [$block getInsts] {
@@ -206,7 +211,7 @@ proc hang_macro_clocks {macros lead buffer_master} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect [$pin getNet]
-    lappend ::macro_branches [list $name $buffer $target $pin_x $pin_y]
+    lappend ::macro_branches [list $name clk $buffer $target $pin_x $pin_y]
     puts [format "Clock branch: %s from %s, %d flops at %.1f ps, target %.1f ps, tap %.1f ps, %.0f um" \
       $name [$net getName] [llength $neighbours] [expr {$mean * 1e12}] [expr {$target * 1e12}] \
       [expr {$arrival * 1e12}] $distance]
@@ -234,8 +239,8 @@ proc correct_macro_clocks {rounds tolerance} {
     sta::worst_slack_cmd max
     set moved 0
     foreach branch $::macro_branches {
-      lassign $branch name buffer target pin_x pin_y
-      set arrival [clock_arrival [sta_pin $name clk]]
+      lassign $branch name pin_name buffer target pin_x pin_y
+      set arrival [clock_arrival [sta_pin $name $pin_name]]
       set input [$buffer findITerm A]
       set current [$input getNet]
       set miss [expr {$arrival - $target}]
@@ -273,4 +278,115 @@ proc correct_macro_clocks {rounds tolerance} {
     }
     if {$moved == 0} break
   }
+}
+
+# Move the scan clock mux's clk input off the clock net
+# The tree builder balances that input against the register-port tree behind the mux, with a
+# string of delay buffers that clocks the register port late in mode shift. It is hung on the
+# finished tree instead.
+proc park_mux_clock {inst_name pin_name clock_net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $clock_net_name} {
+    error "$inst_name/$pin_name is not on $clock_net_name"
+  }
+  $iterm disconnect
+  set parked [odb::dbNet_create $block "${inst_name}_scan_clock"]
+  $parked setSigType CLOCK
+  $iterm connect $parked
+  puts "Clock branch: $inst_name/$pin_name parked"
+}
+
+# Flip-flops behind a clock net, through buffers, inverters and clock gates
+proc flops_behind {net} {
+  set found {}
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[is_flop $inst]} {
+          lappend found $inst
+          continue
+        }
+        if {![regexp {^(BUF|INV|ICG|CKINV|HB)} [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Feed the parked mux input from the tree net that lines its flops up with the rest in shift
+# The register-port flops sit behind the mux's functional input in mode func, so the delay from
+# that input to them stands for the delay from the scan input. The target at the scan input is
+# the mean arrival at the other flops, less that delay.
+proc hang_mux_clock {inst_name scan_pin functional_pin output_pin buffer_master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set buffer_delay 55e-12
+  set reach 150.0
+  set distance_cost 0.2e-12
+  sta::worst_slack_cmd max
+
+  set inst [$block findInst $inst_name]
+  set behind_flops [flops_behind [[$inst findITerm $output_pin] getNet]]
+  set behind_names {}
+  foreach flop $behind_flops {
+    dict set behind_names [$flop getName] 1
+  }
+  set others {}
+  foreach flop [$block getInsts] {
+    if {[is_flop $flop] && ![dict exists $behind_names [$flop getName]] && ![string match *_sync.* [$flop getName]]} {
+      lappend others $flop
+    }
+  }
+  set mean_behind [mean_flop_arrival $behind_flops]
+  set mean_others [mean_flop_arrival [lrange $others 0 3000]]
+  set at_functional [clock_arrival [sta_pin $inst_name $functional_pin]]
+  set target [expr {$mean_others - ($mean_behind - $at_functional)}]
+
+  set pin [$inst findITerm $scan_pin]
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set best ""
+  foreach tap [clock_taps] {
+    lassign $tap net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+    set cost [expr {abs($arrival + $buffer_delay - $target) + $distance_cost * $distance}]
+    if {$distance > $reach} {
+      set cost [expr {$cost + 1e-9}]
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  lassign $best cost net arrival distance
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set buffer [odb::dbInst_create $block $master "${inst_name}_scan_clock_buffer"]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect [$pin getNet]
+  lappend ::macro_branches [list $inst_name $scan_pin $buffer $target $pin_x $pin_y]
+  puts [format "Clock branch: %s/%s from %s, %d flops behind at %.1f ps from %.1f ps, others at %.1f ps, target %.1f ps, tap %.1f ps, %.0f um" \
+    $inst_name $scan_pin [$net getName] [llength $behind_flops] [expr {$mean_behind * 1e12}] \
+    [expr {$at_functional * 1e12}] [expr {$mean_others * 1e12}] [expr {$target * 1e12}] \
+    [expr {$arrival * 1e12}] $distance]
 }

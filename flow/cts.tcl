@@ -13,10 +13,13 @@ set_wire_rc -clock -layer M5
 # The tree builder would put the 19 macros on a macro tree of their own, clocked well before
 # the flip-flops. They are hung on the finished register tree instead, on a scheduled branch.
 set parked [park_macro_clocks clk]
+park_mux_clock u_reg_clock_mux.u_select A1 clk
 
 # Build the register tree from LVT buffers
 # Leaves of 30 sinks within 60 um take a level off the stock tree, which reached 475 ps.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# BUFx4 is left out: as a leaf driver it gave 67.7 ps of clock-pin slew at TT in run 005,
+# against the specification's 60 ps.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
@@ -26,10 +29,13 @@ estimate_parasitics -placement
 report_clock_skew
 write_db $::env(FLOW_BUILD)/4_1_tree.odb
 
-# Hang the macros on the tree
+# Hang the macros and the scan clock mux on the tree
 # Each macro gets its own buffer, fed from the tree net whose arrival puts the macro clock
 # MACRO_CLOCK_LEAD ahead of the mean arrival at the flip-flops that it reads from and writes to.
+# The mux's scan input gets one too, so that in mode shift the register-port flops are clocked
+# with the rest.
 hang_macro_clocks $parked [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}] BUFx16f_ASAP7_75t_L
+hang_mux_clock u_reg_clock_mux.u_select A1 B1 Y BUFx16f_ASAP7_75t_L
 global_connect
 correct_macro_clocks 3 10e-12
 report_macro_clocks
@@ -67,4 +73,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-write_db $::env(FLOW_BUILD)/4_cts.odb
+write_db $::env(FLOW_BUILD)/4_2_cts_func.odb

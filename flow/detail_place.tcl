@@ -7,12 +7,36 @@ set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
 # The case analysis of this mode holds scan_enable, so repair would leave its 25,000 loads on one
 # unbuffered net for the shift mode. The case is lifted while the design is repaired.
 unset_case_analysis [get_ports scan_enable]
+
+# Give each constant load its own tie cell
+# One tie cell drove the D pins of a dozen flops across the block, and run 005's sign-off read
+# 1.22 ns of slew on that net at SS, where the flow's timer takes a constant net as untimed.
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(LO|HI)x1_} $master]} {
+    dict set tie_masters $master [expr {[string match TIELO* $master] ? "L" : "H"}]
+  }
+}
+dict for {master port} $tie_masters {
+  repair_tie_fanout -separation 1 $master/$port
+}
+
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so that the block's port timing does not
+# depend on the logic behind it. buffer_ports leaves out the clocks and the inputs under case
+# analysis, so scan_mode gets its buffer by insert_buffer.
+buffer_ports -inputs -outputs
+foreach name {scan_mode} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $name] -buffer_name ${name}_port_buffer
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
 

@@ -1,61 +1,121 @@
 # radar_detector timing ECO on the routed database
+#
+# One round in one mode: ECO_MODE func repairs slew, capacitance, setup and hold (scan_enable
+# free); ECO_MODE shift repairs hold only. The modes take a session each, because the shift SDC
+# cannot be read over the func SDC in one session. The round reads ECO_INPUT and writes
+# ECO_OUTPUT, and passes the database through unchanged when nothing is to be mended.
 
 source flow/platform.tcl
-read_db $::env(FLOW_BUILD)/5_2_detail_route.odb
+set mode $::env(ECO_MODE)
+set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $sdc
 set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set block [ord::get_db_block]
 
-# Time on extracted parasitics
-proc worst_slacks {} {
+# Worst slacks on the extracted parasitics of ECO_SPEF, in ps, with scan_enable free in mode func
+proc eco_state {} {
   set found {}
   foreach corner {ss ff} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
-      lappend found [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend found [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
     }
   }
+  lappend found [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
   return $found
 }
-extract_parasitics -ext_model_file $rules
-unset_case_analysis [get_ports scan_enable]
-set before [worst_slacks]
-puts "ECO: worst slack before (ss setup, ss hold, ff setup, ff hold): $before"
+proc free_scan_enable {} {
+  if {$::mode eq "func"} {
+    unset_case_analysis [get_ports scan_enable]
+  }
+}
+proc hold_scan_enable {} {
+  if {$::mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_enable]
+  }
+}
 
-# Stop when nothing is to be mended
-if {[tcl::mathfunc::min {*}$before] >= 0} {
-  puts "ECO: nothing to repair"
-  set_case_analysis 0 [get_ports scan_enable]
-  write_db $::env(FLOW_BUILD)/5_3_eco.odb
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+free_scan_enable
+set before [eco_state]
+puts "ECO $mode: before (ss setup, ss hold, ff setup, ff hold, slew misses, capacitance misses): $before"
+lassign $before ss_setup ss_hold ff_setup ff_hold slew_misses cap_misses
+set setup_miss [expr {min($ss_setup, $ff_setup) < 0}]
+set hold_miss [expr {min($ss_hold, $ff_hold) < 0}]
+set electrical_miss [expr {$slew_misses + $cap_misses > 0}]
+if {$mode eq "shift"} {
+  set setup_miss 0
+  set electrical_miss 0
+}
+
+# Pass the database through when nothing is to be mended
+if {!$setup_miss && !$hold_miss && !$electrical_miss} {
+  puts "ECO $mode: nothing to repair"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
 }
 
-# Keep the placed cells where they are
-set block [ord::get_db_block]
+# Note every cell and every net's guides
+# The incremental global route reroutes more than the changed nets where the finished wires
+# leave it congestion, and the detailed router would then move wires that nobody changed.
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set saved_guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved_guides [$net getName] $guides
 }
 
-# Repair hold, then setup, with scan_enable free
+# Repair
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
-repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 2
-set_case_analysis 0 [get_ports scan_enable]
+if {$electrical_miss} {
+  repair_design
+}
+if {$setup_miss} {
+  repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 2
+}
+if {$hold_miss || $mode eq "func"} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+}
+hold_scan_enable
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+  if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Unroute the nets of every new, moved or resized cell
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -69,22 +129,45 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO $mode: [dict size $touched] nets to route again"
 
-# Route the changed nets around the finished wiring
+# Guide the changed nets
 # The other nets' wires count as usage, so the incremental route reports congestion that the
 # detailed router then resolves.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_REPORTS)/5_3_eco_${mode}_congestion.rpt
+
+# Give every other net its own guides back
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $touched $name] || ![dict exists $saved_guides $name]} continue
+  set guides [dict get $saved_guides $name]
+  set now {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend now [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {$now eq $guides} continue
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $made setIsJumper $jumper
+    $made setIsConnectedToTerm $to_term
+  }
+  incr restored
+}
+puts "ECO $mode: guides of $restored unchanged nets restored"
 global_connect
 
-# Route the changed nets
-detailed_route -output_drc $::env(FLOW_REPORTS)/5_3_eco_drc.rpt \
+# Route the changed nets around the finished wiring
+detailed_route -output_drc $::env(FLOW_REPORTS)/5_3_eco_${mode}_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 
 # Report and save
-extract_parasitics -ext_model_file $rules
-unset_case_analysis [get_ports scan_enable]
-puts "ECO: worst slack after (ss setup, ss hold, ff setup, ff hold): [worst_slacks]"
-set_case_analysis 0 [get_ports scan_enable]
+# Timing on the new wires is read by the next round's extraction and by the final report.
+check_antennas -report_file $::env(FLOW_REPORTS)/5_3_eco_${mode}_antennas.rpt
 report_design_area
-write_db $::env(FLOW_BUILD)/5_3_eco.odb
+write_db $::env(ECO_OUTPUT)

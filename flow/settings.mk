@@ -36,7 +36,7 @@ MAX_ROUTING_LAYER := M7
 # Clock tree
 # The macro lead is in ps, against the flops that each macro reads from and writes to.
 CLOCK_ROUTING_LAYERS := M5-M7
-MACRO_CLOCK_LEAD := 80
+MACRO_CLOCK_LEAD := 60
 SETUP_MARGIN := 5
 HOLD_MARGIN := 10
 
