@@ -41,15 +41,22 @@ if ! make gds final-report route-picture; then
   exit 1
 fi
 
-# Run the sign-off command on the whole design
-step signoff verdict build/signoff/full.log signoff run signoff/radar_detector.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full
+# Run the sign-off command on the whole design, in the background
+# The own checks that do not read its parasitics run beside it, one after another.
+verdict build/signoff/full.log signoff run signoff/radar_detector.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full \
+  > /dev/null 2>&1 &
+signoff_pid=$!
 
 # Run the project's own checks
-step layout make check-layout CHECK_DIR=build/signoff/layout
 step scan make scan-check
 step slvt make check-slvt SLVT_DB="$final_db"
 step xcheck make xcheck
 step views make views
+
+# Wait for the sign-off command, then check the layout on its parasitics
+step signoff wait "$signoff_pid"
+tail -40 build/signoff/full.log
+step layout make check-layout CHECK_DIR=build/signoff/layout
 
 echo "${passed} passed, ${failed} failed${names:+: ${names[*]}}"
 [ "$failed" -eq 0 ]
