@@ -98,6 +98,6 @@ to_ns = "window_end_ns"
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_reg_port.reg_rdata[4]"]
+from = ["u_reg_port.reg_rdata[30]"]
 to = ["scan_out"]
 reason = "scan_out is read only in mode shift, where the scan clock mux clocks the last flop of chain 4 from clk; in mode func the port is idle"
