@@ -41,7 +41,7 @@ export FLOW_HOME DESIGN_NAME PLATFORM FLOW_THREADS ASAP7_USE_VT DONT_USE_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PIN_ORDER_FILE
 export POWER_PIN_LAYER PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_REPORTS
-export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_ROUTE_ITERATIONS
+export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS
 
 # A stage reruns only when the digest of its inputs changes: the stamp is rewritten
 # only then, so dates from a checkout or a copy do not matter.
@@ -171,7 +171,7 @@ $(DETAIL_ROUTE_DB): $(FLOW_BUILD)/detail_route.digest $(GLOBAL_ROUTE_DB)
 ECO_FUNC_DB := $(FLOW_BUILD)/5_3_eco_func.odb
 
 $(FLOW_BUILD)/eco.digest: FORCE $(DETAIL_ROUTE_DB)
-	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/extract.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS)
+	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/extract.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS)
 
 # Each round reads the SPEF of its input, extracted in a session of its own
 $(ECO_DB): $(FLOW_BUILD)/eco.digest $(DETAIL_ROUTE_DB)
@@ -240,7 +240,8 @@ FINAL_PICTURE := $(FLOW_REPORTS)/6_final.png
 .PHONY: final-report
 final-report: $(FINAL_REPORT)
 
-$(FINAL_REPORT): $(FINAL_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/report.tcl flow/layout_image.py
+$(FINAL_REPORT): $(FINAL_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/extract.tcl flow/report.tcl flow/layout_image.py
+	$(call run_openroad,flow/extract.tcl,6_final_extract,EXTRACT_INPUT=$(FINAL_DB) EXTRACT_SPEF=$(FLOW_BUILD)/final.spef)
 	$(call run_openroad,flow/report.tcl,6_final_report_func,REPORT_STAGE=6_final TIMING_MODE=func)
 	$(call run_openroad,flow/report.tcl,6_final_report_shift,REPORT_STAGE=6_final TIMING_MODE=shift)
 	python3 flow/layout_image.py $(FLOW_BUILD)/final.def $(FINAL_PICTURE) \

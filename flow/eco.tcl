@@ -83,11 +83,14 @@ foreach net [$block getNets] {
 
 # Repair
 global_route -start_incremental
+# The changed nets are timed on estimates until they are routed, so the repair aims above zero:
+# in run 006 a round without a setup margin left four paths 6.6 ps short once routed.
 if {$electrical_miss} {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 if {$setup_miss} {
-  repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 2
+  repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 2 \
+    -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 if {$hold_miss || $mode eq "func"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2

@@ -15,9 +15,14 @@ set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
 
-# Extract the routed design, estimate the others
+# Read the routed design's extraction, estimate the others
+# The extraction is written by flow/extract.tcl in a session of its own. Extracting in this
+# session read 176 ps more setup slack and 30 to 50 ps less hold slack than the SPEF did on run
+# 005's routed database, where the SPEF agreed with the sign-off run.
 if {$stage eq "6_final"} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(FLOW_BUILD)/final.spef
+  }
   set parasitics "extracted parasitics"
 } else {
   estimate_parasitics -placement

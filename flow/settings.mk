@@ -44,6 +44,7 @@ HOLD_MARGIN := 10
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 ECO_HOLD_MARGIN := 5
+ECO_SETUP_MARGIN := 10
 # The ECO routes a few changed nets, so it stops sooner than the first route.
 ECO_ROUTE_ITERATIONS := 8
 
