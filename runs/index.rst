@@ -11,6 +11,7 @@ run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps
 003    7e70906     detailed placement            -3.1      -0.015       -12.7      0         -      21,649
 004    4d196c8     clock tree (three trials)     +5.1      0            +2.2       -         -      23,148
 005    a9ee9a8     detailed route, GDS           -19.6     -0.020       +9.1       0         7      23,354
+006    237f74c     ECO, GDS, whole sign-off      -6.6      -0.013       +5.0       0         0      22,983
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
 
-Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record.
+Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record. Run 006's setup and hold are the sign-off run's on the final database after the ECO (SPEF), and its DRC column counts the router's markers after the ECO; its cell area is the layout check's standard-cell area.

@@ -2,47 +2,43 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and is to be signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Final layout, cells by unit](runs/images/005-final.png)
+![Final layout, cells by unit](runs/images/006-final.png)
 
-The design is **not signed off**. It has been taken through the clock tree, routing and GDS once (run 005), and a whole `signoff` run on that layout reported every check but `routing`, `goals` and `record` before this landing. The open items are listed under Status and in `signoff/pending`.
+The design is **not signed off**. Run 006 took it from the floorplan through the ECO stage to GDS, and a whole `signoff` run on that layout completed: 23 checks passed, setup at SS (-6.6 ps on 4 endpoints) and clock-pin slew (one pin at TT) stay open, and three checks failed only because their pending rows of run 005 had nothing left under them. The open items are listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from the whole `signoff` run of run 005 at commit `a9ee9a8` (`build/signoff/full_A`). Layout figures are from run 005, whose flow files are those of commit `a9ee9a8`, and from the project's own checks on its final database with the sign-off run's extracted parasitics. Each figure names the run that made it. Runs are listed in `runs/index.rst`.
+Every figure below is from run 006: the flow files of commit `237f74c`, its whole `signoff` run (`build/signoff/full`, with the crossing entry of commit `9a97e5e`), and the project's own checks on its final database with that run's extracted parasitics. The current commit adds a setup margin to the ECO stage (`637ae23`), which run 006 did not have; see Status. Runs are listed in `runs/index.rst`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| ingress beats in the 90 us window | at least 5,529 | 5,530 | 005, bench `test=workload` |
-| dropped beats | 0 | 0 | 005, bench `test=workload` |
-| least idle array cycles in a batch | at least 1 | 324 | 005, bench `test=workload` |
-| bench runs, RTL | all pass | 10 of 10 | 005 |
-| bench runs, synthesized and final netlists from four starts | all pass | 20 of 20 items | 005 |
-| line and branch coverage | 90% each | 99.4%, 99.2% | 005 |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 005 |
-| synthesized cells | planned about 50,000, at most 150,000 | 137,580 | 005 |
-| utilization at the floorplan, final | 53%, at most 70% | 52.5%, 56.2% | 005 |
-| SLVT share of cells | at most 25% | 9.9% | 005 |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,187 to 3,188 flops, all flush | 005 |
-| core skew at SS | at most 80 ps | 104.8 ps | 005 (open) |
-| insertion delay at SS | at most 350 ps | 437.4 ps | 005 (open) |
-| hold buffers | under 10% of cell area | 4.9% (15,626 buffers) | 005 |
-| global route overflow | 0 | 0 (21.6% of resources) | 005 |
-| router markers | 0 | 7 (M4 spacing at stacked macros) | 005 (open) |
-| macro clock table | every macro path closed at both corners | one miss, -9.7 ps setup into a window memory at SS | 005 (open) |
-| LVS, equivalence, crossings, structure | clean | clean | 005 |
+| ingress beats in the 90 us window | at least 5,529 | 5,530 | 006, `goals` |
+| dropped beats | 0 | 0 | 006, `goals` |
+| least idle array cycles in a batch | at least 1 | 324 | 006, `goals` |
+| bench runs, RTL | all pass | 14 of 14 items | 006 |
+| bench runs, synthesized and final netlists from four starts | all pass | 20 of 20 items | 006 |
+| line and branch coverage | 90% each | 3 of 3 items passed; 99.4%, 99.2% in run 005 with the same RTL and bench | 006 |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 006 |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,580 | 006 |
+| utilization at the floorplan, final | 53%, at most 70% | 52.5%, 55.6% | 006 |
+| SLVT share of cells | at most 25% | 10.0% | 006 |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,187 to 3,188 flops, all flush | 006 |
+| core skew at SS | at most 80 ps | 98.1 ps | 006 (open) |
+| insertion delay at SS | at most 350 ps | 444.1 ps | 006 (open) |
+| hold buffers | under 10% of cell area | 4.9% (15,524 buffers) | 006 |
+| global route overflow | 0 | 0 (21.4% of resources) | 006 |
+| router markers | 0 | 0 | 006 |
+| setup, func, SS | 0 or better | -6.6 ps, 4 endpoints | 006 (open) |
+| hold, func and shift, SS, TT and FF | 0 or better | +5.0 ps | 006 |
+| max slew, capacitance, port buffers | within the limits, every port | all pass | 006 |
+| clock-pin slew at TT | at most 60 ps | 69.7 ps on 1 of 25,509 pins | 006 (open) |
+| static IR drop, VDD and VSS | at most 3% | 1.67%, 2.26% | 006 |
+| macro clock table | every macro path closed at both corners | two misses, -6.6 and -5.0 ps setup into two window memories at SS | 006 (open) |
+| LVS, DRC, equivalence, crossings, structure | clean | clean (DRC on 152 windows drawn at random; markers of rules that stock blocks break too are not judged by `signoff`) | 006 |
+| power at TT over the workload window | - | 158.1 mW | 006 |
 
-The whole `signoff` run of run 005 (commit `a9ee9a8`) passed `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `size`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `power`, `drc`, `lvs`, `corners` and `parasitics`, and found nothing to judge for `frozen`, `antenna` and `rebuilt`. It failed `slack`, `electrical` and `ir`, whose figures stand in `signoff/pending` with those below:
+The whole `signoff` run of run 006 passed `lock`, `size`, `structure`, `design`, `bench`, `placement`, `coverage`, `equiv`, `crossings`, `gatesim`, `rtl`, `mutants`, `parasitics`, `corners`, `lvs`, `drc`, `grid`, `power`, `exceptions`, `constrained`, `sdc`, `macros` and `goals`; found nothing to judge for `frozen`, `rebuilt`, `antenna`, `levels` and `faults`; and wrote 18 figures to `runs/signoff.csv` (`record`). `slack` and `clocks` are open with the items above. `electrical`, `ir` and `routing` failed only on their pending rows of run 005, under which nothing failed any more; those rows are removed. The run's excerpts are in `runs/006-eco-and-signoff.rst`.
 
-| check | result in run 005 | specification |
-|---|---|---|
-| setup, func, SS | -9.7 ps, 9 endpoints into one window memory | 0 or better |
-| hold, func, FF | -4.7 ps, one endpoint from `ingress_tvalid` | 0 or better |
-| hold, shift, SS/TT/FF | -466 / -353 / -287 ps, 250 register-port endpoints | 0 or better |
-| max slew | 132 pins at SS, worst 1.224 ns | 0.32 ns |
-| ports without a buffer | 56 | 0 |
-| static IR drop, VDD and VSS | 3.27%, 3.46% at the tree memory | 3% |
-
-`sdc`, `constrained`, `exceptions` and `macros` passed later in the same run, and `clocks` failed on clock-pin slew (67.7 ps at TT against 60 ps on 17 pins). At the landing the run was still in `routing`, with `goals` and `record` after it, so those three results on this layout are not known here. The router left 7 markers, so `routing` is expected to fail, and it stands in `signoff/pending`. The run was started with `--record`, so `runs/signoff.csv` does not exist until a run completes.
 ## Status
 
 Closed:
@@ -52,14 +48,15 @@ Closed:
 - Full RTL at 32 lanes. The testbench of ten runs passes on the RTL and, from three random starts and from all ones, on the synthesized and the final netlists. It meets the three locked workload goals, the coverage bars and the mutant bars.
 - RTL freeze is declared from commit `a9ee9a8` on (see below). CI runs coverage with the bench and mutants.
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, clock tree with the scheduled macro branch, global and detailed routing, ECO, fill, KLayout stream-out.
+- The ECO stage (run 006): a round per mode, `func` (slew, capacitance, setup, hold) and then `shift` (hold), each on a SPEF written by a session of its own. It legalizes only new and resized cells, unroutes only their nets, gives the other nets their guides back, and routes around the finished wiring (21.5 minutes for 258 nets, no marker left). A round with nothing to mend passes the database through.
+- Fixes of run 005, all confirmed by run 006's sign-off: the scan clock mux hung on the finished tree and a hold repair in mode `shift` (shift hold from -466 ps to +5 ps or better), a tie cell for each constant load and a buffer at every port (no slew, capacitance or port-buffer miss left), a gap between stacked macros (no router marker), and a grid of its own for the tree memory (static drop 1.67% and 2.26%, from 3.27% and 3.46%).
 - Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), and the checks of the hand-off views (`make views`).
 
 Open:
 
-- The ECO stage fails on the routed database: after hold repair the incremental global route stops on congestion, and the detailed route then reroutes every net and crashes (run 005). Until it is mended, `make signoff` stops at that stage, and run 005's final database was made from the routed database without the ECO.
-- Seven router markers between stacked macros. A 2.16 um gap between them is committed and not yet run.
-- Core skew of 104.8 ps and insertion delay of 437.4 ps at SS, against 80 and 350 ps. The tree builder balances the register tree against the 63 gated branches with delay buffers, and the clock port's driver takes 75 ps into the wire to the core's centre (run 004).
-- Shift-mode hold behind the scan clock mux, setup into one window memory, hold from `ingress_tvalid`, 132 slew misses, 56 ports without a buffer (the flow has no `buffer_ports` step yet), clock-pin slew on 17 pins, and static drop at the tree memory, as listed in `signoff/pending` with their causes (run 005).
+- Setup at SS in mode `func`: -6.6 ps on 4 endpoints, two of them address inputs of window memories (run 006). The ECO round had repaired setup to +5 ps on estimated wires. The current commit gives the ECO round a setup margin of 10 ps and slew and capacitance margins of 10%; that margin has not been judged by a sign-off run yet.
+- Clock-pin slew of 69.7 ps at TT on one pin, against 60 ps (run 006, 17 pins in run 005): a BUFx16f leaf drives 8 lane reset flops and 2 clock inverters over a long wire.
+- Core skew of 98.1 ps and insertion delay of 444.1 ps at SS, against 80 and 350 ps (run 006). The tree builder balances the register tree against the 63 gated branches with delay buffers, and run 004 measured about 75 ps from the clock port to the tree's root.
 - The netlist has 137,580 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
@@ -77,6 +74,9 @@ Known weaknesses:
 - Scan chain 4 ends on a register-port flop, so `scan_out[4]` crosses from `reg_clk` in mode `func`. The crossing is listed with its reason (the port is idle in that mode) and is not verified by `signoff`.
 - The hand-off Liberty models carry no derates and no minimum clock-to-output, because `write_timing_model` writes neither. One nominal SPEF serves every corner, because the kit's extraction rules hold one model.
 - Static IR drop is fed at every M9 strap, the default of `signoff`, and not at bump positions.
+- Parasitics extracted in the same OpenROAD session as the timing or the routing that follows misled the flow twice (run 006's record): 176 ps of setup and 30 to 50 ps of hold away from sign-off on one database, and millions of router markers in run 005's ECO. Every SPEF that the flow reads now comes from `flow/extract.tcl` in a session of its own; the cause inside OpenROAD was not isolated.
+- The ECO stage's guide restore had only two nets to restore in run 006, so it has seen little use. The ECO's detailed route reroutes neighbours of the changed nets too, so a round can leave small misses that only the next extraction shows.
+- A stage's digest holds the paths of its inputs, so a copy of `build/flow` under another name rebuilds from synthesis.
 
 ## Building
 
