@@ -12,6 +12,7 @@ run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps
 004    4d196c8     clock tree (three trials)     +5.1      0            +2.2       -         -      23,148
 005    a9ee9a8     detailed route, GDS           -19.6     -0.020       +9.1       0         7      23,354
 006    237f74c     ECO, GDS, whole sign-off      -6.6      -0.013       +5.0       0         0      22,983
+007    637ae23     ECO again, partial sign-off   -7.9      -0.008       +4.8       0         0      22,988
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
 
-Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record. Run 006's setup and hold are the sign-off run's on the final database after the ECO (SPEF), and its DRC column counts the router's markers after the ECO; its cell area is the layout check's standard-cell area.
+Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record. Run 006's setup and hold are the sign-off run's on the final database after the ECO (SPEF), and its DRC column counts the router's markers after the ECO; its cell area is the layout check's standard-cell area. Run 007 redid only the stages from the ECO on, and its figures are those of a partial sign-off run (see its record).

@@ -4,11 +4,11 @@
 
 ![Final layout, cells by unit](runs/images/006-final.png)
 
-The design is **not signed off**. Run 006 took it from the floorplan through the ECO stage to GDS, and a whole `signoff` run on that layout completed: 23 checks passed, setup at SS (-6.6 ps on 4 endpoints) and clock-pin slew (one pin at TT) stay open, and three checks failed only because their pending rows of run 005 had nothing left under them. The open items are listed under Status and in `signoff/pending`.
+The design is **not signed off**. Run 006 took it from the floorplan through the ECO stage to GDS, and a whole `signoff` run on that layout completed: 23 checks passed, setup at SS (-6.6 ps on 4 endpoints) and clock-pin slew (one pin at TT) stay open, and three checks failed only because their pending rows of run 005 had nothing left under them. Run 007 took run 006's routed database through the ECO stage of the current commit, which repairs to a setup margin: a partial `signoff` run on it (`slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`) left one setup miss of -7.9 ps. The open items are listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below is from run 006: the flow files of commit `237f74c`, its whole `signoff` run (`build/signoff/full`, with the crossing entry of commit `9a97e5e`), and the project's own checks on its final database with that run's extracted parasitics. The current commit adds a setup margin to the ECO stage (`637ae23`), which run 006 did not have; see Status. Runs are listed in `runs/index.rst`.
+The figures below are from run 006 unless a row names run 007: the flow files of commit `237f74c`, its whole `signoff` run (`build/signoff/full`, with the crossing entry of commit `9a97e5e`), and the project's own checks on its final database with that run's extracted parasitics. The current commit adds a setup margin to the ECO stage (`637ae23`), which run 006 did not have. `make` builds run 007's database from it; the rows marked 007 below are from run 007's partial `signoff` run (`build/signoff/run007`) and its own checks. Runs are listed in `runs/index.rst`.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -29,11 +29,13 @@ Every figure below is from run 006: the flow files of commit `237f74c`, its whol
 | global route overflow | 0 | 0 (21.4% of resources) | 006 |
 | router markers | 0 | 0 | 006 |
 | setup, func, SS | 0 or better | -6.6 ps, 4 endpoints | 006 (open) |
+| setup, func, SS, current flow | 0 or better | -7.9 ps, 1 endpoint | 007 (open) |
 | hold, func and shift, SS, TT and FF | 0 or better | +5.0 ps | 006 |
 | max slew, capacitance, port buffers | within the limits, every port | all pass | 006 |
 | clock-pin slew at TT | at most 60 ps | 69.7 ps on 1 of 25,509 pins | 006 (open) |
 | static IR drop, VDD and VSS | at most 3% | 1.67%, 2.26% | 006 |
 | macro clock table | every macro path closed at both corners | two misses, -6.6 and -5.0 ps setup into two window memories at SS | 006 (open) |
+| macro clock table, current flow | every macro path closed at both corners | one miss, -7.9 ps setup into a window memory at SS | 007 (open) |
 | LVS, DRC, equivalence, crossings, structure | clean | clean (DRC on 152 windows drawn at random; markers of rules that stock blocks break too are not judged by `signoff`) | 006 |
 | power at TT over the workload window | - | 158.1 mW | 006 |
 
@@ -54,7 +56,7 @@ Closed:
 
 Open:
 
-- Setup at SS in mode `func`: -6.6 ps on 4 endpoints, two of them address inputs of window memories (run 006). The ECO round had repaired setup to +5 ps on estimated wires. The current commit gives the ECO round a setup margin of 10 ps and slew and capacitance margins of 10%; that margin has not been judged by a sign-off run yet.
+- Setup at SS in mode `func`: -7.9 ps on 1 endpoint, the address input `addr_in[2]` of the window memory `u_array.g_window[1]` (run 007; run 006 had -6.6 ps on 4 endpoints). The ECO round of the current commit repaired it to its 10 ps margin on estimated wires, and the routed path came out 18 ps longer. The memory's branch clocks it at 302 ps, 44 ps before the earliest flop, so its inputs have the least time: a later clock for that memory is the fix to try.
 - Clock-pin slew of 69.7 ps at TT on one pin, against 60 ps (run 006, 17 pins in run 005): a BUFx16f leaf drives 8 lane reset flops and 2 clock inverters over a long wire.
 - Core skew of 98.1 ps and insertion delay of 444.1 ps at SS, against 80 and 350 ps (run 006). The tree builder balances the register tree against the 63 gated branches with delay buffers, and run 004 measured about 75 ps from the clock port to the tree's root.
 - The netlist has 137,580 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
@@ -85,7 +87,7 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, flow through global placement with its checks, `signoff --early` on the placed database |
-| `make signoff` | the whole flow to GDS from a clean checkout, `signoff` on the whole design, and every own check and view below (hours) |
+| `make signoff` | the whole flow to GDS from a clean checkout, `signoff` on the whole design with the own checks that need no sign-off parasitics beside it, then the layout checks on its parasitics (hours; `SIGNOFF_FLAGS=--record` records the figures) |
 | `make cases` | regenerates `tests/cases/` from `tests/generate_cases.py` |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` |
 | `make final-report`, `make route-picture` | timing of the final database in both modes at SS and FF on extracted parasitics, and pictures of the layout |
