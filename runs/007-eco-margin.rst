@@ -40,7 +40,11 @@ The margin closed three of run 006's four misses, and the worst path, from ``u_a
          fail setup/func/SS: -0.007893 ns (at least 0), u_array.u_scheduler.next_position[1]$_SDFFE_PP0P_/QN
               to u_array.g_window[1].u_window_ram.u_ram/addr_in[2]; 1 of 52650 endpoints miss, by 0.007893 ns in all
 
-``clocks`` and ``routing`` had not reported when this record was written.
+   OPEN  clocks       11 of 13 items passed, 3128 s
+         fail slew/func/TT: 69.731 ps (at most 60), u_array.g_lane[9].u_lane.reset_local_q$_DFF_P_/CLK; 1 of 25509 pins over
+         fail slew/shift/TT: the same pin
+
+``routing`` had not reported when this record was written.
 
 Hold in the run's reports: +4.8 ps at FF and +11.3 ps at SS, in both modes.
 
@@ -56,4 +60,12 @@ Hold in the run's reports: +4.8 ps at FF and +11.3 ps at SS, in both modes.
    clock_skew: insertion delay 444.1 ps (at most 350 ps) FAIL
    macro_clock_table: u_array.g_window[1].u_window_ram.u_ram  func ss clk 302.0  -7.9  117.3  344.9  208.7  FAIL negative setup in slack
 
-The macro clock table in ``doc/macro_clocks.rst`` is this run's. The scan, SLVT, four-state and view checks were not run again on this database when this record was written.
+The macro clock table in ``doc/macro_clocks.rst`` is this run's. ``make check-slvt`` and ``make scan-check`` on the same database:
+
+.. code-block:: text
+
+   slvt_share: 15732 of 157446 cells are SLVT, 10.0% (limit 25%)
+   scan_chains: PASS 8 chains, lengths 3187 to 3188, 25501 scan flops
+   scan_check: PASS
+
+The four-state and view checks were not run again on this database.
