@@ -66,6 +66,7 @@ The macro clock table in ``doc/macro_clocks.rst`` is this run's. ``make check-sl
 
    slvt_share: 15732 of 157446 cells are SLVT, 10.0% (limit 25%)
    scan_chains: PASS 8 chains, lengths 3187 to 3188, 25501 scan flops
+   scan_shift: PASS 8 chains shifted 3316 bits each
    scan_check: PASS
 
 The four-state and view checks were not run again on this database.
