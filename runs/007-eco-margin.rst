@@ -44,7 +44,8 @@ The margin closed three of run 006's four misses, and the worst path, from ``u_a
          fail slew/func/TT: 69.731 ps (at most 60), u_array.g_lane[9].u_lane.reset_local_q$_DFF_P_/CLK; 1 of 25509 pins over
          fail slew/shift/TT: the same pin
 
-``routing`` had not reported when this record was written.
+   PASS  routing      5 of 5 items passed, 3514 s
+   SIGNOFF PARTIAL radar_detector (not signed off): 4 passed; open: slack, clocks
 
 Hold in the run's reports: +4.8 ps at FF and +11.3 ps at SS, in both modes.
 

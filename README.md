@@ -4,7 +4,7 @@
 
 ![Final layout, cells by unit](runs/images/006-final.png)
 
-The design is **not signed off**. Run 006 took it from the floorplan through the ECO stage to GDS, and a whole `signoff` run on that layout completed: 23 checks passed, setup at SS (-6.6 ps on 4 endpoints) and clock-pin slew (one pin at TT) stay open, and three checks failed only because their pending rows of run 005 had nothing left under them. Run 007 took run 006's routed database through the ECO stage of the current commit, which repairs to a setup margin: a partial `signoff` run on it (`slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`) left one setup miss of -7.9 ps. The open items are listed under Status and in `signoff/pending`.
+The design is **not signed off**. Run 006 took it from the floorplan through the ECO stage to GDS, and a whole `signoff` run on that layout completed: 23 checks passed, setup at SS (-6.6 ps on 4 endpoints) and clock-pin slew (one pin at TT) stay open, and three checks failed only because their pending rows of run 005 had nothing left under them. Run 007 took run 006's routed database through the ECO stage of the current commit, which repairs to a setup margin: a partial `signoff` run on it (`slack`, `electrical`, `clocks`, `routing`, `lvs`, `drc`) passed `electrical`, `routing`, `lvs` and `drc`, and left one setup miss of -7.9 ps and the clock-pin slew of one pin. The open items are listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Open:
 - Setup at SS in mode `func`: -7.9 ps on 1 endpoint, the address input `addr_in[2]` of the window memory `u_array.g_window[1]` (run 007; run 006 had -6.6 ps on 4 endpoints). The ECO round of the current commit repaired it to its 10 ps margin on estimated wires, and the routed path came out 18 ps longer. The memory's branch clocks it at 302 ps, 44 ps before the earliest flop, so its inputs have the least time: a later clock for that memory is the fix to try.
 - Clock-pin slew of 69.7 ps at TT on one pin, against 60 ps (run 006, 17 pins in run 005): a BUFx16f leaf drives 8 lane reset flops and 2 clock inverters over a long wire.
 - Core skew of 98.1 ps and insertion delay of 444.1 ps at SS, against 80 and 350 ps (run 006). The tree builder balances the register tree against the 63 gated branches with delay buffers, and run 004 measured about 75 ps from the clock port to the tree's root.
-- `make signoff` has not run uninterrupted at the current commit. In run 006 its last step, `make check-layout`, was stopped because a later commit had changed the ECO's inputs, and the layout checks were run by hand on the saved database; run 007 ran the steps one by one, with a partial `signoff` run. Run 007's `routing` check had not reported at this landing.
+- `make signoff` has not run uninterrupted at the current commit. In run 006 its last step, `make check-layout`, was stopped because a later commit had changed the ECO's inputs, and the layout checks were run by hand on the saved database; run 007 ran the steps one by one, with a partial `signoff` run.
 - The netlist has 137,580 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
