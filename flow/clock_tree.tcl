@@ -53,7 +53,8 @@ proc drive_group {name master items} {
   set width [[$buffer getMaster] getWidth]
   $buffer setLocation [expr {int($x * $units) - $width / 2}] [expr {int($y * $units)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes its own name: a net named like its driver appears twice in the Verilog netlist
+  set net [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_tree_]]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach item $items {

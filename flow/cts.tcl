@@ -44,7 +44,7 @@ build_clock_tree clk
 # rule leaves markers that the router cannot clear (run 008: 105 on M5). The spacing alone is doubled.
 create_ndr -name clock_trunk -spacing {M5:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clkbuf_(root|centre|quadrant_[0-9_]+|region_[0-9_]+)$} [$net getName]]} {
+  if {[regexp {^clknet_tree_(root|centre|quadrant_[0-9_]+|region_[0-9_]+)$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
