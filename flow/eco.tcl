@@ -126,13 +126,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO $mode: [dict size $touched] nets to route again"
+puts "ECO $mode: [dict size $touched] nets changed"
 
 # Guide the changed nets
 # The other nets' wires count as usage, so the incremental route reports congestion that the
@@ -165,7 +159,29 @@ foreach net [$block getNets] {
 puts "ECO $mode: guides of $restored unchanged nets restored"
 global_connect
 
-# Route the changed nets around the finished wiring
+# Unroute every signal net and route all of them again along their guides
+# Routing only the changed nets around the finished wiring stopped with DRT-1231 (run 008: a pin
+# of an unchanged flop had no access point left), which ends the session.
+# A net with pins on two or more cells and no guides would be left open.
+set unrouted 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+if {[llength $unguided]} {
+  error "ECO $mode: [llength $unguided] nets have no guides, for example [lrange $unguided 0 4]"
+}
+puts "ECO $mode: $unrouted nets unrouted, to be routed again"
+
+# Route every net
 detailed_route -output_drc $::env(FLOW_REPORTS)/5_3_eco_${mode}_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 

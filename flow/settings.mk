@@ -48,8 +48,8 @@ ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 ECO_HOLD_MARGIN := 5
 ECO_SETUP_MARGIN := 10
-# The ECO routes a few changed nets, so it stops sooner than the first route.
-ECO_ROUTE_ITERATIONS := 8
+# The ECO routes every net again along its guides, so it takes the first route's limit.
+ECO_ROUTE_ITERATIONS := 64
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
