@@ -308,7 +308,7 @@ leaves to flip-flops                40 ps       28 flip-flops within 40 um
 total                               350 ps
 ==================================  ==========  ==========================================
 
-The macros are clocked from their own buffers, hung on the tree where they lead the mean arrival at the flip-flops they read from and write to by 60 ps. The window memories lead by 20 ps only, because their address comes from the scheduler in the same cycle across the pin channel. The register-port flip-flops behind the scan clock mux get a tree of their own, and in mode ``shift`` the mux's scan input is hung where those flip-flops land with the rest.
+The macros are clocked from their own buffers, hung on the tree where they lead the mean arrival at the flip-flops they read from and write to by 100 ps (the tree memory by 90 ps), since hold into the macros binds at FF. The window memories lead by 20 ps only, because their address comes from the scheduler in the same cycle across the pin channel. The register-port flip-flops behind the scan clock mux get a tree of their own, and in mode ``shift`` the mux's scan input is hung where those flip-flops land with the rest.
 
 Power grid
 ----------

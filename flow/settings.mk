@@ -35,11 +35,16 @@ MAX_ROUTING_LAYER := M7
 
 # Clock tree
 # The macro lead is in ps, against the flops that each macro reads from and writes to.
+# Derived from the macro clock table of run 008 (leads 60 and 20, routed database, SPEF):
+# - Delay lines, capture banks, reference and descriptor memories: hold into the macro binds at
+#   FF (-13.6 to 35.9 ps) while setup into it has 190 ps or more at SS and the output paths
+#   184 ps or more of hold, so their clock comes 40 ps earlier (lead 100).
+# - Window memories: setup into the address binds at SS (+49.4 to +75.9 ps); the lead stays 20.
+# - Tree memory: setup in +83.1 at SS and hold in +21.5 at FF; 30 ps earlier balances them
+#   (lead 90).
 CLOCK_ROUTING_LAYERS := M5-M7
-MACRO_CLOCK_LEAD := 60
-# The window memories take their address from the scheduler in the same cycle, across the
-# channel, so their clock comes 40 ps later than the other macros'.
-MACRO_CLOCK_LEADS := u_array.g_window* 20
+MACRO_CLOCK_LEAD := 100
+MACRO_CLOCK_LEADS := u_array.g_window* 20 u_classifier.u_walker.u_tree_ram* 90
 SETUP_MARGIN := 5
 HOLD_MARGIN := 10
 
