@@ -5,6 +5,9 @@
 # cannot be read over the func SDC in one session. The round reads ECO_INPUT and writes
 # ECO_OUTPUT, and passes the database through unchanged when nothing is to be mended.
 
+# Sign-off times hold at TT too, where input ports and short paths can miss that pass at SS and FF
+# (run 008: scan_in[3] to u_reg_port.state[1] in mode shift, -9.0 ps at TT only).
+set ::flow_corners {ss SS tt TT ff FF}
 source flow/platform.tcl
 set mode $::env(ECO_MODE)
 set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
@@ -20,7 +23,7 @@ set block [ord::get_db_block]
 # Worst slacks on the extracted parasitics of ECO_SPEF, in ps, with scan_enable free in mode func
 proc eco_state {} {
   set found {}
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
       lappend found [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
@@ -40,15 +43,15 @@ proc hold_scan_enable {} {
   }
 }
 
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 free_scan_enable
 set before [eco_state]
-puts "ECO $mode: before (ss setup, ss hold, ff setup, ff hold, slew misses, capacitance misses): $before"
-lassign $before ss_setup ss_hold ff_setup ff_hold slew_misses cap_misses
-set setup_miss [expr {min($ss_setup, $ff_setup) < 0}]
-set hold_miss [expr {min($ss_hold, $ff_hold) < 0}]
+puts "ECO $mode: before (ss setup, ss hold, tt setup, tt hold, ff setup, ff hold, slew misses, capacitance misses): $before"
+lassign $before ss_setup ss_hold tt_setup tt_hold ff_setup ff_hold slew_misses cap_misses
+set setup_miss [expr {min($ss_setup, $tt_setup, $ff_setup) < 0}]
+set hold_miss [expr {min($ss_hold, $tt_hold, $ff_hold) < 0}]
 set electrical_miss [expr {$slew_misses + $cap_misses > 0}]
 if {$mode eq "shift"} {
   set setup_miss 0

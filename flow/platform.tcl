@@ -22,9 +22,13 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 # Read Liberty at the slow and the fast corner
-# The fakerams have one typical view, which serves both corners.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# The fakerams have one typical view, which serves every corner. A script that also times the
+# typical corner, as sign-off does, sets ::flow_corners before it sources this file.
+if {![info exists ::flow_corners]} {
+  set ::flow_corners {ss SS ff FF}
+}
+define_corners {*}[dict keys $::flow_corners]
+foreach {corner tag} $::flow_corners {
   foreach vt $::env(ASAP7_USE_VT) {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
