@@ -52,12 +52,12 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# $(1): stage script, $(2): log name, $(3): settings for this run only
+# $(1): stage script, $(2): log name, $(3): settings for this run only, $(4): threads if not FLOW_THREADS
 define run_openroad
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@echo "openroad $(1) $(3)"
 	@start=$$(date +%s); \
-	$(3) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_LOGS)/$(2).log $(1) > /dev/null \
+	$(3) FLOW_THREADS=$(or $(4),$(FLOW_THREADS)) $(OPENROAD) -no_init -no_splash -threads $(or $(4),$(FLOW_THREADS)) -exit -log $(FLOW_LOGS)/$(2).log $(1) > /dev/null \
 		|| { grep -E '^\[(ERROR|WARNING)|^Error' $(FLOW_LOGS)/$(2).log | tail -20; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
 endef
@@ -162,23 +162,23 @@ $(GLOBAL_ROUTE_DB): $(FLOW_BUILD)/global_route.digest $(CTS_DB)
 	$(call run_openroad,flow/global_route.tcl,5_1_global_route)
 
 $(FLOW_BUILD)/detail_route.digest: FORCE $(GLOBAL_ROUTE_DB)
-	$(call digest,$(GLOBAL_ROUTE_DB) flow/platform.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
+	$(call digest,$(GLOBAL_ROUTE_DB) flow/platform.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS) ROUTE_THREADS)
 
 $(DETAIL_ROUTE_DB): $(FLOW_BUILD)/detail_route.digest $(GLOBAL_ROUTE_DB)
-	$(call run_openroad,flow/detail_route.tcl,5_2_detail_route)
+	$(call run_openroad,flow/detail_route.tcl,5_2_detail_route,,$(ROUTE_THREADS))
 
 # Two rounds, a session each: func (slew, capacitance, setup, hold), then shift (hold)
 ECO_FUNC_DB := $(FLOW_BUILD)/5_3_eco_func.odb
 
 $(FLOW_BUILD)/eco.digest: FORCE $(DETAIL_ROUTE_DB)
-	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/extract.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS)
+	$(call digest,$(DETAIL_ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/platform.tcl flow/extract.tcl flow/eco.tcl,$(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS ROUTE_THREADS)
 
 # Each round reads the SPEF of its input, extracted in a session of its own
 $(ECO_DB): $(FLOW_BUILD)/eco.digest $(DETAIL_ROUTE_DB)
 	$(call run_openroad,flow/extract.tcl,5_3_extract_route,EXTRACT_INPUT=$(DETAIL_ROUTE_DB) EXTRACT_SPEF=$(FLOW_BUILD)/5_2_detail_route.spef)
-	$(call run_openroad,flow/eco.tcl,5_3_eco_func,ECO_MODE=func ECO_INPUT=$(DETAIL_ROUTE_DB) ECO_SPEF=$(FLOW_BUILD)/5_2_detail_route.spef ECO_OUTPUT=$(ECO_FUNC_DB))
+	$(call run_openroad,flow/eco.tcl,5_3_eco_func,ECO_MODE=func ECO_INPUT=$(DETAIL_ROUTE_DB) ECO_SPEF=$(FLOW_BUILD)/5_2_detail_route.spef ECO_OUTPUT=$(ECO_FUNC_DB),$(ROUTE_THREADS))
 	$(call run_openroad,flow/extract.tcl,5_3_extract_func,EXTRACT_INPUT=$(ECO_FUNC_DB) EXTRACT_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef)
-	$(call run_openroad,flow/eco.tcl,5_3_eco_shift,ECO_MODE=shift ECO_INPUT=$(ECO_FUNC_DB) ECO_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef ECO_OUTPUT=$(ECO_DB))
+	$(call run_openroad,flow/eco.tcl,5_3_eco_shift,ECO_MODE=shift ECO_INPUT=$(ECO_FUNC_DB) ECO_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef ECO_OUTPUT=$(ECO_DB),$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/final.digest: FORCE $(ECO_DB)
 	$(call digest,$(ECO_DB) flow/platform.tcl flow/final.tcl,DESIGN_NAME ASAP7_USE_VT)

@@ -5,7 +5,10 @@ DESIGN_NAME := radar_detector
 PLATFORM := asap7
 
 # Run
+# The detailed route and the ECO rounds run alone on the machine's 15 cores; the other stages
+# take 8 threads, so that two runs can share the machine.
 FLOW_THREADS := 8
+ROUTE_THREADS := 14
 
 # Synthesis
 SYNTH_CORNER := WC
