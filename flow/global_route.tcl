@@ -29,7 +29,12 @@ set_case_analysis 0 [get_ports scan_enable]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/5_1_congestion_repair.rpt
+# The incremental route can end with overflow where a fresh route of the same placement has
+# none (run 009: GRT-0116 after 737 hold buffers, while a fresh route of the saved database read
+# 19.44% usage and no overflow). The repaired placement is routed again from scratch, and that
+# route must end without overflow.
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $::env(FLOW_REPORTS)/5_1_congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
 
