@@ -52,6 +52,14 @@ puts "ECO $mode: before (ss setup, ss hold, tt setup, tt hold, ff setup, ff hold
 lassign $before ss_setup ss_hold tt_setup tt_hold ff_setup ff_hold slew_misses cap_misses
 set setup_miss [expr {min($ss_setup, $tt_setup, $ff_setup) < 0}]
 set hold_miss [expr {min($ss_hold, $tt_hold, $ff_hold) < 0}]
+# The shift round repairs hold to a margin of its own, and starts when a corner lies below it.
+# Run 009's shift round read +2.5 ps at TT on the flow's SPEF and passed the database through,
+# where sign-off's parasitics read -3.0 ps (scan_in[3] to u_reg_port.state[1]/SI).
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$mode eq "shift"} {
+  set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+  set hold_miss [expr {min($ss_hold, $tt_hold, $ff_hold) < $hold_margin}]
+}
 set electrical_miss [expr {$slew_misses + $cap_misses > 0}]
 if {$mode eq "shift"} {
   set setup_miss 0
@@ -96,7 +104,7 @@ if {$setup_miss} {
     -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 if {$hold_miss || $mode eq "func"} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 2
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 }
 hold_scan_enable
 

@@ -55,6 +55,9 @@ HOLD_MARGIN := 10
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
 ECO_HOLD_MARGIN := 5
+# The flow's SPEF read shift hold up to 5.5 ps better than sign-off's parasitics (run 009, at TT),
+# so the shift round repairs hold to 10 ps.
+ECO_SHIFT_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 10
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
