@@ -94,10 +94,12 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# Scan chain 4 ends on a register-port flop, which reg_clk clocks in mode func
+# Scan chains 1 to 4 end on register-port flops, which reg_clk clocks in mode func. The chains
+# are stitched by location in the placement stage, so their last flops follow the floorplan
+# (run 009, make scan-check: chains.txt).
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_reg_port.reg_rdata[30]"]
+from = ["reg_reset_pipeline[0]", "u_reg_port.core_address[5]", "u_reg_port.reg_rdata[11]", "u_reg_port.reg_rdata[29]"]
 to = ["scan_out"]
-reason = "scan_out is read only in mode shift, where the scan clock mux clocks the last flop of chain 4 from clk; in mode func the port is idle"
+reason = "scan_out is read only in mode shift, where the scan clock mux clocks the last flops of chains 1 to 4 from clk; in mode func the ports are idle"
