@@ -1,9 +1,9 @@
 Radar detector integration notes
 ================================
 
-``radar_detector`` is a flat ASAP7 hard block of 373.68 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
+``radar_detector`` is a flat ASAP7 hard block of 375.84 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
-Every figure below names the run that measured it. Runs 006 and 007 are described in ``runs/``. Run 007 took run 006's routed layout through the ECO stage again, so both share the floorplan and the clock tree. The release run will replace these figures. Note that run 007's layout predates the RTL changes for review findings R12 and R13 (``doc/design_review.rst``), so its views do not hold them yet.
+Every figure below names the run that measured it. Run 009 (``runs/009-closure.rst``) built the layout with the RTL of review findings R12 to R14 (``doc/design_review.rst``) and the project's own clock tree, and its whole sign-off run gives the timing, power and drop figures. Figures that name runs 006 and 007 describe the earlier floorplan and were not measured again. The release run will replace these figures.
 
 Placement
 ---------
@@ -11,11 +11,11 @@ Placement
 =======================  =============================================  ===
 item                     value                                          run
 =======================  =============================================  ===
-outline                  373.68 x 190.08 um (71,029 um2)                006
-core rows                369.36 x 185.76 um, 2.16 um inside every edge  006
-utilization of the core  55.6%                                          007
-SRAM macros              19, in one band along the north edge           006
-signal routing           M2 to M7, no wire above M7                     007
+outline                  375.84 x 190.08 um (71,440 um2)                009
+core rows                371.52 x 185.76 um, 2.16 um inside every edge  009
+utilization of the core  54.8%                                                           009
+SRAM macros              19, in one band along the north edge           009
+signal routing           M2 to M7, no wire above M7                     009
 =======================  =============================================  ===
 
 Place the block's origin on the 0.048 um grid of the M4 and M5 tracks, so that its pins lie on the top level's tracks. The abstract of run 007 was checked in R0 in a generated top level: with the origin at (20.016, 20.016) um, on that grid, the router found an access point on all 435 signal pins, and with the origin at (20, 20) um it found none (DRT-0073). Other orientations have not been checked.
@@ -28,7 +28,7 @@ Pins
 =====  =====  ====  ================  ============  ====================
 edge   layer  pins  centres (um)      pitch (um)    pin shape (um)
 =====  =====  ====  ================  ============  ====================
-south  M5     332   1.980 to 371.676  0.91 to 1.39  0.024 wide, 0.4 deep
+south  M5     332   1.980 to 373.836  0.91 to 1.49  0.024 wide, 0.4 deep
 west   M4     103   3.180 to 98.748   0.91 to 0.96  0.4 deep, 0.024 wide
 =====  =====  ====  ================  ============  ====================
 
@@ -45,7 +45,7 @@ west   0 to 84     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg
 west   85 to 102   ``scan_mode``, ``scan_enable``, ``scan_in[0..7]``, ``scan_out[0..7]``
 =====  ==========  ========================================
 
-The clock enters at the middle of the south edge. ``clk`` lies at 186.348 um and ``rst_n`` at 187.356 um, with the middle of the edge at 186.840 um. The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
+The clock enters at the middle of the south edge. ``clk`` lies at 187.404 um and ``rst_n`` at 188.412 um, with the middle of the edge at 187.920 um (run 009's floorplan). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
 
 Power
 -----
@@ -55,12 +55,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9. The pin
 ====================================  ===============  =====  ===
 figure                                value            limit  run
 ====================================  ===============  =====  ===
-static drop on VDD                    1.67% (11.7 mV)  3%     006
-static drop on VSS                    2.26% (15.8 mV)  3%     006
-power at TT over the workload window  158.1 mW         -      006
+static drop, worse rail               2.26% (15.8 mV)                           3%     009
+power at TT over the workload window  155.1 mW                  -      009
 ====================================  ===============  =====  ===
 
-Both drops are worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. The power splits into 103.3 mW internal, 25.3 mW switching and 2.7 mW leakage, or by group into 80.5 mW for the macros, 34.6 mW sequential, 23.9 mW combinational and 19.1 mW for the clock tree.
+In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 009's power splits into 101.6 mW internal, 24.0 mW switching and 2.7 mW leakage, or by group into 80.5 mW for the macros, 34.6 mW sequential, {{combinational_power_mw:1}} mW combinational and {{clock_power_mw:1}} mW for the clock tree.
 
 Clocks and port timing
 ----------------------
@@ -98,22 +97,19 @@ The resets carry no budget. They assert asynchronously and release through a res
 
 To meet the budgets, the top level must clock the registers that exchange data with the block as late as the block clocks its own. The mean arrival below is therefore the delay that your tree must leave between the ``clk`` pin's edge and the edge at those registers. It differs by corner, so balance the tree at SS and check hold at FF. The Liberty models give ``clk`` and ``reg_clk`` a minimum and a maximum clock tree path for a tree builder.
 
-========================================================  =================  ========  =================  ===
-figure                                                    SS                 TT        FF                 run
-========================================================  =================  ========  =================  ===
-mean arrival at the registers, clk, mode func             368.1 ps           273.8 ps  222.0 ps           007
-mean arrival at the registers, clk, mode shift            368.0 ps           273.7 ps  221.9 ps           007
-mean arrival at the registers, reg_clk, mode func         143.4 ps           100.1 ps  76.2 ps            007
-largest offset of a port register from the mean, clk      46.3 ps            32.0 ps   23.7 ps            007
-largest offset of a port register from the mean, reg_clk  2.2 ps             2.2 ps    2.3 ps             007
-flop clock latency, clk                                   346.0 to 444.1 ps  -         -                  007
-skew over the flops, clk (at most 80 ps)                  98.1 ps            -         -                  007
-insertion delay, clk (at most 350 ps)                     444.1 ps           -         -                  007
-clock arrival at the SRAM macros                          273.5 to 475.4 ps  -         173.2 to 327.0 ps  007
-clock-pin slew (at most 60 ps at TT)                      -                  69.7 ps   -                  007
-========================================================  =================  ========  =================  ===
+========================================================  =======================  =====================  =======================  ===
+figure                                                    SS                       TT                     FF                       run
+========================================================  =======================  =====================  =======================  ===
+mean arrival at the registers, clk, mode func             305.6 ps                                                239.7 ps                                              202.2 ps                                                009
+mean arrival at the registers, clk, mode shift            305.6 ps                                                 239.6 ps                                               202.1 ps                                                 009
+mean arrival at the registers, reg_clk, mode func         126.0 ps                                                    88.8 ps                                                   68.1 ps                                                     009
+largest offset of a port register from the mean           30.3 ps (worst corner)                   -                      -                        009
+skew over the flops, clk (at most 80 ps)                  63.6 ps                              -                      -                        009
+insertion delay, clk (at most 350 ps)                     360.5 ps                                  -                      -                        009
+clock-pin slew (at most 60 ps at TT)                      -                        47.0 ps                              -                        009
+========================================================  =======================  =====================  =======================  ===
 
-The mean arrivals and port-register offsets are from run 007's sign-off run (check ``clocks``), the flop latency, skew and insertion delay from ``make check-layout`` on its database, and the macro arrivals from its macro clock table (``doc/macro_clocks.rst``). Skew, insertion delay and clock-pin slew miss their limits and are listed in ``signoff/pending``. The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked about 60 ps ahead of the flops they exchange data with, on a branch of their own.
+The mean arrivals, the port-register offset and the clock-pin slew are from run 009's sign-off run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``).
 
 Register port
 -------------
@@ -165,19 +161,19 @@ The block has eight scan chains, stitched in the layout flow. Hold ``scan_mode``
 =====  ==============  ===============  =====  ====================
 chain  input           output           flops  output against input
 =====  ==============  ===============  =====  ====================
-0      ``scan_in[0]``  ``scan_out[0]``  3,187  inverted
-1      ``scan_in[1]``  ``scan_out[1]``  3,188  true
-2      ``scan_in[2]``  ``scan_out[2]``  3,187  inverted
-3      ``scan_in[3]``  ``scan_out[3]``  3,188  true
-4      ``scan_in[4]``  ``scan_out[4]``  3,188  true
-5      ``scan_in[5]``  ``scan_out[5]``  3,187  inverted
-6      ``scan_in[6]``  ``scan_out[6]``  3,188  true
-7      ``scan_in[7]``  ``scan_out[7]``  3,188  true
+0      ``scan_in[0]``  ``scan_out[0]``  3,201  inverted
+1      ``scan_in[1]``  ``scan_out[1]``  3,201  inverted
+2      ``scan_in[2]``  ``scan_out[2]``  3,201  inverted
+3      ``scan_in[3]``  ``scan_out[3]``  3,202  true
+4      ``scan_in[4]``  ``scan_out[4]``  3,201  inverted
+5      ``scan_in[5]``  ``scan_out[5]``  3,201  inverted
+6      ``scan_in[6]``  ``scan_out[6]``  3,201  inverted
+7      ``scan_in[7]``  ``scan_out[7]``  3,202  true
 =====  ==============  ===============  =====  ====================
 
-Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 007's database, whose shift simulation flushed 3,316 bits through each chain without a mismatch. That simulation has no delays. Run 007's sign-off run timed mode ``shift`` with a setup slack of 3.6 ns at SS and a hold slack of +4.8 ps at FF.
+Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 009's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Run 009's sign-off run timed mode ``shift`` with a setup slack of +3376.5 ps at SS and hold slacks of +16.4, +8.1 and +6.3 ps at SS, TT and FF.
 
-Chain 4 starts and ends on register-port flops (``u_reg_port.reg_rdata[23]`` and ``u_reg_port.reg_rdata[30]``), which ``reg_clk`` clocks in mode ``func``. ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the last ``[[crossing]]``) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out[4]`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
+The chains are stitched by location, and chains 1 to 4 end on register-port flops (``reg_reset_pipeline[0]``, ``u_reg_port.core_address[5]``, ``u_reg_port.reg_rdata[11]`` and ``u_reg_port.reg_rdata[29]``), which ``reg_clk`` clocks in mode ``func``. ``scan_out[1]`` to ``scan_out[4]`` therefore cross from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the last ``[[crossing]]``) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out[1]`` to ``scan_out[4]`` in mission mode, and time them at the top level as asynchronous outputs in mode ``func``.
 
 Hand-off views
 --------------

@@ -6,96 +6,118 @@ Release 1.0
 
 Release 1.0 of ``radar_detector`` is the block at the commit of its release run, signed off by ``signoff run signoff/radar_detector.toml --release`` on the layout that ``make signoff`` builds from that commit. It goes to chip integration with the views listed in ``doc/views_manifest.rst`` and with the integration notes (``doc/integration.rst``).
 
-The release run has not been made. Each table below gives today's status from run 007, which is not the release run, or from run 006 where run 007 did not run a check. The release run's report (``report.json`` of its sign-off run) replaces these figures, and the report key of each figure is given for that purpose.
+The release run has not been made. The tables below give the status from run 009, the whole sign-off run of ``make signoff`` at flow commit ``2699220`` (``runs/009-closure.rst``), which is not the release run: ``signoff run signoff/radar_detector.toml --release`` has not been run on it. The release run's report (``report.json`` of its sign-off run) replaces these figures, and the report key of each figure is given for that purpose.
 
-**As of run 007 the release bars are not met.** A release run allows no open item, and run 007 leaves setup and clock-pin slew open, with five rows in ``signoff/pending``. Run 007 was a partial sign-off run, and no whole sign-off run has been made on one layout since run 006. Run 007's layout also predates the RTL changes for review findings R12 and R13, so the release run needs a new layout from synthesis on.
+**As of run 009 the release bars are not met.** Its whole sign-off run ended ``SIGNOFF FAIL`` on one item of ``gatesim``, and the project's own insertion-delay check misses by 10.5 ps; both stand in ``signoff/pending``. No ``--release`` run has been made.
 
 ================  =====================================================  ==========================================
-item              release 1.0                                            status as of run 007 (not the release run)
+item              release 1.0                                            status as of run 009 (not the release run)
 ================  =====================================================  ==========================================
-commit            the release run's commit                               layout of commit ``637ae23``, whose RTL has changed since (see Changes since run 007)
-release run       the run of ``runs/index.rst`` that signs off           run 007, a partial sign-off run on run 006's routed layout after a new ECO
-sign-off command  ``signoff run signoff/radar_detector.toml --release``  ``signoff run ... --only slack,electrical,clocks,routing,lvs,drc``
-verdict           ``SIGNOFF PASS``                                       ``SIGNOFF PARTIAL``, 4 passed, open: slack, clocks
-pending rows      none                                                   five (see Misses)
-views             written from the release database, every step passing  written from run 007's database, every step passing (see Hand-off views)
+commit            the release run's commit                               flow of commit ``2699220``; later commits change records and documents only
+release run       the run of ``runs/index.rst`` that signs off           none; run 009 is ``make signoff`` without ``--release``
+sign-off command  ``signoff run signoff/radar_detector.toml --release``  ``signoff run signoff/radar_detector.toml -j 8 --record``
+verdict           ``SIGNOFF PASS``                                       ``FAIL``
+pending rows      none                                                   two (see Misses)
+views             written from the release database, every step passing  not written from run 009; the manifest is run 007's
 ================  =====================================================  ==========================================
 
 What is signed off
 ------------------
 
-Only a whole ``signoff`` run with the verdict ``SIGNOFF PASS`` signs the block off, and as of run 007 no run has ended so. The table gives the latest run that judged each check, and the release run's report replaces it.
+Only a whole ``signoff`` run with the verdict ``SIGNOFF PASS`` signs the block off. The table gives run 009's result for each check.
 
-===========================================================================  ===  ========================================
-checks                                                                       run  status
-===========================================================================  ===  ========================================
-``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``      006  passed, on the RTL before R12 and R13
-``rtl``, ``equiv``, ``structure``, ``crossings``, ``size``, ``goals``        006  passed, on the RTL before R12 and R13
-``placement``, ``macros``, ``grid``, ``power``, ``corners``, ``parasitics``  006  passed
-``sdc``, ``constrained``, ``exceptions``                                     006  passed
-``ir``                                                                       006  every item passed, and the check failed on a pending row with nothing under it, which has been removed
-``lvs``, ``drc``, ``electrical``, ``routing``                                007  passed
-``slack``                                                                    007  open, setup at SS
-``clocks``                                                                   007  open, clock-pin slew at TT
-``frozen``, ``rebuilt``, ``antenna``, ``levels``, ``faults``, ``record``     006  nothing to judge, or figures recorded
-===========================================================================  ===  ========================================
+===============  ========  ============================================================
+check            status    what failed
+===============  ========  ============================================================
+``lock``         pass      -
+``design``       pass      -
+``bench``        pass      -
+``coverage``     pass      -
+``mutants``      pass      -
+``gatesim``      fail      final/test=scanmode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [5399000] ERROR: unexpected report ffffffffffffff7e (label 255 sub-band 7 not-judged 1 B 8 wi
+``size``         pass      -
+``equiv``        pass      -
+``rtl``          pass      -
+``structure``    pass      -
+``crossings``    pass      -
+``frozen``       n/a       -
+``placement``    pass      -
+``macros``       pass      -
+``grid``         pass      -
+``routing``      pass      -
+``antenna``      n/a       -
+``power``        pass      -
+``ir``           pass      -
+``drc``          pass      -
+``lvs``          pass      -
+``corners``      pass      -
+``parasitics``   pass      -
+``slack``        pass      -
+``clocks``       pass      -
+``electrical``   pass      -
+``sdc``          pass      -
+``constrained``  pass      -
+``exceptions``   pass      -
+``rebuilt``      n/a       -
+``levels``       n/a       -
+``goals``        pass      -
+``faults``       n/a       -
+``record``       n/a       -
+===============  ========  ============================================================
 
 Misses
 ------
 
-These are the rows of ``signoff/pending`` at run 007. The release bars are met only when each is closed.
+These are the rows of ``signoff/pending`` after run 009. The release bars are met only when each is closed.
 
-===================  ==================================  =================  ===  ========================================
-item                 figure                              limit              run  cause
-===================  ==================================  =================  ===  ========================================
-setup, func, SS      -7.9 ps on 1 of 52,650 endpoints    0 or better        007  The address input ``addr_in[2]`` of window memory ``u_array.g_window[1]`` is clocked at 302 ps, 44 ps before the earliest flop, so its inputs have the least time. The ECO repaired the path to its 10 ps margin on estimated wires, and the routed path came out longer.
-clock-pin slew, TT   69.7 ps on 1 of 25,509 pins         at most 60 ps      007  Leaf buffer ``clkbuf_leaf_611_clk_regs`` (BUFx16f) drives 8 lane reset flops and 2 clock inverters over a long wire. The pin is ``u_array.g_lane[9].u_lane.reset_local_q``.
-core skew, SS        98.1 ps                             at most 80 ps      007  The tree builder balances the register tree against the 63 gated branches with delay buffers.
-insertion delay, SS  444.1 ps                            at most 350 ps     007  About 75 ps lie between the ``clk`` pin and the tree's root (run 004), and the balancing of the gated branches adds delay buffers.
-macro clock table    -7.9 ps setup into a window memory  every path closed  007  The setup miss above, into ``u_array.g_window[1]``.
-===================  ==================================  =================  ===  ========================================
+===================  ===============================================  =================  ===  ========================================
+item                 figure                                           limit              run  cause
+===================  ===============================================  =================  ===  ========================================
+gatesim, scanmode    fails on the final netlist from all four starts  every run passes   009  The run shifts through the scan chains with the core running; on the final netlist every flop then takes scan data, and the bench's stream monitors, not masked while ``scan_enable`` is high, see garbage reports. Likely cause, not yet confirmed or fixed.
+insertion delay, SS  360.5 ps                                         at most 350 ps     009  The trunk takes 180 ps from the pin to the regions. No attempt on this figure yet: run 008's 242.4 ps came from a SPEF that lost part of the tree's parasitics.
+===================  ===============================================  =================  ===  ========================================
 
 Main figures
 ------------
 
-=======================================  ===========================  ============  ===
-figure                                   report key                   value         run
-=======================================  ===========================  ============  ===
-setup slack, worst mode and corner       ``setup_slack_ns``           -7.9 ps       007
-hold slack, worst mode and corner        ``hold_slack_ns``            +4.8 ps       007
-mean clock arrival at the registers, SS  ``clock_latency_ns``         368.1 ps      007
-clock skew                               ``clock_skew_ns``            92.7 ps       007
-port-register offset from the mean       ``port_skew_ns``             50.1 ps       007
-clock-pin slew at TT                     ``clock_slew_ps``            69.7 ps       007
-wire length                              ``wire_length_um``           1,090,415 um  007
-router markers                           ``router_violations``        0             007
-DRC markers                              ``drc_violations``           0             007
-die area                                 ``die_area_um2``             71,029 um2    006
-utilization                              ``utilisation_pct``          55.6%         006
-synthesized cells                        ``synth_cells``              137,580       006
-registers                                ``registers``                25,509        006
-power at TT over the workload window     ``power_mw``                 158.1 mW      006
-static IR drop, worse rail               ``ir_drop_pct``              2.26%         006
-line coverage                            ``lines_percent``            99.4%         006
-branch coverage                          ``branches_percent``         99.2%         006
-mutants caught, all                      ``mutants_percent``          86.7%         006
-mutants caught, control                  ``control_mutants_percent``  85.0%         006
-ingress beats in the workload window     ``bench_ingress_beats``      5,530         006
-dropped beats                            ``bench_dropped_beats``      0             006
-least idle array cycles in a batch       ``bench_array_idle_cycles``  324           006
-=======================================  ===========================  ============  ===
+=======================================  ===========================  ===============================  ===
+figure                                   report key                   value                            run
+=======================================  ===========================  ===============================  ===
+setup slack, worst mode and corner       ``setup_slack_ns``           +15.9 ps                         009
+hold slack, worst mode and corner        ``hold_slack_ns``            +6.3 ps                          009
+mean clock arrival at the registers, SS  ``clock_latency_ns``         305.6 ps                         009
+clock skew                               ``clock_skew_ns``            57.6 ps                          009
+port-register offset from the mean       ``port_skew_ns``             30.3 ps                          009
+clock-pin slew at TT                     ``clock_slew_ps``            47.0 ps                          009
+wire length                              ``wire_length_um``           987,549 um                       009
+router markers                           ``router_violations``        0                                009
+DRC markers                              ``drc_violations``           0                                009
+die area                                 ``die_area_um2``             71,440 um2                       009
+utilization                              ``utilisation_pct``          54.8%                            009
+synthesized cells                        ``synth_cells``              137,823                          009
+registers                                ``registers``                25,618                           009
+power at TT over the workload window     ``power_mw``                 155.1 mW                         009
+static IR drop, worse rail               ``ir_drop_pct``              2.26%                            009
+line coverage                            ``lines_percent``            99.5%                            009
+branch coverage                          ``branches_percent``         99.4%                            009
+mutants caught, all                      ``mutants_percent``          93.3%                            009
+mutants caught, control                  ``control_mutants_percent``  95.0%                            009
+ingress beats in the workload window     ``bench_ingress_beats``      5,530                            009
+dropped beats                            ``bench_dropped_beats``      0                                009
+least idle array cycles in a batch       ``bench_array_idle_cycles``  324                              009
+=======================================  ===========================  ===============================  ===
 
-The skew of 92.7 ps is the sign-off command's figure. ``make check-layout`` measures 98.1 ps over the flops alone, against the specification's 80 ps.
+The project's own checks on run 009's final database: core skew 63.6 ps and insertion delay 360.5 ps at SS (at most 80 and 350 ps), hold buffers 3.51% of the cell area, final utilization 54.76%, SLVT 10.1%, scan chains 3,201 to 3,202 flops with the shift simulation passing, the four-state reset simulation passing, and the macro clock table closed in both modes at SS and FF (``doc/macro_clock_table.rst``).
 
 Hand-off views
 --------------
 
 The views of run 007's database were written by ``scripts/write_views --run 007 --report build/signoff/run007/report.json build/flow/final.odb build/h_views/final``, and all 26 steps passed in 577 s. Its manifest is ``doc/views_manifest.rst``, which ties the database, the GDS and both SDC files to the inputs of run 007's sign-off run. For the release, write the views from the release database with the release run's report, and commit the new manifest.
 
-Changes since run 007
----------------------
+Changes in this release
+-----------------------
 
-These commits came after run 007's layout, and the release run takes them in.
+Since run 007, the last layout before them, the design takes in these changes, all in run 009.
 
 ===========  ========================================
 commit       change
@@ -103,6 +125,10 @@ commit       change
 ``9a50f1b``  A pulse ends after 12 low envelope samples in a row (R12), with a 5-bit run counter for each sub-band.
 ``880b2f5``  A released capture is held off until 128 new words have been written (R13), with 64 more flip-flops.
 ``258a5be``  The resets last at least 20 cycles of ``clk`` and 1,000 cycles of ``reg_clk`` (R14). The RTL does not change.
+``c22226a``  The clock tree of the project's own (``flow/clock_tree.tcl``), with the trunk rule of ``458ec53``.
+``a7e53ad``  Macro clock leads derived from run 008's macro clock table.
+``8a90785``  The ECO routes every net again along its guides.
+``2699220``  The ECO's ``shift`` round repairs hold to 10 ps.
 ===========  ========================================
 
 Known limits

@@ -2,69 +2,61 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and is to be signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Placement of run 008](runs/images/008-place.png)
+![Final layout of run 009](runs/images/009-final.png)
 
-The design is **not signed off**. Run 008 (flow of commit `458ec53`, RTL with review findings R12 to R14) rebuilt it from synthesis with a clock tree of its own (`flow/clock_tree.tcl`) and a later clock for the window memories, and routed it with no marker. On the routed database, a partial `signoff` run passed `clocks` (clock-pin slew included) and setup in every mode and corner (+31.5 ps at SS), and the layout checks read 44.7 ps of skew and 242.4 ps of insertion delay at SS, against 80 and 350 ps. The ECO stage that repairs the remaining hold (-13.6 ps at FF) and 17 slew misses stops with a router error (DRT-1231), so run 008 has no final database or GDS, and `make signoff` does not complete at the current commit. The figures and open items of run 008 are in `runs/008-clock-tree.rst` and `signoff/pending`. The table below is still run 006's and 007's, the last runs with a final database.
+The design is **not signed off**. Run 009 (flow of commit `2699220`, sign-off configuration of `8f5599c`, RTL with review findings R12 to R14) rebuilt the layout from the floorplan on and ran `make signoff` uninterrupted: the whole `signoff` run ended **SIGNOFF FAIL** with 27 checks passed and one failed, `gatesim`, on one item: bench run `scanmode` fails on the final netlist (it passes on the RTL and the synthesized netlist). The project's own layout checks pass except the insertion delay, 360.5 ps at SS against 350 ps. Setup (+15.9 ps), hold (+6.3 ps), slew, clocks, LVS, DRC, IR drop and the macro clock table all pass. The release run (`--release`) and the hand-off views of this database have not been made. Open items are in `signoff/pending` and below, and run 009's record is `runs/009-closure.rst`.
 
 ## Targets and results
 
-The figures below are from run 006 unless a row names run 007: the flow files of commit `237f74c`, its whole `signoff` run (`build/signoff/full`, with the crossing entry of commit `9a97e5e`), and the project's own checks on its final database with that run's extracted parasitics. The current commit adds a setup margin to the ECO stage (`637ae23`), which run 006 did not have. `make` builds run 007's database from it; the rows marked 007 below are from run 007's partial `signoff` run (`build/signoff/run007`) and its own checks. Runs are listed in `runs/index.rst`.
+Every figure below is from run 009 (flow of commit `2699220`, RTL with review findings R12 to R14): its whole `signoff` run by `make signoff` (`build/signoff/full`, figures in `runs/signoff.csv`) and the project's own checks on its final database, the layout checks with that run's parasitics. Commits after `2699220` change records and documents only. Runs are listed in `runs/index.rst`, and run 009's record is `runs/009-closure.rst`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| ingress beats in the 90 us window | at least 5,529 | 5,530 | 006, `goals` |
-| dropped beats | 0 | 0 | 006, `goals` |
-| least idle array cycles in a batch | at least 1 | 324 | 006, `goals` |
-| bench runs, RTL | all pass | 14 of 14 items | 006 |
-| bench runs, synthesized and final netlists from four starts | all pass | 20 of 20 items | 006 |
-| line and branch coverage | 90% each | 3 of 3 items passed; 99.4%, 99.2% in run 005 with the same RTL and bench | 006 |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | 006 |
-| synthesized cells | planned about 50,000, at most 150,000 | 137,580 | 006 |
-| utilization at the floorplan, final | 53%, at most 70% | 52.5%, 55.6% | 006 |
-| SLVT share of cells | at most 25% | 10.0% | 006 |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,187 to 3,188 flops, all flush | 006 |
-| core skew at SS | at most 80 ps | 98.1 ps | 006 (open) |
-| insertion delay at SS | at most 350 ps | 444.1 ps | 006 (open) |
-| hold buffers | under 10% of cell area | 4.9% (15,524 buffers) | 006 |
-| global route overflow | 0 | 0 (21.4% of resources) | 006 |
-| router markers | 0 | 0 | 006 |
-| setup, func, SS | 0 or better | -6.6 ps, 4 endpoints | 006 (open) |
-| setup, func, SS, current flow | 0 or better | -7.9 ps, 1 endpoint | 007 (open) |
-| hold, func and shift, SS, TT and FF | 0 or better | +5.0 ps | 006 |
-| max slew, capacitance, port buffers | within the limits, every port | all pass | 006 |
-| clock-pin slew at TT | at most 60 ps | 69.7 ps on 1 of 25,509 pins | 006 (open) |
-| static IR drop, VDD and VSS | at most 3% | 1.67%, 2.26% | 006 |
-| macro clock table | every macro path closed at both corners | two misses, -6.6 and -5.0 ps setup into two window memories at SS | 006 (open) |
-| macro clock table, current flow | every macro path closed at both corners | one miss, -7.9 ps setup into a window memory at SS | 007 (open) |
-| LVS, DRC, equivalence, crossings, structure | clean | clean (DRC on 152 windows drawn at random; markers of rules that stock blocks break too are not judged by `signoff`) | 006 |
-| power at TT over the workload window | - | 158.1 mW | 006 |
+| ingress beats in the 90 us window | at least 5,529 | 5,530 | 009, `goals` |
+| dropped beats | 0 | 0 | 009, `goals` |
+| least idle array cycles in a batch | at least 1 | 324 | 009, `goals` |
+| line and branch coverage | 90% each | 99.5%, 99.4% | 009, `coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% of the control mutants | 009, `mutants` |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 009, `size` |
+| die area | at most 71,500 um2 | 71,440 um2 | 009 |
+| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.76% | 009 |
+| SLVT share of cells | at most 25% | 10.1% (15,351 of 152,609 cells) | 009, `make check-slvt` |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all 8 flush | 009, `make scan-check` |
+| core skew at SS | at most 80 ps | 63.6 ps (`signoff`: 57.6 ps) | 009 |
+| insertion delay at SS | at most 350 ps | 360.5 ps | 009 |
+| clock-pin slew at TT | at most 60 ps | 47.0 ps | 009, `clocks` |
+| hold buffers | under 10% of cell area | 3.51% | 009 |
+| global route overflow | 0 | 0 (19.44% of resources) | 009 |
+| router markers | 0 | 0 | 009 |
+| setup, worst mode and corner | 0 or better | +15.9 ps (func, SS) | 009, `slack` |
+| hold, worst mode and corner | 0 or better | +6.3 ps | 009, `slack` |
+| max slew, capacitance, port buffers | within the limits, every port | all pass (13 of 13 items) | 009, `electrical` |
+| static IR drop, worse rail | at most 3% | 2.26% | 009, `ir` |
+| macro clock table | every macro path closed at SS and FF in both modes | every path closed; least setup in +15.9 ps (window memory 2, SS), least hold in +10.2 ps (FF) | 009, `make check-layout` |
+| LVS, DRC, equivalence, crossings, structure | clean | clean: `lvs`, `drc` (152 of 760 windows drawn at random), `equiv`, `crossings`, `structure` pass | 009 |
+| power at TT over the workload window | - | 155.1 mW | 009, `power` |
 
-The whole `signoff` run of run 006 passed `lock`, `size`, `structure`, `design`, `bench`, `placement`, `coverage`, `equiv`, `crossings`, `gatesim`, `rtl`, `mutants`, `parasitics`, `corners`, `lvs`, `drc`, `grid`, `power`, `exceptions`, `constrained`, `sdc`, `macros` and `goals`; found nothing to judge for `frozen`, `rebuilt`, `antenna`, `levels` and `faults`; and wrote 18 figures to `runs/signoff.csv` (`record`). `slack` and `clocks` are open with the items above. `electrical`, `ir` and `routing` failed only on their pending rows of run 005, under which nothing failed any more; those rows are removed. The run's excerpts are in `runs/006-eco-and-signoff.rst`.
+The whole `signoff` run of run 009 passed `lock`, `size`, `structure`, `design`, `bench`, `coverage`, `equiv`, `lvs`, `crossings`, `rtl`, `drc`, `electrical`, `parasitics`, `slack`, `corners`, `mutants`, `power`, `exceptions`, `constrained`, `clocks`, `sdc`, `grid`, `ir`, `placement`, `macros`, `routing` and `goals`; found nothing to judge for `frozen`, `antenna`, `rebuilt`, `levels` and `faults`; wrote 18 figures to `runs/signoff.csv` (`record`); and failed `gatesim` on `final/test=scanmode`. Its excerpts are in `runs/009-closure.rst`. Run 008's skew (44.7 ps) and insertion delay (242.4 ps) were read from a SPEF in which the tree's nets shared their buffers' names, so part of the tree's parasitics was not read; run 009's figures, with names of their own, replace them.
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and the macro clock table for integration (`doc/macro_clocks.rst`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table with R1 to R14 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`) and the macro clock table (`doc/macro_clock_table.rst`, run 009).
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with seven cases in `tests/cases/`.
-- Full RTL at 32 lanes. The testbench of ten runs passes on the RTL and, from three random starts and from all ones, on the synthesized and the final netlists. It meets the three locked workload goals, the coverage bars and the mutant bars.
-- RTL freeze is declared from commit `a9ee9a8` on (see below). CI runs coverage with the bench and mutants.
-- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, clock tree with the scheduled macro branch, global and detailed routing, ECO, fill, KLayout stream-out.
-- The ECO stage (run 006): a round per mode, `func` (slew, capacitance, setup, hold) and then `shift` (hold), each on a SPEF written by a session of its own. It legalizes only new and resized cells, unroutes only their nets, gives the other nets their guides back, and routes around the finished wiring (21.5 minutes for 258 nets, no marker left). A round with nothing to mend passes the database through.
-- Fixes of run 005, all confirmed by run 006's sign-off: the scan clock mux hung on the finished tree and a hold repair in mode `shift` (shift hold from -466 ps to +5 ps or better), a tie cell for each constant load and a buffer at every port (no slew, capacitance or port-buffer miss left), a gap between stacked macros (no router marker), and a grid of its own for the tree memory (static drop 1.67% and 2.26%, from 3.27% and 3.46%).
+- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14). The bench passes on the RTL and on the synthesized and final netlists, and meets the three locked workload goals, the coverage bars and the mutant bars.
+- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, fill, KLayout stream-out.
+- Clock tree (run 008): a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers. On run 009's final database with sign-off's parasitics, skew meets the specification (63.6 ps) and every clock-pin slew meets 60 ps at TT (47.0 ps); insertion delay misses (see Open).
+- Macro clock leads derived from run 008's macro clock table (100 ps, 90 ps for the tree memory, 20 ps for the window memories), which closed hold into the delay lines at FF.
+- The ECO stage (run 009): a round per mode, each on a SPEF from a session of its own, timing SS, TT and FF. It legalizes only new and resized cells, gives unchanged nets their guides back, unroutes every signal net and routes all of them along their guides, which avoids the router's stop (DRT-1231) of run 008. The `shift` round repairs hold to 10 ps.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), and the checks of the hand-off views (`make views`).
 
 Open:
 
-- Run 008 (see above): the ECO stage stops with DRT-1231 on `u_array.u_threshold.drain_batch_q[12]/SE`, an unchanged net's pin, so the hold misses at FF (-13.6 ps into `u_prefix.g_line[3]` and -1.0 ps into `u_array.g_window[2]`) and 17 slew misses of the routed database stay unrepaired, and no final database, GDS, views or whole `signoff` run exist for the current RTL.
-- Run 008's netlist declares each buffer of the own clock tree and its output net under one name, so the scan-shift simulation does not run (`scan_shift` in `signoff/pending`). The nets need names of their own in `flow/clock_tree.tcl`.
-- Release 1.0 has not been made: no release run, and the views and macro clock table of a release database do not exist. `doc/macro_clock_table.rst` is run 008's routed database before the ECO.
-
-- Setup at SS in mode `func`: -7.9 ps on 1 endpoint, the address input `addr_in[2]` of the window memory `u_array.g_window[1]` (run 007; run 006 had -6.6 ps on 4 endpoints). The ECO round of the current commit repaired it to its 10 ps margin on estimated wires, and the routed path came out 18 ps longer. The memory's branch clocks it at 302 ps, 44 ps before the earliest flop, so its inputs have the least time: a later clock for that memory is the fix to try.
-- Clock-pin slew of 69.7 ps at TT on one pin, against 60 ps (run 006, 17 pins in run 005): a BUFx16f leaf drives 8 lane reset flops and 2 clock inverters over a long wire.
-- Core skew of 98.1 ps and insertion delay of 444.1 ps at SS, against 80 and 350 ps (run 006). The tree builder balances the register tree against the 63 gated branches with delay buffers, and run 004 measured about 75 ps from the clock port to the tree's root.
-- `make signoff` has not run uninterrupted at the current commit. In run 006 its last step, `make check-layout`, was stopped because a later commit had changed the ECO's inputs, and the layout checks were run by hand on the saved database; run 007 ran the steps one by one, with a partial `signoff` run.
-- The netlist has 137,580 cells against the plan's estimate of about 50,000 (run 001 gives the breakdown and why `LANES` stays at 32).
+- `gatesim` fails on `final/test=scanmode` from all four starts (`signoff/pending`). The run shifts ones and zeros through the chains with the core running; on the final netlist, where the chains exist, every flop then takes scan data and the bench's stream monitors see garbage reports and capture beats (`unexpected report ffffffffffffff7e`, `capture_tlast is 1 on beat 0`). The synthesized netlist has no chains and passes. The likely cause is in the bench, whose monitors are not masked while `scan_enable` is high; this has not been confirmed, and no fix has been made or run.
+- Insertion delay 360.5 ps at SS against 350 ps (`make check-layout`, `signoff/pending`); skew is 63.6 ps. Per stage: root 9.7, centre 50.8, quadrants 115.3 to 122.9, regions 175.7 to 186.4, taps 214.0 to 229.8, leaves 268.4 to 325.1, flops 297.0 to 360.5 ps. The trunk takes 180 ps to the regions where run 008's figures, read from a SPEF that lost part of the tree's parasitics, showed 95 ps. No attempt on the real figure has been made yet.
+- Release 1.0 has not been made: no `--release` run, and no views or manifest from run 009's database (`make views` was not run; `doc/views_manifest.rst` is still run 007's). `doc/integration.rst` and `doc/release_notes.rst` carry run 009's figures where they are given.
+- The netlist has 137,823 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
@@ -74,15 +66,17 @@ Known weaknesses:
 - The coincidence mask is exact only while the two sub-band groups' beats interleave.
 - A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
 - Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
-- Seven mutants survive. Mutant 32 (`scan_mode` stuck at 0) survives because every bench run holds `scan_mode` at 0. Mutants 12 and 18 need spans or sample counts beyond bench time, and 9, 91, 95 and 107 were not analysed.
+- Mutants that survive the sign-off draw are listed in `tb/mutants.rst` with a test that now catches each or the reason why no bench run can reach it (12 and 107 of the first draw, 12 of the second; 91 is set aside by the check's rule).
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in `capture_buffer.sv` and `pulse_classifier.sv` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
-- The register-port rise check of `reg_ack` does not see a rise within four `reg_clk` cycles of a core reset's start. Other `reg_ack` checks catch a held acknowledge there.
+- The bench's RTL runs took 58 s in all in run 009's sign-off run and 40 s in a clean-clone CI run (`signoff` notes that over 40 s makes gatesim and mutants slow), against an aim of 40 s.
+- Yosys stopped once with a segmentation fault in `OPT_CLEAN` (run 008) and passed on the same command at the same commit; the cause was not found.
 - The scan-shift simulation has no delays, so it shows function only. Shift timing at 100 MHz is judged by `signoff` in mode `shift`.
 - Scan chain 4 ends on a register-port flop, so `scan_out[4]` crosses from `reg_clk` in mode `func`. The crossing is listed with its reason (the port is idle in that mode) and is not verified by `signoff`.
 - The hand-off Liberty models carry no derates and no minimum clock-to-output, because `write_timing_model` writes neither. One nominal SPEF serves every corner, because the kit's extraction rules hold one model.
 - Static IR drop is fed at every M9 strap, the default of `signoff`, and not at bump positions.
-- Parasitics extracted in the same OpenROAD session as the timing or the routing that follows misled the flow twice (run 006's record): 176 ps of setup and 30 to 50 ps of hold away from sign-off on one database, and millions of router markers in run 005's ECO. Every SPEF that the flow reads now comes from `flow/extract.tcl` in a session of its own; the cause inside OpenROAD was not isolated.
-- The ECO stage's guide restore had only two nets to restore in run 006, so it has seen little use. The ECO's detailed route reroutes neighbours of the changed nets too, so a round can leave small misses that only the next extraction shows.
+- Every SPEF that the flow reads comes from `flow/extract.tcl` in a session of its own, because in-session extraction misled the flow twice (run 006's record). The flow's SPEF still reads hold up to 5.5 ps better than sign-off's parasitics (run 009, mode `shift` at TT), so the ECO keeps margins of 5 ps (`func`) and 10 ps (`shift`).
+- The ECO now routes every net again (about 30 minutes a round on 14 threads), because routing only the changed nets stopped the router (DRT-1231, run 008) on a pin of an unchanged net; the cause inside the router was not found.
+- Global route's incremental route after the repairs ended with overflow in run 009 where a fresh route of the same placement had none; the stage now routes the repaired placement again from scratch, and where the incremental overflow lay was not found.
 - A stage's digest holds the paths of its inputs, so a copy of `build/flow` under another name rebuilds from synthesis.
 
 ## Building
