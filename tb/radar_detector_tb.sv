@@ -221,6 +221,10 @@ module radar_detector_tb;
 
   // Streams taken as they come, or with each capture packet checked only for consecutive samples
   bit free_streams = 1'b0;
+
+  // While the chains shift, every flop takes scan data and the outputs carry it, so the stream and
+  // register-port monitors stand aside from the shift until both resets after it have ended
+  bit scan_shift = 1'b0;
   logic [63:0] reports_taken [$];
   bit record_check = 1'b0;
   int records_seen [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -339,7 +343,7 @@ module radar_detector_tb;
     // A request is never acknowledged inside a core reset. An acknowledge that was
     // already in flight can still arrive in the first four cycles of reg_clk, but only
     // for a request that the core could have seen before the reset.
-    if (reg_port_known && reg_ack && !ack_before && !rst_n) begin
+    if (reg_port_known && reg_ack && !ack_before && !rst_n && !scan_shift) begin
       if ($realtime - core_fall_ns > 4.0 * reg_period_ns)
         fail("reg_ack rose during the core reset");
       else if (!request_at_edge || request_rise_ns >= core_fall_ns)
@@ -357,7 +361,7 @@ module radar_detector_tb;
       if (reg_ack) fail("reg_ack high during the register-port reset");
       reg_port_known = 1'b1;
     end
-    if (reg_port_known && !reg_req && reg_ack) begin
+    if (reg_port_known && !reg_req && reg_ack && !scan_shift) begin
       ack_after_request_low++;
       if (ack_after_request_low > 40) begin
         fail("reg_ack stays high after reg_req fell");
@@ -507,6 +511,11 @@ module radar_detector_tb;
 
   task automatic report_monitor();
     bit stable_span;
+    if (scan_shift) begin
+      report_tready = 1'b1;
+      report_prev_valid = 1'b0;
+      return;
+    end
     stable_span = rst_n && core_high_cycles >= 2;
     if (stable_span && report_prev_valid && !report_prev_ready) begin
       if (!report_tvalid) fail("report_tvalid fell before its beat moved");
@@ -522,6 +531,12 @@ module radar_detector_tb;
 
   task automatic capture_monitor();
     bit stable_span;
+    if (scan_shift) begin
+      capture_tready = 1'b1;
+      capture_prev_valid = 1'b0;
+      packet_beat = 0;
+      return;
+    end
     stable_span = rst_n && core_high_cycles >= 2;
     if (!rst_n && packet_beat != 0) begin
       packets_aborted++;

@@ -1358,9 +1358,42 @@
 
   // Scan mode at RTL: the clock mux puts the register-port side on clk, and scan_enable opens every
   // clock gate. A netlist with scan chains shows the chains instead of the gates.
+  // Shift at most this many times for a step to reach scan_out
+  localparam int SHIFT_LIMIT_CYCLES = 5000;
+
+  // Shift until every bit of scan_out has left its value in start, or the limit; each bit's shift
+  // count is in step_cycles, and a bit that moves back within the step fails
+  task automatic shift_step(input logic [7:0] start, output int step_cycles [8], output logic [7:0] moved);
+    moved = '0;
+    for (int b = 0; b < 8; b++) step_cycles[b] = -1;
+    for (int k = 1; k <= SHIFT_LIMIT_CYCLES && moved != 8'hFF; k++) begin
+      @(negedge clk);
+      for (int b = 0; b < 8; b++) begin
+        if (!moved[b] && scan_out[b] !== start[b]) begin
+          moved[b] = 1'b1;
+          step_cycles[b] = k;
+          if ($isunknown(scan_out[b])) fail($sformatf("scan_out[%0d] is %b after %0d shifts", b, scan_out[b], k));
+        end else if (moved[b] && scan_out[b] === start[b]) begin
+          fail($sformatf("scan_out[%0d] moves back to %b after its step", b, start[b]));
+        end
+      end
+    end
+    // The moved bits hold their new value for 64 shifts more
+    for (int k = 0; k < 64; k++) begin
+      @(negedge clk);
+      for (int b = 0; b < 8; b++)
+        if (moved[b] && scan_out[b] === start[b])
+          fail($sformatf("scan_out[%0d] moves back to %b after its step", b, start[b]));
+    end
+  endtask
+
   task automatic test_scanmode();
     logic [31:0] value;
-    logic [7:0] seen;
+    logic [7:0] settled;
+    logic [7:0] moved;
+    logic [7:0] moved_back;
+    int ones_cycles [8];
+    int zeros_cycles [8];
     bit acked;
     int cycles;
     watchdog_cycles = 200_000;
@@ -1405,37 +1438,44 @@
     wait_cycles(8);
     check_reg(ADDR_PULSE_MIN_LEVEL, 32'h2AA, "PULSE_MIN_LEVEL back in mode func");
 
-    // Shift ones, then zeros: a netlist with chains passes them to scan_out
-    $display("[%0t] scan_enable with scan_in high", $realtime);
+    // Shift zeros, then ones, then zeros again. Every scan flop may invert its scan data, so each chain
+    // settles to its input or to its complement. A chain passes a step from scan_in to scan_out in as
+    // many shifts as it has flops, the same number on the way back, and its output moves once a step.
+    // A netlist with chains shows the steps; the RTL has no chains and its scan_out never moves.
+    $display("[%0t] scan_enable: zeros, ones, then zeros at scan_in", $realtime);
     scan_mode = 1'b1;
     scan_enable = 1'b1;
+    scan_shift = 1'b1;
+    scan_in = '0;
+    repeat (SHIFT_LIMIT_CYCLES) @(negedge clk);
+    settled = scan_out;
+    if ($isunknown(settled)) fail($sformatf("scan_out %b after %0d shifts of zeros", settled, SHIFT_LIMIT_CYCLES));
     scan_in = '1;
-    seen = '0;
-    cycles = 0;
-    while (scan_out !== 8'hFF && cycles < 5000) begin
-      @(negedge clk);
-      seen |= scan_out;
-      cycles++;
-    end
-    if (scan_out === 8'hFF) begin
-      $display("[%0t] scan chains: ones at scan_out after %0d cycles", $realtime, cycles);
+    shift_step(settled, ones_cycles, moved);
+    if (moved != 0) begin
+      if (moved != 8'hFF) fail($sformatf("scan_out %b after %0d shifts of ones from %b: only some chains pass scan_in",
+                                         scan_out, SHIFT_LIMIT_CYCLES, settled));
       scan_in = '0;
-      cycles = 0;
-      while (scan_out !== 8'h00 && cycles < 5000) begin
-        @(negedge clk);
-        cycles++;
+      shift_step(settled ^ moved, zeros_cycles, moved_back);
+      if (moved_back != moved)
+        fail($sformatf("scan_out %b after %0d shifts of zeros: the chains do not flush back to %b",
+                       scan_out, SHIFT_LIMIT_CYCLES, settled));
+      for (int b = 0; b < 8; b++) begin
+        $display("[%0t] scan chain %0d: %0d shifts for ones, %0d for zeros, output %s", $realtime, b,
+                 ones_cycles[b], zeros_cycles[b], settled[b] ? "inverted" : "true");
+        if (moved[b] && moved_back[b] && ones_cycles[b] != zeros_cycles[b])
+          fail($sformatf("scan chain %0d passes ones in %0d shifts and zeros in %0d", b, ones_cycles[b],
+                         zeros_cycles[b]));
       end
-      if (scan_out !== 8'h00) fail($sformatf("scan chains do not flush zeros: scan_out %b", scan_out));
-      else $display("[%0t] scan chains: zeros at scan_out after %0d cycles", $realtime, cycles);
-    end else if (seen != 0) begin
-      fail($sformatf("scan_out %b after 5,000 shifts: only some chains pass scan_in", scan_out));
     end
     scan_enable = 1'b0;
     scan_mode = 1'b0;
     least_resets(1'b1, 1'b1);
+    scan_shift = 1'b0;
+    ack_after_request_low = 0;
     check_reg(ADDR_PULSE_MIN_LEVEL, 32'h40, "PULSE_MIN_LEVEL after the shift and both resets");
     check_reg(ADDR_ID, ID_VALUE, "ID after the shift and both resets");
-    if (seen != 0) return;
+    if (moved != 0) return;
 
     // Without chains scan_enable opens the clock gates. A 60 kHz marker gives nine prefix detections,
     // and a second one loses them while every delay-line word and running sum takes a clock each cycle.
