@@ -20,6 +20,28 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set block [ord::get_db_block]
 
+# The clock tree's cells in ECO_CLOCK_VT
+# The tree is built in LVT and its buffers and gates take the clock Vt here, on the routed
+# database: the flavours share their footprint and pins, so no wire moves. On run 009's final
+# database and sign-off SPEF, the 1,370 cells in SLVT took the insertion delay at SS from 360.5 to
+# 311.0 ps and the skew from 63.6 to 53.8 ps (scripts/clock_skew.tcl).
+set clock_cells_swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|ICG)[A-Za-z0-9]*_ASAP7_75t_(L|R|SL)$} $master]} continue
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set flavour [regsub {_(L|R|SL)$} $master "_$::env(ECO_CLOCK_VT)"]
+  if {$flavour eq $master} continue
+  set flavour_master [[ord::get_db] findMaster $flavour]
+  if {$flavour_master eq "NULL"} {
+    error "ECO $mode: no cell $flavour for the clock cell [$inst getName]"
+  }
+  $inst swapMaster $flavour_master
+  incr clock_cells_swapped
+}
+puts "ECO $mode: $clock_cells_swapped clock tree cells swapped to $::env(ECO_CLOCK_VT)"
+
 # Worst slacks on the extracted parasitics of ECO_SPEF, in ps, with scan_enable free in mode func
 proc eco_state {} {
   set found {}
@@ -69,7 +91,11 @@ if {$mode eq "shift"} {
 # Pass the database through when nothing is to be mended
 if {!$setup_miss && !$hold_miss && !$electrical_miss} {
   puts "ECO $mode: nothing to repair"
-  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  if {$clock_cells_swapped} {
+    write_db $::env(ECO_OUTPUT)
+  } else {
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  }
   exit
 }
 

@@ -61,6 +61,9 @@ ECO_SHIFT_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 10
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
+# The ECO puts the clock tree's buffers and gates in SLVT, which is faster at SS than the LVT that
+# the tree is built in (run 009's database: insertion delay 360.5 ps in LVT, 311.0 ps in SLVT).
+ECO_CLOCK_VT := SL
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
