@@ -64,6 +64,9 @@ ECO_ROUTE_ITERATIONS := 64
 # The ECO puts the clock tree's buffers and gates in SLVT, which is faster at SS than the LVT that
 # the tree is built in (run 009's database: insertion delay 360.5 ps in LVT, 311.0 ps in SLVT).
 ECO_CLOCK_VT := SL
+# Nets that the sign-off routing check marked after the ECO, routed again in a stage of their own
+# (run 010: Corner_Spacing on M4 between these two at (334.521, 81.012) um)
+DRC_REPAIR_NETS := _023546_ net2306
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
