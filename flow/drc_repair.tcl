@@ -5,7 +5,9 @@
 # This stage unroutes the nets that DRC_REPAIR_NETS names, keeps their guides, routes them again
 # around the finished wiring, and checks the rules over their area with the router's checker.
 # The flow repeats exactly at its thread count, so the names hold for every rebuild of the same
-# commit; a name that the database does not have stops the stage.
+# commit; a name that the database does not have stops the stage. Routing a few nets around the
+# finished wiring can stop with DRT-1231 on a pin of a net that was not unrouted (run 010:
+# u_array.u_threshold.drain_batch_q[12]/SE, as in run 008's ECO): the pin is then named too.
 
 source flow/platform.tcl
 read_db $::env(DRC_REPAIR_INPUT)
@@ -14,7 +16,26 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Unroute the named nets and note the area of their guides
-set names $::env(DRC_REPAIR_NETS)
+# An entry with a slash is a pin, and stands for its net: a pin that the router finds without an
+# access point around the finished wiring (DRT-1231) gets its net routed again too.
+# The entries are split at white space, so that the backslashes of escaped names stay.
+set names {}
+foreach entry [regexp -all -inline {\S+} $::env(DRC_REPAIR_NETS)] {
+  if {[string first / $entry] >= 0} {
+    set split [string last / $entry]
+    set inst [$block findInst [string range $entry 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRC repair: the database has no instance for the pin $entry"
+    }
+    set iterm [$inst findITerm [string range $entry [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRC repair: the pin $entry is not on a net"
+    }
+    lappend names [[$iterm getNet] getName]
+  } else {
+    lappend names $entry
+  }
+}
 if {[llength $names] == 0} {
   puts "DRC repair: no net named, database passed through"
   file copy -force $::env(DRC_REPAIR_INPUT) $::env(DRC_REPAIR_OUTPUT)

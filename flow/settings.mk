@@ -65,8 +65,9 @@ ECO_ROUTE_ITERATIONS := 64
 # the tree is built in (run 009's database: insertion delay 360.5 ps in LVT, 311.0 ps in SLVT).
 ECO_CLOCK_VT := SL
 # Nets that the sign-off routing check marked after the ECO, routed again in a stage of their own
-# (run 010: Corner_Spacing on M4 between these two at (334.521, 81.012) um)
-DRC_REPAIR_NETS := _023546_ net2306
+# (run 010: Corner_Spacing on M4 between the first two at (334.521, 81.012) um), and a pin whose
+# net is routed again with them because the router found it without an access point (DRT-1231)
+DRC_REPAIR_NETS := _023546_ net2306 u_array.u_threshold.drain_batch_q\[12\]$$_SDFFE_PP0P_/SE
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
