@@ -70,9 +70,9 @@ Registers
 
 Addresses are word addresses. Every access to an address that is not listed is acknowledged, reads 0 and writes nothing.
 
-==========  ===================  ====  ==========  ==========================================================
+==========  ===================  ====  ==========  =======================================================================================================
 address     name                 type  reset       function
-==========  ===================  ====  ==========  ==========================================================
+==========  ===================  ====  ==========  =======================================================================================================
 0x0000      ID                   RO    0x52534401  block identifier and version
 0x0001      CONTROL              RW    0           [0] ARRAY_DISABLE, [1] TREE_HOLD
 0x0002      CAPTURE_TRIGGER      WO    -           write with [0] = 1 freezes every pending sub-band and every recording one outside its hold-off; reads 0
@@ -96,7 +96,7 @@ address     name                 type  reset       function
 0x0022      DESC_DATA_HI         RO    -           bits [63:32] of the word at DESC_ADDR
 0x1000+w    REFERENCE[w]         RW    -           reference memory word w (0 to 255)
 0x1100+w    TREE[w]              RW    -           tree node w (0 to 63), bits [27:0]
-==========  ===================  ====  ==========  ==========================================================
+==========  ===================  ====  ==========  =======================================================================================================
 
 RC counters saturate at 0xFFFFFFFF and clear on any write to their address. Writes to RO registers are acknowledged and ignored. A configuration change takes effect from the next sample that the unit concerned starts, and samples already in the pipeline may use either value.
 
@@ -105,22 +105,22 @@ Shared memories
 
 Three memories are shared between the register port and the datapath. The datapath wins every cycle in which both want the memory, and the register access waits for the next free cycle while the handshake holds. A read therefore returns the word as it stands after every datapath write up to that cycle.
 
-=================  ======================================  ===============================================================
-memory             datapath use                            result of a register access that meets it
-=================  ======================================  ===============================================================
-reference          read in every busy array cycle          waits for an idle cycle, at most one batch (4.2 us); set ARRAY_DISABLE before a rewrite, because taps of old and new references would otherwise mix in a batch
-tree nodes         read every other cycle during a walk    waits at most one cycle; set TREE_HOLD before a rewrite, because a walk would otherwise mix old and new nodes
-descriptors        written when a pulse ends, read by the judge   waits for a cycle without either; a read of a word being written returns the new word
-=================  ======================================  ===============================================================
+=================  ============================================  ==============================================================================================================================================================
+memory             datapath use                                  result of a register access that meets it
+=================  ============================================  ==============================================================================================================================================================
+reference          read in every busy array cycle                waits for an idle cycle, at most one batch (4.2 us); set ARRAY_DISABLE before a rewrite, because taps of old and new references would otherwise mix in a batch
+tree nodes         read every other cycle during a walk          waits at most one cycle; set TREE_HOLD before a rewrite, because a walk would otherwise mix old and new nodes
+descriptors        written when a pulse ends, read by the judge  waits for a cycle without either; a read of a word being written returns the new word
+=================  ============================================  ==============================================================================================================================================================
 
 The capture memories are not reachable from the register port.
 
 Requests that can meet
 ~~~~~~~~~~~~~~~~~~~~~~
 
-==================================================  ===================================================================
+==================================================  ============================================================================================================================================================
 case                                                outcome
-==================================================  ===================================================================
+==================================================  ============================================================================================================================================================
 capture trigger during a readout                    the sub-band being read out and the KEPT ones are unchanged; PENDING ones and RECORDING ones outside their hold-off become KEPT and follow in sub-band order
 capture trigger while a freeze is pending           the sub-band becomes KEPT whatever its label
 descriptor or trigger during a capture hold-off     the sub-band keeps recording and nothing is counted, and the pulse is judged and reported as usual
@@ -129,7 +129,7 @@ counter write in the cycle of an increment          the counter reads 0 afterwar
 ARRAY_DISABLE set during a batch                    the reference in progress completes, the rest of the batch is skipped and marked not judged
 TREE_HOLD set during a walk                         the walk stops before its next node read and continues when the bit clears
 configuration write during traffic                  takes effect from the next sample; the order against samples in flight is free
-==================================================  ===================================================================
+==================================================  ============================================================================================================================================================
 
 Resets
 ------

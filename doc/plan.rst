@@ -10,13 +10,13 @@ Sample indices
 
 Every sub-band has its own sample streams, which all count from the core reset.
 
-==========  =========  ===================================================
-symbol      rate       meaning
-==========  =========  ===================================================
-t           30.72 Msps ingress sample of one sub-band, one per beat of its group
-u           15.36 Msps output of the first halfband stage
-n           7.68 Msps  output of the second halfband stage, prefix stream, envelope
-==========  =========  ===================================================
+==========  ==========  ==============================================================
+symbol      rate        meaning
+==========  ==========  ==============================================================
+t           30.72 Msps  ingress sample of one sub-band, one per beat of its group
+u           15.36 Msps  output of the first halfband stage
+n           7.68 Msps   output of the second halfband stage, prefix stream, envelope
+==========  ==========  ==============================================================
 
 Sample n of a sub-band is formed when ingress sample t = 4n + 3 of that sub-band arrives. The sync samples, the prefix samples and the envelope therefore share the index n, which is carried with every sample as a 24-bit count that wraps. Spans in this document are in n unless stated otherwise, and a span [a, b] includes both ends.
 
@@ -32,17 +32,17 @@ Data flow and rates
                                                                              judge, tree walker <---------+
                                                                              --> report_port
 
-=================  ==================  =====================================================
-stage              rate per sub-band   work
-=================  ==================  =====================================================
-ingress            30.72 Msps          pin register, four-beat buffer
-halfband 1         30.72 to 15.36 Msps one filter for all eight sub-bands, histories in flip-flops
-halfband 2         15.36 to 7.68 Msps  as above
-sync quantizer     7.68 Msps           per-sub-band shift, 4-bit I and Q with saturation
-prefix quantizer   7.68 Msps           every fourth ingress sample, unfiltered, per-sub-band shift
-envelope           30.72 to 7.68 Msps  power of the ingress samples, summed over four
-capture writer     30.72 Msps          8-bit I and Q of the ingress samples after a per-sub-band shift
-=================  ==================  =====================================================
+=================  ===================  ===============================================================
+stage              rate per sub-band    work
+=================  ===================  ===============================================================
+ingress            30.72 Msps           pin register, four-beat buffer
+halfband 1         30.72 to 15.36 Msps  one filter for all eight sub-bands, histories in flip-flops
+halfband 2         15.36 to 7.68 Msps   as above
+sync quantizer     7.68 Msps            per-sub-band shift, 4-bit I and Q with saturation
+prefix quantizer   7.68 Msps            every fourth ingress sample, unfiltered, per-sub-band shift
+envelope           30.72 to 7.68 Msps   power of the ingress samples, summed over four
+capture writer     30.72 Msps           8-bit I and Q of the ingress samples after a per-sub-band shift
+=================  ===================  ===============================================================
 
 The eight sub-bands at 30.72 Msps give 61.44 Mbeat/s, which is one beat per 16.28 cycles of ``clk`` on average.
 
@@ -100,9 +100,9 @@ with samples before the first taken as zero. They are kept as exact integers, up
 
    256 |C_L|^2 > T_p P Q_L
 
-where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and |C|^2 = Re(C)^2 + Im(C)^2. The numerology detects a symbol at n when its main lag passes and its control lag does not. Normalising by both windows' power keeps the metric at 1 or below, so a strong pulse stored at the lag cannot pass against quiet samples. The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
+where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. The numerology detects a symbol at n when its main lag passes and its control lag does not. Normalising by both windows' power keeps the metric at 1 or below, so a strong pulse stored at the lag cannot pass against quiet samples. The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
 
-The samples are 4-bit, so |Re(C)| and |Im(C)| stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum against a 34-bit product, which is computed exactly.
+The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum against a 34-bit product, which is computed exactly.
 
 Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count. A sample that finds the input queue full is lost, and the next accepted sample of that sub-band restarts its sums as if it were the first, so that the sums stay exact.
 
@@ -117,29 +117,29 @@ For a reference r of length L and an output index m of a sub-band, the correlati
 
    c_re = sum over k of (xI[m+k] sI[k] + xQ[m+k] sQ[k]),   c_im = sum over k of (xQ[m+k] sI[k] - xI[m+k] sQ[k])
 
-over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the I and Q parts of the reference's time-domain samples, so that the sum is the correlation of x with the conjugate of the sign sequence. A sign of exactly zero counts as +1. The metric is |c_re| + |c_im|, which needs no multiplier. The reference detects a symbol at m when the metric reaches ``SYNC_THRESHOLD`` of its family, and the detection marks [m, m + L - 1] as cellular. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
+over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the I and Q parts of the reference's time-domain samples, so that the sum is the correlation of x with the conjugate of the sign sequence. A sign of exactly zero counts as +1. The metric is ``|c_re| + |c_im|``, which needs no multiplier. The reference detects a symbol at m when the metric reaches ``SYNC_THRESHOLD`` of its family, and the detection marks [m, m + L - 1] as cellular. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
 
-==========  ================================  =======  =====================
-references  definition                        taps     reference memory words
-==========  ================================  =======  =====================
-0 to 2      LTE primary sync, roots 25, 29, 34  512     0 to 95
-3 to 5      NR primary sync, 15 kHz, NID2 0 to 2 512    96 to 191
-6 to 8      NR primary sync, 30 kHz, NID2 0 to 2 256    192 to 239
-==========  ================================  =======  =====================
+==========  ====================================  ====  ======================
+references  definition                            taps  reference memory words
+==========  ====================================  ====  ======================
+0 to 2      LTE primary sync, roots 25, 29, 34    512   0 to 95
+3 to 5      NR primary sync, 15 kHz, NID2 0 to 2  512   96 to 191
+6 to 8      NR primary sync, 30 kHz, NID2 0 to 2  256   192 to 239
+==========  ====================================  ====  ======================
 
 A reference word holds 16 taps, tap 16w + j in bits [2j + 1 : 2j], with bit 2j set when sI is -1 and bit 2j + 1 set when sQ is -1. The references are computed by the test-case generator from the published definitions (a 62-subcarrier Zadoff-Chu sequence on a 512-point inverse FFT for LTE, a 127-subcarrier m-sequence on a 512- or 256-point inverse FFT for NR), so each covers one useful symbol at 7.68 Msps.
 
-===============================================  =====================
-item                                             figure at 32 lanes
-===============================================  =====================
+====================================================  ===========================
+item                                                  figure at 32 lanes
+====================================================  ===========================
 taps per output sample (3 x 512 + 3 x 512 + 3 x 256)  3,840
-busy cycles per sub-band and batch (3,840 / 8)   480
-busy cycles per batch, 8 sub-bands               3,840
-batch period (32 x 130.2 cycles)                 4,167
-idle cycles per batch at the average rate        327
-reference switches per batch                     72, none costs a cycle
-window memory reads per busy cycle               one 64-bit word (8 samples)
-===============================================  =====================
+busy cycles per sub-band and batch (3,840 / 8)        480
+busy cycles per batch, 8 sub-bands                    3,840
+batch period (32 x 130.2 cycles)                      4,167
+idle cycles per batch at the average rate             327
+reference switches per batch                          72, none costs a cycle
+window memory reads per busy cycle                    one 64-bit word (8 samples)
+====================================================  ===========================
 
 A batch covers outputs m0 to m0 + 31 of every sub-band, with m0 a multiple of 32. The sub-bands are processed in the order 0, 2, 4, 6, 1, 3, 5, 7 and the references in the order 0 to 8. Sub-band sb can start once its sample m0 + 32 + 510 has been written to the window memory.
 
@@ -197,14 +197,14 @@ A surviving pulse gets its repetition interval and bandwidth:
 
 The decision tree walks the 64 nodes of the tree memory from node 0, one node every two cycles. A node is a 28-bit word.
 
-=========  ==============================  ====================================
-bits       internal node (bit 27 = 0)      leaf (bit 27 = 1)
-=========  ==============================  ====================================
-[26:25]    feature                         0
-[24:12]    threshold (13 bits)             0
+=========  ================================  ====================================
+bits       internal node (bit 27 = 0)        leaf (bit 27 = 1)
+=========  ================================  ====================================
+[26:25]    feature                           0
+[24:12]    threshold (13 bits)               0
 [11:6]     next node if feature < threshold  0
-[5:0]      next node otherwise             [8] capture keep, [7:0] label
-=========  ==============================  ====================================
+[5:0]      next node otherwise               [8] capture keep, [7:0] label
+=========  ================================  ====================================
 
 The features are 0: width, 1: min(PRI >> 3, 8191), 2: B, 3: min(peak field >> 3, 8191). Every node read counts as a visit, and a leaf read as the 16th visit is accepted. A walk that has visited 16 nodes without reaching a leaf stops with label 255 and no capture keep, so a malformed or looping tree cannot hang the classifier. The largest useful depth is therefore 15 internal nodes.
 
@@ -261,20 +261,20 @@ reg_clk    reg_clk   5.0 ns   register-port side, asynchronous to clk
 =======  =========================================  =============================================
 mode     case analysis                              clocks
 =======  =========================================  =============================================
-func     scan_mode = 0, scan_enable = 0              clk 1.0 ns, reg_clk 5.0 ns
-shift    scan_mode = 1, scan_enable free             clk 10 ns clocks every flip-flop
+func     scan_mode = 0, scan_enable = 0             clk 1.0 ns, reg_clk 5.0 ns
+shift    scan_mode = 1, scan_enable free            clk 10 ns clocks every flip-flop
 =======  =========================================  =============================================
 
 In scan mode the clock mux ``scan_clock_mux`` puts the register-port flip-flops on ``clk``, so the eight chains need no lockup latch. Clock gates (``clock_gate``, an ICGx1) take ``scan_enable`` on their test input. ASAP7 scan flip-flops have no asynchronous reset, so every functional register has a synchronous reset from its domain's reset pipeline. Synchronizers and reset synchronizers are not on the chains.
 
 Both resets assert asynchronously into a two-stage reset synchronizer and release through it, followed by a two-stage reset pipeline at the top. Every module with resettable flip-flops takes one more copy of the pipeline output (``reset_local_q``) and resets its own registers from it, which keeps each reset net local on the 360 x 180 um die. A module passes the pipeline output to its submodules unchanged, so every register sees one local stage and all units leave reset in the same cycle. The two-flop synchronizers on both sides of the register port take the pipeline output directly. Every clock gate's enable includes its module's local reset, so that gated registers see an edge during reset.
 
-==========  =======================  ===================  ===============================================================
+==========  =======================  ===================  ==================================================================
 reset       minimum length           release after        what it clears
-==========  =======================  ===================  ===============================================================
+==========  =======================  ===================  ==================================================================
 rst_n       20 cycles of clk         5 cycles of clk      the core: ingress, datapath, classifier, capture, register bank
 reg_rst_n   1,000 cycles of reg_clk  5 cycles of reg_clk  the register-port side: its request, acknowledge and synchronizers
-==========  =======================  ===================  ===============================================================
+==========  =======================  ===================  ==================================================================
 
 Inside the core, 6 cycles of clk would do: two for the synchronizer, two for the pipeline, one for the local stage and one gated edge. The core reset must also outlast a register request that the register-port side has already acknowledged, or the core serves it a second time after the reset. The core's acknowledge can reach the first synchronizer stage on the register-port side up to 4 ns after ``rst_n`` falls, ``reg_ack`` follows two ``reg_clk`` edges later, and a ``reg_req`` lowered within one ``reg_clk`` cycle of ``reg_ack`` takes the request down 19 ns after ``rst_n`` falls. The core samples the request again from 5 cycles after ``rst_n`` rises, so any reset longer than 14 ns keeps that request from it, and 20 cycles leave 5 ns in hand.
 
@@ -294,8 +294,10 @@ Clock tree
 
 The tree of ``clk`` must reach every flip-flop within 350 ps of the clock pin at SS, with the SDC's 5% late derate, and the latest and earliest flip-flop must lie within 80 ps of each other. Every flip-flop sits below the same seven stages, and no delay buffer balances them. A root buffer stands at the clock pin, so the port's driver sees only a short stub. The trunk (centre, four quadrants, sixteen regions) stands on a 4 x 4 grid over the flip-flops, routed on M5 to M7 at double spacing, so its wires match. The kit allows only a few wire widths on these layers, so the trunk keeps the default width. Each region splits its load among taps of equal count. A tap drives middle buffers, each of which drives leaf buffers of at most 28 flip-flops within 40 um, which keeps the clock-pin slew within 60 ps at TT. A clock gate (upsized to ICGx8DC) stands in for a middle buffer and drives its own leaves, or stands in for a tap where it needs middle buffers of its own.
 
+The tree is built in LVT, and the ECO puts its buffers and gates in SLVT on the routed database: the flavours share footprint and pins, so no wire moves, and SLVT is the faster at 0.63 V. The budget below is for SLVT cells; with the same wires in LVT, run 009 read 360.5 ps.
+
 ==================================  ==========  ==========================================
-stage                               budget      cell
+stage                               budget      cell (SLVT)
 ==================================  ==========  ==========================================
 clock pin to root buffer            15 ps       BUFx24 at the pin
 root to centre                      40 ps       BUFx24
@@ -318,9 +320,9 @@ Signals route on M1 to M7, and M8 and M9 carry only power. The grid uses the M1 
 Units
 -----
 
-=====================  ====================  =====================================================
+=====================  ====================  ===============================================================
 instance               module                contents
-=====================  ====================  =====================================================
+=====================  ====================  ===============================================================
 u_ingress              ingress_port          pin register, four-beat buffer, drop count
 u_front_end            front_end             halfbands, quantizers, envelope, capture samples
 u_prefix               prefix_correlator     two engines, eight delay lines
@@ -330,7 +332,7 @@ u_report               report_port           report queue and pin skid buffer
 u_capture              capture_buffer        capture writer, freeze states, readout, pin skid buffer
 u_reg_port             reg_port              register-port side on reg_clk
 u_reg_bank             reg_bank              registers, counters and memory access in the core
-=====================  ====================  =====================================================
+=====================  ====================  ===============================================================
 
 Every macro is instantiated through a wrapper (``sram_256x64``, ``sram_256x32``, ``sram_256x128``, ``sram_64x28``) as ``u_ram``. A wrapper reads when enabled without write, and its read data is valid in the next cycle only. The project's own models of the four macros replace the word on a write and give unknown read data in every cycle without a read, because the shipped models OR each write into the old word and the 64x28 ships none.
 
@@ -343,13 +345,13 @@ The first estimate of about 50,000 cells was far too low. The synthesis of run 0
 
 The main margins are listed here.
 
-================================  ==============================  ==========
-item                              budget                          margin
-================================  ==============================  ==========
-sync array, cycles per batch      3,840 busy of 4,167             327 idle
-prefix correlator, per engine     64 of 130.2 cycles per sample   51%
-descriptor memory                 256 entries for 80 us           3.2 pulses per us
-reference memory                  240 of 256 words                16 words
-delay line                        548 of 2,048 samples            ring
+================================  =================================  =================
+item                              budget                             margin
+================================  =================================  =================
+sync array, cycles per batch      3,840 busy of 4,167                327 idle
+prefix correlator, per engine     64 of 130.2 cycles per sample      51%
+descriptor memory                 256 entries for 80 us              3.2 pulses per us
+reference memory                  240 of 256 words                   16 words
+delay line                        548 of 2,048 samples               ring
 window memory                     551 of 1,024 samples per sub-band  ring
-================================  ==============================  ==========
+================================  =================================  =================

@@ -9,15 +9,15 @@ The full RTL at 32 lanes was synthesized by ``make synth`` (ORFS, slow corner, L
     25496 7.43E+03   DFFHQNx1_ASAP7_75t_L
    Chip area for module '\radar_detector': 33551.282660
 
-==================  ===========  =========
-item                plan         synthesis
-==================  ===========  =========
+==================  ============  =========
+item                plan          synthesis
+==================  ============  =========
 cells               about 50,000  136,838
-flip-flops          -            25,496
-cell area (um2)     7,500        18,365
-macro area (um2)    15,186       15,186
-SLVT share          at most 25%  13.1%
-==================  ===========  =========
+flip-flops          -             25,496
+cell area (um2)     7,500         18,365
+macro area (um2)    15,186        15,186
+SLVT share          at most 25%   13.1%
+==================  ============  =========
 
 The netlist is 2.7 times the planned cell count. A quarter of the cells are flip-flops, and the largest parts are the sync array (about 44,000 cells, of which 32,000 are lanes), the classifier (24,000), the front end (17,000) and the prefix correlator (16,000). The plan's estimate of 7,500 um2 counted far fewer registers than the halfband histories, the mark map, the window write buffer and the lane accumulators need.
 

@@ -1,5 +1,5 @@
 Run 006: the fixes of run 005, a working ECO stage and a complete sign-off run
-=============================================================================
+==============================================================================
 
 The flow ran from the floorplan to the final database by ``make route`` and then ``make signoff`` with the flow files of commit ``237f74c`` (synthesis was unchanged and not rerun), with 8 threads. ``make signoff`` ran the ECO, fill, GDS, the final report and the pictures, then ``signoff run signoff/radar_detector.toml -j 8 --record`` on the whole design with the crossing entry of commit ``9a97e5e``, and beside it the own checks. The final report was then redone with ``flow/report.tcl`` of commit ``637ae23``, which reads the SPEF of ``flow/extract.tcl`` (see below).
 

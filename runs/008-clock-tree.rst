@@ -1,5 +1,5 @@
 Run 008: the RTL of the second review, a designed clock tree and a later window-memory clock
-=========================================================================================
+============================================================================================
 
 Run 008 rebuilds the block from synthesis with the RTL changes of review findings R12 and R13 (commits ``9a50f1b`` and ``880b2f5``), a clock tree of the project's own (``flow/clock_tree.tcl``, commit ``c22226a``, with the trunk rule of ``458ec53``) and a window-memory clock lead of 20 ps in place of 60 ps (``MACRO_CLOCK_LEADS``). ``make`` ran every stage with 8 threads.
 
