@@ -1,4 +1,4 @@
-This table is written by ``scripts/macro_clock_table.tcl``. Measured on ``build/flow/final.odb`` with the clock tree, parasitics SPEF build/signoff/full/parasitics/SS.spef at SS, SPEF build/signoff/full/parasitics/FF.spef at FF. Run 010, commit 67e608c.
+This table is written by ``scripts/macro_clock_table.tcl``. Measured on ``build/flow/final.odb`` with the clock tree, parasitics SPEF build/signoff/full/parasitics/SS.spef at SS, SPEF build/signoff/full/parasitics/FF.spef at FF. Run 010, commit 51660e7.
 
 ===========================================  ===============  =====  ======  =====  ============  =============  ============  ==============  =============
 macro                                        master           mode   corner  clock  arrival (ps)  setup in (ps)  hold in (ps)  setup out (ps)  hold out (ps)
@@ -15,17 +15,17 @@ u_array.g_window[2].u_window_ram.u_ram       fakeram_256x64   func   ss      clk
 u_array.g_window[2].u_window_ram.u_ram       fakeram_256x64   func   ff      clk    206.4         441.6          12.2          506.0           247.1
 u_array.g_window[2].u_window_ram.u_ram       fakeram_256x64   shift  ss      clk    289.8         9029.5         94.0          9344.7          297.7
 u_array.g_window[2].u_window_ram.u_ram       fakeram_256x64   shift  ff      clk    206.4         9441.6         12.2          9506.0          247.1
-u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   func   ss      clk    288.1         72.6           88.5          385.0           262.9
+u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   func   ss      clk    288.1         72.5           88.5          385.0           262.9
 u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   func   ff      clk    204.6         474.4          10.4          531.9           220.6
-u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   shift  ss      clk    288.1         9072.6         88.5          9385.0          262.9
-u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   shift  ff      clk    204.6         9474.4         10.4          9531.9          220.6
-u_array.u_reference_ram.u_ram                fakeram7_256x32  func   ss      clk    217.8         317.7          175.1         101.9           164.5
+u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   shift  ss      clk    288.1         9072.5         88.5          9385.1          262.9
+u_array.g_window[3].u_window_ram.u_ram       fakeram_256x64   shift  ff      clk    204.6         9474.4         10.4          9532.0          220.6
+u_array.u_reference_ram.u_ram                fakeram7_256x32  func   ss      clk    217.8         317.6          175.1         101.9           164.5
 u_array.u_reference_ram.u_ram                fakeram7_256x32  func   ff      clk    163.8         592.8          69.6          385.2           184.7
-u_array.u_reference_ram.u_ram                fakeram7_256x32  shift  ss      clk    217.8         9317.7         175.1         9101.9          164.5
+u_array.u_reference_ram.u_ram                fakeram7_256x32  shift  ss      clk    217.8         9317.6         175.1         9101.9          164.5
 u_array.u_reference_ram.u_ram                fakeram7_256x32  shift  ff      clk    163.8         9592.8         69.6          9385.2          184.7
-u_capture.g_bank[0].u_capture_ram.u_ram      fakeram_256x128  func   ss      clk    262.1         167.2          174.5         435.3           262.4
+u_capture.g_bank[0].u_capture_ram.u_ram      fakeram_256x128  func   ss      clk    262.1         167.2          174.5         435.2           262.4
 u_capture.g_bank[0].u_capture_ram.u_ram      fakeram_256x128  func   ff      clk    207.2         540.9          39.4          564.9           241.7
-u_capture.g_bank[0].u_capture_ram.u_ram      fakeram_256x128  shift  ss      clk    262.1         9167.2         174.5         9435.3          262.4
+u_capture.g_bank[0].u_capture_ram.u_ram      fakeram_256x128  shift  ss      clk    262.1         9167.2         174.5         9435.2          262.4
 u_capture.g_bank[0].u_capture_ram.u_ram      fakeram_256x128  shift  ff      clk    207.2         9540.9         39.4          9564.9          241.7
 u_capture.g_bank[1].u_capture_ram.u_ram      fakeram_256x128  func   ss      clk    260.5         185.7          175.2         447.6           259.5
 u_capture.g_bank[1].u_capture_ram.u_ram      fakeram_256x128  func   ff      clk    205.3         538.1          37.4          573.1           238.8
