@@ -3,7 +3,7 @@ Radar detector integration notes
 
 ``radar_detector`` is a flat ASAP7 hard block of 375.84 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
-Every figure below names the run that measured it. Run 009 (``runs/009-closure.rst``) built the layout with the RTL of review findings R12 to R14 (``doc/design_review.rst``) and the project's own clock tree, and its whole sign-off run gives the timing, power and drop figures. Figures that name runs 006 and 007 describe the earlier floorplan and were not measured again. The release run will replace these figures.
+Every figure below names the run that measured it. Run 010 (``runs/010-release.rst``) is the release database: run 009's placement and routing with the RTL of review findings R12 to R14 (``doc/design_review.rst``) and the project's own clock tree, taken through the ECO with the tree in SLVT and a routing repair. Its release run (``signoff run ... --release``, by ``make signoff``) gives the timing, power and drop figures. Figures that name runs 006, 007 and 009 were not measured again on it.
 
 Placement
 ---------
@@ -11,11 +11,11 @@ Placement
 =======================  =============================================  ===
 item                     value                                          run
 =======================  =============================================  ===
-outline                  375.84 x 190.08 um (71,440 um2)                009
-core rows                371.52 x 185.76 um, 2.16 um inside every edge  009
-utilization of the core  54.8%                                                           009
-SRAM macros              19, in one band along the north edge           009
-signal routing           M2 to M7, no wire above M7                     009
+outline                  375.84 x 190.08 um (71,440 um2)                010
+core rows                371.52 x 185.76 um, 2.16 um inside every edge  010
+utilization of the core  54.7%                                          010
+SRAM macros              19, in one band along the north edge           010
+signal routing           M2 to M7, no wire above M7                     010
 =======================  =============================================  ===
 
 Place the block's origin on the 0.048 um grid of the M4 and M5 tracks, so that its pins lie on the top level's tracks. The abstract of run 007 was checked in R0 in a generated top level: with the origin at (20.016, 20.016) um, on that grid, the router found an access point on all 435 signal pins, and with the origin at (20, 20) um it found none (DRT-0073). Other orientations have not been checked.
@@ -45,7 +45,7 @@ west   0 to 84     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg
 west   85 to 102   ``scan_mode``, ``scan_enable``, ``scan_in[0..7]``, ``scan_out[0..7]``
 =====  ==========  ========================================
 
-The clock enters at the middle of the south edge. ``clk`` lies at 187.404 um and ``rst_n`` at 188.412 um, with the middle of the edge at 187.920 um (run 009's floorplan). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
+The clock enters at the middle of the south edge. ``clk`` lies at 187.404 um and ``rst_n`` at 188.412 um, with the middle of the edge at 187.920 um (the floorplan of runs 009 and 010). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
 
 Power
 -----
@@ -55,11 +55,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9. The pin
 ====================================  ===============  =====  ===
 figure                                value            limit  run
 ====================================  ===============  =====  ===
-static drop, worse rail               2.26% (15.8 mV)                           3%     009
-power at TT over the workload window  155.1 mW                  -      009
+static drop, worse rail               2.26% (15.8 mV)  3%     010
+power at TT over the workload window  157.3 mW         -      010
 ====================================  ===============  =====  ===
 
-In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 009's power splits into 101.6 mW internal, 24.0 mW switching and 2.7 mW leakage, or by group into 80.5 mW for the macros, 34.6 mW sequential, {{combinational_power_mw:1}} mW combinational and {{clock_power_mw:1}} mW for the clock tree.
+In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 010's power splits into 103.7 mW internal, 24.1 mW switching and 2.8 mW leakage, or by group into 80.5 mW for the macros, 34.6 mW sequential, 22.9 mW combinational and 19.3 mW for the clock tree. The clock tree in SLVT draws 2.2 mW more than run 009's in LVT (17.1 mW).
 
 Clocks and port timing
 ----------------------
@@ -100,16 +100,16 @@ To meet the budgets, the top level must clock the registers that exchange data w
 ========================================================  =======================  =====================  =======================  ===
 figure                                                    SS                       TT                     FF                       run
 ========================================================  =======================  =====================  =======================  ===
-mean arrival at the registers, clk, mode func             305.6 ps                                                239.7 ps                                              202.2 ps                                                009
-mean arrival at the registers, clk, mode shift            305.6 ps                                                 239.6 ps                                               202.1 ps                                                 009
-mean arrival at the registers, reg_clk, mode func         126.0 ps                                                    88.8 ps                                                   68.1 ps                                                     009
-largest offset of a port register from the mean           30.3 ps (worst corner)                   -                      -                        009
-skew over the flops, clk (at most 80 ps)                  63.6 ps                              -                      -                        009
-insertion delay, clk (at most 350 ps)                     360.5 ps                                  -                      -                        009
-clock-pin slew (at most 60 ps at TT)                      -                        47.0 ps                              -                        009
+mean arrival at the registers, clk, mode func             262.7 ps                 213.3 ps               188.2 ps                 010
+mean arrival at the registers, clk, mode shift            262.7 ps                 213.3 ps               188.2 ps                 010
+mean arrival at the registers, reg_clk, mode func         116.5 ps                 83.4 ps                65.2 ps                  010
+largest offset of a port register from the mean           24.8 ps (worst corner)   -                      -                        010
+skew over the flops, clk (at most 80 ps)                  52.3 ps                  -                      -                        010
+insertion delay, clk (at most 350 ps)                     309.4 ps                 -                      -                        010
+clock-pin slew (at most 60 ps at TT)                      -                        44.6 ps                -                        010
 ========================================================  =======================  =====================  =======================  ===
 
-The mean arrivals, the port-register offset and the clock-pin slew are from run 009's sign-off run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``).
+The mean arrivals, the port-register offset and the clock-pin slew are from run 010's release run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``).
 
 Register port
 -------------
@@ -171,9 +171,9 @@ chain  input           output           flops  output against input
 7      ``scan_in[7]``  ``scan_out[7]``  3,202  true
 =====  ==============  ===============  =====  ====================
 
-Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 009's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Run 009's sign-off run timed mode ``shift`` with a setup slack of +3376.5 ps at SS and hold slacks of +16.4, +8.1 and +6.3 ps at SS, TT and FF.
+Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 010's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 010's release run timed mode ``shift`` with a setup slack of +3453.0 ps at SS and hold slacks of +21.4, +12.0 and +5.0 ps at SS, TT and FF.
 
-The chains are stitched by location, and chains 1 to 4 end on register-port flops (``reg_reset_pipeline[0]``, ``u_reg_port.core_address[5]``, ``u_reg_port.reg_rdata[11]`` and ``u_reg_port.reg_rdata[29]``), which ``reg_clk`` clocks in mode ``func``. ``scan_out[1]`` to ``scan_out[4]`` therefore cross from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the last ``[[crossing]]``) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out[1]`` to ``scan_out[4]`` in mission mode, and time them at the top level as asynchronous outputs in mode ``func``.
+The chains are stitched by location, and chains 1 to 4 end on register-port flops (``reg_reset_pipeline[0]``, ``u_reg_port.core_address[5]``, ``u_reg_port.reg_rdata[11]`` and ``u_reg_port.reg_rdata[29]``), which ``reg_clk`` clocks in mode ``func``. ``scan_out[1]`` to ``scan_out[4]`` therefore cross from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out[1]`` to ``scan_out[4]`` in mission mode, and time them at the top level as asynchronous outputs in mode ``func``.
 
 Hand-off views
 --------------

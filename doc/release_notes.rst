@@ -4,27 +4,25 @@ Radar detector release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``radar_detector`` is the block at the commit of its release run, signed off by ``signoff run signoff/radar_detector.toml --release`` on the layout that ``make signoff`` builds from that commit. It goes to chip integration with the views listed in ``doc/views_manifest.rst`` and with the integration notes (``doc/integration.rst``).
+Release 1.0 of ``radar_detector`` is the block at commit ``e4f04cf``, signed off by ``signoff run signoff/radar_detector.toml -j 8 --release`` on the layout that ``make signoff`` built from that commit (run 010, ``runs/010-release.rst``). ``make signoff`` ran with ``SIGNOFF_FLAGS=--release``, so its sign-off run is the release run, and it compared its figures with ``runs/signoff.csv`` as recorded by run 010's first pass. It goes to chip integration with the views listed in ``doc/views_manifest.rst`` and with the integration notes (``doc/integration.rst``).
 
-The release run has not been made. The tables below give the status from run 009, the whole sign-off run of ``make signoff`` at flow commit ``2699220`` (``runs/009-closure.rst``), which is not the release run: ``signoff run signoff/radar_detector.toml --release`` has not been run on it. The release run's report (``report.json`` of its sign-off run) replaces these figures, and the report key of each figure is given for that purpose.
+**Release 1.0 meets the release bars.** The release run ended ``SIGNOFF PASS``: 29 checks passed, none failed, and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge. ``record`` compared 20 figures with ``runs/signoff.csv`` within 2%. The project's own checks on the same database pass (see below).
 
-**As of run 009 the release bars are not met.** Its whole sign-off run ended ``SIGNOFF FAIL`` on one item of ``gatesim``, and the project's own insertion-delay check misses by 10.5 ps; both stand in ``signoff/pending``. No ``--release`` run has been made.
-
-================  =====================================================  ==========================================
-item              release 1.0                                            status as of run 009 (not the release run)
-================  =====================================================  ==========================================
-commit            the release run's commit                               flow of commit ``2699220``; later commits change records and documents only
-release run       the run of ``runs/index.rst`` that signs off           none; run 009 is ``make signoff`` without ``--release``
-sign-off command  ``signoff run signoff/radar_detector.toml --release``  ``signoff run signoff/radar_detector.toml -j 8 --record``
-verdict           ``SIGNOFF PASS``                                       ``FAIL``
-pending rows      none                                                   two (see Misses)
-views             written from the release database, every step passing  not written from run 009; the manifest is run 007's
-================  =====================================================  ==========================================
+================  ==============================================================
+item              release 1.0
+================  ==============================================================
+commit            ``e4f04cf`` (flow, RTL, bench, constraints and sign-off configuration); later commits change records, documents, and the generated macro clock table and views manifest
+release run       run 010, ``SIGNOFF_FLAGS=--release SIGNOFF_RUN=010 make signoff``
+sign-off command  ``signoff run signoff/radar_detector.toml -j 8 --release``
+verdict           ``SIGNOFF PASS``
+pending rows      none
+views             written from the release database by ``make views``, all 26 steps passing (``doc/views_manifest.rst``)
+================  ==============================================================
 
 What is signed off
 ------------------
 
-Only a whole ``signoff`` run with the verdict ``SIGNOFF PASS`` signs the block off. The table gives run 009's result for each check.
+Only a whole ``signoff`` run with the verdict ``SIGNOFF PASS`` signs the block off. The table gives the release run's result for each check (run 010, ``report.json`` of ``build/signoff/full``).
 
 ===============  ========  ============================================================
 check            status    what failed
@@ -34,7 +32,7 @@ check            status    what failed
 ``bench``        pass      -
 ``coverage``     pass      -
 ``mutants``      pass      -
-``gatesim``      fail      final/test=scanmode: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [5399000] ERROR: unexpected report ffffffffffffff7e (label 255 sub-band 7 not-judged 1 B 8 wi
+``gatesim``      pass      -
 ``size``         pass      -
 ``equiv``        pass      -
 ``rtl``          pass      -
@@ -62,62 +60,55 @@ check            status    what failed
 ``levels``       n/a       -
 ``goals``        pass      -
 ``faults``       n/a       -
-``record``       n/a       -
+``record``       pass      -
 ===============  ========  ============================================================
 
 Misses
 ------
 
-These are the rows of ``signoff/pending`` after run 009. The release bars are met only when each is closed.
-
-===================  ===============================================  =================  ===  ========================================
-item                 figure                                           limit              run  cause
-===================  ===============================================  =================  ===  ========================================
-gatesim, scanmode    fails on the final netlist from all four starts  every run passes   009  The run shifts through the scan chains with the core running; on the final netlist every flop then takes scan data, and the bench's stream monitors, not masked while ``scan_enable`` is high, see garbage reports. Likely cause, not yet confirmed or fixed.
-insertion delay, SS  360.5 ps                                         at most 350 ps     009  The trunk takes 180 ps from the pin to the regions. No attempt on this figure yet: run 008's 242.4 ps came from a SPEF that lost part of the tree's parasitics.
-===================  ===============================================  =================  ===  ========================================
+``signoff/pending`` is empty at the release commit. The release run failed no check and no own check missed. Run 009's two misses were closed in run 010: bench run ``scanmode`` on the final netlist (a bench fault: the monitors judged scan data as traffic) and the insertion delay (360.5 ps, now 309.4 ps with the clock tree in SLVT). The remaining weaknesses are listed in ``README.md``.
 
 Main figures
 ------------
 
-=======================================  ===========================  ===============================  ===
-figure                                   report key                   value                            run
-=======================================  ===========================  ===============================  ===
-setup slack, worst mode and corner       ``setup_slack_ns``           +15.9 ps                         009
-hold slack, worst mode and corner        ``hold_slack_ns``            +6.3 ps                          009
-mean clock arrival at the registers, SS  ``clock_latency_ns``         305.6 ps                         009
-clock skew                               ``clock_skew_ns``            57.6 ps                          009
-port-register offset from the mean       ``port_skew_ns``             30.3 ps                          009
-clock-pin slew at TT                     ``clock_slew_ps``            47.0 ps                          009
-wire length                              ``wire_length_um``           987,549 um                       009
-router markers                           ``router_violations``        0                                009
-DRC markers                              ``drc_violations``           0                                009
-die area                                 ``die_area_um2``             71,440 um2                       009
-utilization                              ``utilisation_pct``          54.8%                            009
-synthesized cells                        ``synth_cells``              137,823                          009
-registers                                ``registers``                25,618                           009
-power at TT over the workload window     ``power_mw``                 155.1 mW                         009
-static IR drop, worse rail               ``ir_drop_pct``              2.26%                            009
-line coverage                            ``lines_percent``            99.5%                            009
-branch coverage                          ``branches_percent``         99.4%                            009
-mutants caught, all                      ``mutants_percent``          93.3%                            009
-mutants caught, control                  ``control_mutants_percent``  95.0%                            009
-ingress beats in the workload window     ``bench_ingress_beats``      5,530                            009
-dropped beats                            ``bench_dropped_beats``      0                                009
-least idle array cycles in a batch       ``bench_array_idle_cycles``  324                              009
-=======================================  ===========================  ===============================  ===
+=======================================  ===========================  ============  ===
+figure                                   report key                   value         run
+=======================================  ===========================  ============  ===
+setup slack, worst mode and corner       ``setup_slack_ns``           +29.1 ps      010
+hold slack, worst mode and corner        ``hold_slack_ns``            +5.0 ps       010
+mean clock arrival at the registers, SS  ``clock_latency_ns``         262.7 ps      010
+clock skew                               ``clock_skew_ns``            46.3 ps       010
+port-register offset from the mean       ``port_skew_ns``             24.8 ps       010
+clock-pin slew at TT                     ``clock_slew_ps``            44.6 ps       010
+wire length                              ``wire_length_um``           987,351 um    010
+router markers                           ``router_violations``        0             010
+DRC markers                              ``drc_violations``           0             010
+die area                                 ``die_area_um2``             71,440 um2    010
+utilization                              ``utilisation_pct``          54.7%         010
+synthesized cells                        ``synth_cells``              137,823       010
+registers                                ``registers``                25,618        010
+power at TT over the workload window     ``power_mw``                 157.3 mW      010
+static IR drop, worse rail               ``ir_drop_pct``              2.26%         010
+line coverage                            ``lines_percent``            99.5%         010
+branch coverage                          ``branches_percent``         99.4%         010
+mutants caught, all                      ``mutants_percent``          93.3%         010
+mutants caught, control                  ``control_mutants_percent``  95.0%         010
+ingress beats in the workload window     ``bench_ingress_beats``      5,530         010
+dropped beats                            ``bench_dropped_beats``      0             010
+least idle array cycles in a batch       ``bench_array_idle_cycles``  324           010
+=======================================  ===========================  ============  ===
 
-The project's own checks on run 009's final database: core skew 63.6 ps and insertion delay 360.5 ps at SS (at most 80 and 350 ps), hold buffers 3.51% of the cell area, final utilization 54.76%, SLVT 10.1%, scan chains 3,201 to 3,202 flops with the shift simulation passing, the four-state reset simulation passing, and the macro clock table closed in both modes at SS and FF (``doc/macro_clock_table.rst``).
+The project's own checks on run 010's final database: core skew 52.3 ps and insertion delay 309.4 ps at SS (at most 80 and 350 ps), hold buffers 3.46% of the cell area, final utilization 54.74%, SLVT 11.0%, scan chains 3,201 to 3,202 flops with the shift simulation passing, the four-state reset simulation passing, and the macro clock table closed in both modes at SS and FF (``doc/macro_clock_table.rst``).
 
 Hand-off views
 --------------
 
-The views of run 007's database were written by ``scripts/write_views --run 007 --report build/signoff/run007/report.json build/flow/final.odb build/h_views/final``, and all 26 steps passed in 577 s. Its manifest is ``doc/views_manifest.rst``, which ties the database, the GDS and both SDC files to the inputs of run 007's sign-off run. For the release, write the views from the release database with the release run's report, and commit the new manifest.
+The views of run 010's release database were written by ``make views VIEWS_RUN=010 VIEWS_REPORT=build/signoff/full/report.json`` (``scripts/write_views``), and all 26 steps passed in 733 s. Their manifest is ``doc/views_manifest.rst``, a copy of the one the script left in the views folder, which ties the database, the GDS and both SDC files to the inputs of the release run. The large views are built, not committed.
 
 Changes in this release
 -----------------------
 
-Since run 007, the last layout before them, the design takes in these changes, all in run 009.
+Since run 007, the last layout before them, the design takes in these changes, all in run 010's database.
 
 ===========  ========================================
 commit       change
@@ -129,6 +120,9 @@ commit       change
 ``a7e53ad``  Macro clock leads derived from run 008's macro clock table.
 ``8a90785``  The ECO routes every net again along its guides.
 ``2699220``  The ECO's ``shift`` round repairs hold to 10 ps.
+``4d134ea``  Bench run ``scanmode`` judges each chain's step and the monitors stand aside while the chains shift (run 009's ``gatesim`` miss).
+``67e608c``  The ECO puts the clock tree's buffers and gates in SLVT: insertion delay 309.4 ps at SS, against run 009's 360.5 ps.
+``e4f04cf``  A routing repair stage routes again the nets of run 010's first-pass routing marker (with ``4453bca``).
 ===========  ========================================
 
 Known limits
