@@ -340,6 +340,19 @@ check-layout-cts: $(CTS_DB) $(FLOORPLAN_DB)
 scan-check: $(FINAL_DB)
 	scripts/scan_check $(FINAL_DB) build/scan/final
 
+# Power by unit and group, with the access shares of the memories and register banks, from the
+# power check of a sign-off run (POWER_SIGNOFF)
+POWER_SIGNOFF ?= build/signoff/full
+POWER_SPLIT_DIR ?= build/power_split/current
+.PHONY: power-split
+power-split:
+	@mkdir -p $(POWER_SPLIT_DIR)
+	POWER_DB=$(POWER_SIGNOFF)/layout/final.odb POWER_NETLIST=$(POWER_SPLIT_DIR)/netlist.tsv \
+		$(OPENROAD) -no_init -no_splash -exit scripts/power_split/dump_netlist.tcl
+	python3 scripts/power_split/power_split.py --report $(POWER_SIGNOFF)/report.json \
+		--power $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+		--netlist $(POWER_SPLIT_DIR)/netlist.tsv --out $(POWER_SPLIT_DIR)/power_split.txt
+
 # Hand-off views: GDS, netlists, LEF abstract, SPEF, Liberty one corner a session, SDC by mode,
 # pin order and macro clock table, with their manifest
 # The manifest names the run of runs/index.rst (VIEWS_RUN) and the sign-off report (VIEWS_REPORT) when given.
