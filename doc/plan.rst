@@ -294,7 +294,7 @@ Clock tree
 
 The tree of ``clk`` must reach every flip-flop within 350 ps of the clock pin at SS, with the SDC's 5% late derate, and the latest and earliest flip-flop must lie within 80 ps of each other. Every flip-flop sits below the same seven stages, and no delay buffer balances them. A root buffer stands at the clock pin, so the port's driver sees only a short stub. The trunk (centre, four quadrants, sixteen regions) stands on a 4 x 4 grid over the flip-flops, routed on M5 to M7 at double spacing, so its wires match. The kit allows only a few wire widths on these layers, so the trunk keeps the default width. Each region splits its load among taps of equal count. A tap drives middle buffers, each of which drives leaf buffers of at most 28 flip-flops within 40 um, which keeps the clock-pin slew within 60 ps at TT. A clock gate (upsized to ICGx8DC) stands in for a middle buffer and drives its own leaves, or stands in for a tap where it needs middle buffers of its own.
 
-The tree is built in LVT, and the ECO puts its buffers and gates in SLVT on the routed database: the flavours share footprint and pins, so no wire moves, and SLVT is the faster at 0.63 V. The budget below is for SLVT cells; with the same wires in LVT, run 009 read 360.5 ps.
+The tree is built in SLVT at the clock-tree stage, because SLVT is the faster at 0.63 V (with the same wires in LVT, run 009 read 360.5 ps against the budget below), and because the hold repair of that stage must see the final tree.
 
 ==================================  ==========  ==========================================
 stage                               budget      cell (SLVT)
@@ -310,7 +310,7 @@ leaves to flip-flops                40 ps       28 flip-flops within 40 um
 total                               350 ps
 ==================================  ==========  ==========================================
 
-The macros are clocked from their own buffers, hung on the tree where they lead the mean arrival at the flip-flops they read from and write to by 100 ps (the tree memory by 90 ps), since hold into the macros binds at FF. The window memories lead by 20 ps only, because their address comes from the scheduler in the same cycle across the pin channel. The register-port flip-flops behind the scan clock mux get a tree of their own, and in mode ``shift`` the mux's scan input is hung where those flip-flops land with the rest.
+Each macro is clocked through its own clock gate, and each gate from its own buffer, hung on the tree where the macro clock leads the mean arrival at the flip-flops they read from and write to by 100 ps (the tree memory by 90 ps), since hold into the macros binds at FF. The window memories lead by 20 ps only, because their address comes from the scheduler in the same cycle across the pin channel. The register-port flip-flops behind the scan clock mux get a tree of their own, and in mode ``shift`` the mux's scan input is hung where those flip-flops land with the rest.
 
 Power grid
 ----------
@@ -334,7 +334,7 @@ u_reg_port             reg_port              register-port side on reg_clk
 u_reg_bank             reg_bank              registers, counters and memory access in the core
 =====================  ====================  ===============================================================
 
-Every macro is instantiated through a wrapper (``sram_256x64``, ``sram_256x32``, ``sram_256x128``, ``sram_64x28``) as ``u_ram``. A wrapper reads when enabled without write, and its read data is valid in the next cycle only. The project's own models of the four macros replace the word on a write and give unknown read data in every cycle without a read, because the shipped models OR each write into the old word and the 64x28 ships none.
+Every macro is instantiated through a wrapper (``sram_256x64``, ``sram_256x32``, ``sram_256x128``, ``sram_64x28``) as ``u_ram``. A wrapper reads when enabled without write, and its read data is valid in the next cycle only. The wrapper's clock gate (``u_clock_gate``) passes a clock edge to the macro only in a cycle with its enable high, or with ``scan_enable`` high, because the kit's macro Liberty charges 1.345 pJ on every clock edge whatever ``ce_in`` holds. The enable still drives ``ce_in``. The read data of a cycle without an access is unused, as before. The project's own models of the four macros replace the word on a write and give unknown read data in every cycle without a read, because the shipped models OR each write into the old word and the 64x28 ships none.
 
 Sizes and margins
 -----------------

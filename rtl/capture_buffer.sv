@@ -108,12 +108,13 @@ module capture_buffer (
     assign bank_read = read_issue && read_bank == 2'(c);
 
     sram_256x128 u_capture_ram (
-      .clk        (clk),
-      .enable     (bank_write || bank_read),
-      .write      (bank_write),
-      .address    (bank_write ? write_address : read_address),
-      .write_data (write_data),
-      .read_data  (read_data[c])
+      .clk         (clk),
+      .test_enable (scan_enable),
+      .enable      (bank_write || bank_read),
+      .write       (bank_write),
+      .address     (bank_write ? write_address : read_address),
+      .write_data  (write_data),
+      .read_data   (read_data[c])
     );
   end
 

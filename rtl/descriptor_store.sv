@@ -3,6 +3,7 @@
 module descriptor_store (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_enable,
   input  logic        write_valid,
   input  logic [63:0] write_data,
   input  logic        head_request,
@@ -64,12 +65,13 @@ module descriptor_store (
   end
 
   sram_256x64 u_descriptor_ram (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (write_accept),
-    .address    (memory_address),
-    .write_data (write_data),
-    .read_data  (memory_read_data)
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (memory_enable),
+    .write       (write_accept),
+    .address     (memory_address),
+    .write_data  (write_data),
+    .read_data   (memory_read_data)
   );
 
   // Track queue pointers

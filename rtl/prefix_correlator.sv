@@ -91,6 +91,7 @@ module prefix_correlator (
   for (genvar i = 0; i < 8; i++) begin : g_line
     sram_256x64 u_delay_line (
       .clk(clk),
+      .test_enable(scan_enable),
       .enable(ram_enable[i/4][i%4]),
       .write(ram_write[i/4]),
       .address(ram_address[i/4]),

@@ -90,6 +90,7 @@ module pulse_classifier (
   descriptor_store u_store (
     .clk                  (clk),
     .reset                (reset),
+    .scan_enable          (scan_enable),
     .write_valid          (new_valid),
     .write_data           (new_descriptor),
     .head_request         (head_request),
@@ -207,6 +208,7 @@ module pulse_classifier (
   tree_walker u_walker (
     .clk              (clk),
     .reset            (reset),
+    .scan_enable      (scan_enable),
     .tree_hold        (tree_hold),
     .walk_start       (walk_start),
     .walk_subband     (walk_subband),

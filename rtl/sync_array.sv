@@ -212,12 +212,13 @@ module sync_array (
 
   for (genvar w = 0; w < 4; w++) begin : g_window
     sram_256x64 u_window_ram (
-      .clk        (clk),
-      .enable     (window_enable[w]),
-      .write      (window_write[w]),
-      .address    (window_address[w]),
-      .write_data (write_data[w]),
-      .read_data  (window_read_data[w])
+      .clk         (clk),
+      .test_enable (scan_enable),
+      .enable      (window_enable[w]),
+      .write       (window_write[w]),
+      .address     (window_address[w]),
+      .write_data  (write_data[w]),
+      .read_data   (window_read_data[w])
     );
   end
 
@@ -273,12 +274,13 @@ module sync_array (
   assign reference_ram_address = run_valid ? reference_base + {3'd0, run_step[5:1]} : access_address_q;
 
   sram_256x32 u_reference_ram (
-    .clk        (clk),
-    .enable     (reference_enable),
-    .write      (reference_write_enable),
-    .address    (reference_ram_address),
-    .write_data (access_data_q),
-    .read_data  (reference_ram_read_data)
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (reference_enable),
+    .write       (reference_write_enable),
+    .address     (reference_ram_address),
+    .write_data  (access_data_q),
+    .read_data   (reference_ram_read_data)
   );
 
   // Step tokens through read, sum and accumulate

@@ -3,6 +3,7 @@
 module tree_walker (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_enable,
   input  logic        tree_hold,
   input  logic        walk_start,
   input  logic [2:0]  walk_subband,
@@ -90,12 +91,13 @@ module tree_walker (
   assign memory_address = walk_read ? next_node : register_address;
 
   sram_64x28 u_tree_ram (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (register_issue && register_write),
-    .address    (memory_address),
-    .write_data (register_data),
-    .read_data  (memory_read_data)
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (memory_enable),
+    .write       (register_issue && register_write),
+    .address     (memory_address),
+    .write_data  (register_data),
+    .read_data   (memory_read_data)
   );
 
   always_ff @(posedge clk) begin
