@@ -97,23 +97,40 @@ proc on_clock_trunk {net port_name} {
   }
 }
 
-# Move every macro clock pin off the clock net onto a parked net
-proc park_macro_clocks {clock_net_name} {
+# Move the clock input of every macro's clock gate off the clock net onto a parked net
+# Each macro is clocked through a gate of its own, which is sized up to drive the macro pin.
+proc park_macro_clocks {clock_net_name gate_cell} {
   set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $gate_cell]
   set macros {}
+  set ::macro_gates {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    if {[[$iterm getNet] getName] ne $clock_net_name} {
-      error "[$inst getName] is not clocked by $clock_net_name"
+    set gated_net [[$inst findITerm clk] getNet]
+    set driver [$gated_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName] is not clocked through a clock gate"
     }
+    set gate [$driver getInst]
+    set iterm [$gate findITerm CLK]
+    if {[[$iterm getNet] getName] ne $clock_net_name} {
+      error "the clock gate [$gate getName] of [$inst getName] is not clocked by $clock_net_name"
+    }
+    $gate swapMaster $gate_master
+    $gated_net setSigType CLOCK
     $iterm disconnect
     set parked [odb::dbNet_create $block "[$inst getName]_clock"]
     $parked setSigType CLOCK
     $iterm connect $parked
+    dict set ::macro_gates [$inst getName] $gate
+    lassign [[$inst findITerm clk] getAvgXY] ok pin_x pin_y
+    lassign [$iterm getAvgXY] ok gate_x gate_y
+    set units [$block getDbUnitsPerMicron]
+    puts [format "Clock branch: %s gated by %s, %.0f um from its clock pin" [$inst getName] [$gate getName] \
+      [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($units)}]]
     lappend macros $inst
   }
-  puts "Clock branch: [llength $macros] macro clock pins parked"
+  puts "Clock branch: [llength $macros] macro clock gates parked"
   return $macros
 }
 
@@ -163,15 +180,16 @@ proc macro_lead {name default} {
   return $default
 }
 
-# Feed each parked macro clock from the tree net that best meets its target arrival
+# Feed each parked macro clock gate from the tree net that best meets its target arrival
 # The target is the mean arrival at the flops that feed and read the macro, less the lead.
-# The branch buffer stands beside the tap's driver and drives the wire to the macro, so the tap
+# The branch buffer stands beside the tap's driver and drives the wire to the gate, so the tap
 # sees a short stub. A tap within reach is preferred, to keep the wire short.
 proc hang_macro_clocks {macros lead buffer_master} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
-  set buffer_delay 55e-12
+  # Branch buffer and clock gate together
+  set branch_delay 90e-12
   set reach 150.0
   sta::worst_slack_cmd max
   set distance_cost 0.2e-12
@@ -198,7 +216,7 @@ proc hang_macro_clocks {macros lead buffer_master} {
     }
     set macro_lead [macro_lead $name $lead]
     set target [expr {$mean - $macro_lead}]
-    set pin [$macro findITerm clk]
+    set pin [[dict get $::macro_gates $name] findITerm CLK]
     lassign [$pin getAvgXY] ok pin_x pin_y
 
     # Pick the tree net
@@ -206,7 +224,7 @@ proc hang_macro_clocks {macros lead buffer_master} {
     foreach tap $taps {
       lassign $tap net arrival x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-      set cost [expr {abs($arrival + $buffer_delay - $target) + $distance_cost * $distance}]
+      set cost [expr {abs($arrival + $branch_delay - $target) + $distance_cost * $distance}]
       if {$distance > $reach} {
         set cost [expr {$cost + 1e-9}]
       }

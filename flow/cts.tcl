@@ -10,33 +10,37 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_wire_rc -clock -layer M5
 
-# Park the macro clock pins
+# Park the clock inputs of the macro clock gates
 # The tree builder would put the 19 macros on a macro tree of their own, clocked well before
-# the flip-flops. They are hung on the finished register tree instead, on a scheduled branch.
-set parked [park_macro_clocks clk]
+# the flip-flops. They are hung on the finished register tree instead, on a scheduled branch
+# that feeds each macro's clock gate.
+set vt $::env(CLOCK_VT)
+set parked [park_macro_clocks clk ICGx8DC_ASAP7_75t_$vt]
 park_mux_clock u_reg_clock_mux.u_select A1 clk
 
 # Build the tree of clk from the floorplan
 # Leaves of 28 flops within 40 um keep the clock-pin slew under 60 ps at TT. Gates are sized
 # up from the RTL's ICGx1 so that each drives its leaves as fast as a middle buffer does.
-array set clock_tree {
-  root_cell BUFx24_ASAP7_75t_L
-  trunk_cell BUFx24_ASAP7_75t_L
-  tap_cell BUFx24_ASAP7_75t_L
-  tap_count 6
-  tap_span 80
-  middle_cell BUFx16f_ASAP7_75t_L
-  middle_count 10
-  middle_span 80
-  leaf_cell BUFx12f_ASAP7_75t_L
-  leaf_count 28
-  leaf_span 40
-  gate_cell ICGx8DC_ASAP7_75t_R
-  large_gate_cell ICGx8DC_ASAP7_75t_R
-  gate_count 6
-  gate_leaf_cell BUFx16f_ASAP7_75t_L
-  gate_leaf_count 20
-}
+# Every cell of the tree is in CLOCK_VT from here on, so that the hold repair below sees the
+# final tree.
+array set clock_tree [list \
+  root_cell BUFx24_ASAP7_75t_$vt \
+  trunk_cell BUFx24_ASAP7_75t_$vt \
+  tap_cell BUFx24_ASAP7_75t_$vt \
+  tap_count 6 \
+  tap_span 80 \
+  middle_cell BUFx16f_ASAP7_75t_$vt \
+  middle_count 10 \
+  middle_span 80 \
+  leaf_cell BUFx12f_ASAP7_75t_$vt \
+  leaf_count 28 \
+  leaf_span 40 \
+  gate_cell ICGx8DC_ASAP7_75t_$vt \
+  large_gate_cell ICGx8DC_ASAP7_75t_$vt \
+  gate_count 6 \
+  gate_leaf_cell BUFx16f_ASAP7_75t_$vt \
+  gate_leaf_count 20 \
+]
 build_clock_tree clk
 
 # Route the trunk at double spacing
@@ -51,8 +55,8 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Build the register-port tree behind the scan clock mux
 set register_clock [[[ord::get_db_block] findInst u_reg_clock_mux.u_select] findITerm Y]
-clock_tree_synthesis -clk_nets [[$register_clock getNet] getName] -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 28 -sink_clustering_max_diameter 40 \
+clock_tree_synthesis -clk_nets [[$register_clock getNet] getName] -buf_list "BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt" \
+  -root_buf BUFx12_ASAP7_75t_$vt -sink_clustering_enable -sink_clustering_size 28 -sink_clustering_max_diameter 40 \
   -apply_ndr none
 
 # Legalize the tree
@@ -66,12 +70,12 @@ report_clock_skew
 write_db $::env(FLOW_BUILD)/4_1_tree.odb
 
 # Hang the macros and the scan clock mux on the tree
-# Each macro gets its own buffer, fed from the tree net whose arrival puts the macro clock
-# MACRO_CLOCK_LEAD ahead of the mean arrival at the flip-flops that it reads from and writes to.
+# Each macro's clock gate gets its own buffer, fed from the tree net whose arrival puts the macro
+# clock MACRO_CLOCK_LEAD ahead of the mean arrival at the flip-flops that it reads from and writes to.
 # The mux's scan input gets one too, so that in mode shift the register-port flops are clocked
 # with the rest.
-hang_macro_clocks $parked [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}] BUFx16f_ASAP7_75t_L
-hang_mux_clock u_reg_clock_mux.u_select A1 B1 Y BUFx16f_ASAP7_75t_L
+hang_macro_clocks $parked [expr {$::env(MACRO_CLOCK_LEAD) * 1e-12}] BUFx16f_ASAP7_75t_$vt
+hang_mux_clock u_reg_clock_mux.u_select A1 B1 Y BUFx16f_ASAP7_75t_$vt
 global_connect
 correct_macro_clocks 3 10e-12
 report_macro_clocks

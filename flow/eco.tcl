@@ -20,18 +20,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set block [ord::get_db_block]
 
-# The clock tree's cells in ECO_CLOCK_VT
-# The tree is built in LVT and its buffers and gates take the clock Vt here, on the routed
-# database: the flavours share their footprint and pins, so no wire moves. On run 009's final
-# database and sign-off SPEF, the 1,370 cells in SLVT took the insertion delay at SS from 360.5 to
-# 311.0 ps and the skew from 63.6 to 53.8 ps (scripts/clock_skew.tcl).
+# Keep the clock tree in CLOCK_VT
+# The clock-tree stage builds the tree in CLOCK_VT. A cell that a repair has put in another
+# flavour is swapped back here; the flavours share their footprint and pins, so no wire moves.
 set clock_cells_swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUF|ICG)[A-Za-z0-9]*_ASAP7_75t_(L|R|SL)$} $master]} continue
   set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-  set flavour [regsub {_(L|R|SL)$} $master "_$::env(ECO_CLOCK_VT)"]
+  set flavour [regsub {_(L|R|SL)$} $master "_$::env(CLOCK_VT)"]
   if {$flavour eq $master} continue
   set flavour_master [[ord::get_db] findMaster $flavour]
   if {$flavour_master eq "NULL"} {
@@ -40,7 +38,7 @@ foreach inst [$block getInsts] {
   $inst swapMaster $flavour_master
   incr clock_cells_swapped
 }
-puts "ECO $mode: $clock_cells_swapped clock tree cells swapped to $::env(ECO_CLOCK_VT)"
+puts "ECO $mode: $clock_cells_swapped clock tree cells swapped to $::env(CLOCK_VT)"
 
 # Worst slacks on the extracted parasitics of ECO_SPEF, in ps, with scan_enable free in mode func
 proc eco_state {} {

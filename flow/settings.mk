@@ -46,6 +46,9 @@ MAX_ROUTING_LAYER := M7
 # - Tree memory: setup in +83.1 at SS and hold in +21.5 at FF; 30 ps earlier balances them
 #   (lead 90).
 CLOCK_ROUTING_LAYERS := M5-M7
+# The tree is built in SLVT, which is faster at SS than LVT (run 009's database: insertion delay
+# 360.5 ps in LVT, 311.0 ps in SLVT), so that its hold repair sees the final tree.
+CLOCK_VT := SL
 MACRO_CLOCK_LEAD := 100
 MACRO_CLOCK_LEADS := u_array.g_window* 20 u_classifier.u_walker.u_tree_ram* 90
 SETUP_MARGIN := 5
@@ -61,9 +64,6 @@ ECO_SHIFT_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 10
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
-# The ECO puts the clock tree's buffers and gates in SLVT, which is faster at SS than the LVT that
-# the tree is built in (run 009's database: insertion delay 360.5 ps in LVT, 311.0 ps in SLVT).
-ECO_CLOCK_VT := SL
 # Nets that the sign-off routing check marked after the ECO, routed again in a stage of their own
 # (run 010: Corner_Spacing on M4 between the first two at (334.521, 81.012) um), and a pin whose
 # net is routed again with them because the router found it without an access point (DRT-1231)
