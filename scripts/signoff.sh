@@ -58,9 +58,14 @@ step signoff wait "$signoff_pid"
 tail -40 build/signoff/full.log
 step layout make check-layout CHECK_DIR=build/signoff/layout
 
-# Hand the macro clock table over to the documents
-# SIGNOFF_RUN names the run of runs/index.rst in the table's header.
-step macro-table cp build/signoff/layout/macro_clock_table.rst doc/macro_clock_table.rst
+# Hand the macro clock table over to the documents for a named run only
+# SIGNOFF_RUN names the run of runs/index.rst in the table's header; without it the table stays
+# in build/signoff/layout, so that the committed table keeps its run and commit.
+if [ -n "${SIGNOFF_RUN:-}" ]; then
+  step macro-table cp build/signoff/layout/macro_clock_table.rst doc/macro_clock_table.rst
+else
+  echo "=== macro-table: no SIGNOFF_RUN, the table stays in build/signoff/layout/macro_clock_table.rst"
+fi
 
 # The hand-off views copy the committed table, so make views follows once it is committed.
 
