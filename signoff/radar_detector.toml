@@ -105,3 +105,8 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+
+# Release 1.1: a tenth below release 1.0's 157.3 mW (run 010), on the same workload window and corner
+[[goal]]
+figure = "power_mw"
+max = 141.5
