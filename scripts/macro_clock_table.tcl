@@ -81,12 +81,31 @@ if {[info exists ::env(MACRO_ROWS)]} {
         }
       }
     }
+
+    # Worst slack into the enable of the macro's clock gate
+    set gate_setup ""
+    set gate_hold ""
+    if {$clock_pin ne ""} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+        set gate [get_cells -of_objects $driver]
+        if {![string match ICG* [get_property $gate ref_name]]} continue
+        set enable [get_pins -quiet [get_full_name $gate]/ENA]
+        foreach side {max min} variable {gate_setup gate_hold} {
+          set slack [get_property $enable slack_$side]
+          if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            set $variable $slack
+          }
+        }
+      }
+    }
     set row [list macro $name $master $mode $corner $clocks $propagated $arrival \
-      [dict get $worst input_max] [dict get $worst input_min] [dict get $worst output_max] [dict get $worst output_min]]
+      [dict get $worst input_max] [dict get $worst input_min] [dict get $worst output_max] [dict get $worst output_min] \
+      $gate_setup $gate_hold]
     puts $rows $row
-    puts [format "macro_clock_table: %-48s %-4s %s clock %s arrival %s setup in %s hold in %s setup out %s hold out %s" \
+    puts [format "macro_clock_table: %-48s %-4s %s clock %s arrival %s setup in %s hold in %s setup out %s hold out %s gate setup %s gate hold %s" \
       $name $mode $corner [expr {[llength $clocks] ? [join $clocks ,] : "none"}] [ps_text $arrival] \
-      {*}[lmap key {input_max input_min output_max output_min} { ps_text [dict get $worst $key] }]]
+      {*}[lmap key {input_max input_min output_max output_min} { ps_text [dict get $worst $key] }] \
+      [ps_text $gate_setup] [ps_text $gate_hold]]
   }
   puts $rows [list complete [llength $macros]]
   close $rows
@@ -160,14 +179,14 @@ if {![llength $table]} {
 
 # Print every row, then judge
 set table [lsort -dictionary -index 0 [lsort -index 2 [lsort -index 3 -decreasing $table]]]
-set header {macro master mode corner clock {arrival (ps)} {setup in (ps)} {hold in (ps)} {setup out (ps)} {hold out (ps)}}
+set header {macro master mode corner clock {arrival (ps)} {setup in (ps)} {hold in (ps)} {setup out (ps)} {hold out (ps)} {gate setup (ps)} {gate hold (ps)}}
 set lines {}
 foreach row $table {
-  lassign $row name master mode corner clocks propagated arrival setup_in hold_in setup_out hold_out
+  lassign $row name master mode corner clocks propagated arrival setup_in hold_in setup_out hold_out gate_setup gate_hold
   set clock_text [expr {[llength $clocks] ? [join $clocks ,] : "none"}]
   set arrival_text [expr {$propagated || ![llength $clocks] ? [ps_text $arrival] : "ideal"}]
   lappend lines [list $name $master $mode $corner $clock_text $arrival_text \
-    {*}[lmap value [list $setup_in $hold_in $setup_out $hold_out] { ps_text $value }]]
+    {*}[lmap value [list $setup_in $hold_in $setup_out $hold_out $gate_setup $gate_hold] { ps_text $value }]]
   set problems {}
   if {![llength $clocks]} {
     lappend problems "clock pin unclocked"
@@ -176,14 +195,15 @@ foreach row $table {
   } elseif {$propagated && $arrival eq ""} {
     lappend problems "no clock arrival"
   }
-  foreach {label value} [list "setup in" $setup_in "hold in" $hold_in "setup out" $setup_out "hold out" $hold_out] {
+  foreach {label value} [list "setup in" $setup_in "hold in" $hold_in "setup out" $setup_out "hold out" $hold_out \
+    "gate setup" $gate_setup "gate hold" $gate_hold] {
     if {$value eq ""} {
       lappend problems "no constrained path for $label"
     } elseif {$value < 0} {
       lappend problems "negative $label slack"
     }
   }
-  puts [format "macro_clock_table: %-48s %-5s %-2s %-5s %8s %8s %8s %8s %8s  %s" $name $mode $corner $clock_text \
+  puts [format "macro_clock_table: %-48s %-5s %-2s %-5s %8s %8s %8s %8s %8s %8s %8s  %s" $name $mode $corner $clock_text \
     {*}[lrange [lindex $lines end] 5 end] [expr {[llength $problems] ? "FAIL [join $problems {, }]" : "ok"}]]
   incr failures [llength $problems]
 }

@@ -54,7 +54,7 @@ def main():
     names, rows = read_table(args.table)
     print(f"Check: {len(rows)} rows, columns {', '.join(names)}")
     needed = ["macro", "master", "mode", "corner", "clock", "arrival (ps)", "setup in (ps)", "hold in (ps)",
-              "setup out (ps)", "hold out (ps)"]
+              "setup out (ps)", "hold out (ps)", "gate setup (ps)", "gate hold (ps)"]
     missing = [name for name in needed if name not in names]
     if missing:
         fail(f"the table has no column {', '.join(missing)}")
