@@ -70,16 +70,18 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
-# Scan chains 1 to 4 end on register-port flops, which reg_clk clocks in mode func. The chains
-# are stitched by location in the placement stage, so their last flops follow the floorplan
-# (run 009, make scan-check: chains.txt). The entry stands ahead of the register-port entries,
+# Scan chains can end on register-port flops, which reg_clk clocks in mode func. The chains are
+# stitched by location in the placement stage, so which flops end them follows the placement (run
+# 010: chains 1 to 4, one of them on reg_reset_pipeline[0]; run 011: chain 4 on u_reg_port.reg_ack),
+# and the entry names them by pattern. Every name must match a crossing, so a chain that ends on
+# the reset pipeline again needs it added. The entry stands ahead of the register-port entries,
 # because an entry takes only crossings that no earlier entry has taken.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["reg_reset_pipeline[0]", "u_reg_port.core_address[5]", "u_reg_port.reg_rdata[11]", "u_reg_port.reg_rdata[29]"]
+from = ["u_reg_port.*"]
 to = ["scan_out"]
-reason = "scan_out is read only in mode shift, where the scan clock mux clocks the last flops of chains 1 to 4 from clk; in mode func the ports are idle"
+reason = "scan_out is read only in mode shift, where the scan clock mux clocks the register-port flops from clk; in mode func the ports are idle"
 
 # Register port crossings between reg_clk and clk
 [[crossing]]
