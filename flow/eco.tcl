@@ -80,10 +80,11 @@ if {$mode eq "shift"} {
   set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
   set hold_miss [expr {min($ss_hold, $tt_hold, $ff_hold) < $hold_margin}]
 }
+# The shift round also mends slew and capacitance, because the func round's routing can leave a
+# miss (run 011: one 348.8 ps slew at SS, on a wire of 104 um that the func round had not changed).
 set electrical_miss [expr {$slew_misses + $cap_misses > 0}]
 if {$mode eq "shift"} {
   set setup_miss 0
-  set electrical_miss 0
 }
 
 # Pass the database through when nothing is to be mended
