@@ -45,6 +45,12 @@ MAX_ROUTING_LAYER := M7
 # - Window memories: setup into the address binds at SS (+49.4 to +75.9 ps); the lead stays 20.
 # - Tree memory: setup in +83.1 at SS and hold in +21.5 at FF; 30 ps earlier balances them
 #   (lead 90).
+# Derived again from run 011's table, with the memory clock gates and the SLVT tree: the window
+# memories bind at setup in (+22.1 to +34.7 ps at SS, gate enables +17.0 ps and more) against hold
+# in repaired to +10.5 ps, the tree memory is balanced within 4 ps (+37.2 and +30.6), and the
+# delay lines and descriptor memory keep 29 ps or more everywhere, so the leads stay. The capture
+# banks reach only 21 to 51 ps of their lead of 100, because no earlier tree net lies within the
+# branch's reach of the west end; they keep +240 ps of setup in, and hold in is repaired.
 CLOCK_ROUTING_LAYERS := M5-M7
 # The tree is built in SLVT, which is faster at SS than LVT (run 009's database: insertion delay
 # 360.5 ps in LVT, 311.0 ps in SLVT), so that its hold repair sees the final tree.
@@ -65,9 +71,7 @@ ECO_SETUP_MARGIN := 10
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
 # Nets that the sign-off routing check marked after the ECO, routed again in a stage of their own
-# (run 010: Corner_Spacing on M4 between the first two at (334.521, 81.012) um), and a pin whose
-# net is routed again with them because the router found it without an access point (DRT-1231)
-DRC_REPAIR_NETS := _023546_ net2306 u_array.u_threshold.drain_batch_q\[12\]$$_SDFFE_PP0P_/SE
+DRC_REPAIR_NETS :=
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc

@@ -32,6 +32,12 @@ verdict() {
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
 }
 
+# Give the tools a stack of 1 GB
+# Yosys overflowed the 8 MB default stack in OPT_CLEAN while the mutant check read the RTL (run
+# 011's first pass: a segmentation fault at the stack's guard page, and once in run 008), and the
+# same read passed three times on retry.
+ulimit -s 1048576
+
 mkdir -p build/ci
 step function verdict build/ci/function.log signoff run signoff/radar_detector.toml -j 8 --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
 step flow make flow-ci

@@ -32,6 +32,12 @@ verdict() {
   tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)' && [ "$status" -eq 0 ]
 }
 
+# Give the tools a stack of 1 GB
+# Yosys overflowed the 8 MB default stack in OPT_CLEAN while the mutant check read the RTL (run
+# 011's first pass: a segmentation fault at the stack's guard page, and once in run 008), and the
+# same read passed three times on retry.
+ulimit -s 1048576
+
 final_db=build/flow/final.odb
 export MACRO_TABLE_RUN=${SIGNOFF_RUN:-}
 mkdir -p build/signoff
