@@ -41,7 +41,7 @@ export FLOW_HOME DESIGN_NAME PLATFORM FLOW_THREADS ASAP7_USE_VT DONT_USE_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO PIN_ORDER_FILE
 export POWER_PIN_LAYER PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_REPORTS
-export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS CLOCK_VT DRC_REPAIR_NETS
+export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ROUTE_ITERATIONS CLOCK_VT
 
 # A stage reruns only when the digest of its inputs changes: the stamp is rewritten
 # only then, so dates from a checkout or a copy do not matter.
@@ -180,11 +180,11 @@ $(ECO_DB): $(FLOW_BUILD)/eco.digest $(DETAIL_ROUTE_DB)
 	$(call run_openroad,flow/extract.tcl,5_3_extract_func,EXTRACT_INPUT=$(ECO_FUNC_DB) EXTRACT_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef)
 	$(call run_openroad,flow/eco.tcl,5_3_eco_shift,ECO_MODE=shift ECO_INPUT=$(ECO_FUNC_DB) ECO_SPEF=$(FLOW_BUILD)/5_3_eco_func.spef ECO_OUTPUT=$(ECO_DB),$(ROUTE_THREADS))
 
-# Route again the nets of the sign-off routing check's last markers (DRC_REPAIR_NETS)
+# Check the routing rules over the whole die, and route the nets of any marker again
 DRC_REPAIR_DB := $(FLOW_BUILD)/5_4_drc_repair.odb
 
 $(FLOW_BUILD)/drc_repair.digest: FORCE $(ECO_DB)
-	$(call digest,$(ECO_DB) flow/platform.tcl flow/drc_repair.tcl,$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS DRC_REPAIR_NETS ROUTE_THREADS)
+	$(call digest,$(ECO_DB) flow/platform.tcl flow/drc_repair.tcl,$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ROUTE_THREADS)
 
 $(DRC_REPAIR_DB): $(FLOW_BUILD)/drc_repair.digest $(ECO_DB)
 	$(call run_openroad,flow/drc_repair.tcl,5_4_drc_repair,DRC_REPAIR_INPUT=$(ECO_DB) DRC_REPAIR_OUTPUT=$(DRC_REPAIR_DB),$(ROUTE_THREADS))

@@ -70,8 +70,6 @@ ECO_SHIFT_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 10
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
-# Nets that the sign-off routing check marked after the ECO, routed again in a stage of their own
-DRC_REPAIR_NETS :=
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
