@@ -1,6 +1,34 @@
 Radar detector release notes
 ============================
 
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 cuts the power of release 1.0 by at least a tenth, to at most 141.5 mW at TT over the workload window, without changing the function: the bench and its cases are those of release 1.0. It is not released yet: its first pass (run 011, ``runs/011-power.rst``) ended ``SIGNOFF FAIL`` on three checks that later commits mend, and neither a second pass nor the clean-clone release run has been made.
+
+===========  ========================================
+commit       change
+===========  ========================================
+``1941cf9``  Each memory wrapper gates the macro's clock with its enable (the kit's memory Liberty charges 1.345 pJ on every clock edge whatever ``ce_in`` holds).
+``4f8bbcf``  The clock tree is built in SLVT at the clock-tree stage, and the scheduled macro branch feeds each memory's clock gate.
+``6f31cd7``  The ECO's ``shift`` round mends slew and capacitance too.
+``a7068ce``  The routing repair stage checks the whole die and takes its nets from the markers.
+===========  ========================================
+
+Power by group in mW at TT over the workload window (``power_mw`` and its groups from ``signoff``):
+
+=================  =================  ==========================
+group              release 1.0 (010)  release 1.1 first pass (011)
+=================  =================  ==========================
+macros             80.5               37.1
+sequential         34.6               34.7
+combinational      22.9               23.6
+clock              19.3               19.4
+total              157.3              114.8
+=================  =================  ==========================
+
+The macro figure holds the specification's fixed 26.8 mW for the static drop in both releases.
+
 Release 1.0
 -----------
 

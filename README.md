@@ -2,58 +2,60 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Final layout of run 010](runs/images/010-final.png)
+![Final layout of run 011](runs/images/011-final.png)
 
-The design is **signed off: release 1.0**. Run 010 (flow, RTL, bench and sign-off configuration of commit `e4f04cf`) took run 009's routed database through the ECO with the clock tree in SLVT and a routing repair stage, and `SIGNOFF_FLAGS=--release make signoff` ran uninterrupted at that commit: its `signoff` run, the release run, ended **SIGNOFF PASS** with 29 checks passed and none failed, and the project's own checks pass on the same database. `signoff/pending` is empty. Release 1.0 is commit `e4f04cf`; its release notes are `doc/release_notes.rst` and its integration notes `doc/integration.rst`. Run 010's record is `runs/010-release.rst`.
+**Release 1.0 is signed off** (commit `e4f04cf`, run 010): its release run ended `SIGNOFF PASS` with 29 checks passed and none failed. Its release notes are `doc/release_notes.rst` and its integration notes `doc/integration.rst`.
+
+**Release 1.1 is in progress and not signed off.** It gates each memory's clock with its enable, because the kit's memory Liberty charges its clock-pin energy on every edge, and builds the clock tree in SLVT at the clock-tree stage. Run 011 rebuilt the design from synthesis with the RTL, bench and flow of commit `4f8bbcf` and the sign-off configuration of `5bb984f`, and its first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=011 make signoff`) draws **114.8 mW** at TT over the workload window, against 157.3 mW for release 1.0 and the goal of 141.5 mW. That pass ended `SIGNOFF FAIL` on three checks, each mended in a later commit but not yet run again as a whole: `electrical` (one pin at 348.8 ps of slew against 320 ps, now mended by the ECO's shift round, commit `6f31cd7`), `crossings` (the `scan_out` entry named run 010's chain ends; `signoff --only crossings` passes with the pattern of commit `7420f41`) and `mutants` (Yosys stopped with a stack overflow reading the RTL; the stack is raised in the sign-off and CI scripts, and the same check passed at `1941cf9`). The second first pass and the clean-clone release run are still to be made. The record is `runs/011-power.rst`, and `tb/pending` is empty.
 
 ## Targets and results
 
-Every figure below is from run 010 (flow of commit `e4f04cf`, RTL with review findings R12 to R14): its release run by `make signoff` (`build/signoff/full`) and the project's own checks on its final database, the layout checks with that run's parasitics. Commits after `e4f04cf` change records and documents only, and the generated macro clock table and views manifest. Runs are listed in `runs/index.rst`, and run 010's record is `runs/010-release.rst`.
+Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 011's first pass (`build/signoff/full` of that run) and the project's own checks on its final database, the layout checks with that run's parasitics; they are not signed off. Runs are listed in `runs/index.rst`.
 
-| target | specification | result | run |
+| target | specification | release 1.0, run 010 | release 1.1, run 011 first pass |
 |---|---|---|---|
-| ingress beats in the 90 us window | at least 5,529 | 5,530 | 010, `goals` |
-| dropped beats | 0 | 0 | 010, `goals` |
-| least idle array cycles in a batch | at least 1 | 324 | 010, `goals` |
-| line and branch coverage | 90% each | 99.5%, 99.4% | 010, `coverage` |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% of the control mutants | 010, `mutants` |
-| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 010, `size` |
-| die area | at most 71,500 um2 | 71,440 um2 | 010 |
-| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 010 |
-| SLVT share of cells | at most 25% | 11.0% (16,721 of 152,470 cells) | 010, `make check-slvt` |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all 8 flush | 010, `make scan-check` |
-| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 010 |
-| insertion delay at SS | at most 350 ps | 309.4 ps | 010 |
-| clock-pin slew at TT | at most 60 ps | 44.6 ps | 010, `clocks` |
-| hold buffers | under 10% of cell area | 3.46% | 010 |
-| global route overflow | 0 | 0 (19.44% of resources) | 009 |
-| router and routing-check markers | 0 | 0 | 010, `routing` |
-| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | 010, `slack` |
-| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | 010, `slack` |
-| max slew, capacitance, port buffers | within the limits, every port | all pass (13 of 13 items) | 010, `electrical` |
-| static IR drop, worse rail | at most 3% | 2.26% | 010, `ir` |
-| macro clock table | every macro path closed at SS and FF in both modes | every path closed; least setup in +29.5 ps (window memory 2, SS), least hold in +10.4 ps (window memory 3, FF) | 010, `make check-layout` |
-| LVS, DRC, equivalence, crossings, structure | clean | clean: `lvs`, `drc`, `equiv`, `crossings`, `structure` pass | 010 |
-| power at TT over the workload window | - | 157.3 mW | 010, `power` |
-
-The release run of run 010 passed `lock`, `size`, `structure`, `design`, `bench`, `placement`, `equiv`, `coverage`, `crossings`, `grid`, `lvs`, `gatesim`, `rtl`, `drc`, `mutants`, `macros`, `electrical`, `parasitics`, `slack`, `corners`, `exceptions`, `constrained`, `clocks`, `sdc`, `power`, `routing`, `ir`, `goals` and `record` (20 figures within 2% of `runs/signoff.csv`, written by run 010's first pass), and found nothing to judge for `frozen`, `antenna`, `rebuilt`, `levels` and `faults`. Its excerpts are in `runs/010-release.rst`. Run 010's first pass (commit `67e608c`, before the routing repair) failed only `routing`, on one Corner_Spacing marker that the router had not reported.
+| power at TT over the workload window | at most 141.5 mW for 1.1 | 157.3 mW | 114.8 mW, `goals` pass |
+| ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 |
+| dropped beats | 0 | 0 | 0 |
+| least idle array cycles in a batch | at least 1 | 324 | 324 |
+| line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% (mutant check at `1941cf9`); the first pass's check did not run |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 |
+| die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 |
+| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% |
+| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,747 of 151,504 cells) |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush |
+| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 59.5 ps (`signoff`: 53.4 ps) |
+| insertion delay at SS | at most 350 ps | 309.4 ps | 318.8 ps |
+| clock-pin slew at TT | at most 60 ps | 44.6 ps | 37.6 ps |
+| hold buffers | under 10% of cell area | 3.46% | 3.24% |
+| global route overflow | 0 | 0 | 0 (21.53% of resources) |
+| router and routing-check markers | 0 | 0 | 0, `routing` pass |
+| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.3 ps (func, SS) |
+| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.8 ps (FF) |
+| max slew, capacitance, port buffers | within the limits, every port | all pass | one pin over (348.8 ps at SS), `electrical` 11 of 13 |
+| static IR drop, worse rail | at most 3% | 2.26% | 1.31% |
+| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +22.1 ps (window memory 2, SS), least hold in +8.2 ps (capture bank 1, FF), least gate enable setup +17.0 ps (window memory 3, SS) |
+| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass |
+| crossings | every crossing listed | pass | failed on the configuration, since mended |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table with R1 to R14 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`), release notes (`doc/release_notes.rst`) and the macro clock table (`doc/macro_clock_table.rst`, run 010).
-- Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with seven cases in `tests/cases/`.
-- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14). The bench passes on the RTL and on the synthesized and final netlists (run `scanmode` shifts zeros, ones and zeros through the final netlist's chains), and meets the three locked workload goals, the coverage bars and the mutant bars.
-- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing repair, fill, KLayout stream-out.
-- Clock tree: a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers; built in LVT, and put in SLVT by the ECO on the routed database. On run 010's final database with sign-off's parasitics, skew 52.3 ps, insertion delay 309.4 ps at SS and clock-pin slew 44.6 ps at TT meet the specification.
-- The ECO stage: a round per mode, each on a SPEF from a session of its own, timing SS, TT and FF; it routes every net again along its guides. The routing repair stage routes again the nets of the sign-off routing check's markers (`DRC_REPAIR_NETS`).
-- Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), and the checks of the hand-off views (`make views`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table with R1 to R14 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`, release 1.0), release notes (`doc/release_notes.rst`, release 1.0) and the macro clock table (`doc/macro_clock_table.rst`, run 011's first pass).
+- Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`. For release 1.1 the bench and its cases are locked and unchanged.
+- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), and from release 1.1 a clock gate in each memory wrapper. The bench passes on the RTL and on run 011's synthesized and final netlists (`gatesim` 24 of 24), and meets the three locked workload goals and the coverage and mutant bars.
+- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, fill, KLayout stream-out.
+- Clock tree: a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers, built in SLVT at the clock-tree stage. Each memory is clocked through its own gate, fed from a scheduled branch.
+- Power: `make power-split` splits a sign-off run's power by unit and group, with the access shares of the memories and register banks (`runs/011-power.rst`). Release 1.1's goal of 141.5 mW is in `signoff/radar_detector.toml`.
+- Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table with the gate enables (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), the power split (`make power-split`), and the checks of the hand-off views (`make views`).
 
 Open:
 
-- The hand-off views are built by `make views` from the release database (run 010: 26 steps passed in 733 s, manifest `doc/views_manifest.rst`); only the manifest is committed.
-- The netlist has 137,823 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
+- Release 1.1: a first pass of `make signoff` with the fixes above, whose figures `runs/signoff.csv` must hold, then `SIGNOFF_FLAGS=--release make signoff` and `make views` from a clean clone of that commit. `runs/signoff.csv` now holds run 011's first pass.
+- The hand-off views of release 1.1 are not built; `doc/views_manifest.rst` is release 1.0's.
+- The netlist has 137,586 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
@@ -63,20 +65,21 @@ Known weaknesses:
 - The coincidence mask is exact only while the two sub-band groups' beats interleave.
 - A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
 - Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
-- Mutants that survive the sign-off draw are listed in `tb/mutants.rst` with a test that now catches each or the reason why no bench run can reach it (12 and 107 of the first draw, 12 of the second; 91 is set aside by the check's rule).
+- Mutants that survive the sign-off draw are listed in `tb/mutants.rst` with a test that now catches each or the reason why no bench run can reach it. The draw at `1941cf9` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in `capture_buffer.sv` and `pulse_classifier.sv` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
-- The bench's RTL runs took 58.8 s in all in run 010's release run (47 s in its first pass, 58 s in run 009's), against an aim of 40 s (`signoff` notes that over 40 s makes gatesim and mutants slow).
-- Yosys stopped once with a segmentation fault in `OPT_CLEAN` (run 008) and passed on the same command at the same commit; the cause was not found.
+- The bench's RTL runs took 45.8 s in all in run 011's first pass (58.8 s in run 010's release run), against an aim of 40 s (`signoff` notes that over 40 s makes gatesim and mutants slow).
+- Yosys overflowed its 8 MB stack in `OPT_CLEAN` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB; whether that removes the fault is not yet shown by a whole run.
+- The power figures rest on the kit's fakeram Liberty, which has a typical view only and charges a fixed energy per clock edge, and on the specification's fixed macro power, so they are estimates.
 - The scan-shift simulation and bench run `scanmode` have no delays, so they show function only. Shift timing at 100 MHz is judged by `signoff` in mode `shift`.
-- Scan chains 1 to 4 end on register-port flops, so `scan_out[1]` to `scan_out[4]` cross from `reg_clk` in mode `func`. The crossing is listed with its reason (the port is idle in that mode) and is not verified by `signoff`.
+- Scan chains can end on register-port flops, so their `scan_out` bits cross from `reg_clk` in mode `func` (run 011: chain 4). The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by `signoff`.
+- The capture banks' clocks lead their flops by 21 to 51 ps where the scheduled branch aims at 100 ps, because no earlier tree net lies within the branch's reach; their hold is repaired with buffers instead.
 - The hand-off Liberty models carry no derates and no minimum clock-to-output, because `write_timing_model` writes neither. One nominal SPEF serves every corner, because the kit's extraction rules hold one model.
 - Static IR drop is fed at every M9 strap, the default of `signoff`, and not at bump positions.
 - Every SPEF that the flow reads comes from `flow/extract.tcl` in a session of its own. The flow's SPEF read shift hold up to 5.5 ps better than sign-off's parasitics (run 009, mode `shift` at TT), so the ECO keeps margins of 5 ps (`func`) and 10 ps (`shift`).
-- The ECO routes every net again (about 30 minutes a round on 14 threads), because routing only the changed nets stopped the router (DRT-1231, run 008) on a pin of an unchanged net. The routing repair stage routes only a few nets and met the same stop on the same pin (`u_array.u_threshold.drain_batch_q[12]/SE`), so that pin's net is routed again with them; the cause inside the router was not found.
-- The ECO's router ended with no marker, and the sign-off routing check still found one (run 010's first pass, Corner_Spacing on M4). The routing repair names the nets by hand from that report, so a change upstream of the ECO needs its list checked again.
-- The clock tree is built in LVT and swapped to SLVT after routing, so the clock-tree stage's hold repair sees a slower tree than the final one, and the ECO repairs the difference (163 hold buffers in run 010).
+- The ECO routes every net again (about 30 minutes a round on 14 threads), because routing only the changed nets stopped the router (DRT-1231, run 008) on a pin of an unchanged net; the cause inside the router was not found.
 - Global route's incremental route after the repairs ended with overflow in run 009 where a fresh route of the same placement had none; the stage now routes the repaired placement again from scratch, and where the incremental overflow lay was not found.
 - A stage's digest holds the paths of its inputs, so a copy of `build/flow` under another name rebuilds from synthesis.
+- The ECO's detailed route peaks near 33 GB, so it must not share the machine's 48 GB with another large run (a hand run of run 011's shift round was stopped by the kernel for memory).
 
 ## Building
 
