@@ -181,9 +181,14 @@ The repair stage (``flow/drc_repair.tcl``, commit ``a7068ce``) runs the router's
 
 - On a copy of run 010's ECO database it found the marker at every size, routed ``_023546_``, ``net2306`` and the net of ``u_array.u_threshold.drain_batch_q[12]/SE`` again, and the check after that found no marker (3,716 s).
 - On run 011's ECO database it found no marker and passed the database through (253 s).
-- As a bad input, a copy of run 010's database with an M2 wire of ``VSS`` drawn over ``net158`` gives ``Short on M2 between net:VSS and net:net158``, which no reroute of ``net158`` can clear.
+- As a bad input, a copy of run 010's database with an M2 wire of ``VSS`` drawn over ``net158`` gives ``Short on M2 between net:VSS and net:net158``, which no reroute of ``net158`` can clear. The stage found that marker at every tile size and unrouted ``net158``, but both attempts were stopped for memory before the route and the second check, so its failure at the end (the error for a marker left) has not been seen yet.
+
+ECO shift round again
+---------------------
+
+With ``6f31cd7`` the ``shift`` round was run again by hand from the ``func`` round's database, with the committed ``flow/eco.tcl`` and its settings at 14 threads, and ``make`` rebuilt the stages after it (a first attempt of that run was stopped by the kernel for memory while another large run shared the machine). The round read the one slew miss, put in 26 buffers on 14 nets (its 10% margin takes in the nets near the limit) and 275 hold buffers (585 nets changed), and routed every net again with no marker (2,407 s). The repair stage found no marker and passed the database through. On the flow's SPEF of the new final database, mode ``func``, there is no slew or capacitance miss at SS or FF, setup is +10.5 ps at SS and hold +5.75 ps at FF, and the final report reads no miss in either mode. ``signoff`` has not run on this database.
 
 Not done in this run
 --------------------
 
-A second first pass with the three fixes has not run, so ``runs/signoff.csv`` holds this pass's figures, and the clean-clone release run and the views of release 1.1 are still to be made. The shift round of the ECO was run again by hand with the committed ``flow/eco.tcl`` of ``6f31cd7`` (the first attempt was stopped by the kernel for memory while another run shared the machine); the stages after it are rebuilt by ``make``.
+The second first pass, on the database above with the three fixes, has not run, so ``runs/signoff.csv`` holds the first pass's figures, and the clean-clone release run and the views of release 1.1 are still to be made.
