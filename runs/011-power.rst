@@ -186,7 +186,7 @@ The repair stage (``flow/drc_repair.tcl``, commit ``a7068ce``) runs the router's
 ECO shift round again
 ---------------------
 
-With ``6f31cd7`` the ``shift`` round was run again by hand from the ``func`` round's database, with the committed ``flow/eco.tcl`` and its settings at 14 threads, and ``make`` rebuilt the stages after it (a first attempt of that run was stopped by the kernel for memory while another large run shared the machine). The round read the one slew miss, put in 26 buffers on 14 nets (its 10% margin takes in the nets near the limit) and 275 hold buffers (585 nets changed), and routed every net again with no marker (2,407 s). The repair stage found no marker and passed the database through. On the flow's SPEF of the new final database, mode ``func``, there is no slew or capacitance miss at SS or FF, setup is +10.5 ps at SS and hold +5.75 ps at FF, and the final report reads no miss in either mode. ``signoff`` has not run on this database.
+With ``6f31cd7`` the ``shift`` round was run again by hand from the ``func`` round's database, with the committed ``flow/eco.tcl`` and its settings at 14 threads, and ``make`` rebuilt the stages after it (a first attempt of that run was stopped by the kernel for memory while another large run shared the machine). The round read the one slew miss, put in 26 buffers on 14 nets (its 10% margin takes in the nets near the limit) and 275 hold buffers (585 nets changed), and routed every net again with no marker (2,407 s). The repair stage found no marker and passed the database through. On the flow's SPEF of the new final database, mode ``func``, there is no slew or capacitance miss at SS or FF, setup is +10.5 ps at SS and hold +5.75 ps at FF, and the final report reads no miss in either mode. The own checks on it: eight chains of 3,201 or 3,202 flops with the shift simulation passing (``scripts/scan_check``), and 11.1% SLVT (16,753 of 151,534 cells). ``signoff`` has not run on this database.
 
 Not done in this run
 --------------------
