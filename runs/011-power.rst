@@ -175,13 +175,13 @@ As a bad input, ``scripts/power_split/power_split.py`` was given run 010's power
 Routing rule check
 ------------------
 
-Run 010's repair stage named its nets by hand from a sign-off report. A fresh check of run 010's databases around its marker, each in a session of its own, found the Corner_Spacing marker on M4 between ``_023546_`` and ``net2306`` after the first detailed route (``5_2_detail_route``, whose router had counted no marker), none after the ECO's ``func`` round, and the marker again after its ``shift`` round. The router's own last count is therefore no check of the finished route, and the flow now checks it.
+Run 010's repair stage named its nets by hand from a sign-off report. A check of copies of run 010's databases over the whole die, at the tile sizes that ``signoff`` uses and keeping only markers that show at every size, found none after the first detailed route (``5_2_detail_route``) and none after the ECO's ``func`` round, and the Corner_Spacing marker on M4 between ``_023546_`` and ``net2306`` after the ``shift`` round (``5_3_eco``): two VIA34 landing pads 32 by 24 nm apart, under the 40 nm corner spacing. The shift round's own detailed route made it and counted no marker, and nothing after that route moves a wire (extraction does not run in the ECO's session, and the DEF is the same before and after the antenna check). The router's last passes rework only small areas around the markers that it knows, so its final count is no check of the finished route, and the flow now checks it.
 
 The repair stage (``flow/drc_repair.tcl``, commit ``a7068ce``) runs the router's checker over the whole die in eight strips, at the tile sizes that ``signoff`` uses, and keeps only the markers that show at every size, because the checker also reports false markers where a tile's edge parts a via from its wire (a whole-die check at 17 um tiles reports 92 to 127 of them on these databases, and none survives the 21.3 um check). It routes again the signal nets of each kept marker, with the net of any pin that the router then finds without an access point, checks again and stops with an error if a marker stays.
 
-- On a copy of run 010's ECO database it found the marker at every size, routed ``_023546_``, ``net2306`` and the net of ``u_array.u_threshold.drain_batch_q[12]/SE`` again, and the check after that found no marker (3,716 s).
+- On a copy of run 010's ECO database it found the marker at every size, routed ``_023546_``, ``net2306`` and the net of ``u_array.u_threshold.drain_batch_q[12]/SE`` again, and the check after that found no marker (3,807 s, with the router reloading the database after its stop).
 - On run 011's ECO database it found no marker and passed the database through (253 s).
-- As a bad input, a copy of run 010's database with an M2 wire of ``VSS`` drawn over ``net158`` gives ``Short on M2 between net:VSS and net:net158``, which no reroute of ``net158`` can clear. The stage found that marker at every tile size and unrouted ``net158``, but both attempts were stopped for memory before the route and the second check, so its failure at the end (the error for a marker left) has not been seen yet.
+- As a bad input, a copy of the repaired database with a 0.15 by 0.25 um M2 wire of ``VSS`` drawn over the pin ``input159/Y`` stops the stage as it must (2,717 s): ``DRC repair: marker left: Short on M2 between net:VSS and net:net158 at (2.619, 9.135) um`` and ``DRC repair: 1 markers left after routing 1 nets again``, exit status 1.
 
 ECO shift round again
 ---------------------

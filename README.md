@@ -6,7 +6,7 @@
 
 **Release 1.0 is signed off** (commit `e4f04cf`, run 010): its release run ended `SIGNOFF PASS` with 29 checks passed and none failed. Its release notes are `doc/release_notes.rst` and its integration notes `doc/integration.rst`.
 
-**Release 1.1 is in progress and not signed off.** It gates each memory's clock with its enable, because the kit's memory Liberty charges its clock-pin energy on every edge, and builds the clock tree in SLVT at the clock-tree stage. Run 011 rebuilt the design from synthesis with the RTL, bench and flow of commit `4f8bbcf` and the sign-off configuration of `5bb984f`, and its first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=011 make signoff`) draws **114.8 mW** at TT over the workload window, against 157.3 mW for release 1.0 and the goal of 141.5 mW. That pass ended `SIGNOFF FAIL` on three checks, each mended in a later commit but not yet run again as a whole: `electrical` (one pin at 348.8 ps of slew against 320 ps, now mended by the ECO's shift round, commit `6f31cd7`), `crossings` (the `scan_out` entry named run 010's chain ends; `signoff --only crossings` passes with the pattern of commit `7420f41`) and `mutants` (Yosys stopped with a stack overflow reading the RTL; the stack is raised in the sign-off and CI scripts, and the same check passed at `1941cf9`). The ECO's shift round and the stages after it were rebuilt with those fixes, and on the flow's own SPEF the new final database has no slew or capacitance miss and no timing miss; `signoff` has not yet run on it. That second first pass and the clean-clone release run are still to be made. The record is `runs/011-power.rst`. `tb/pending` holds one row of the project's own: the routing repair stage has not yet been seen to fail on its bad input.
+**Release 1.1 is in progress and not signed off.** It gates each memory's clock with its enable, because the kit's memory Liberty charges its clock-pin energy on every edge, and builds the clock tree in SLVT at the clock-tree stage. Run 011 rebuilt the design from synthesis with the RTL, bench and flow of commit `4f8bbcf` and the sign-off configuration of `5bb984f`, and its first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=011 make signoff`) draws **114.8 mW** at TT over the workload window, against 157.3 mW for release 1.0 and the goal of 141.5 mW. That pass ended `SIGNOFF FAIL` on three checks, each mended in a later commit but not yet run again as a whole: `electrical` (one pin at 348.8 ps of slew against 320 ps, now mended by the ECO's shift round, commit `6f31cd7`), `crossings` (the `scan_out` entry named run 010's chain ends; `signoff --only crossings` passes with the pattern of commit `7420f41`) and `mutants` (Yosys stopped with a stack overflow reading the RTL; the stack is raised in the sign-off and CI scripts, and the same check passed at `1941cf9`). The ECO's shift round and the stages after it were rebuilt with those fixes, and on the flow's own SPEF the new final database has no slew or capacitance miss and no timing miss; `signoff` has not yet run on it. That second first pass and the clean-clone release run are still to be made. The record is `runs/011-power.rst`, and `tb/pending` is empty.
 
 ## Targets and results
 
