@@ -173,7 +173,7 @@ chain  input           output           flops  output against input
 
 Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 010's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 010's release run timed mode ``shift`` with a setup slack of +3453.0 ps at SS and hold slacks of +21.4, +12.0 and +5.0 ps at SS, TT and FF.
 
-The chains are stitched by location, and chains 1 to 4 end on register-port flops (``reg_reset_pipeline[0]``, ``u_reg_port.core_address[5]``, ``u_reg_port.reg_rdata[11]`` and ``u_reg_port.reg_rdata[29]``), which ``reg_clk`` clocks in mode ``func``. ``scan_out[1]`` to ``scan_out[4]`` therefore cross from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out[1]`` to ``scan_out[4]`` in mission mode, and time them at the top level as asynchronous outputs in mode ``func``.
+The chains are stitched by location, so which flops end them follows the placement. In the release 1.1 database chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
 
 Hand-off views
 --------------
