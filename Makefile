@@ -336,6 +336,15 @@ check-layout: $(FINAL_DB) $(FLOORPLAN_DB)
 check-layout-cts: $(CTS_DB) $(FLOORPLAN_DB)
 	scripts/layout_checks --floorplan $(FLOORPLAN_DB) --out build/checks/cts $(CTS_DB)
 
+# Earliest output changes in mode func at one corner (OUTPUT_HOLD_CORNER), on the sign-off run's
+# parasitics where it has left them: the output hold figure of the integration notes
+OUTPUT_HOLD_CORNER ?= ff
+.PHONY: output-hold
+output-hold: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) CHECK_CORNER=$(OUTPUT_HOLD_CORNER) TIMING_MODE=func \
+		SPEF_SS=$(wildcard $(SIGNOFF_SPEF)/SS.spef) SPEF_FF=$(wildcard $(SIGNOFF_SPEF)/FF.spef) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/output_hold.tcl
+
 # Scan chains and the shift simulation
 scan-check: $(FINAL_DB)
 	scripts/scan_check $(FINAL_DB) build/scan/final
