@@ -16,7 +16,8 @@ run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps
 008    458ec53     detailed route, ECO stopped   +31.5     0            -13.6      0         0      22,651
 009    2699220     ECO, GDS, whole sign-off      +15.9     0            +6.3       0         0      22,357
 010    e4f04cf     ECO, repair, release run      +29.1     0            +5.0       0         0      22,347
-011    4f8bbcf     rebuild, first pass           +10.3     0            +5.8       0         0      22,308
+011    4f8bbcf     rebuild, two first passes     +10.3     0            +5.8       0         0      22,308
+012    626ee44     clean-clone release run       +10.5     0            +5.7       0         0      22,310
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
 
-Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record. Run 006's setup and hold are the sign-off run's on the final database after the ECO (SPEF), and its DRC column counts the router's markers after the ECO; its cell area is the layout check's standard-cell area. Run 007 redid only the stages from the ECO on, and its figures are those of a partial sign-off run (see its record). Run 008's figures are a partial sign-off run's on its routed database before the ECO, which stopped. Run 009's are its whole sign-off run's on the final database (``make signoff``), and its cell area is the sign-off run's standard-cell area. Run 010 redid the stages from the ECO on, with the clock tree in SLVT and a routing repair stage; its figures are its release run's (``make signoff`` with ``--release``), and its DRC column counts the sign-off routing check's markers. Run 011 rebuilt every stage from synthesis with the memory clock gates and the SLVT tree; its figures are its first pass's (``make signoff`` with ``--record``), which failed three checks (see its record).
+Run 004's figures are the flow trial's, on placement parasitics. Run 005's setup and hold are from global route, before detailed routing, and its DRC column counts the router's markers. The whole sign-off run of run 005 is in its record. Run 006's setup and hold are the sign-off run's on the final database after the ECO (SPEF), and its DRC column counts the router's markers after the ECO; its cell area is the layout check's standard-cell area. Run 007 redid only the stages from the ECO on, and its figures are those of a partial sign-off run (see its record). Run 008's figures are a partial sign-off run's on its routed database before the ECO, which stopped. Run 009's are its whole sign-off run's on the final database (``make signoff``), and its cell area is the sign-off run's standard-cell area. Run 010 redid the stages from the ECO on, with the clock tree in SLVT and a routing repair stage; its figures are its release run's (``make signoff`` with ``--release``), and its DRC column counts the sign-off routing check's markers. Run 011 rebuilt every stage from synthesis with the memory clock gates and the SLVT tree; its figures are its first pass's (``make signoff`` with ``--record``), which failed three checks, and its second first pass, after the fixes, passed (see its record). Run 012 is release 1.1's release run: a clean clone of ``626ee44`` built from synthesis in an empty build folder by ``make signoff`` with ``--release``; its figures are that sign-off run's.
