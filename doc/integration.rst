@@ -1,9 +1,9 @@
 Radar detector integration notes
 ================================
 
-``radar_detector`` is a flat ASAP7 hard block of 375.84 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
+``radar_detector`` is a flat ASAP7 hard block of 373.68 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
-Every figure below names the run that measured it. Run 010 (``runs/010-release.rst``) is the release database: run 009's placement and routing with the RTL of review findings R12 to R14 (``doc/design_review.rst``) and the project's own clock tree, taken through the ECO with the tree in SLVT and a routing repair. Its release run (``signoff run ... --release``, by ``make signoff``) gives the timing, power and drop figures. Figures that name runs 006, 007 and 009 were not measured again on it.
+Every figure below names the run that measured it. This is release 1.1. Run 012 (``runs/012-release.rst``) is its release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper and the clock tree in SLVT from the clock-tree stage, and its release run (``signoff run ... --release``) gives the timing, power and drop figures. Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout and not again.
 
 Placement
 ---------
@@ -11,11 +11,11 @@ Placement
 =======================  =============================================  ===
 item                     value                                          run
 =======================  =============================================  ===
-outline                  375.84 x 190.08 um (71,440 um2)                010
-core rows                371.52 x 185.76 um, 2.16 um inside every edge  010
-utilization of the core  54.7%                                          010
-SRAM macros              19, in one band along the north edge           010
-signal routing           M2 to M7, no wire above M7                     010
+outline                  373.68 x 190.08 um (71,029 um2)                012
+core rows                369.36 x 185.76 um, 2.16 um inside every edge  012
+utilization of the core  55.0%                                          012
+SRAM macros              19, in one band along the north edge           012
+signal routing           M2 to M7, no wire above M7                     012
 =======================  =============================================  ===
 
 Place the block's origin on the 0.048 um grid of the M4 and M5 tracks, so that its pins lie on the top level's tracks. The abstract of run 007 was checked in R0 in a generated top level: with the origin at (20.016, 20.016) um, on that grid, the router found an access point on all 435 signal pins, and with the origin at (20, 20) um it found none (DRT-0073). Other orientations have not been checked.
@@ -28,7 +28,7 @@ Pins
 =====  =====  ====  ================  ============  ====================
 edge   layer  pins  centres (um)      pitch (um)    pin shape (um)
 =====  =====  ====  ================  ============  ====================
-south  M5     332   1.980 to 373.836  0.91 to 1.49  0.024 wide, 0.4 deep
+south  M5     332   1.980 to 371.676  0.91 to 1.49  0.024 wide, 0.4 deep
 west   M4     103   3.180 to 98.748   0.91 to 0.96  0.4 deep, 0.024 wide
 =====  =====  ====  ================  ============  ====================
 
@@ -45,7 +45,7 @@ west   0 to 84     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg
 west   85 to 102   ``scan_mode``, ``scan_enable``, ``scan_in[0..7]``, ``scan_out[0..7]``
 =====  ==========  ========================================
 
-The clock enters at the middle of the south edge. ``clk`` lies at 187.404 um and ``rst_n`` at 188.412 um, with the middle of the edge at 187.920 um (the floorplan of runs 009 and 010). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
+The clock enters at the middle of the south edge. ``clk`` lies at 186.348 um and ``rst_n`` at 187.356 um, with the middle of the edge at 186.840 um (the floorplan of release 1.1, runs 011 and 012; release 1.0's die was 2.16 um wider). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
 
 Power
 -----
@@ -55,11 +55,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9. The pin
 ====================================  ===============  =====  ===
 figure                                value            limit  run
 ====================================  ===============  =====  ===
-static drop, worse rail               2.26% (15.8 mV)  3%     010
-power at TT over the workload window  157.3 mW         -      010
+static drop, worse rail               1.31% (9.2 mV)   3%     012
+power at TT over the workload window  114.8 mW         -      012
 ====================================  ===============  =====  ===
 
-In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 010's power splits into 103.7 mW internal, 24.1 mW switching and 2.8 mW leakage, or by group into 80.5 mW for the macros, 34.6 mW sequential, 22.9 mW combinational and 19.3 mW for the clock tree. The clock tree in SLVT draws 2.2 mW more than run 009's in LVT (17.1 mW).
+In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 012's power splits into 60.4 mW internal, 24.8 mW switching and 2.8 mW leakage from the cells' and macros' Liberty, and the specification's fixed 26.8 mW for the macros, or by group into 37.1 mW for the macros, 34.7 mW sequential, 23.6 mW combinational and 19.4 mW for the clock tree. Release 1.0 drew 157.3 mW (run 010); the clock gate in each memory wrapper took the macros' Liberty part from 53.7 to 10.3 mW, since the memory Liberty charges its clock-pin energy on every edge.
 
 Clocks and port timing
 ----------------------
@@ -100,16 +100,16 @@ To meet the budgets, the top level must clock the registers that exchange data w
 ========================================================  =======================  =====================  =======================  ===
 figure                                                    SS                       TT                     FF                       run
 ========================================================  =======================  =====================  =======================  ===
-mean arrival at the registers, clk, mode func             262.7 ps                 213.3 ps               188.2 ps                 010
-mean arrival at the registers, clk, mode shift            262.7 ps                 213.3 ps               188.2 ps                 010
-mean arrival at the registers, reg_clk, mode func         116.5 ps                 83.4 ps                65.2 ps                  010
-largest offset of a port register from the mean           24.8 ps (worst corner)   -                      -                        010
-skew over the flops, clk (at most 80 ps)                  52.3 ps                  -                      -                        010
-insertion delay, clk (at most 350 ps)                     309.4 ps                 -                      -                        010
-clock-pin slew (at most 60 ps at TT)                      -                        44.6 ps                -                        010
+mean arrival at the registers, clk, mode func             263.8 ps                 214.1 ps               189.1 ps                 012
+mean arrival at the registers, clk, mode shift            263.8 ps                 214.1 ps               189.0 ps                 012
+mean arrival at the registers, reg_clk, mode func         127.8 ps                 90.4 ps                69.4 ps                  012
+largest offset of a port register from the mean           28.9 ps (worst corner)   -                      -                        012
+skew over the flops, clk (at most 80 ps)                  58.9 ps                  -                      -                        012
+insertion delay, clk (at most 350 ps)                     318.2 ps                 -                      -                        012
+clock-pin slew (at most 60 ps at TT)                      -                        38.8 ps                -                        012
 ========================================================  =======================  =====================  =======================  ===
 
-The mean arrivals, the port-register offset and the clock-pin slew are from run 010's release run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``).
+The mean arrivals, the port-register offset and the clock-pin slew are from run 012's release run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``). Each memory's clock passes through a clock gate (``ICGx8DC``) in its wrapper, enabled by the memory's enable and with ``scan_enable`` on its test input, so the table also gives each gate's enable setup and hold. The capture banks' leads come out at 21 to 51 ps, short of the branch's 100 ps, and their hold is met with buffers.
 
 Register port
 -------------
@@ -171,7 +171,7 @@ chain  input           output           flops  output against input
 7      ``scan_in[7]``  ``scan_out[7]``  3,202  true
 =====  ==============  ===============  =====  ====================
 
-Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 010's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 010's release run timed mode ``shift`` with a setup slack of +3453.0 ps at SS and hold slacks of +21.4, +12.0 and +5.0 ps at SS, TT and FF.
+Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 012's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 012's release run timed mode ``shift`` with a setup slack of +3605.3 ps at SS and hold slacks of +22.1, +14.7 and +5.7 ps at SS, TT and FF.
 
 The chains are stitched by location, so which flops end them follows the placement. In the release 1.1 database chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
 
@@ -198,7 +198,7 @@ file                                                 content                    
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The Liberty models are written by OpenROAD's ``write_timing_model`` on the extracted parasitics, one corner in a session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. They carry no derates, so apply your own on-chip variation. They give each output a single clock-to-output value, the late one, and no minimum, so a top-level hold check on a block output is optimistic. Run 007's sign-off run found the earliest output change 45.4 ps after the mean clock arrival at FF (``reg_rdata[23]``), which you can take as the block's output hold figure. The models describe mode ``func`` only, in which ``scan_mode`` and ``scan_enable`` are held at 0 and have no arc, and they carry no power.
+The Liberty models are written by OpenROAD's ``write_timing_model`` on the extracted parasitics, one corner in a session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. They carry no derates, so apply your own on-chip variation. They give each output a single clock-to-output value, the late one, and no minimum, so a top-level hold check on a block output is optimistic. On run 012's database, ``make output-hold`` (``scripts/output_hold.tcl``: mode ``func`` at FF on the sign-off run's FF parasitics, with the SDC's derates) gives a least hold slack at an output of +47.0 ps (``capture_tdata[27]`` on ``clk``, and ``reg_rdata[27]`` on ``reg_clk``) against a minimum output delay of 0 and the 8 ps hold uncertainty, so the earliest output change comes 55.0 ps after the clock edge at the reference register, near the mean arrival. You can take that as the block's output hold figure (release 1.0: 45.4 ps, run 007). The models describe mode ``func`` only, in which ``scan_mode`` and ``scan_enable`` are held at 0 and have no arc, and they carry no power.
 
 The SPEF is one nominal extraction, because the kit's extraction rules hold one model, and sign-off used it at every corner.
 

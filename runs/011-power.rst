@@ -188,7 +188,23 @@ ECO shift round again
 
 With ``6f31cd7`` the ``shift`` round was run again by hand from the ``func`` round's database, with the committed ``flow/eco.tcl`` and its settings at 14 threads, and ``make`` rebuilt the stages after it (a first attempt of that run was stopped by the kernel for memory while another large run shared the machine). The round read the one slew miss, put in 26 buffers on 14 nets (its 10% margin takes in the nets near the limit) and 275 hold buffers (585 nets changed), and routed every net again with no marker (2,407 s). The repair stage found no marker and passed the database through. On the flow's SPEF of the new final database, mode ``func``, there is no slew or capacitance miss at SS or FF, setup is +10.5 ps at SS and hold +5.75 ps at FF, and the final report reads no miss in either mode. The own checks on it: eight chains of 3,201 or 3,202 flops with the shift simulation passing (``scripts/scan_check``), and 11.1% SLVT (16,753 of 151,534 cells). ``signoff`` has not run on this database.
 
-Not done in this run
---------------------
+Second first pass
+-----------------
 
-The second first pass, on the database above with the three fixes, has not run, so ``runs/signoff.csv`` holds the first pass's figures, and the clean-clone release run and the views of release 1.1 are still to be made.
+``SIGNOFF_FLAGS=--record SIGNOFF_RUN=011 make signoff`` at commit ``84d25e2`` found every flow stage up to date and ran ``signoff run signoff/radar_detector.toml -j 8 --record`` on the database above, with the own checks beside it and the layout checks after it. The sign-off run took about 5,140 s and ended ``SIGNOFF PASS``: 28 checks passed, none failed, and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` (which writes, and does not compare, under ``--record``) had nothing to judge. ``make signoff`` ended ``6 passed, 0 failed``.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2783 s
+   PASS  crossings    8 of 8 items passed, 768 s
+   PASS  electrical   13 of 13 items passed, 3024 s
+   PASS  slack        42 of 42 items passed, 3030 s
+   PASS  power        4 of 4 items passed, 3393 s
+   PASS  routing      5 of 5 items passed, 5137 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS radar_detector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, committed in ``runs/signoff.csv`` by ``626ee44``: setup +10.5 ps at SS (``func``, ``u_capture.u_readout.pointer[2]``), hold +5.7 ps at FF (``u_capture.holdoff_words[0][14]/SI``), mode ``shift`` setup +3,605.3 ps at SS and hold +22.1, +14.7 and +5.7 ps at SS, TT and FF, mean clock arrival 263.8 ps at SS, skew 52.8 ps, port-register offset 28.9 ps, clock-pin slew 38.8 ps at TT, power 114.8 mW at TT (macros 37.1, sequential 34.7, combinational 23.6, clock 19.4 mW), IR drop 1.31%, die 71,029 um2, cell area 22,310 um2, utilization 55.01%, 1,086,390 um of wire, coverage 99.5% of lines and 99.4% of branches, mutants 90.0% and 95.0% (survivors 11, 12, 29 and 108, as in ``tb/mutants.rst``). The bench's RTL runs took 37.9 s. The own checks passed: eight chains of 3,201 or 3,202 flops with the shift simulation passing, 11.1% SLVT (16,753 of 151,534 cells), the four-state reset simulation, and the layout checks on the sign-off SPEF: skew 58.9 ps and insertion delay 318.2 ps at SS, final utilization 55.01%, hold buffers 730.5 um2 of 22,558.2 um2 (3.24%), and the macro clock table closed in both modes at SS and FF, with setup into the window memories at SS of +40.5, +27.7, +21.2 and +25.0 ps, the least gate enable setup +14.3 ps (window memory 3, SS) and the least hold into a macro +6.6 ps (capture bank 1, FF). ``doc/macro_clock_table.rst`` is that table.
+
+The release run of release 1.1, from a clean clone of ``626ee44``, is run 012 (``runs/012-release.rst``).

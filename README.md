@@ -2,50 +2,51 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Final layout of run 011](runs/images/011-final.png)
+![Final layout of run 012, release 1.1](runs/images/012-final.png)
 
-**Release 1.0 is signed off** (commit `e4f04cf`, run 010): its release run ended `SIGNOFF PASS` with 29 checks passed and none failed. Its release notes are `doc/release_notes.rst` and its integration notes `doc/integration.rst`.
+**Release 1.1 is signed off** (commit `626ee44`, run 012): its release run, `SIGNOFF_FLAGS=--release SIGNOFF_RUN=012 make signoff` in a clean clone of that commit with an empty build folder, rebuilt the design from synthesis and ended `SIGNOFF PASS` with 29 checks passed and none failed, `record` 20 of 20 against run 011's second first pass, and `make signoff` 6 passed, 0 failed, in 3 h 40 min. It gates each memory's clock with its enable, because the kit's memory Liberty charges its clock-pin energy on every edge, and builds the clock tree in SLVT at the clock-tree stage; it draws **114.8 mW** at TT over the workload window, against 157.3 mW for release 1.0 and the goal of 141.5 mW. Its release notes are `doc/release_notes.rst`, its integration notes `doc/integration.rst`, its run records `runs/011-power.rst` (measurement, changes and first pass) and `runs/012-release.rst` (release run and views).
 
-**Release 1.1 is in progress and not signed off.** It gates each memory's clock with its enable, because the kit's memory Liberty charges its clock-pin energy on every edge, and builds the clock tree in SLVT at the clock-tree stage. Run 011 rebuilt the design from synthesis with the RTL, bench and flow of commit `4f8bbcf` and the sign-off configuration of `5bb984f`, and its first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=011 make signoff`) draws **114.8 mW** at TT over the workload window, against 157.3 mW for release 1.0 and the goal of 141.5 mW. That pass ended `SIGNOFF FAIL` on three checks, each mended in a later commit but not yet run again as a whole: `electrical` (one pin at 348.8 ps of slew against 320 ps, now mended by the ECO's shift round, commit `6f31cd7`), `crossings` (the `scan_out` entry named run 010's chain ends; `signoff --only crossings` passes with the pattern of commit `7420f41`) and `mutants` (Yosys stopped with a stack overflow reading the RTL; the stack is raised in the sign-off and CI scripts, and the same check passed at `1941cf9`). The ECO's shift round and the stages after it were rebuilt with those fixes, and on the flow's own SPEF the new final database has no slew or capacitance miss and no timing miss; `signoff` has not yet run on it. That second first pass and the clean-clone release run are still to be made. The record is `runs/011-power.rst`, and `tb/pending` is empty.
+**Release 1.0** (commit `e4f04cf`, run 010) stays signed off at its commit: its release run ended `SIGNOFF PASS` with 29 checks passed and none failed.
 
 ## Targets and results
 
-Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 011's first pass (`build/signoff/full` of that run) and the project's own checks on its final database, the layout checks with that run's parasitics; they are not signed off. Runs are listed in `runs/index.rst`.
+Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
 
-| target | specification | release 1.0, run 010 | release 1.1, run 011 first pass |
+| target | specification | release 1.0, run 010 | release 1.1, run 012 |
 |---|---|---|---|
 | power at TT over the workload window | at most 141.5 mW for 1.1 | 157.3 mW | 114.8 mW, `goals` pass |
 | ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 |
 | dropped beats | 0 | 0 | 0 |
 | least idle array cycles in a batch | at least 1 | 324 | 324 |
 | line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% (mutant check at `1941cf9`); the first pass's check did not run |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% |
 | synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 |
 | die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 |
 | utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% |
-| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,747 of 151,504 cells) |
+| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) |
 | scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush |
-| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 59.5 ps (`signoff`: 53.4 ps) |
-| insertion delay at SS | at most 350 ps | 309.4 ps | 318.8 ps |
-| clock-pin slew at TT | at most 60 ps | 44.6 ps | 37.6 ps |
+| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) |
+| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps |
+| clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps |
 | hold buffers | under 10% of cell area | 3.46% | 3.24% |
-| global route overflow | 0 | 0 | 0 (21.53% of resources) |
+| global route overflow | 0 | 0 | 0 |
 | router and routing-check markers | 0 | 0 | 0, `routing` pass |
-| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.3 ps (func, SS) |
-| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.8 ps (FF) |
-| max slew, capacitance, port buffers | within the limits, every port | all pass | one pin over (348.8 ps at SS), `electrical` 11 of 13 |
+| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) |
+| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) |
+| max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 |
 | static IR drop, worse rail | at most 3% | 2.26% | 1.31% |
-| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +22.1 ps (window memory 2, SS), least hold in +8.2 ps (capture bank 1, FF), least gate enable setup +17.0 ps (window memory 3, SS) |
+| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) |
 | LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass |
-| crossings | every crossing listed | pass | failed on the configuration, since mended |
+| crossings | every crossing listed | pass | pass, 8 of 8 |
+| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table with R1 to R14 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`, release 1.0), release notes (`doc/release_notes.rst`, release 1.0) and the macro clock table (`doc/macro_clock_table.rst`, run 011's first pass).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table with R1 to R14 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`, release 1.1), release notes (`doc/release_notes.rst`, releases 1.0 and 1.1), the macro clock table (`doc/macro_clock_table.rst`, run 012) and the views manifest (`doc/views_manifest.rst`, run 012).
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`. For release 1.1 the bench and its cases are locked and unchanged.
-- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), and from release 1.1 a clock gate in each memory wrapper. The bench passes on the RTL and on run 011's synthesized and final netlists (`gatesim` 24 of 24), and meets the three locked workload goals and the coverage and mutant bars.
+- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), and from release 1.1 a clock gate in each memory wrapper. The bench passes on the RTL and on run 012's synthesized and final netlists (`gatesim` 24 of 24), and meets the three locked workload goals and the coverage and mutant bars.
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, fill, KLayout stream-out.
 - Clock tree: a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers, built in SLVT at the clock-tree stage. Each memory is clocked through its own gate, fed from a scheduled branch.
 - Power: `make power-split` splits a sign-off run's power by unit and group, with the access shares of the memories and register banks (`runs/011-power.rst`). Release 1.1's goal of 141.5 mW is in `signoff/radar_detector.toml`.
@@ -53,8 +54,7 @@ Closed:
 
 Open:
 
-- Release 1.1: a first pass of `make signoff` with the fixes above, whose figures `runs/signoff.csv` must hold, then `SIGNOFF_FLAGS=--release make signoff` and `make views` from a clean clone of that commit. `runs/signoff.csv` now holds run 011's first pass.
-- The hand-off views of release 1.1 are not built; `doc/views_manifest.rst` is release 1.0's.
+- Nothing of release 1.1 is open: `tb/pending` is empty.
 - The netlist has 137,586 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
@@ -67,11 +67,11 @@ Known weaknesses:
 - Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
 - Mutants that survive the sign-off draw are listed in `tb/mutants.rst` with a test that now catches each or the reason why no bench run can reach it. The draw at `1941cf9` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in `capture_buffer.sv` and `pulse_classifier.sv` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
-- The bench's RTL runs took 45.8 s in all in run 011's first pass (58.8 s in run 010's release run), against an aim of 40 s (`signoff` notes that over 40 s makes gatesim and mutants slow).
-- Yosys overflowed its 8 MB stack in `OPT_CLEAN` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB; whether that removes the fault is not yet shown by a whole run.
+- The bench's RTL runs took 38.0 s in run 012's release run (37.9 s in run 011's second first pass, 58.8 s in run 010's release run), against an aim of 40 s (`signoff` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load.
+- Yosys overflowed its 8 MB stack in `OPT_CLEAN` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB, and the mutant check has passed under it in run 011's second first pass and run 012's release run; two runs do not show that a fault this rare is gone.
 - The power figures rest on the kit's fakeram Liberty, which has a typical view only and charges a fixed energy per clock edge, and on the specification's fixed macro power, so they are estimates.
 - The scan-shift simulation and bench run `scanmode` have no delays, so they show function only. Shift timing at 100 MHz is judged by `signoff` in mode `shift`.
-- Scan chains can end on register-port flops, so their `scan_out` bits cross from `reg_clk` in mode `func` (run 011: chain 4). The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by `signoff`.
+- Scan chains can end on register-port flops, so their `scan_out` bits cross from `reg_clk` in mode `func` (release 1.1: chain 4). The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by `signoff`.
 - The capture banks' clocks lead their flops by 21 to 51 ps where the scheduled branch aims at 100 ps, because no earlier tree net lies within the branch's reach; their hold is repaired with buffers instead.
 - The hand-off Liberty models carry no derates and no minimum clock-to-output, because `write_timing_model` writes neither. One nominal SPEF serves every corner, because the kit's extraction rules hold one model.
 - Static IR drop is fed at every M9 strap, the default of `signoff`, and not at bump positions.
@@ -97,6 +97,8 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 | `make scan-check` | chain check and scan-shift simulation of the final database |
 | `make check-slvt` | SLVT share (`SLVT_DB=` another database) |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make power-split` | power of a sign-off run (`POWER_SIGNOFF=`) by unit and group, with the access shares of the memories and register banks |
+| `make output-hold` | a report, not a check: the least hold slacks at the outputs in mode `func` at FF (`OUTPUT_HOLD_CORNER=ss` for SS), on the sign-off run's parasitics, for the integration notes |
 | `make views` | hand-off views in `build/views/final/`: netlists with and without supply pins, LEF abstract, SPEF, Liberty at SS, TT and FF (one corner a session), SDC by mode, each read back and checked |
 
 Each stage saves its database in `build/flow/` and is redone only when the content of its inputs changes.
