@@ -208,4 +208,4 @@ Layout
 Hand-off views
 --------------
 
-The views of run 012's release database were written in the clean clone by ``make views VIEWS_RUN=012 VIEWS_REPORT=build/signoff/full/report.json`` (``scripts/write_views``) after the release run, with the clone brought forward to ``86190b9``, which adds this run's row to ``runs/index.rst`` and its macro clock table to ``doc/``, and changes no input of the flow. All 26 steps passed in 551 s: the GDS (373.68 x 190.08 um, 437 port labels), the netlists with and without supply pins, the LEF abstract (435 signal pins on M4 and M5, each reached from a generated top level), the SPEF, Liberty at SS, TT and FF each in a session of its own, the SDC by mode, the pin order and the macro clock table (76 rows, 19 macros). Their manifest is ``doc/views_manifest.rst``, a copy of the one the script left in the views folder; it ties the database (SHA-256 ``34aaa6e8...``), the GDS and both SDC files to the inputs of the release run. The large views are built, not committed.
+The views of run 012's release database were written in the clean clone by ``make views VIEWS_RUN=012 VIEWS_REPORT=build/signoff/full/report.json`` (``scripts/write_views``) after the release run, with the clone brought forward to ``86190b9``: its two commits after ``626ee44`` add the report ``make output-hold``, this run's row in ``runs/index.rst`` and its macro clock table in ``doc/``, and change no input of the flow or of ``signoff``. All 26 steps passed in 551 s: the GDS (373.68 x 190.08 um, 437 port labels), the netlists with and without supply pins, the LEF abstract (435 signal pins on M4 and M5, each reached from a generated top level), the SPEF, Liberty at SS, TT and FF each in a session of its own, the SDC by mode, the pin order and the macro clock table (76 rows, 19 macros). Their manifest is ``doc/views_manifest.rst``, a copy of the one the script left in the views folder; it ties the database (SHA-256 ``34aaa6e8...``), the GDS and both SDC files to the inputs of the release run. The large views are built, not committed.
