@@ -1,7 +1,7 @@
 # radar_detector detailed placement
 
 source flow/platform.tcl
-read_db $::env(FLOW_BUILD)/3_1_global_place.odb
+read_db $::env(FLOW_BUILD)/3_1_spares.odb
 read_sdc $::env(SDC_FUNC)
 set_parasitics
 set_dont_use $::env(DONT_USE_CELLS)

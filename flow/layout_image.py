@@ -22,6 +22,7 @@ units = [
 ]
 macro_colour = (40, 40, 40)
 other_colour = (170, 170, 170)
+spare_colour = (0, 0, 0)
 
 # Read the DEF
 text = open(def_path).read()
@@ -43,6 +44,7 @@ image = np.full((height_px, width_px, 3), 255, dtype=np.uint8)
 # Draw the cells, macros last
 pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
 macros = []
+spares = {}
 drawn = 0
 for name, master, x, y, orientation in pattern.findall(components):
     if master not in sizes:
@@ -56,6 +58,9 @@ for name, master, x, y, orientation in pattern.findall(components):
         continue
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
+    if name.startswith("spare_"):
+        spares.setdefault(name.split("_")[1], []).append(box)
+        continue
     colour = next((rgb for word, rgb in units if name.lstrip("\\").startswith(word)), other_colour)
     x0 = int(box[0] * scale)
     y0 = int(box[1] * scale)
@@ -68,7 +73,22 @@ for box in macros:
     x1, y1 = int((box[0] + box[2]) * scale), int((box[1] + box[3]) * scale)
     image[height_px - y1:height_px - y0, x0:x1] = macro_colour
     image[height_px - y1 + 2:height_px - y0 - 2, x0 + 2:x1 - 2] = (120, 120, 120)
-print(f"layout image: {drawn} cells, {len(macros)} macros")
+
+# Draw the spare clusters in black, each inside a frame 2 um wider
+for boxes in spares.values():
+    for box in boxes:
+        x0, y0 = int(box[0] * scale), int(box[1] * scale)
+        x1, y1 = max(x0 + 1, int((box[0] + box[2]) * scale)), max(y0 + 1, int((box[1] + box[3]) * scale))
+        image[height_px - y1:height_px - y0, x0:x1] = spare_colour
+    x0 = max(0, int((min(box[0] for box in boxes) - 2) * scale))
+    y0 = max(0, int((min(box[1] for box in boxes) - 2) * scale))
+    x1 = min(width_px - 1, int((max(box[0] + box[2] for box in boxes) + 2) * scale))
+    y1 = min(height_px - 1, int((max(box[1] + box[3] for box in boxes) + 2) * scale))
+    image[height_px - y1, x0:x1] = spare_colour
+    image[height_px - y0 - 1, x0:x1] = spare_colour
+    image[height_px - y1:height_px - y0, x0] = spare_colour
+    image[height_px - y1:height_px - y0, x1] = spare_colour
+print(f"layout image: {drawn} cells, {len(macros)} macros, {sum(len(boxes) for boxes in spares.values())} spares in {len(spares)} clusters")
 
 # Write the PNG
 rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height_px))

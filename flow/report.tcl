@@ -47,7 +47,7 @@ foreach corner {ss ff} {
 close $summary
 
 # Append the worst paths
-report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $report_file
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end >> $report_file
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $report_file
 report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1 >> $report_file
 report_checks -path_delay min -scenes ff -fields {fanout capacitance slew} -digits 1 >> $report_file
