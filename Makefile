@@ -108,7 +108,9 @@ $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan.digest $(SYNTH_NETLIST)
 # Placement
 PLACE_SETTINGS := DESIGN_NAME ASAP7_USE_VT DONT_USE_CELLS PLACE_DENSITY SCAN_CHAINS MACRO_CHANNEL
 GLOBAL_PLACE_INPUTS := $(FLOORPLAN_DB) $(SDC_FUNC) flow/platform.tcl flow/global_place.tcl flow/scan.tcl
-DETAIL_PLACE_INPUTS := $(GLOBAL_PLACE_DB) $(SDC_FUNC) flow/platform.tcl flow/detail_place.tcl
+SPARES_DB := $(FLOW_BUILD)/3_1_spares.odb
+SPARES_INPUTS := $(GLOBAL_PLACE_DB) flow/platform.tcl flow/spares.tcl flow/spare_plan.tcl
+DETAIL_PLACE_INPUTS := $(SPARES_DB) $(SDC_FUNC) flow/platform.tcl flow/detail_place.tcl
 
 $(FLOW_BUILD)/global_place.digest: FORCE $(FLOORPLAN_DB)
 	$(call digest,$(GLOBAL_PLACE_INPUTS),$(PLACE_SETTINGS))
@@ -116,10 +118,20 @@ $(FLOW_BUILD)/global_place.digest: FORCE $(FLOORPLAN_DB)
 $(GLOBAL_PLACE_DB): $(FLOW_BUILD)/global_place.digest $(FLOORPLAN_DB)
 	$(call run_openroad,flow/global_place.tcl,3_1_global_place)
 
-$(FLOW_BUILD)/detail_place.digest: FORCE $(GLOBAL_PLACE_DB)
+# Spare cells in clusters over the standard-cell area, before legalization
+.PHONY: spares
+spares: $(SPARES_DB)
+
+$(FLOW_BUILD)/spares.digest: FORCE $(GLOBAL_PLACE_DB)
+	$(call digest,$(SPARES_INPUTS),DESIGN_NAME ASAP7_USE_VT)
+
+$(SPARES_DB): $(FLOW_BUILD)/spares.digest $(GLOBAL_PLACE_DB)
+	$(call run_openroad,flow/spares.tcl,3_1_spares)
+
+$(FLOW_BUILD)/detail_place.digest: FORCE $(SPARES_DB)
 	$(call digest,$(DETAIL_PLACE_INPUTS),$(PLACE_SETTINGS))
 
-$(DETAIL_PLACE_DB): $(FLOW_BUILD)/detail_place.digest $(GLOBAL_PLACE_DB)
+$(DETAIL_PLACE_DB): $(FLOW_BUILD)/detail_place.digest $(SPARES_DB)
 	$(call run_openroad,flow/detail_place.tcl,3_2_detail_place)
 
 # Clock tree, with the scheduled macro branch and timing repair
@@ -206,17 +218,22 @@ FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach ram,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(ram).lef)
 FLOW_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(FINAL_GDS): $(FINAL_DB)
+# $(1): folder of final.def, $(2): log file
+define stream_out
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/final.def \
-		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(FLOW_BUILD)/merged.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
-	@if grep -E '^\[(ERROR|WARNING)\]|Warning' $(FLOW_LOGS)/6_gds.log \
+		--output $(1)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/final.def \
+		-rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$(1)/merged.gds -rd tech_file=$(1)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2) 2>&1 \
+		|| { tail -20 $(2); exit 1; }
+	@if grep -E '^\[(ERROR|WARNING)\]|Warning' $(2) \
 		| grep -vE "LEF Cell 'fakeram\w+' ignored. Matches GDS_ALLOW_EMPTY|DEF UNITS does not match reader DBU"; then \
 		echo "GDS: warnings in the merge"; exit 1; fi
-	mv $(FLOW_BUILD)/merged.gds $@
+	mv $(1)/merged.gds $(1)/final.gds
+endef
+
+$(FINAL_GDS): $(FINAL_DB)
+	$(call stream_out,$(FLOW_BUILD),$(FLOW_LOGS)/6_gds.log)
 
 # Picture of the routed metals
 ROUTE_PICTURE := $(FLOW_REPORTS)/6_final_route.png
@@ -322,6 +339,15 @@ SLVT_DB ?= $(DETAIL_PLACE_DB)
 check-slvt: $(SLVT_DB)
 	CHECK_DB=$(SLVT_DB) $(OPENROAD) -no_init -no_splash -exit scripts/slvt_share.tcl
 
+# Spare cells against the plan of flow/spare_plan.tcl: contents, ties, loads, clocks and reach
+# SPARES_DB names the spare stage's database, so the database to check is SPARE_CHECK_DB.
+.PHONY: check-spares
+SPARE_CHECK_DB ?= $(FINAL_DB)
+check-spares: $(SPARE_CHECK_DB)
+	@mkdir -p build/checks/spares
+	CHECK_DB=$(SPARE_CHECK_DB) CHECK_REPORT=build/checks/spares/spare_report.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/spare_check.tcl
+
 # Utilization, clock skew and insertion delay, hold buffers and the macro clock table
 # Figures are on extracted parasitics where the sign-off run has left them.
 CHECK_DIR ?= build/checks/final
@@ -361,6 +387,35 @@ power-split:
 	python3 scripts/power_split/power_split.py --report $(POWER_SIGNOFF)/report.json \
 		--power $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
 		--netlist $(POWER_SPLIT_DIR)/netlist.tsv --out $(POWER_SPLIT_DIR)/power_split.txt
+
+# Metal-only change rehearsal on a copy of the final database
+# A pair of spare inverters of a port cluster goes into one net of the register port; only the
+# changed nets are routed again, and the GDS is streamed from the result.
+REHEARSAL_BUILD := build/rehearsal
+REHEARSAL_CLUSTER ?= spare_p96
+REHEARSAL_NET ?= u_reg_port.state[1]
+REHEARSAL_DB := $(REHEARSAL_BUILD)/final.odb
+.PHONY: rehearsal rehearsal-signoff
+rehearsal: $(REHEARSAL_BUILD)/final.gds
+
+$(REHEARSAL_DB): $(FINAL_DB) eco/rehearsal.tcl eco/compare_nets.py
+	@mkdir -p $(REHEARSAL_BUILD)
+	@start=$$(date +%s); \
+	REHEARSAL_INPUT=$(FINAL_DB) REHEARSAL_BUILD=$(REHEARSAL_BUILD) REHEARSAL_CLUSTER=$(REHEARSAL_CLUSTER) \
+		REHEARSAL_NET='$(REHEARSAL_NET)' FLOW_THREADS=$(ROUTE_THREADS) \
+		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(REHEARSAL_BUILD)/rehearsal.log eco/rehearsal.tcl > /dev/null \
+		|| { grep -E '^\[(ERROR|WARNING)|^Error' $(REHEARSAL_BUILD)/rehearsal.log | tail -20; exit 1; }; \
+	echo "rehearsal: $$(( $$(date +%s) - start )) s" | tee $(REHEARSAL_BUILD)/time.txt
+	grep "^Rehearsal:" $(REHEARSAL_BUILD)/rehearsal.log
+	python3 eco/compare_nets.py $(FLOW_BUILD)/final.def $(REHEARSAL_BUILD)/final.def --report $(REHEARSAL_BUILD)/changed_nets.txt
+
+$(REHEARSAL_BUILD)/final.gds: $(REHEARSAL_DB)
+	$(call stream_out,$(REHEARSAL_BUILD),$(REHEARSAL_BUILD)/gds.log)
+
+# Sign-off of the rehearsal: frozen base layers, pins and outline against the final database
+rehearsal-signoff: $(REHEARSAL_BUILD)/final.gds
+	signoff run signoff/rehearsal.toml -D layout=$(REHEARSAL_BUILD)/final -j 8 \
+		--only frozen,equiv,routing,drc,lvs,slack --out build/signoff/rehearsal
 
 # Hand-off views: GDS, netlists, LEF abstract, SPEF, Liberty one corner a session, SDC by mode,
 # pin order and macro clock table, with their manifest

@@ -267,7 +267,7 @@ foreach cluster $clusters {
   foreach row_index $row_indices {
     dict set cursors $row_index [dbu [expr {$cx - $cluster_width / 2.0}]]
   }
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set turn 0
   foreach member $members {
     lassign $member name master

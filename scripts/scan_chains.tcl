@@ -181,17 +181,22 @@ proc net_source {net} {
 }
 
 # Collect the flops
+# Spare flops (spare_*) stay off the chains with D, SE and SI tied low, so they are kept apart.
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set kind [master_kind [$inst getMaster]]
-  if {$kind eq "scan"} {
+  if {$kind ne "scan" && $kind ne "flop"} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {$kind eq "scan"} {
     lappend scan_flops $inst
-  } elseif {$kind eq "flop"} {
+  } else {
     lappend plain_flops $inst
   }
 }
-puts "scan_chains: [llength $scan_flops] scan flops, [llength $plain_flops] other flops"
+puts "scan_chains: [llength $scan_flops] scan flops, [llength $plain_flops] other flops, [llength $spare_flops] spare flops"
 if {[llength $scan_flops] == 0} {
   fail "no scan flops in $::env(CHECK_DB)"
 }
@@ -378,6 +383,17 @@ if {[llength $unchained] > 0} {
   fail "[llength $unchained] scan flops are on no chain, first [join [lrange $unchained 0 4] {, }]"
 }
 
+# Keep the spare flops off the chains
+set chained_spares {}
+foreach inst $spare_flops {
+  if {[info exists owner([$inst getName])]} {
+    lappend chained_spares "[$inst getName] (chain $owner([$inst getName]))"
+  }
+}
+if {[llength $chained_spares] > 0} {
+  fail "[llength $chained_spares] spare flops are on a chain, first [join [lrange $chained_spares 0 4] {, }]"
+}
+
 # Balance the chain lengths
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
@@ -405,6 +421,30 @@ foreach source [array names enable_sources] {
   }
 }
 
+# Every spare flop must have SE and SI on its own cluster's tie cell
+set untied_spares {}
+foreach inst $spare_flops {
+  set name [$inst getName]
+  if {![regexp {^(spare_[gp][0-9]+)_} $name -> cluster]} {
+    set cluster ""
+  }
+  foreach pin {SE SI} {
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set source [expr {$net eq "NULL" ? [list "" 0] : [net_source $net]}]
+    if {$source ne [list ${cluster}_tie/L 0]} {
+      set origin [expr {[lindex $source 0] eq "" ? "undriven" : "from [lindex $source 0]"}]
+      lappend untied_spares "$name/$pin $origin"
+    }
+  }
+}
+if {[llength $untied_spares] > 0} {
+  fail "[llength $untied_spares] spare flop pins are not on their cluster's tie cell, first [join [lrange $untied_spares 0 4] {, }]"
+}
+if {[llength $spare_flops] > 0 && [llength $chained_spares] == 0 && [llength $untied_spares] == 0} {
+  puts "scan_chains: [llength $spare_flops] spare flops are on no chain, with SE and SI on their clusters' tie cells"
+}
+
 # Write the chain table
 set table [open $::env(CHAIN_TABLE) w]
 puts $table [format "%-5s %6s %10s  %s  %s" chain length inversions first_flop last_flop]
@@ -429,4 +469,4 @@ if {[llength $failures] > 0} {
   puts "scan_chains: FAIL [llength $failures] problems"
   exit 1
 }
-puts "scan_chains: PASS $chain_count chains, lengths $shortest to $longest, [llength $scan_flops] scan flops"
+puts "scan_chains: PASS $chain_count chains, lengths $shortest to $longest, [llength $scan_flops] scan flops, [llength $spare_flops] spare flops off the chains"

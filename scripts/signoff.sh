@@ -57,6 +57,7 @@ signoff_pid=$!
 # Run the project's own checks
 step scan make scan-check
 step slvt make check-slvt SLVT_DB="$final_db"
+step spares make check-spares SPARE_CHECK_DB="$final_db"
 step xcheck make xcheck
 
 # Wait for the sign-off command, then check the layout on its parasitics

@@ -112,3 +112,10 @@ to_ns = "window_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 141.5
+
+# Macro clock monitor
+[[extra_bench]]
+top = "radar_detector_tb"
+files = ["tb/radar_detector_tb.sv", "tb/macro_clock_monitor.sv"]
+inc = ["tb"]
+plusargs = ["+test=resetlength", "+test=scanmode"]

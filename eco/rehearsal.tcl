@@ -1,0 +1,100 @@
+# Metal-only change on the spares
+
+source flow/platform.tcl
+read_db $::env(REHEARSAL_INPUT)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Find the net and the two spare inverters
+set cluster $::env(REHEARSAL_CLUSTER)
+set net [$block findNet $::env(REHEARSAL_NET)]
+set tie_net [$block findNet ${cluster}_low]
+set first [$block findInst ${cluster}_inv_0]
+set second [$block findInst ${cluster}_inv_1]
+foreach {name object} [list net $net "tie net" $tie_net "first inverter" $first "second inverter" $second] {
+  if {$object eq "NULL"} {
+    error "rehearsal: no $name"
+  }
+}
+if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+  error "rehearsal: [$net getName] must be a signal net without ports"
+}
+set loads {}
+set driver ""
+foreach iterm [$net getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  } else {
+    lappend loads $iterm
+  }
+}
+puts "Rehearsal: [$net getName] from $driver to [llength $loads] loads, through ${cluster}_inv_0 and ${cluster}_inv_1"
+
+# Note the cells, so that the base layers can be compared after the change
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Free the inverters' inputs from the tie net
+# The tie net and the spares are dont_touch, which blocks a change of their pins until lifted.
+global_route -start_incremental
+foreach object [list $first $second] {
+  $object setDoNotTouch 0
+}
+$tie_net setDoNotTouch 0
+[$first findITerm A] disconnect
+[$second findITerm A] disconnect
+
+# Put the inverter pair between the driver and the loads
+set middle [odb::dbNet_create $block ${cluster}_rehearsal_middle]
+set output [odb::dbNet_create $block ${cluster}_rehearsal_output]
+[$first findITerm A] connect $net
+[$first findITerm Y] connect $middle
+[$second findITerm A] connect $middle
+[$second findITerm Y] connect $output
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $output
+}
+foreach object [list $first $second] {
+  $object setDoNotTouch 1
+}
+$tie_net setDoNotTouch 1
+
+# Unroute the changed nets and guide them again
+set changed [list $net $tie_net $middle $output]
+foreach object $changed {
+  set wire [$object getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Rehearsal: nets to route: [join [lmap object $changed {$object getName}] {, }]"
+global_route -end_incremental -allow_congestion
+
+# Route the changed nets around the finished wiring
+detailed_route -output_drc $::env(REHEARSAL_BUILD)/rehearsal_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+
+# Compare the cells with the start
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "Rehearsal: cell $name changed"
+    incr moved
+  }
+}
+if {$moved || [dict size $cells_before] != [llength [$block getInsts]]} {
+  error "rehearsal: the change moved, resized, added or removed cells"
+}
+puts "Rehearsal: every cell is where it was"
+
+# Check and save
+check_antennas -report_file $::env(REHEARSAL_BUILD)/rehearsal_antennas.rpt
+write_db $::env(REHEARSAL_BUILD)/final.odb
+write_def $::env(REHEARSAL_BUILD)/final.def
+write_verilog $::env(REHEARSAL_BUILD)/final.v
