@@ -389,11 +389,11 @@ power-split:
 		--netlist $(POWER_SPLIT_DIR)/netlist.tsv --out $(POWER_SPLIT_DIR)/power_split.txt
 
 # Metal-only change rehearsal on a copy of the final database
-# A pair of spare inverters of a port cluster goes into one net of the register port; only the
-# changed nets are routed again, and the GDS is streamed from the result.
+# A pair of spare inverters of a port cluster goes into the net at the D pin of a register-port
+# flop; only the changed nets are routed again, and the GDS is streamed from the result.
 REHEARSAL_BUILD := build/rehearsal
 REHEARSAL_CLUSTER ?= spare_p96
-REHEARSAL_NET ?= u_reg_port.state[1]
+REHEARSAL_FLOP ?= u_reg_port.state[1]
 REHEARSAL_DB := $(REHEARSAL_BUILD)/final.odb
 .PHONY: rehearsal rehearsal-signoff
 rehearsal: $(REHEARSAL_BUILD)/final.gds
@@ -402,7 +402,7 @@ $(REHEARSAL_DB): $(FINAL_DB) eco/rehearsal.tcl eco/compare_nets.py
 	@mkdir -p $(REHEARSAL_BUILD)
 	@start=$$(date +%s); \
 	REHEARSAL_INPUT=$(FINAL_DB) REHEARSAL_BUILD=$(REHEARSAL_BUILD) REHEARSAL_CLUSTER=$(REHEARSAL_CLUSTER) \
-		REHEARSAL_NET='$(REHEARSAL_NET)' FLOW_THREADS=$(ROUTE_THREADS) \
+		REHEARSAL_FLOP='$(REHEARSAL_FLOP)' FLOW_THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(REHEARSAL_BUILD)/rehearsal.log eco/rehearsal.tcl > /dev/null \
 		|| { grep -E '^\[(ERROR|WARNING)|^Error' $(REHEARSAL_BUILD)/rehearsal.log | tail -20; exit 1; }; \
 	echo "rehearsal: $$(( $$(date +%s) - start )) s" | tee $(REHEARSAL_BUILD)/time.txt

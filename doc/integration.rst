@@ -175,6 +175,52 @@ Every scan flop inverts its scan data, so a chain of odd length delivers its inp
 
 The chains are stitched by location, so which flops end them follows the placement. In the release 1.1 database chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers hold 100 clusters of spare cells, so that a change after tape-out can be made in the metal layers alone. Each grid cluster holds two INVx1, an INVx2, a BUFx2 in RVT and one in SLVT, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AO22x1 (with an inverter it makes a 2:1 mux), an XOR2x2, an XNOR2x2, a TIEHIx1 and one SDFHx1 scan flip-flop. The ten port clusters, two along each of the register, ingress, report and capture pin groups and one at the centre of each register unit, hold more NAND, NOR, inverters and AO22 and five flip-flops each. The specification (spare cells) gives the plan and its cost, and ``make check-spares`` lists every cluster with its centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cluster
+     - kind
+     - centre (um)
+   * - ``spare_g00`` to ``spare_g86``, ``spare_g97`` to ``spare_g99``
+     - grid
+     - on a 26.4 x 26.5 um grid over the core, and three where the macros leave a gap
+   * - ``spare_p87``, ``spare_p88``
+     - port
+     - register port pins, (8.2, 22.9) and (8.2, 62.1)
+   * - ``spare_p89``, ``spare_p90``
+     - port
+     - ingress pins, (219.1, 8.1) and (279.6, 8.1)
+   * - ``spare_p91``, ``spare_p92``
+     - port
+     - report pins, (325.9, 8.1) and (356.4, 8.1)
+   * - ``spare_p93``, ``spare_p94``
+     - port
+     - capture pins, (47.7, 8.1) and (139.1, 8.1)
+   * - ``spare_p95``
+     - port
+     - centre of ``u_reg_bank``, (201.1, 93.4)
+   * - ``spare_p96``
+     - port
+     - centre of ``u_reg_port``, (17.3, 75.1)
+
+Every input of a cluster is on its net ``spare_<cluster>_low``, driven by the cluster's TIELO (``spare_<cluster>_tie``), and every output is unconnected. The spare flip-flops are clocked from the tree of ``clk`` and are not on the scan chains. Gates, ties and tie nets are dont_touch.
+
+A metal-only change is a script on the released database, and the rehearsal (``eco/rehearsal.tcl``, ``make rehearsal``) shows the steps:
+
+1. Copy the released ``final.odb`` into a build folder of its own.
+2. Start an incremental global route, lift dont_touch from the spares that you use and from their tie net, disconnect their inputs from the tie net, and connect them to the changed logic. Add no cell and move none.
+3. Destroy the wires of every net whose pins changed, the tie net included, end the incremental global route, and run ``detailed_route``, which routes those nets around the finished wiring.
+4. Write the database, DEF and netlist, stream out the GDS, and compare the nets with the release's DEF (``eco/compare_nets.py``), since the router can also move wires of nets that you did not change.
+5. Sign off with a configuration of its own that includes the block's (``signoff/rehearsal.toml``), whose ``[frozen]`` table names the released database and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
+
+A spare flip-flop that you use is not scanned. Either stitch it into a chain in the same change (its SI from a chain flip-flop's QN, its QN to the next flip-flop's SI, its SE to ``scan_enable``), which lengthens that chain by one, or list it as unscanned.
+
 Hand-off views
 --------------
 

@@ -7,8 +7,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 # Find the net and the two spare inverters
+# The net is the one at the D pin of REHEARSAL_FLOP, named as in the RTL, because the names of
+# synthesized nets can change from one build to the next.
 set cluster $::env(REHEARSAL_CLUSTER)
-set net [$block findNet $::env(REHEARSAL_NET)]
+set net NULL
+foreach inst [$block getInsts] {
+  if {[string first "$::env(REHEARSAL_FLOP)\$" [string map {\\ ""} [$inst getName]]] == 0} {
+    set net [[$inst findITerm D] getNet]
+    puts "Rehearsal: D of [$inst getName] is on [$net getName]"
+  }
+}
 set tie_net [$block findNet ${cluster}_low]
 set first [$block findInst ${cluster}_inv_0]
 set second [$block findInst ${cluster}_inv_1]

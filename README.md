@@ -90,12 +90,14 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, flow through global placement with its checks, `signoff --early` on the placed database |
 | `make signoff` | the whole flow to GDS from a clean checkout, `signoff` on the whole design with the own checks that need no sign-off parasitics beside it, then the layout checks on its parasitics (hours; `SIGNOFF_FLAGS=--record` records the figures) |
 | `make cases` | regenerates `tests/cases/` from `tests/generate_cases.py` |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` |
+| `make synth`, `floorplan`, `spares`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` (`spares` puts the spare clusters in after global placement) |
 | `make final-report`, `make route-picture` | timing of the final database in both modes at SS and FF on extracted parasitics, and pictures of the layout |
 | `make flow-ci`, `make early` | flow through global placement with its checks, and the early sign-off check |
 | `make check-layout` | utilization, skew and insertion delay, hold-buffer area and the macro clock table on the final database |
 | `make scan-check` | chain check and scan-shift simulation of the final database |
 | `make check-slvt` | SLVT share (`SLVT_DB=` another database) |
+| `make check-spares` | the spare cells against the plan in `flow/spare_plan.tcl`: contents of each cluster, ties, unloaded outputs, flop clocks, placement, dont_touch and the farthest cell from a cluster (`SPARE_CHECK_DB=` another database) |
+| `make rehearsal`, `make rehearsal-signoff` | the metal-only change rehearsal on a copy of the final database in `build/rehearsal/`, and its sign-off with `signoff/rehearsal.toml` |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make power-split` | power of a sign-off run (`POWER_SIGNOFF=`) by unit and group, with the access shares of the memories and register banks |
 | `make output-hold` | a report, not a check: the least hold slacks at the outputs in mode `func` at FF (`OUTPUT_HOLD_CORNER=ss` for SS), on the sign-off run's parasitics, for the integration notes |
@@ -113,6 +115,7 @@ Each stage saves its database in `build/flow/` and is redone only when the conte
 | `tests/` | case generator, generated cases, reset X check |
 | `constraints/` | SDC by mode and the frozen pin order |
 | `flow/` | synthesis settings and the Tcl stages |
+| `eco/` | metal-only change scripts on the final database |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and report excerpts |
