@@ -121,7 +121,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 # The changed nets are timed on estimates until they are routed, so the repair aims above zero:
 # in run 006 a round without a setup margin left four paths 6.6 ps short once routed.
-if {$electrical_miss} {
+# Repeat long wires in mode func
+# repair_timing's moves do not split a long wire between two cells, and in run 013 the wire of
+# 160 um from the capture_tready buffer took 106 ps once routed and missed setup by 20 ps after
+# the round had repaired it to +7.4 ps on estimates.
+if {$mode eq "func"} {
+  repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin 10 -cap_margin 10
+} elseif {$electrical_miss} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 if {$setup_miss} {
