@@ -121,14 +121,55 @@ foreach net [$block getNets] {
 global_route -start_incremental
 # The changed nets are timed on estimates until they are routed, so the repair aims above zero:
 # in run 006 a round without a setup margin left four paths 6.6 ps short once routed.
-# Repeat long wires in mode func
-# repair_timing's moves do not split a long wire between two cells, and in run 013 the wire of
-# 160 um from the capture_tready buffer took 106 ps once routed and missed setup by 20 ps after
-# the round had repaired it to +7.4 ps on estimates.
-if {$mode eq "func"} {
-  repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin 10 -cap_margin 10
-} elseif {$electrical_miss} {
+if {$electrical_miss} {
   repair_design -slew_margin 10 -cap_margin 10
+}
+
+# Split the long wires of the paths below the setup margin
+# repair_timing's moves do not split a long wire between two cells. In run 013 the wire of 163 um
+# from the capture_tready buffer took 106 ps once routed, and the capture hold-off counters missed
+# setup by 20 ps after the round had repaired them to +7.4 ps on estimates. A repeater at the middle
+# of each such wire halves it. Repeating every wire over the length instead (repair_design
+# -max_wire_length) put 292 buffers on 208 nets and left the lanes 42 ps short once routed.
+proc split_long_wires {margin length cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    set pins [[$path_end path] pins]
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+      set load [sta::sta_to_db_pin [lindex $pins $index]]
+      set driver [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
+      if {$load eq "NULL" || $driver eq "NULL"} continue
+      if {[$driver getIoType] ne "OUTPUT" || [$load getIoType] ne "INPUT"} continue
+      set net [$driver getNet]
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$load getAvgXY] found load_x load_y
+      if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($units) <= $length} continue
+      dict set loads [$net getName] [get_full_name [lindex $pins $index]] [list $driver_x $driver_y $load_x $load_y]
+    }
+  }
+  set index 0
+  dict for {name pins} $loads {
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {pin place} $pins {
+      lassign $place driver_x driver_y load_x load_y
+      set sum_x [expr {$sum_x + ($driver_x + $load_x) / 2.0}]
+      set sum_y [expr {$sum_y + ($driver_y + $load_y) / 2.0}]
+    }
+    set x [expr {$sum_x / [dict size $pins] / $units}]
+    set y [expr {$sum_y / [dict size $pins] / $units}]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins [get_pins [dict keys $pins]] \
+      -location [list $x $y] -buffer_name eco_repeater_$index -net_name eco_repeater_net_$index
+    puts "ECO: repeater $index on $name at ([format %.1f $x], [format %.1f $y]) for [join [dict keys $pins] {, }]"
+    incr index
+  }
+  return $index
+}
+if {$setup_miss} {
+  split_long_wires $::env(ECO_SETUP_MARGIN) $::env(ECO_MAX_WIRE_LENGTH) BUFx12f_ASAP7_75t_SL
 }
 if {$setup_miss} {
   repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap" -max_passes 2 \

@@ -68,8 +68,8 @@ ECO_HOLD_MARGIN := 5
 # so the shift round repairs hold to 10 ps.
 ECO_SHIFT_HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 10
-# The func round puts repeaters on wires longer than this, in um (run 013: 74 signal nets of the
-# routed database reach a load more than 120 um from their driver).
+# The func round puts a repeater on each wire longer than this, in um, on a path below the setup
+# margin (run 013: the capture_tready wire of 163 um).
 ECO_MAX_WIRE_LENGTH := 120
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
