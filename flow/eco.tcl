@@ -129,8 +129,10 @@ if {$electrical_miss} {
 # repair_timing's moves do not split a long wire between two cells. In run 013 the wire of 163 um
 # from the capture_tready buffer took 106 ps once routed, and the capture hold-off counters missed
 # setup by 20 ps after the round had repaired them to +7.4 ps on estimates. A repeater at the middle
-# of each such wire halves it. Repeating every wire over the length instead (repair_design
-# -max_wire_length) put 292 buffers on 208 nets and left the lanes 42 ps short once routed.
+# of each such wire halves it, and takes every load of the net beyond half the length, since a
+# far load left on the driver keeps the whole wire there (run 013: 117 ps with one of the two
+# loads moved). Repeating every wire over the length instead (repair_design -max_wire_length) put
+# 292 buffers on 208 nets and left the lanes 42 ps short once routed.
 proc split_long_wires {margin length cell} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -147,7 +149,15 @@ proc split_long_wires {margin length cell} {
       lassign [$driver getAvgXY] found driver_x driver_y
       lassign [$load getAvgXY] found load_x load_y
       if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($units) <= $length} continue
-      dict set loads [$net getName] [get_full_name [lindex $pins $index]] [list $driver_x $driver_y $load_x $load_y]
+
+      # Take every load beyond half the length, so that the driver's wire ends at the repeater
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($units) <= $length / 2.0} continue
+        set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        dict set loads [$net getName] [get_full_name $pin] [list $driver_x $driver_y $load_x $load_y]
+      }
     }
   }
   set index 0
