@@ -8,6 +8,8 @@
 
 **Release 1.0** (commit `e4f04cf`, run 010) stays signed off at its commit: its release run ended `SIGNOFF PASS` with 29 checks passed and none failed.
 
+**Release 1.2 is in progress and not signed off.** It adds 100 clusters of spare cells (1,810 cells, 140 of them flip-flops, 198.1 um2) to the base layers for metal-only changes, with the function of release 1.1. The spare stage, its check and the rehearsal scripts are in place, but the layout of run 013 (`runs/013-spares.rst`) does not close setup yet: after the ECO's func round the capture hold-off counters behind `capture_tready` miss by up to 27.6 ps at SS on the flow's extraction, so no first pass, release run or rehearsal has been run on it. The figures below are release 1.0's and 1.1's.
+
 ## Targets and results
 
 Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
@@ -50,11 +52,13 @@ Closed:
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, fill, KLayout stream-out.
 - Clock tree: a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers, built in SLVT at the clock-tree stage. Each memory is clocked through its own gate, fed from a scheduled branch.
 - Power: `make power-split` splits a sign-off run's power by unit and group, with the access shares of the memories and register banks (`runs/011-power.rst`). Release 1.1's goal of 141.5 mW is in `signoff/radar_detector.toml`.
+- Spare cells (release 1.2): the plan in the specification (spare cells), the spare stage after global placement (`flow/spares.tcl`, `make spares`), `make check-spares`, which was seen to fail on bad copies of the spare stage's database, the spare flip-flops kept apart by the scan check, the layout picture with the clusters drawn in black, and the cluster map and the steps of a metal-only change in the integration notes.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table with the gate enables (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), the power split (`make power-split`), and the checks of the hand-off views (`make views`).
 
 Open:
 
-- Nothing of release 1.1 is open: `tb/pending` is empty.
+- Release 1.2: setup at SS after the ECO (run 013, the capture_tready paths), then the first pass with `--record`, the release run from a clean clone, `make views`, and the metal-only change rehearsal (`make rehearsal`, `make rehearsal-signoff`) with its `frozen` run. `tb/pending` is empty, because nothing of a run has failed in `signoff` yet.
+- Nothing of release 1.1 is open.
 - The netlist has 137,586 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
@@ -65,7 +69,8 @@ Known weaknesses:
 - The coincidence mask is exact only while the two sub-band groups' beats interleave.
 - A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
 - Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
-- Mutants that survive the sign-off draw are listed in `tb/mutants.rst` with a test that now catches each or the reason why no bench run can reach it. The draw at `1941cf9` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power.
+- Mutants that survive the sign-off draw are listed in `tb/mutants.rst` with a test that now catches each or the reason why no bench run can reach it. The draw at `1941cf9` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (`tb/macro_clock_monitor.sv`, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives.
+- The macro clock monitor binds into the four macro models and runs only in the coverage and mutant checks, not in the bench and gatesim checks, so it is never run on a netlist.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in `capture_buffer.sv` and `pulse_classifier.sv` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
 - The bench's RTL runs took 38.0 s in run 012's release run (37.9 s in run 011's second first pass, 58.8 s in run 010's release run), against an aim of 40 s (`signoff` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load.
 - Yosys overflowed its 8 MB stack in `OPT_CLEAN` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB, and the mutant check has passed under it in run 011's second first pass and run 012's release run; two runs do not show that a fault this rare is gone.
