@@ -71,7 +71,20 @@ The ECO's func round found 6 setup misses on the routed parasitics, repaired the
 
 A first fix ran ``repair_design -max_wire_length 120`` in the func round, for the 74 signal nets of the routed database that reach a load more than 120 um from their driver. It inserted 292 buffers on 208 nets and repaired setup to +16.3 ps on estimates, but once routed the round read -41.6 ps at SS (TNS -355 ps), now in the lanes (``u_array.g_lane[5].u_lane.sum_imag_q[13]``) and the tap negation registers, whose broadcast nets the repeaters had split. That ECO was stopped in its shift round.
 
-The func round now walks the paths below the setup margin (10 ps) and puts one BUFx12f repeater at the middle of each wire between two of their cells that is longer than 120 um (``split_long_wires`` in ``flow/eco.tcl``). On the routed database that is the capture_tready wire alone: in a trial session the repeater went to (132.0, 38.0) um, between the input's buffer at (178.6, 3.8) and the two readout buffers at (84.6, 71.8).
+The func round now walks the paths below the setup margin (10 ps) and puts one BUFx12f repeater at the middle of each wire between two of their cells that is longer than 120 um (``split_long_wires`` in ``flow/eco.tcl``). On the routed database that is the capture_tready wire alone: the repeater went to (132.0, 38.0) um, between the input's buffer at (178.6, 3.8) and the two readout buffers at (84.6, 71.8). In its first version the repeater took only the failing path's load, so the other readout buffer kept the whole wire on the driver: the two segments took 117.5 ps once routed and the hold-off counters missed by 27.6 ps. The repeater now takes every load of the net beyond half the length.
+
+The three versions of the func round, each on the flow's extraction of the round's output (``flow/report.tcl`` on ``5_3_eco_func.odb`` with its SPEF), at SS:
+
+=====================================  ==========  ==========  ===============================
+func round                             WNS (ps)    TNS (ps)    capture_tready wire (ps)
+=====================================  ==========  ==========  ===============================
+as in release 1.1                      -20.3       -51.4       105.7
+repeaters on every wire over 120 um    -41.6       -355.3      (lanes fail instead)
+repeater for the failing load only     -27.6       -92.2       79.0 + 38.5
+repeater for every far load            -9.3        -13.0       39.5 + 59.5
+=====================================  ==========  ==========  ===============================
+
+Hold at SS and FF was met after each func round. The last version leaves ``u_capture.holdoff_words[1][18]`` at -9.3 ps and ``[1][17]`` at -3.7 ps; the 80 um from the repeater to the readout buffers still takes 59.5 ps, and the capture flip-flops' clock still comes about 55 ps before the mean arrival. The shift round, which repairs hold only, was still running when this record was written, so the final database, its sign-off and the rehearsal are open. The next step is a repeater every 60 um or so on such a wire, or a setup round after the shift round.
 
 Macro clock monitor and the draw
 --------------------------------

@@ -8,7 +8,7 @@
 
 **Release 1.0** (commit `e4f04cf`, run 010) stays signed off at its commit: its release run ended `SIGNOFF PASS` with 29 checks passed and none failed.
 
-**Release 1.2 is in progress and not signed off.** It adds 100 clusters of spare cells (1,810 cells, 140 of them flip-flops, 198.1 um2) to the base layers for metal-only changes, with the function of release 1.1. The spare stage, its check and the rehearsal scripts are in place, but the layout of run 013 (`runs/013-spares.rst`) does not close setup yet: after the ECO's func round the capture hold-off counters behind `capture_tready` miss by up to 27.6 ps at SS on the flow's extraction, so no first pass, release run or rehearsal has been run on it. The figures below are release 1.0's and 1.1's.
+**Release 1.2 is in progress and not signed off.** It adds 100 clusters of spare cells (1,810 cells, 140 of them flip-flops, 198.1 um2) to the base layers for metal-only changes, with the function of release 1.1. The spare stage, its check and the rehearsal scripts are in place, but the layout of run 013 (`runs/013-spares.rst`) does not close setup yet: after the ECO's func round, in the third version of that round, two capture hold-off counters behind `capture_tready` still miss by 9.3 and 3.7 ps at SS on the flow's extraction (from 20.3 ps in the first version), so no first pass, release run or rehearsal has been run on it. The figures below are release 1.0's and 1.1's.
 
 ## Targets and results
 
