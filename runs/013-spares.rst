@@ -220,10 +220,73 @@ Partial sign-off on an earlier layout
 
 Before the ECO closed, ``signoff run ... --only size,equiv,rtl,structure,crossings,...`` ran on the shift-round output of the third func round version (final views written by hand from ``5_3_eco.odb``), to see whether the spares break a logic or layout check. ``size``, ``structure``, ``equiv``, ``placement``, ``crossings``, ``grid`` and ``lvs`` passed; the run was then stopped, because its memory and the ECO's detailed route together reached the machine's limit, and the kernel had already stopped one func round for memory.
 
-Not run
--------
+Shift round again by hand
+-------------------------
 
-The shift round with the slew repair was started by hand on this pass's func round (``make`` with a one-off target that runs only that round, since the func round's code path does not change). Its first start found 12 slews within the 10% margin, but the kernel stopped it for memory in its detailed route, beside the rehearsal's sign-off run. The second start ran alone beside CI and ended in 1,897 s: 24 buffers on 12 nets for slew, 47 hold buffers for 267 endpoints, 548 nets changed, every net routed again with no marker. The ECO stage's digest was then renewed (``make build/flow/eco.digest``) and its output's date set after it, so that ``make final gds final-report`` took the hand-run round as the stage's output and rebuilt the routing repair, fill, GDS and reports from it: routing repair with no marker at every tile size, and on the flow's own extraction every check met in both modes at SS and FF, with setup +10.3 ps at SS (``u_capture.holdoff_words[0][13]``) and hold +7.8 ps at FF in mode ``func``. No sign-off run has been made on that database, so the first pass is still to be made again. A clean build runs both rounds through ``make``. No release run from a clean clone and no hand-off views were made. The floorplan stage's inputs did not change, so its database is run 012's (SHA-256 ``4a6ca49b22d7...``).
+The shift round with the slew repair was started by hand on this pass's func round (``make`` with a one-off target that runs only that round, since the func round's code path does not change). Its first start found 12 slews within the 10% margin, but the kernel stopped it for memory in its detailed route, beside the rehearsal's sign-off run. The second start ran alone beside CI and ended in 1,897 s: 24 buffers on 12 nets for slew, 47 hold buffers for 267 endpoints, 548 nets changed, every net routed again with no marker. The ECO stage's digest was then renewed (``make build/flow/eco.digest``) and its output's date set after it, so that ``make final gds final-report`` took the hand-run round as the stage's output and rebuilt the routing repair, fill, GDS and reports from it: routing repair with no marker at every tile size, and on the flow's own extraction every check met in both modes at SS and FF, with setup +10.3 ps at SS (``u_capture.holdoff_words[0][13]``) and hold +7.8 ps at FF in mode ``func``. A clean build runs both rounds through ``make`` (run 014). The floorplan stage's inputs did not change, so its database is run 012's (SHA-256 ``4a6ca49b22d7...``).
+
+Second first pass
+-----------------
+
+``SIGNOFF_FLAGS=--record SIGNOFF_RUN=013 make signoff`` ran again on that database, from a clean tree at ``506d63b``, and ended ``7 passed, 0 failed`` in about 86 minutes (08:31 to 09:57; ``make gds final-report route-picture`` had nothing to do). ``signoff run signoff/radar_detector.toml -j 8 --record`` ended ``SIGNOFF PASS`` in 4,219 s: 28 checks passed, none failed, and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` had nothing to judge (``record`` wrote 18 figures to ``runs/signoff.csv`` and compared none). ``electrical`` passed 13 of 13 items. Commit ``f7a7de9`` holds the figures that it wrote and its macro clock table (``doc/macro_clock_table.rst``).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 65 s
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  coverage     3 of 3 items passed, 211 s
+   PASS  bench        16 of 16 items passed, 224 s
+   PASS  rtl          6 of 6 items passed, 1547 s
+   PASS  gatesim      24 of 24 items passed, 1662 s
+   PASS  placement    4 of 4 items passed, 1746 s
+   PASS  mutants      2 of 2 items passed, 1992 s
+   PASS  crossings    8 of 8 items passed, 2001 s
+   PASS  grid         7 of 7 items passed, 2468 s
+   PASS  lvs          7 of 7 items passed, 2644 s
+   PASS  electrical   13 of 13 items passed, 2948 s
+   PASS  parasitics   3 of 3 items passed, 2951 s
+   PASS  slack        42 of 42 items passed, 2955 s
+   PASS  corners      11 of 11 items passed, 2955 s
+   PASS  power        4 of 4 items passed, 3088 s
+   PASS  drc          3 of 3 items passed, 3380 s
+   PASS  exceptions   3 of 3 items passed, 3979 s
+   PASS  clocks       13 of 13 items passed, 3980 s
+   PASS  constrained  19 of 19 items passed, 3980 s
+   PASS  sdc          21 of 21 items passed, 3980 s
+   PASS  ir           2 of 2 items passed, 4400 s
+   PASS  macros       19 of 19 items passed, 4468 s
+   PASS  routing      5 of 5 items passed, 4931 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS radar_detector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, against release 1.1's release run (012) and this run's failed first pass:
+
+=======================================  ===================  ===================  ===================
+figure                                   release 1.1 (012)    run 013 first pass   second first pass
+=======================================  ===================  ===================  ===================
+setup slack, worst mode and corner       +10.5 ps             +8.4 ps              +10.5 ps (func, SS)
+hold slack, worst mode and corner        +5.7 ps              +8.0 ps              +7.3 ps (FF)
+clock skew (``signoff``)                 52.8 ps              54.0 ps              54.4 ps
+port-register offset from the mean       28.9 ps              29.9 ps              30.3 ps
+mean clock arrival at SS                 263.8 ps             266.7 ps             266.7 ps
+clock-pin slew at TT                     38.8 ps              41.8 ps              41.9 ps
+power at TT over the workload window     114.8 mW             115.2 mW             115.2 mW
+static IR drop, worse rail               1.31%                1.37%                1.37%
+cell area                                22,310 um2           22,521 um2           22,524 um2
+die area                                 71,029 um2           71,029 um2           71,029 um2
+utilization                              55.0%                55.3%                55.3%
+wire length                              1,086,390 um         1,088,004 um         1,088,039 um
+line and branch coverage                 99.5%, 99.4%         99.5%, 99.4%         99.5%, 99.4%
+mutants caught, all and control          90.0%, 95.0%         93.3%, 95.0%         93.3%, 95.0%
+bench goals (beats, dropped, idle)       5,530, 0, 324        5,530, 0, 324        5,530, 0, 324
+=======================================  ===================  ===================  ===================
+
+Mode ``shift``: setup +3,597.1 ps at SS, hold +21.2, +13.5 and +7.3 ps at SS, TT and FF. The bench's RTL runs took 39.0 s.
+
+The own checks of the pass, each passing: scan chains of 3,201 and 3,202 flops with the 140 spare flops on none and the shift simulation flushing 3,330 bits a chain; SLVT 16,635 of 153,259 cells, 10.9%; the spare check (1,810 cells in 100 clusters, 3,260 inputs on their tie nets, 140 flops on 96 clock nets, farthest standard cell 18.77 um from a cluster centre, 198.1 um2 or 0.87% of 22,772.0 um2); the four-state reset simulation; and on the sign-off parasitics skew 62.9 ps and insertion delay 325.4 ps at SS (at most 80 and 350), utilization 52.56% at the floorplan and 55.32% final, hold buffers 724.2 um2 or 3.18%, and the macro clock table closed in both modes at SS and FF (mode ``func``: least setup into a macro +28.2 ps at window memory 1, SS; least gate enable setup +31.7 ps at window memory 3, SS; least hold into a macro +7.3 ps at capture bank 0, FF).
 
 Layout
 ------

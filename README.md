@@ -8,7 +8,7 @@
 
 **Release 1.0** (commit `e4f04cf`, run 010) stays signed off at its commit: its release run ended `SIGNOFF PASS` with 29 checks passed and none failed.
 
-**Release 1.2 is in progress and not signed off.** It adds 100 clusters of spare cells (1,810 cells, 140 of them flip-flops, 198.1 um2) to the base layers for metal-only changes, with the function of release 1.1. Run 013 (`runs/013-spares.rst`) rebuilt the layout from the spare stage and closed timing with three changes to the ECO's func round (a placement estimate under the routed SPEF, a setup margin of 30 ps, and one clock buffer ahead of the capture hold-off counters behind `capture_tready`). Its first pass, `SIGNOFF_FLAGS=--record SIGNOFF_RUN=013 make signoff` at `c908079`, ended `SIGNOFF FAIL`: 27 checks passed and `electrical` failed on three pins whose slew at SS reads 0.3235 ns against 0.32 (setup +8.4 ps, hold +8.0 ps, 115.2 mW, every own check passing). The ECO's shift round now mends slew within a 10% margin; that round ran again by hand on run 013's func round (24 buffers on 12 nets for slew, no router marker), and `make final gds final-report` rebuilt the final database from it (flow's own timing: setup +10.3 ps, hold +7.8 ps), but no sign-off run has been made on it yet, so a passing first pass is still to come. The metal-only change rehearsal ran on the first pass's database (two spare inverters into the D path of `u_reg_port.state[1]`, 703 s, no cell moved). The release run from a clean clone and the hand-off views are still to run. The figures below are release 1.0's and 1.1's; run 013's are in its record.
+**Release 1.2 is in progress and not signed off.** It adds 100 clusters of spare cells (1,810 cells, 140 of them flip-flops, 198.1 um2) to the base layers for metal-only changes, with the function of release 1.1. Run 013 (`runs/013-spares.rst`) rebuilt the layout from the spare stage and closed timing with three changes to the ECO's func round (a placement estimate under the routed SPEF, a setup margin of 30 ps, and one clock buffer ahead of the capture hold-off counters behind `capture_tready`). Its first pass at `c908079` ended `SIGNOFF FAIL` on three slews at SS (0.3235 ns against 0.32); the ECO's shift round now mends slew within a 10% margin, and the second first pass, `SIGNOFF_FLAGS=--record SIGNOFF_RUN=013 make signoff` at `506d63b`, ended `SIGNOFF PASS` with 28 checks passed and `make signoff` 7 passed, 0 failed: setup +10.5 ps at SS, hold +7.3 ps at FF, 115.2 mW at TT (the spares 0.18 mW of it), cell area 22,524 um2. Its figures are committed in `runs/signoff.csv` (`f7a7de9`). The metal-only change rehearsal ran on the failed first pass's database (two spare inverters into the D path of `u_reg_port.state[1]`, 703 s, no cell moved) and its six-check sign-off run passed. The release run from a clean clone and the hand-off views are still to come. The figures below are release 1.0's and 1.1's; run 013's are in its record.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-- Release 1.2: a first pass that passes (run 013's failed `electrical` on three slews at SS, 0.3235 ns against 0.32), with its figures committed in `runs/signoff.csv` (still release 1.1's), then the release run from a clean clone, `make views`, the release notes, and the rehearsal's `frozen` run on the release database. The failed check is written down here and in run 013's record; `tb/pending` stays empty, because the slew is mended in the flow and not waived.
+- Release 1.2: the release run from a clean clone of `f7a7de9`, `make views` on its database, the release notes, and the rehearsal on the release database. The first pass at `c908079` failed `electrical` on three slews at SS (0.3235 ns against 0.32), which the shift round now mends; the second first pass passed. `tb/pending` stays empty.
 - Nothing of release 1.1 is open.
 - The netlist has 137,586 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
