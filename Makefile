@@ -371,6 +371,15 @@ output-hold: $(FINAL_DB)
 		SPEF_SS=$(wildcard $(SIGNOFF_SPEF)/SS.spef) SPEF_FF=$(wildcard $(SIGNOFF_SPEF)/FF.spef) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/output_hold.tcl
 
+# The worst setup paths of mode func at SS against the spare cells (a report for the run records):
+# each path's nearest spare cell and its distance, on the sign-off run's parasitics where it has
+# left them
+.PHONY: spare-paths
+spare-paths: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) CHECK_CORNER=ss TIMING_MODE=func \
+		SPEF_SS=$(wildcard $(SIGNOFF_SPEF)/SS.spef) SPEF_FF=$(wildcard $(SIGNOFF_SPEF)/FF.spef) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/spare_paths.tcl
+
 # Scan chains and the shift simulation
 scan-check: $(FINAL_DB)
 	scripts/scan_check $(FINAL_DB) build/scan/final

@@ -65,12 +65,6 @@ foreach pin [get_pins -quiet -of_objects [get_nets [[$clock_port getNet] getName
 set ::clock_tree_built [expr {$direct_sinks == 0}]
 puts "read_corner: clock tree [expr {$::clock_tree_built ? {built} : {not built}}] ($direct_sinks register clock pins on the clk port net)"
 
-# Read the mode's constraints
-# With ::clock_tree_built set, the SDC propagates every clock and takes the port budgets from the tree.
-set sdc_file [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
-puts "read_corner: constraints $sdc_file"
-read_sdc $sdc_file
-
 # Set wire parasitics as flow/platform.tcl does
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -98,3 +92,14 @@ if {[info exists ::env($spef_name)] && $::env($spef_name) ne ""} {
   set parasitics "estimated from the placement"
 }
 puts "read_corner: parasitics $parasitics"
+
+# Read the mode's constraints, after the parasitics
+# With ::clock_tree_built set, the SDC propagates every clock and takes the port budgets from the tree:
+# it picks as reference pin the register nearest the mean clock arrival, so the clock arrivals
+# must already be on the parasitics. Read before them, the SDC picked its reference register on
+# arrivals without wire parasitics, and a port path on run 014's database read 6.3 ps where the
+# sign-off command reads 10.5 (capture_tready to u_capture.holdoff_words[0][13], SS); read after
+# them, it reads 10.5.
+set sdc_file [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+puts "read_corner: constraints $sdc_file"
+read_sdc $sdc_file
