@@ -3,7 +3,7 @@ Radar detector integration notes
 
 ``radar_detector`` is a flat ASAP7 hard block of 373.68 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
-Every figure below names the run that measured it. This is release 1.1. Run 012 (``runs/012-release.rst``) is its release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper and the clock tree in SLVT from the clock-tree stage, and its release run (``signoff run ... --release``) gives the timing, power and drop figures. Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout and not again.
+Every figure below names the run that measured it. This is release 1.2. Run 014 (``runs/014-release.rst``) is its release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper, the clock tree in SLVT from the clock-tree stage and, from release 1.2, 100 clusters of spare cells in the base layers; its release run (``signoff run ... --release``) gives the timing, power and drop figures. Release 1.2 keeps release 1.1's outline, pins and pin order (``signoff/outline.toml``, run 013). Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout, and those that name run 012 on release 1.1's, and not again.
 
 Placement
 ---------
@@ -11,11 +11,11 @@ Placement
 =======================  =============================================  ===
 item                     value                                          run
 =======================  =============================================  ===
-outline                  373.68 x 190.08 um (71,029 um2)                012
-core rows                369.36 x 185.76 um, 2.16 um inside every edge  012
-utilization of the core  55.0%                                          012
-SRAM macros              19, in one band along the north edge           012
-signal routing           M2 to M7, no wire above M7                     012
+outline                  373.68 x 190.08 um (71,029 um2)                014
+core rows                369.36 x 185.76 um, 2.16 um inside every edge  014
+utilization of the core  55.3%                                          014
+SRAM macros              19, in one band along the north edge           014
+signal routing           M2 to M7, no wire above M7                     014
 =======================  =============================================  ===
 
 Place the block's origin on the 0.048 um grid of the M4 and M5 tracks, so that its pins lie on the top level's tracks. The abstract of run 007 was checked in R0 in a generated top level: with the origin at (20.016, 20.016) um, on that grid, the router found an access point on all 435 signal pins, and with the origin at (20, 20) um it found none (DRT-0073). Other orientations have not been checked.
@@ -45,7 +45,7 @@ west   0 to 84     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg
 west   85 to 102   ``scan_mode``, ``scan_enable``, ``scan_in[0..7]``, ``scan_out[0..7]``
 =====  ==========  ========================================
 
-The clock enters at the middle of the south edge. ``clk`` lies at 186.348 um and ``rst_n`` at 187.356 um, with the middle of the edge at 186.840 um (the floorplan of release 1.1, runs 011 and 012; release 1.0's die was 2.16 um wider). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
+The clock enters at the middle of the south edge. ``clk`` lies at 186.348 um and ``rst_n`` at 187.356 um, with the middle of the edge at 186.840 um (the floorplan of releases 1.1 and 1.2, runs 011 to 014; release 1.0's die was 2.16 um wider). The capture stream to the DMA takes the west half of the edge, and the ingress and report streams the east half. The west-edge pins stay below the macro band.
 
 Power
 -----
@@ -55,11 +55,11 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9. The pin
 ====================================  ===============  =====  ===
 figure                                value            limit  run
 ====================================  ===============  =====  ===
-static drop, worse rail               1.31% (9.2 mV)   3%     012
-power at TT over the workload window  114.8 mW         -      012
+static drop, worse rail               1.37% (9.6 mV)   3%     014
+power at TT over the workload window  115.2 mW         -      014
 ====================================  ===============  =====  ===
 
-In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 012's power splits into 60.4 mW internal, 24.8 mW switching and 2.8 mW leakage from the cells' and macros' Liberty, and the specification's fixed 26.8 mW for the macros, or by group into 37.1 mW for the macros, 34.7 mW sequential, 23.6 mW combinational and 19.4 mW for the clock tree. Release 1.0 drew 157.3 mW (run 010); the clock gate in each memory wrapper took the macros' Liberty part from 53.7 to 10.3 mW, since the memory Liberty charges its clock-pin energy on every edge.
+In run 006 both drops were worst at the tree memory (``u_classifier.u_walker.u_tree_ram``) at the north edge. Run 014's power splits into 60.8 mW internal, 24.9 mW switching and 2.8 mW leakage from the cells' and macros' Liberty, and the specification's fixed 26.8 mW for the macros, or by group into 37.1 mW for the macros, 34.9 mW sequential, 23.7 mW combinational and 19.6 mW for the clock tree. The spare cells draw 0.18 mW of it, nearly all at the spare flip-flops' clock pins (``make power-split``, run 013). Release 1.1 drew 114.8 mW (run 012) and release 1.0 157.3 mW (run 010); the clock gate in each memory wrapper took the macros' Liberty part from 53.7 to 10.3 mW, since the memory Liberty charges its clock-pin energy on every edge.
 
 Clocks and port timing
 ----------------------
@@ -100,16 +100,16 @@ To meet the budgets, the top level must clock the registers that exchange data w
 ========================================================  =======================  =====================  =======================  ===
 figure                                                    SS                       TT                     FF                       run
 ========================================================  =======================  =====================  =======================  ===
-mean arrival at the registers, clk, mode func             263.8 ps                 214.1 ps               189.1 ps                 012
-mean arrival at the registers, clk, mode shift            263.8 ps                 214.1 ps               189.0 ps                 012
-mean arrival at the registers, reg_clk, mode func         127.8 ps                 90.4 ps                69.4 ps                  012
-largest offset of a port register from the mean           28.9 ps (worst corner)   -                      -                        012
-skew over the flops, clk (at most 80 ps)                  58.9 ps                  -                      -                        012
-insertion delay, clk (at most 350 ps)                     318.2 ps                 -                      -                        012
-clock-pin slew (at most 60 ps at TT)                      -                        38.8 ps                -                        012
+mean arrival at the registers, clk, mode func             266.6 ps                 217.0 ps               192.0 ps                 014
+mean arrival at the registers, clk, mode shift            266.7 ps                 217.0 ps               192.0 ps                 014
+mean arrival at the registers, reg_clk, mode func         127.4 ps                 90.2 ps                69.2 ps                  014
+largest offset of a port register from the mean           30.3 ps (worst corner)   -                      -                        014
+skew over the flops, clk (at most 80 ps)                  62.9 ps                  -                      -                        014
+insertion delay, clk (at most 350 ps)                     325.4 ps                 -                      -                        014
+clock-pin slew (at most 60 ps at TT)                      -                        41.9 ps                -                        014
 ========================================================  =======================  =====================  =======================  ===
 
-The mean arrivals, the port-register offset and the clock-pin slew are from run 012's release run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``). Each memory's clock passes through a clock gate (``ICGx8DC``) in its wrapper, enabled by the memory's enable and with ``scan_enable`` on its test input, so the table also gives each gate's enable setup and hold. The capture banks' leads come out at 21 to 51 ps, short of the branch's 100 ps, and their hold is met with buffers.
+The mean arrivals, the port-register offset and the clock-pin slew are from run 014's release run (check ``clocks``), the skew and insertion delay from ``make check-layout`` on its database with the sign-off parasitics, and the macros' arrivals are in the macro clock table (``doc/macro_clock_table.rst``). The port registers stay within 50 ps of the mean, so the budgets hold at every port. The macros are clocked ahead of the flops they exchange data with, on a branch of their own: by 100 ps, by 90 ps for the tree memory and by 20 ps for the window memories (``doc/macro_clocks.rst``). Each memory's clock passes through a clock gate (``ICGx8DC``) in its wrapper, enabled by the memory's enable and with ``scan_enable`` on its test input, so the table also gives each gate's enable setup and hold. The capture banks' leads come out at 21 to 51 ps, short of the branch's 100 ps, and their hold is met with buffers.
 
 Register port
 -------------
@@ -171,9 +171,9 @@ chain  input           output           flops  output against input
 7      ``scan_in[7]``  ``scan_out[7]``  3,202  true
 =====  ==============  ===============  =====  ====================
 
-Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 012's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 012's release run timed mode ``shift`` with a setup slack of +3605.3 ps at SS and hold slacks of +22.1, +14.7 and +5.7 ps at SS, TT and FF.
+Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 014's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 014's release run timed mode ``shift`` with a setup slack of +3,597.1 ps at SS and hold slacks of +21.2, +13.5 and +7.3 ps at SS, TT and FF. The 140 spare flip-flops are on no chain.
 
-The chains are stitched by location, so which flops end them follows the placement. In the release 1.1 database chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
+The chains are stitched by location, so which flops end them follows the placement. In the release 1.2 database, as in release 1.1's, chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -215,7 +215,7 @@ A metal-only change is a script on the released database, and the rehearsal (``e
 
 1. Copy the released ``final.odb`` into a build folder of its own.
 2. Start an incremental global route, lift dont_touch from the spares that you use and from their tie net, disconnect their inputs from the tie net, and connect them to the changed logic. Add no cell and move none.
-3. Destroy the wires of every net whose pins changed, the tie net included, end the incremental global route, and run ``detailed_route``, which routes those nets around the finished wiring. The router can stop with DRT-1231 on a pin of a net that you did not change, when the finished wires leave that pin no access point, and the error ends the session: start again from the released database with that net's wires destroyed too (``eco/rehearsal.sh`` does this, at most eight times). In run 013 one such net, a branch of ``scan_enable``, was routed again.
+3. Destroy the wires of every net whose pins changed, the tie net included, end the incremental global route, and run ``detailed_route``, which routes those nets around the finished wiring. The router can stop with DRT-1231 on a pin of a net that you did not change, when the finished wires leave that pin no access point, and the error ends the session: start again from the released database with that net's wires destroyed too (``eco/rehearsal.sh`` does this, at most eight times). In run 013 one such net, a branch of ``scan_enable``, was routed again; in the rehearsal on release 1.2's database (run 014) none came up, and only the four changed nets were routed.
 4. Write the database, DEF and netlist, stream out the GDS, and compare the nets with the release's DEF (``eco/compare_nets.py``), since the router can also move wires of nets that you did not change.
 5. Sign off with a configuration of its own that includes the block's (``signoff/rehearsal.toml``), whose ``[frozen]`` table names the released database and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
 
@@ -244,7 +244,7 @@ file                                                 content                    
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The Liberty models are written by OpenROAD's ``write_timing_model`` on the extracted parasitics, one corner in a session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. They carry no derates, so apply your own on-chip variation. They give each output a single clock-to-output value, the late one, and no minimum, so a top-level hold check on a block output is optimistic. On run 012's database, ``make output-hold`` (``scripts/output_hold.tcl``: mode ``func`` at FF on the sign-off run's FF parasitics, with the SDC's derates) gives a least hold slack at an output of +47.0 ps (``capture_tdata[27]`` on ``clk``, and ``reg_rdata[27]`` on ``reg_clk``) against a minimum output delay of 0 and the 8 ps hold uncertainty, so the earliest output change comes 55.0 ps after the clock edge at the reference register, near the mean arrival. You can take that as the block's output hold figure (release 1.0: 45.4 ps, run 007). The models describe mode ``func`` only, in which ``scan_mode`` and ``scan_enable`` are held at 0 and have no arc, and they carry no power.
+The Liberty models are written by OpenROAD's ``write_timing_model`` on the extracted parasitics, one corner in a session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. They carry no derates, so apply your own on-chip variation. They give each output a single clock-to-output value, the late one, and no minimum, so a top-level hold check on a block output is optimistic. On run 014's database, ``make output-hold`` (``scripts/output_hold.tcl``: mode ``func`` at FF on the sign-off run's FF parasitics, with the SDC's derates) gives a least hold slack at an output of +33.3 ps (``capture_tdata[41]`` on ``clk``; +47.1 ps at ``reg_rdata[27]`` on ``reg_clk``) against a minimum output delay of 0 and the 8 ps hold uncertainty, so the earliest output change comes 41.3 ps after the clock edge at the reference register. You can take that as the block's output hold figure. Release 1.1's figure, 55.0 ps (run 012), and release 1.0's, 45.4 ps (run 007), came from a session that read the SDC before the parasitics and so chose the reference register on arrivals without wires; read that way, run 014's database gives 44.4 ps, so part of the fall is the correction and part the layout. The models describe mode ``func`` only, in which ``scan_mode`` and ``scan_enable`` are held at 0 and have no arc, and they carry no power.
 
 The SPEF is one nominal extraction, because the kit's extraction rules hold one model, and sign-off used it at every corner.
 

@@ -355,7 +355,7 @@ farthest standard cell         19.1 um from a cluster's centre
 
 Every input of a cluster is held low by the cluster's own TIELO, flip-flop D, SE and SI included, and every output is left unconnected. One metal change frees an input, since only the wire from the tie net to the pin has to be cut. The cells and nets are named ``spare_g<NN>_<cell>_<index>`` and ``spare_p<NN>_<cell>_<index>`` (grid and port clusters), with the tie cell ``spare_g<NN>_tie`` and its net ``spare_g<NN>_low``. The cells are placed FIRM after global placement, so that legalization moves the logic around them, and the gates, ties and tie nets are dont_touch, so that repair and resizing keep them.
 
-The spare flip-flops hang on the clock tree, because the tree builder then balances them with the other flip-flops. Each costs about 1.2 uW of clock power at TT (0.65 fJ of internal energy a cycle at the pin, from the kit's Liberty at 40 ps slew, and its share of the leaf buffers, 14.6 mW over about 25,700 sinks in run 012), so 140 flip-flops cost about 0.17 mW, 0.15% of release 1.1's 114.8 mW. Run 013's first pass measured the spare clusters at 0.18 mW of its 115.2 mW (``make power-split``, unit ``spare cells``). The leakage is from the median leakage of each cell in run 012's power check. A flip-flop whose clock pin was tied would have to be joined to a leaf net later by a metal change. The connection of up to 20 um and the pin add about 3.9 fF to the leaf, which at the leaf buffer's 0.38 ps/fF (BUFx12f in SLVT at SS) delays every flip-flop of that leaf by about 1.5 ps, against a hold margin of 5.7 ps at FF in release 1.1. The spare flip-flops are not on the scan chains. A used spare either joins a chain by the same metal change (its SI from the previous flip-flop's QN, its QN to the next one's SI, its SE to ``scan_enable``), which lengthens one chain by one flip-flop, or stays off the chains and is listed as unscanned by the scan check.
+The spare flip-flops hang on the clock tree, because the tree builder then balances them with the other flip-flops. Each costs about 1.2 uW of clock power at TT (0.65 fJ of internal energy a cycle at the pin, from the kit's Liberty at 40 ps slew, and its share of the leaf buffers, 14.6 mW over about 25,700 sinks in run 012), so 140 flip-flops cost about 0.17 mW, 0.15% of release 1.1's 114.8 mW. Run 013's first pass measured the spare clusters at 0.18 mW of its 115.2 mW (``make power-split``, unit ``spare cells``), and so did its second first pass, whose database is release 1.2's (run 014). The leakage is from the median leakage of each cell in run 012's power check. A flip-flop whose clock pin was tied would have to be joined to a leaf net later by a metal change. The connection of up to 20 um and the pin add about 3.9 fF to the leaf, which at the leaf buffer's 0.38 ps/fF (BUFx12f in SLVT at SS) delays every flip-flop of that leaf by about 1.5 ps, against a hold margin of 5.7 ps at FF in release 1.1. The spare flip-flops are not on the scan chains. A used spare either joins a chain by the same metal change (its SI from the previous flip-flop's QN, its QN to the next one's SI, its SE to ``scan_enable``), which lengthens one chain by one flip-flop, or stays off the chains and is listed as unscanned by the scan check.
 
 Units
 -----

@@ -1,6 +1,110 @@
 Radar detector release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``radar_detector`` is the block at commit ``f7a7de9``, signed off by ``signoff run signoff/radar_detector.toml -j 8 --release`` on the layout that a clean clone built from synthesis to GDS in an empty build folder (run 014, ``runs/014-release.rst``). It adds 100 clusters of spare cells to the base layers, so that a change after tape-out can be made in the metal layers alone, and meets every target that release 1.1 met. The function does not change: the bench and its cases are those of release 1.1.
+
+**Release 1.2 meets the release bars.** The release run ended ``SIGNOFF PASS``: 29 checks passed, none failed, and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge. ``lock`` compared the locked bench and cases, and ``record`` compared 20 figures with ``runs/signoff.csv`` within 2%. ``make signoff`` ended ``7 passed, 0 failed``, and each stage's database that was compared equals the second first pass's byte for byte.
+
+================  ==============================================================
+item              release 1.2
+================  ==============================================================
+commit            ``f7a7de9`` (flow, RTL, bench, constraints, sign-off configuration and ``runs/signoff.csv``); later commits change records and documents, the own timing session's order of reading (``7365367``: the SDC after the parasitics) and add the report ``make spare-paths``
+first pass        run 013, ``SIGNOFF_FLAGS=--record SIGNOFF_RUN=013 make signoff`` at ``506d63b`` (its second first pass), ``SIGNOFF PASS``, figures committed in ``runs/signoff.csv`` by ``f7a7de9``
+release run       run 014, ``SIGNOFF_FLAGS=--release SIGNOFF_RUN=014 make signoff`` in a clean clone with an empty build folder (``runs/014-release.rst`` gives how the clone was built)
+sign-off command  ``signoff run signoff/radar_detector.toml -j 8 --release``
+verdict           ``SIGNOFF PASS``
+pending rows      none (``tb/pending`` is empty)
+views             written from the release database by ``make views``, all 26 steps passing (``doc/views_manifest.rst``)
+================  ==============================================================
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 held no spare cell, so any change after tape-out would have needed every mask again. Release 1.2 puts clusters of spare cells into the base layers and keeps release 1.1's outline, pins and pin order, since the SoC floorplan holds release 1.1's abstract. The specification (spare cells) gives the plan, with the reason and figure behind each choice.
+
+===========  ========================================
+commit       change
+===========  ========================================
+``c4a8e9d``  A spare stage after global placement (``flow/spares.tcl``, plan in ``flow/spare_plan.tcl``) places 100 clusters FIRM on the rows: 90 on a regular grid over the standard-cell area and 10 at the register, ingress, report and capture pins and the register units, 1,810 cells and 198.1 um2 in all (0.87% of the standard-cell area), every standard cell within 18.8 um of a cluster centre. Every input is held by the cluster's TIELO, every output is unloaded, the 140 spare flip-flops hang on the clock tree and on no scan chain, and gates, ties and tie nets are dont_touch.
+``a63a372``  ``make check-spares`` counts the spares in a database against the plan and fails a missing, loaded, untied or moved spare; the scan check keeps the spare flip-flops off the chains; ``make rehearsal`` and ``make rehearsal-signoff`` make a metal-only change on a copy of the final database and sign it off with ``signoff/rehearsal.toml``, whose ``[frozen]`` table keeps the base layers, pins, pin order and outline. The macro clock monitor (``tb/macro_clock_monitor.sv``), an extra bench, checks every edge of each macro's gated clock against its enable; ``60a3a27`` records that it catches mutant 29.
+``65d071d``  The rehearsal picks its net by the D pin of a register-port flop, and the integration notes give the spare map and the steps of a metal-only change. ``fb072d0`` starts the change again when the router finds a blocked pin on an untouched net (DRT-1231).
+``bf7cb6f``  The ECO's func round puts repeaters on long wires of the paths below the setup margin (``095ad5b``, ``197641a``).
+``f0b5cc4``  The func round repairs setup to 30 ps; ``scripts/worst_endpoints.py`` sets two final reports' worst endpoints side by side; ``signoff/outline.toml`` compares outline, pins and pin order with release 1.1's database.
+``3a871d5``  The func round estimates the nets that its repairs change from the placement under the routed SPEF, in place of wire-load models.
+``c908079``  The func round delays the clock of the flops whose failing path starts at an input port by one buffer on their leaf net (useful skew; ``ECO_SKEW_SLACK``).
+``aadfeee``  The shift round mends slew and capacitance within 10% margins in every run (run 013's first pass failed ``electrical`` on three slews at SS).
+===========  ========================================
+
+Power by group in mW at TT over the workload window (``power_mw`` and its groups from ``signoff``):
+
+=================  =================  =================  =================
+group              release 1.0 (010)  release 1.1 (012)  release 1.2 (014)
+=================  =================  =================  =================
+macros             80.5               37.1               37.1
+sequential         34.6               34.7               34.9
+combinational      22.9               23.6               23.7
+clock              19.3               19.4               19.6
+total              157.3              114.8              115.2
+=================  =================  =================  =================
+
+The spare cells draw 0.18 mW of release 1.2's 115.2 mW (``make power-split``, unit ``spare cells``, on run 013's second first pass, whose database this is), nearly all of it at the spare flip-flops' clock pins; the specification estimated 0.17 mW.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Only a whole ``signoff`` run with the verdict ``SIGNOFF PASS`` signs the block off. Every check of run 014's release run (``report.json`` of ``build/signoff/full`` in the clean clone) has the status of release 1.1's: ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` are not applicable, and the other 29 (``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record``) pass, none failing. The final netlist with its spares passes ``equiv``, ``rtl``, ``structure``, ``lvs``, ``crossings`` and ``gatesim``. Set item by item beside release 1.1's release report, ``structure``, ``equiv``, ``crossings``, ``size``, ``design``, ``placement``, ``grid``, ``macros`` and ``constrained`` read the same text; ``equiv`` proves the same 25,637 registers, so the spare flip-flops, which the synthesized netlist does not hold, are not among them, and ``structure`` lists no constant output or unread input for the tied spares. What reads differently because of the spares: ``clocks`` counts 25,777 clock pins where release 1.1 had 25,637 and checks the slew of 25,758 flop clock pins where it had 25,618, 140 more in each, the spare flip-flops on the tree; ``lvs`` and ``routing`` count 15 more nets (the clusters add 100 tie nets, and each release's ECO adds its own buffer nets).
+
+Main figures
+~~~~~~~~~~~~
+
+=======================================  ===========================  ===================  ===================
+figure                                   report key                   release 1.1 (012)    release 1.2 (014)
+=======================================  ===========================  ===================  ===================
+setup slack, worst mode and corner       ``setup_slack_ns``           +10.5 ps             +10.5 ps
+hold slack, worst mode and corner        ``hold_slack_ns``            +5.7 ps              +7.3 ps
+mean clock arrival at the registers, SS  ``clock_latency_ns``         263.8 ps             266.7 ps
+clock skew                               ``clock_skew_ns``            52.8 ps              54.4 ps
+port-register offset from the mean       ``port_skew_ns``             28.9 ps              30.3 ps
+clock-pin slew at TT                     ``clock_slew_ps``            38.8 ps              41.9 ps
+wire length                              ``wire_length_um``           1,086,390 um         1,088,039 um
+router markers                           ``router_violations``        0                    0
+DRC markers                              ``drc_violations``           0                    0
+die area                                 ``die_area_um2``             71,029 um2           71,029 um2
+cell area                                ``cell_area_um2``            22,310 um2           22,524 um2
+utilization                              ``utilisation_pct``          55.0%                55.3%
+synthesized cells                        ``synth_cells``              137,586              137,586
+registers                                ``registers``                25,618               25,618
+power at TT over the workload window     ``power_mw``                 114.8 mW             115.2 mW
+static IR drop, worse rail               ``ir_drop_pct``              1.31%                1.37%
+line coverage                            ``lines_percent``            99.5%                99.5%
+branch coverage                          ``branches_percent``         99.4%                99.4%
+mutants caught, all                      ``mutants_percent``          90.0%                90.0%
+mutants caught, control                  ``control_mutants_percent``  95.0%                95.0%
+ingress beats in the workload window     ``bench_ingress_beats``      5,530                5,530
+dropped beats                            ``bench_dropped_beats``      0                    0
+least idle array cycles in a batch       ``bench_array_idle_cycles``  324                  324
+=======================================  ===========================  ===================  ===================
+
+The project's own checks on run 014's final database: core skew 62.9 ps and insertion delay 325.4 ps at SS (at most 80 and 350 ps), hold buffers 3.18% of the cell area, final utilization 55.32%, SLVT 10.9%, scan chains 3,201 to 3,202 flops with the 140 spare flip-flops on none and the shift simulation passing, the four-state reset simulation passing, the spare check passing (1,810 cells in 100 clusters as planned, every input on its tie net, outputs unloaded, farthest standard cell 18.77 um from a cluster centre), and the macro clock table closed in both modes at SS and FF, gate enables included (``doc/macro_clock_table.rst``). The outline, pin shapes and pin order are release 1.1's: ``signoff run signoff/outline.toml --only frozen`` against release 1.1's database passed with 0 changes (run 013), and the floorplan database is byte-equal to release 1.1's.
+
+Metal-only change rehearsal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rehearsal ran again on the release database (``make rehearsal`` and ``make rehearsal-signoff`` on a copy of ``build/flow/final.odb`` of run 013's second first pass, which equals run 014's byte for byte): two spare inverters of the register-port cluster ``spare_p96`` went into the net at the D pin of ``u_reg_port.state[1]``, the router routed only the four changed nets in one attempt (800 s), and no cell moved. Its sign-off run (``signoff/rehearsal.toml``, ``--only frozen,equiv,routing,drc,lvs,slack``, the release database as ``[frozen]`` start) passed all six: ``frozen`` found 0 changes to ``base_layers``, ``pins``, ``pin_order`` and ``outline``, ``equiv`` proved the rewired netlist equal to the synthesized one, and setup was +10.5 ps at SS and hold +7.3 ps at FF. Its verdict is ``SIGNOFF PARTIAL``, since ``--only`` ran six checks. ``runs/014-release.rst`` gives the details, and the integration notes the steps.
+
+Misses
+~~~~~~
+
+``tb/pending`` is empty at the release commit. The release run failed no check and no own check missed. Run 013's first pass failed ``electrical`` on three slews at SS (0.3235 ns against 0.32); the ECO's shift round now mends slew within a 10% margin, and the second first pass and the release run passed it. Release 1.2 holds every target of release 1.1 (``README.md``). Figures that moved the wrong way, each within its limit: insertion delay 325.4 ps (release 1.1: 318.2 ps), own skew 62.9 ps (58.9 ps), clock-pin slew 41.9 ps (38.8 ps), IR drop 1.37% (1.31%), power 115.2 mW (114.8 mW), the least output hold slack +33.3 ps (+47.0 ps on release 1.1, read with the SDC before the parasitics; +36.4 ps on release 1.2 read that way), and the bench's RTL run time 47.7 s against the aim of 40 s, with a CI run beside it (39.0 s in the first pass). The remaining weaknesses are listed in ``README.md``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views of run 014's release database were written in the clean clone by ``make views VIEWS_RUN=014 VIEWS_REPORT=build/signoff/full/report.json`` (``scripts/write_views``) after the release run, with the clone brought forward to ``a511529``: its commits after ``f7a7de9`` add records and documents, this run's row in ``runs/index.rst`` and its macro clock table in ``doc/``, the report ``make spare-paths``, and the own timing session's order of reading (the SDC after the parasitics, ``7365367``), which the Liberty models are written in; they change no input of the flow or of ``signoff``. The first start stopped at the manifest, because run 014 was not yet in ``runs/index.rst``; the second passed all 26 steps in 591 s: the GDS (373.68 x 190.08 um, 437 port labels), the netlists with and without supply pins, the LEF abstract (435 signal pins on M4 and M5, each reached from a generated top level), the SPEF, Liberty at SS, TT and FF each in a session of its own, the SDC by mode, the pin order and the macro clock table (76 rows, 19 macros). Their manifest is ``doc/views_manifest.rst``, a copy of the one the script left in the views folder; it ties the database (SHA-256 ``f227a062...``), the GDS and both SDC files to the inputs of the release run. The large views are built, not committed.
+
 Release 1.1
 -----------
 

@@ -18,7 +18,7 @@ run    commit      stage reached                 WNS (ps)  TNS (ns)     hold (ps
 010    e4f04cf     ECO, repair, release run      +29.1     0            +5.0       0         0      22,347
 011    4f8bbcf     rebuild, two first passes     +10.3     0            +5.8       0         0      22,308
 012    626ee44     clean-clone release run       +10.5     0            +5.7       0         0      22,310
-013    506d63b     spares, ECO, two first passes +10.5     0            +7.3       0         0      22,524
+013    506d63b     spares, ECO, 2 first passes   +10.5     0            +7.3       0         0      22,524
 014    f7a7de9     clean-clone release run       +10.5     0            +7.3       0         0      22,524
 =====  ==========  ============================  ========  ===========  =========  ========  =====  ===============
 
