@@ -180,23 +180,62 @@ proc net_source {net} {
   return $result
 }
 
+# Tell a used spare from an unused one
+# A spare is used when its output drives at least one load other than the SI pin of a flop, a port
+# included. A spare flop whose QN reaches only SI pins carries no logic, so it is unused even when
+# it sits in a chain.
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        return 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "SI" && [[[$load getInst] getMaster] isSequential]} continue
+      return 1
+    }
+  }
+  return 0
+}
+
+proc plural {count word} {
+  return [expr {$count == 1 ? "$count $word" : "$count ${word}s"}]
+}
+
 # Collect the flops
-# Spare flops (spare_*) stay off the chains with D, SE and SI tied low, so they are kept apart.
+# Spare flops (spare_*) are kept apart. A used one must be on a chain like any scan flop, and an
+# unused one stays off the chains with D, SE and SI tied low.
 set scan_flops {}
 set plain_flops {}
 set spare_flops {}
+set used_spares {}
+set unused_spares {}
 foreach inst [$block getInsts] {
   set kind [master_kind [$inst getMaster]]
   if {$kind ne "scan" && $kind ne "flop"} continue
   if {[string match spare_* [$inst getName]]} {
     lappend spare_flops $inst
+    if {[spare_used $inst]} {
+      lappend used_spares $inst
+    } else {
+      lappend unused_spares $inst
+    }
   } elseif {$kind eq "scan"} {
     lappend scan_flops $inst
   } else {
     lappend plain_flops $inst
   }
 }
-puts "scan_chains: [llength $scan_flops] scan flops, [llength $plain_flops] other flops, [llength $spare_flops] spare flops"
+puts "scan_chains: [llength $scan_flops] scan flops, [llength $plain_flops] other flops,\
+  [llength $spare_flops] spare flops ([llength $used_spares] used, [llength $unused_spares] unused)"
+foreach inst $used_spares {
+  puts "scan_chains: used spare flop [$inst getName]"
+}
 if {[llength $scan_flops] == 0} {
   fail "no scan flops in $::env(CHECK_DB)"
 }
@@ -357,8 +396,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $length
   set first_flop [expr {$length > 0 ? [[lindex $flops 0] getName] : "-"}]
   set last_flop [expr {$length > 0 ? [[lindex $flops end] getName] : "-"}]
-  puts "scan_chains: chain $chain, $length flops, $inversions inversions, $ending"
-  lappend rows [list $chain $length $inversions $first_flop $last_flop]
+  set chain_spares 0
+  foreach inst $flops {
+    if {[string match spare_* [$inst getName]]} {
+      incr chain_spares
+    }
+  }
+  puts "scan_chains: chain $chain, $length flops, $inversions inversions, $ending, [plural $chain_spares {spare flop}]"
+  lappend rows [list $chain $length $inversions $chain_spares $first_flop $last_flop]
   if {$ending eq "open"} continue
 
   # Keep synchronizers off the chain
@@ -383,15 +428,38 @@ if {[llength $unchained] > 0} {
   fail "[llength $unchained] scan flops are on no chain, first [join [lrange $unchained 0 4] {, }]"
 }
 
-# Keep the spare flops off the chains
+# Every used spare flop must be on a chain
+set used_chains {}
+set used_lines {}
+set unchained_spares {}
+foreach inst $used_spares {
+  set name [$inst getName]
+  if {[info exists owner($name)]} {
+    lappend used_lines "$name (chain $owner($name))"
+    if {[lsearch -exact $used_chains $owner($name)] < 0} {
+      lappend used_chains $owner($name)
+    }
+  } else {
+    lappend unchained_spares $name
+    lappend used_lines "$name (no chain)"
+  }
+}
+set used_chains [lsort -integer $used_chains]
+if {[llength $unchained_spares] > 0} {
+  fail "[plural [llength $unchained_spares] {used spare flop}] on no chain,\
+    first [join [lrange $unchained_spares 0 4] {, }]"
+}
+
+# Keep the unused spare flops off the chains
 set chained_spares {}
-foreach inst $spare_flops {
+foreach inst $unused_spares {
   if {[info exists owner([$inst getName])]} {
     lappend chained_spares "[$inst getName] (chain $owner([$inst getName]))"
   }
 }
 if {[llength $chained_spares] > 0} {
-  fail "[llength $chained_spares] spare flops are on a chain, first [join [lrange $chained_spares 0 4] {, }]"
+  fail "[plural [llength $chained_spares] {unused spare flop}] on a chain, with a QN that reaches only SI pins,\
+    first [join [lrange $chained_spares 0 4] {, }]"
 }
 
 # Balance the chain lengths
@@ -401,10 +469,10 @@ if {$shortest == 0 || $longest - $shortest > $balance_limit * $shortest} {
   fail "chain lengths $shortest to $longest differ by more than [expr {100 * $balance_limit}]%"
 }
 
-# Every scan flop must see scan_enable on SE
+# Every scan flop and every used spare flop must see scan_enable on SE
 array set enable_sources {}
 array set source_cache {}
-foreach inst $scan_flops {
+foreach inst [concat $scan_flops $used_spares] {
   set net [[$inst findITerm SE] getNet]
   set source [expr {$net eq "NULL" ? [list "" 0] : [net_source $net]}]
   lappend enable_sources($source) [$inst getName]
@@ -415,15 +483,15 @@ foreach source [array names enable_sources] {
   set count [llength $enable_sources($source)]
   set first [lindex $enable_sources($source) 0]
   if {$origin eq ""} {
-    fail "SE is undriven on $count scan flops, first $first"
+    fail "SE is undriven on $count flops, first $first"
   } else {
-    fail "SE comes from $origin with $inversions inversions on $count scan flops, first $first"
+    fail "SE comes from $origin with $inversions inversions on $count flops, first $first"
   }
 }
 
-# Every spare flop must have SE and SI on its own cluster's tie cell
+# Every unused spare flop must have SE and SI on its own cluster's tie cell
 set untied_spares {}
-foreach inst $spare_flops {
+foreach inst $unused_spares {
   set name [$inst getName]
   if {![regexp {^(spare_[gp][0-9]+)_} $name -> cluster]} {
     set cluster ""
@@ -441,16 +509,38 @@ foreach inst $spare_flops {
 if {[llength $untied_spares] > 0} {
   fail "[llength $untied_spares] spare flop pins are not on their cluster's tie cell, first [join [lrange $untied_spares 0 4] {, }]"
 }
-if {[llength $spare_flops] > 0 && [llength $chained_spares] == 0 && [llength $untied_spares] == 0} {
-  puts "scan_chains: [llength $spare_flops] spare flops are on no chain, with SE and SI on their clusters' tie cells"
+if {[llength $unused_spares] > 0 && [llength $chained_spares] == 0 && [llength $untied_spares] == 0} {
+  puts "scan_chains: [llength $unused_spares] unused spare flops are on no chain, with SE and SI on their clusters' tie cells"
 }
 
-# Write the chain table
-set table [open $::env(CHAIN_TABLE) w]
-puts $table [format "%-5s %6s %10s  %s  %s" chain length inversions first_flop last_flop]
-foreach row $rows {
-  puts $table [format "%-5s %6s %10s  %s  %s" {*}$row]
+# Sum up the spare flops
+set off_chains 0
+foreach inst $spare_flops {
+  if {![info exists owner([$inst getName])]} {
+    incr off_chains
+  }
 }
+set spare_summary "[plural [llength $used_spares] {used spare flop}]"
+if {[llength $used_chains] > 0} {
+  append spare_summary " on [expr {[llength $used_chains] == 1 ? "chain" : "chains"}] [join $used_chains {, }]"
+}
+append spare_summary ", [plural $off_chains {spare flop}] off the chains"
+puts "scan_chains: $spare_summary"
+
+# Write the chain table
+# The spares column counts the spare flops in each chain, and the lines under the table name the
+# used ones. scripts/scan_check hands the simulation the chain rows without that column.
+set table [open $::env(CHAIN_TABLE) w]
+puts $table [format "%-5s %6s %10s %6s  %s  %s" chain length inversions spares first_flop last_flop]
+foreach row $rows {
+  puts $table [format "%-5s %6s %10s %6s  %s  %s" {*}$row]
+}
+puts $table ""
+puts $table "spare flops used: [llength $used_spares]"
+foreach line $used_lines {
+  puts $table "  $line"
+}
+puts $table "spare flops off the chains: $off_chains"
 close $table
 puts "scan_chains: wrote $::env(CHAIN_TABLE)"
 if {[info exists ::env(CHAIN_ORDER)]} {
@@ -469,4 +559,4 @@ if {[llength $failures] > 0} {
   puts "scan_chains: FAIL [llength $failures] problems"
   exit 1
 }
-puts "scan_chains: PASS $chain_count chains, lengths $shortest to $longest, [llength $scan_flops] scan flops, [llength $spare_flops] spare flops off the chains"
+puts "scan_chains: PASS $chain_count chains, lengths $shortest to $longest, [llength $scan_flops] scan flops, $spare_summary"

@@ -202,10 +202,53 @@ proc clock_source {net} {
   return $result
 }
 
+# Tell a used spare from an unused one
+# A spare counts as used once its output drives a load that is not the SI pin of a flop, or drives
+# a port. A spare flop that only passes the chain on from its QN to the next SI holds no logic and
+# counts as unused.
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        return 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      if {[[$load getMTerm] getName] eq "SI" && [[[$load getInst] getMaster] isSequential]} continue
+      return 1
+    }
+  }
+  return 0
+}
+
+# Collect the tie nets of all clusters
+# A used spare may take no input from any of them, its own cluster's or another's.
+set tie_nets [dict create]
+dict for {prefix members} $clusters {
+  set tie_inst [$block findInst ${prefix}_tie]
+  if {$tie_inst eq "NULL"} continue
+  foreach iterm [$tie_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set tie_nets [[$iterm getNet] getName] $prefix
+    }
+  }
+}
+
 # Check ties, loads, clocks, placement and dont_touch
+# A used spare is exempt from the tie and load rules, but every input other than a flop's clock
+# must be driven by a port or by a cell output other than a TIELO. A spare TIEHI may drive one,
+# since each cluster holds a TIEHI for a constant high.
 set flop_count 0
 set clocked_count 0
 set tied_count 0
+set logic_count 0
+set used_flops 0
+set used_spares [dict create]
+set used_names [dict create]
 set clock_nets [dict create]
 set placed_states {FIRM PLACED LOCKED}
 dict for {prefix members} $clusters {
@@ -253,6 +296,14 @@ dict for {prefix members} $clusters {
     if {$is_flop} {
       incr flop_count
     }
+    set used [spare_used $inst]
+    if {$used} {
+      dict lappend used_spares [regsub {_[0-9]+$} $member ""] $name
+      dict set used_names $name 1
+      if {$is_flop} {
+        incr used_flops
+      }
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -261,6 +312,7 @@ dict for {prefix members} $clusters {
 
       # Outputs
       if {[$mterm getIoType] ne "INPUT"} {
+        if {$used} continue
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
           fail load "$pin is loaded: net [$net getName] has [llength [$net getITerms]] pins,\
             [llength [$net getBTerms]] ports"
@@ -281,6 +333,40 @@ dict for {prefix members} $clusters {
         }
         incr clocked_count
         dict incr clock_nets [$net getName]
+        continue
+      }
+
+      # Inputs of a used spare
+      if {$used} {
+        if {$net eq "NULL"} {
+          fail used "$pin of used spare $name is unconnected"
+          continue
+        }
+        set net_name [$net getName]
+        set drivers {}
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers "port [$bterm getName]"
+          }
+        }
+        set tie_driver ""
+        foreach driver_iterm [$net getITerms] {
+          if {![$driver_iterm isOutputSignal]} continue
+          set driver_inst [$driver_iterm getInst]
+          lappend drivers [$driver_inst getName]
+          if {[[$driver_inst getMaster] getName] eq $spare_plan(tie)} {
+            set tie_driver [$driver_inst getName]
+          }
+        }
+        if {[dict exists $tie_nets $net_name]} {
+          fail used "$pin of used spare $name is still on tie net $net_name of [dict get $tie_nets $net_name]_tie"
+        } elseif {$tie_driver ne ""} {
+          fail used "$pin of used spare $name is on $net_name, driven by the tie cell $tie_driver ($spare_plan(tie))"
+        } elseif {[llength $drivers] == 0} {
+          fail used "$pin of used spare $name is on $net_name, which has no driver"
+        } else {
+          incr logic_count
+        }
         continue
       }
 
@@ -314,20 +400,42 @@ dict for {prefix members} $clusters {
   }
 }
 say "$tied_count spare inputs on their clusters' tie nets"
+set used_count [llength [concat {*}[dict values $used_spares]]]
+say "used spares: $used_count, flops among them: $used_flops, inputs driven by logic: $logic_count"
 say "$clocked_count of $flop_count spare flops clocked from the port clk, on [dict size $clock_nets] clock nets"
 
-# Centre of each cluster: the mean of its cells' centres, in um
+# Centre of each cluster that has a spare left: the mean of its unused cells' centres, in um
+# Reach is measured to the spares left, so a cluster that a change has used up no longer counts.
 set centres {}
+set spent {}
 dict for {prefix members} $clusters {
   set sum_x 0.0
   set sum_y 0.0
+  set count 0
+  set left 0
   foreach pair $members {
-    set box [[lindex $pair 1] getBBox]
+    lassign $pair member inst
+    if {[dict exists $used_names [$inst getName]]} continue
+    if {$member ne "tie"} {
+      incr left
+    }
+    set box [$inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
   }
-  set count [llength $members]
+  if {$left == 0} {
+    lappend spent $prefix
+    continue
+  }
   lappend centres [list $prefix [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}] $count]
+}
+if {[llength $spent] > 0} {
+  say "clusters with no spare left: [join $spent {, }]"
+}
+if {[llength $centres] == 0} {
+  fail reach "no cluster has a spare left"
+  finish
 }
 
 # Bucket the centres on a grid of the reach
@@ -340,7 +448,7 @@ foreach centre $centres {
 }
 
 # Measure standard cells and areas
-say "measuring the standard cells against [llength $centres] cluster centres"
+say "measuring the standard cells against [llength $centres] centres of clusters with spares left"
 set start [clock milliseconds]
 set farthest -1.0
 set farthest_cell ""
@@ -405,16 +513,47 @@ if {$cell_count == 0} {
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 say [format "spare area %.1f um2, %.2f%% of %.1f um2 standard-cell area (taps and spares in, fill and decap out)" \
   $spare_area $share $cell_area]
-say "spare flops: $flop_count"
+say "spare flops: $flop_count, $used_flops used"
 say "cells by kind"
 foreach kind {grid port} {
   say [format "  %-5s %4d clusters %5d cells" $kind [dict get $kind_clusters $kind] [dict get $kind_cells $kind]]
+}
+
+# List the used spares by kind and cluster, and the spares left by kind
+set in_clusters [dict create]
+foreach {entry master_name entry_count} [concat $spare_plan(grid) $spare_plan(port)] {
+  dict set in_clusters $entry 0
+}
+dict for {prefix members} $clusters {
+  foreach pair $members {
+    set entry [regsub {_[0-9]+$} [lindex $pair 0] ""]
+    if {$entry ne "tie"} {
+      dict incr in_clusters $entry
+    }
+  }
+}
+say "used spares by kind and cluster: $used_count"
+dict for {entry count} $in_clusters {
+  if {![dict exists $used_spares $entry]} continue
+  set by_cluster [dict create]
+  foreach name [lsort -dictionary [dict get $used_spares $entry]] {
+    regexp {^(spare_[gp][0-9]+)_} $name -> prefix
+    dict lappend by_cluster $prefix $name
+  }
+  dict for {prefix names} $by_cluster {
+    say [format "  %-8s %-10s %s" $entry $prefix [join $names {, }]]
+  }
+}
+say "spares left by kind: kind, left, in the clusters"
+dict for {entry count} $in_clusters {
+  set used_of_kind [expr {[dict exists $used_spares $entry] ? [llength [dict get $used_spares $entry]] : 0}]
+  say [format "  %-8s %5d %5d" $entry [expr {$count - $used_of_kind}] $count]
 }
 say "cells by master"
 foreach master_name [lsort [dict keys $masters]] {
   say [format "  %-22s %5d" $master_name [dict get $masters $master_name]]
 }
-say "clusters: name, kind, centre x, y (um), cells"
+say "clusters with spares left: name, kind, centre x, y (um), unused cells with the tie"
 foreach centre [lsort -index 0 -dictionary $centres] {
   lassign $centre prefix x y count
   set kind [expr {[string index $prefix 6] eq "g" ? "grid" : "port"}]
