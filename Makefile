@@ -321,9 +321,11 @@ ci:
 cases:
 	python3 tests/generate_cases.py --out tests/cases
 
-# Four-state reset simulation in Icarus
+# Four-state reset simulation in Icarus, of the RTL that XCHECK_DESIGN names
+XCHECK_DESIGN ?= design.json
+XCHECK_OUT ?= build/reset_xcheck
 xcheck:
-	scripts/reset_xcheck
+	scripts/reset_xcheck --design $(XCHECK_DESIGN) --out $(XCHECK_OUT)
 
 # Bench, mutants and coverage through the sign-off command
 function:
@@ -351,13 +353,14 @@ check-spares: $(SPARE_CHECK_DB)
 # Utilization, clock skew and insertion delay, hold buffers and the macro clock table
 # Figures are on extracted parasitics where the sign-off run has left them.
 CHECK_DIR ?= build/checks/final
-SIGNOFF_SPEF := build/signoff/full/parasitics
+LAYOUT_DB ?= $(FINAL_DB)
+SIGNOFF_SPEF ?= build/signoff/full/parasitics
 .PHONY: check-layout check-layout-cts scan-check
-check-layout: $(FINAL_DB) $(FLOORPLAN_DB)
+check-layout: $(LAYOUT_DB) $(FLOORPLAN_DB)
 	scripts/layout_checks --floorplan $(FLOORPLAN_DB) \
 		$(if $(wildcard $(SIGNOFF_SPEF)/*.spef),--spef-ss $(firstword $(wildcard $(SIGNOFF_SPEF)/SS*.spef $(SIGNOFF_SPEF)/ss*.spef)) \
 		--spef-ff $(firstword $(wildcard $(SIGNOFF_SPEF)/FF*.spef $(SIGNOFF_SPEF)/ff*.spef))) \
-		--out $(CHECK_DIR) $(FINAL_DB)
+		--out $(CHECK_DIR) $(LAYOUT_DB)
 
 check-layout-cts: $(CTS_DB) $(FLOORPLAN_DB)
 	scripts/layout_checks --floorplan $(FLOORPLAN_DB) --out build/checks/cts $(CTS_DB)
@@ -366,8 +369,8 @@ check-layout-cts: $(CTS_DB) $(FLOORPLAN_DB)
 # parasitics where it has left them: the output hold figure of the integration notes
 OUTPUT_HOLD_CORNER ?= ff
 .PHONY: output-hold
-output-hold: $(FINAL_DB)
-	CHECK_DB=$(FINAL_DB) CHECK_CORNER=$(OUTPUT_HOLD_CORNER) TIMING_MODE=func \
+output-hold: $(LAYOUT_DB)
+	CHECK_DB=$(LAYOUT_DB) CHECK_CORNER=$(OUTPUT_HOLD_CORNER) TIMING_MODE=func \
 		SPEF_SS=$(wildcard $(SIGNOFF_SPEF)/SS.spef) SPEF_FF=$(wildcard $(SIGNOFF_SPEF)/FF.spef) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/output_hold.tcl
 
@@ -375,14 +378,16 @@ output-hold: $(FINAL_DB)
 # each path's nearest spare cell and its distance, on the sign-off run's parasitics where it has
 # left them
 .PHONY: spare-paths
-spare-paths: $(FINAL_DB)
-	CHECK_DB=$(FINAL_DB) CHECK_CORNER=ss TIMING_MODE=func \
+spare-paths: $(LAYOUT_DB)
+	CHECK_DB=$(LAYOUT_DB) CHECK_CORNER=ss TIMING_MODE=func \
 		SPEF_SS=$(wildcard $(SIGNOFF_SPEF)/SS.spef) SPEF_FF=$(wildcard $(SIGNOFF_SPEF)/FF.spef) \
 		$(OPENROAD) -no_init -no_splash -exit scripts/spare_paths.tcl
 
 # Scan chains and the shift simulation
-scan-check: $(FINAL_DB)
-	scripts/scan_check $(FINAL_DB) build/scan/final
+SCAN_DB ?= $(FINAL_DB)
+SCAN_OUT ?= build/scan/final
+scan-check: $(SCAN_DB)
+	scripts/scan_check $(SCAN_DB) $(SCAN_OUT)
 
 # Power by unit and group, with the access shares of the memories and register banks, from the
 # power check of a sign-off run (POWER_SIGNOFF)
@@ -439,7 +444,133 @@ views: $(VIEWS_DB) $(VIEWS_DB:.odb=.gds)
 views-check: $(VIEWS_DB)
 	scripts/write_views --check $(VIEWS_DB) $(VIEWS_DIR)
 
+# ---------------------------------------------------------------------------
+# Release 1.3: report mask, a metal-only change on release 1.2's database
+# ---------------------------------------------------------------------------
+
+# The base flow above stays release 1.2's. The change's RTL, model and bench are patches in
+# eco/report_mask, applied to a copy whose design.json names the copy.
+ECO_PATCHES := eco/report_mask
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_SYNTH := $(ECO_FLOW)/1_synth.v
+ECO_SOURCE_INPUTS = $(sort $(wildcard $(ECO_PATCHES)/*) eco/make_source.sh design.json \
+	$(shell find rtl tb tests model -type f 2>/dev/null))
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_BUILD)/source.digest: FORCE
+	$(call digest,$(ECO_SOURCE_INPUTS),)
+
+$(ECO_DESIGN): $(ECO_BUILD)/source.digest
+	eco/make_source.sh $(ECO_PATCHES) $(ECO_SOURCE)
+
+# Synthesize the patched RTL with the base flow's settings, in a folder of its own
+# The synthesis rule runs in a second make with FLOW_BUILD set to the ECO's folder, where this
+# rule must not stand.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) \
+		RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
+endif
+
+# Metal change on a copy of the release database: the patch of eco/report_mask/patch.tcl on free
+# spares, only the changed nets routed again, and the GDS streamed from the result
+PATCH_DB := $(ECO_BUILD)/final.odb
+PATCH_GDS := $(ECO_BUILD)/final.gds
+PATCH_INPUTS := $(FINAL_DB) eco/report_mask.tcl eco/report_mask.sh eco/report_mask/patch.tcl flow/platform.tcl
+
+.PHONY: eco-patch
+eco-patch: $(PATCH_GDS)
+
+$(ECO_BUILD)/patch.digest: FORCE $(FINAL_DB)
+	$(call digest,$(PATCH_INPUTS),$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ROUTE_THREADS)
+
+$(PATCH_DB): $(ECO_BUILD)/patch.digest $(FINAL_DB)
+	@start=$$(date +%s); \
+	ECO_INPUT=$(FINAL_DB) ECO_BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) eco/report_mask.sh || exit 1; \
+	echo "report_mask: $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/time.txt
+	grep -oP 'GRT-0240\] Net \K.*' $(ECO_BUILD)/patch.log | sed 's/^/routed /' >> $(ECO_BUILD)/patch_report.txt
+	python3 eco/compare_nets.py $(FINAL_DB:.odb=.def) $(ECO_BUILD)/final.def --report $(ECO_BUILD)/changed_nets.txt
+
+$(PATCH_GDS): $(PATCH_DB)
+	$(call stream_out,$(ECO_BUILD),$(ECO_BUILD)/gds.log)
+
+# Timing of the metal change on its extracted parasitics, one corner and mode a session
+PATCH_SPEF := $(ECO_BUILD)/final.spef
+PATCH_TIMING := $(ECO_BUILD)/reports/timing.rpt
+.PHONY: eco-report
+eco-report: $(PATCH_TIMING)
+
+$(PATCH_TIMING): $(PATCH_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/extract.tcl eco/timing_report.tcl scripts/read_corner.tcl
+	@mkdir -p $(@D)
+	EXTRACT_INPUT=$(PATCH_DB) EXTRACT_SPEF=$(PATCH_SPEF) FLOW_THREADS=$(FLOW_THREADS) \
+		$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(ECO_BUILD)/extract.log flow/extract.tcl > /dev/null
+	for corner in ss ff; do for mode in func shift; do \
+		CHECK_DB=$(PATCH_DB) CHECK_CORNER=$$corner TIMING_MODE=$$mode CHECK_THREADS=$(FLOW_THREADS) \
+			SPEF_SS=$(PATCH_SPEF) SPEF_FF=$(PATCH_SPEF) REPORT_FILE=$(@D)/timing_$${mode}_$$corner.rpt \
+			$(OPENROAD) -no_init -no_splash -exit -log $(@D)/timing_$${mode}_$$corner.log eco/timing_report.tcl > /dev/null \
+			|| { tail -5 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; \
+		grep "^Timing: .* worst slack" $(@D)/timing_$${mode}_$$corner.log; \
+	done; done
+	cat $(@D)/timing_*.rpt > $@
+
+# Picture of the metal change with the used spares in red, and the masks that differ from
+# release 1.2's GDS
+PATCH_PICTURE := $(ECO_BUILD)/reports/final.png
+.PHONY: eco-picture
+eco-picture: $(PATCH_PICTURE)
+
+$(PATCH_PICTURE): $(PATCH_DB) flow/layout_image.py
+	@mkdir -p $(@D)
+	awk '$$1 == "cell" || $$1 == "buffer" { print $$4 }' $(ECO_BUILD)/patch_report.txt > $(ECO_BUILD)/used_spares.txt
+	python3 flow/layout_image.py $(ECO_BUILD)/final.def $@ --mark $(ECO_BUILD)/used_spares.txt \
+		$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+		$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
+
+# Masks that differ between release 1.2's GDS and the metal change's (a report, not a check)
+MASK_OLD ?= $(FINAL_GDS)
+MASK_NEW ?= $(PATCH_GDS)
+MASK_REPORT ?= $(ECO_BUILD)/reports/mask_layers.txt
+.PHONY: mask-layers
+mask-layers:
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(PYTHON_EXE) scripts/mask_layers.py $(MASK_OLD) $(MASK_NEW) --top $(DESIGN_NAME) --out $(MASK_REPORT) --threads 4
+
+# Test inputs for the spare and scan checks, written from copies of the final database, and the
+# checks on them: good passes both, each other kind fails its check
+SPARE_INPUTS ?= build/checks/spare_inputs
+.PHONY: spare-inputs spare-tests
+spare-inputs:
+	@mkdir -p $(SPARE_INPUTS)
+	for kind in good chained unchained tied; do \
+		SPARE_KIND=$$kind SPARE_SOURCE_DB=$(FINAL_DB) SPARE_OUT=$(SPARE_INPUTS) \
+			$(OPENROAD) -no_init -no_splash -exit -threads 4 -log $(SPARE_INPUTS)/$$kind.log \
+			tests/spares/make_spare_inputs.tcl > /dev/null || exit 1; \
+	done
+
+spare-tests: spare-inputs
+	scripts/scan_check $(SPARE_INPUTS)/good.odb $(SPARE_INPUTS)/scan_good
+	CHECK_DB=$(SPARE_INPUTS)/good.odb CHECK_REPORT=$(SPARE_INPUTS)/spares_good.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/spare_check.tcl > /dev/null
+	! scripts/scan_check $(SPARE_INPUTS)/chained.odb $(SPARE_INPUTS)/scan_chained > /dev/null
+	grep -q 'FAIL 1 unused spare flop on a chain' $(SPARE_INPUTS)/scan_chained/scan_chains.log
+	! scripts/scan_check $(SPARE_INPUTS)/unchained.odb $(SPARE_INPUTS)/scan_unchained > /dev/null
+	grep -q 'FAIL 1 used spare flop on no chain' $(SPARE_INPUTS)/scan_unchained/scan_chains.log
+	! CHECK_DB=$(SPARE_INPUTS)/tied.odb CHECK_REPORT=$(SPARE_INPUTS)/spares_tied.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/spare_check.tcl > /dev/null
+	grep -q 'is still on tie net' $(SPARE_INPUTS)/spares_tied.txt
+	@echo "spare-tests: PASS"
+
 # Layout to GDS, the sign-off command on the whole design, and the project's own checks
-.PHONY: signoff
+.PHONY: signoff signoff-base
 signoff:
 	scripts/signoff.sh
+
+# Sign-off of release 1.2's database alone, with its own configuration
+signoff-base:
+	scripts/signoff.sh --base

@@ -7,7 +7,14 @@ import zlib
 
 import numpy as np
 
-def_path, png_path = sys.argv[1], sys.argv[2]
+arguments = sys.argv[1:]
+marked = set()
+if "--mark" in arguments:
+    at = arguments.index("--mark")
+    marked = set(open(arguments[at + 1]).read().split())
+    del arguments[at:at + 2]
+def_path, png_path = arguments[0], arguments[1]
+lef_paths = arguments[2:]
 scale = 4.0  # pixels per um
 
 units = [
@@ -23,6 +30,7 @@ units = [
 macro_colour = (40, 40, 40)
 other_colour = (170, 170, 170)
 spare_colour = (0, 0, 0)
+marked_colour = (255, 0, 0)
 
 # Read the DEF
 text = open(def_path).read()
@@ -33,7 +41,7 @@ print(f"layout image: reading {def_path}")
 
 # Read cell and macro sizes from the LEF files named on the command line
 sizes = {}
-for lef_path in sys.argv[3:]:
+for lef_path in lef_paths:
     for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef_path).read(), re.S | re.M):
         sizes[name] = (float(width), float(height))
 
@@ -45,6 +53,7 @@ image = np.full((height_px, width_px, 3), 255, dtype=np.uint8)
 pattern = re.compile(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)")
 macros = []
 spares = {}
+used = []
 drawn = 0
 for name, master, x, y, orientation in pattern.findall(components):
     if master not in sizes:
@@ -57,6 +66,9 @@ for name, master, x, y, orientation in pattern.findall(components):
         macros.append(box)
         continue
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    if name in marked:
+        used.append(box)
         continue
     if name.startswith("spare_"):
         spares.setdefault(name.split("_")[1], []).append(box)
@@ -88,6 +100,18 @@ for boxes in spares.values():
     image[height_px - y0 - 1, x0:x1] = spare_colour
     image[height_px - y1:height_px - y0, x0] = spare_colour
     image[height_px - y1:height_px - y0, x1] = spare_colour
+# Draw the marked cells in red, each inside a red frame 6 um wider
+for box in used:
+    x0 = max(0, int((box[0] - 3) * scale))
+    y0 = max(0, int((box[1] - 3) * scale))
+    x1 = min(width_px - 1, int((box[0] + box[2] + 3) * scale))
+    y1 = min(height_px - 1, int((box[1] + box[3] + 3) * scale))
+    image[height_px - y1:height_px - y0, x0:x1] = marked_colour
+if marked:
+    if len(used) != len(marked):
+        print(f"layout image: FAIL {len(marked) - len(used)} marked cells are not in the DEF")
+        sys.exit(1)
+    print(f"layout image: {len(used)} marked cells")
 print(f"layout image: {drawn} cells, {len(macros)} macros, {sum(len(boxes) for boxes in spares.values())} spares in {len(spares)} clusters")
 
 # Write the PNG

@@ -38,32 +38,53 @@ verdict() {
 # same read passed three times on retry.
 ulimit -s 1048576
 
-final_db=build/flow/final.odb
+# Sign off release 1.3's metal change, or with --base release 1.2's database alone
+if [ "${1:-}" = "--base" ]; then
+  config=signoff/radar_detector.toml
+  final_db=build/flow/final.odb
+  out=build/signoff/full
+  design=design.json
+  scan_out=build/scan/final
+else
+  config=signoff/radar_detector_eco.toml
+  final_db=build/eco/final.odb
+  out=build/signoff/eco
+  design=build/eco/source/design.json
+  scan_out=build/scan/eco
+fi
 export MACRO_TABLE_RUN=${SIGNOFF_RUN:-}
 mkdir -p build/signoff
 
-# Build the layout
+# Build the base layout, then the metal change on it
 if ! make gds final-report route-picture; then
   echo "=== layout FAILED: nothing to sign off"
+  exit 1
+fi
+if [ "$config" = signoff/radar_detector_eco.toml ] && ! make eco-source eco-synth eco-patch eco-report; then
+  echo "=== metal change FAILED: nothing to sign off"
   exit 1
 fi
 
 # Run the sign-off command on the whole design, in the background
 # The own checks that do not read its parasitics run beside it, one after another.
-verdict build/signoff/full.log signoff run signoff/radar_detector.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full \
-  > /dev/null 2>&1 &
+verdict "$out.log" signoff run "$config" -j 8 ${SIGNOFF_FLAGS:-} --out "$out" > /dev/null 2>&1 &
 signoff_pid=$!
 
 # Run the project's own checks
-step scan make scan-check
+if [ "$config" = signoff/radar_detector_eco.toml ]; then
+  step base sha256sum --check eco/report_mask/base.sha256
+  step picture make eco-picture
+  step masks make mask-layers
+fi
+step scan make scan-check SCAN_DB="$final_db" SCAN_OUT="$scan_out"
 step slvt make check-slvt SLVT_DB="$final_db"
 step spares make check-spares SPARE_CHECK_DB="$final_db"
-step xcheck make xcheck
+step xcheck make xcheck XCHECK_DESIGN="$design"
 
 # Wait for the sign-off command, then check the layout on its parasitics
 step signoff wait "$signoff_pid"
-tail -40 build/signoff/full.log
-step layout make check-layout CHECK_DIR=build/signoff/layout
+tail -40 "$out.log"
+step layout make check-layout LAYOUT_DB="$final_db" SIGNOFF_SPEF="$out/parasitics" CHECK_DIR=build/signoff/layout
 
 # Hand the macro clock table over to the documents for a named run only
 # SIGNOFF_RUN names the run of runs/index.rst in the table's header; without it the table stays
