@@ -255,8 +255,9 @@ foreach name $order {
 # Buffer the patch nets whose loads lie too far apart for their driver
 # The spares of one kind lie a cluster apart, so a net of the patch can span 100 um. Such a net
 # is split: its loads go into two groups by place, each behind the nearest free buffer, until
-# the estimated load of every driver is within its limit (16 fF for x1 cells and register pins,
-# 28 fF for x2 cells and buffers). That keeps slews at SS under the kit's 320 ps.
+# the estimated load of every driver is within its limit (18 fF for x1 cells and register pins,
+# 35 fF for x2 cells and buffers, which gave slews of 200 to 260 ps at SS in routed trials, against
+# the kit's 320 ps). A net with one or two far loads gets one buffer half way.
 proc nearest_free {kinds x y} {
   set best ""
   set best_distance 1e9
@@ -285,6 +286,7 @@ proc load_estimate {source points} {
 }
 set strong_kinds {inv_x2 buf buf_slvt}
 set buffer_count 0
+set buffers_in [dict create]
 set queue {}
 foreach name $cells {
   lappend queue [dict get $cell_output $name]
@@ -301,7 +303,7 @@ while {[llength $queue]} {
   if {[dict exists $driver_of $signal]} {
     set driver [dict get $driver_of $signal]
     set source [centre [dict get $spare_of $driver]]
-    set limit [expr {[dict get $cell_kind $driver] in $strong_kinds ? 28.0 : 16.0}]
+    set limit [expr {[dict get $cell_kind $driver] in $strong_kinds ? 35.0 : 18.0}]
   } else {
     set source [lindex [dict get $signal_places $signal] 0]
     set limit 10.0
@@ -313,9 +315,27 @@ while {[llength $queue]} {
   } else {
     set extra {}
   }
-  if {[llength $loads] < 3 || [load_estimate $source [concat $points $extra]] <= $limit} continue
+  if {[load_estimate $source [concat $points $extra]] <= $limit} continue
+
+  # Drive one or two far loads through a buffer half way
+  if {[llength $loads] < 3} {
+    if {[dict exists $buffers_in $signal]} continue
+    set x [lindex $source 0]
+    set y [lindex $source 1]
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {($x / (1 + [llength $points]) + [lindex $source 0]) / 2.0}]
+    set y [expr {($y / (1 + [llength $points]) + [lindex $source 1]) / 2.0}]
+    set groups [list $loads]
+    set middle [list $x $y]
+  } else {
+    set middle {}
+  }
 
   # Split the loads into two groups around the two that lie farthest apart
+  if {[llength $middle] == 0} {
   set far 0
   set pair {0 1}
   for {set i 0} {$i < [llength $points]} {incr i} {
@@ -338,6 +358,7 @@ while {[llength $queue]} {
     set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
     lset groups $side [concat [lindex $groups $side] [list [lindex $loads $i]]]
   }
+  }
 
   # Put each group behind a buffer at its centre
   foreach group $groups {
@@ -351,6 +372,9 @@ while {[llength $queue]} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
+    if {[llength $middle]} {
+      lassign $middle x y
+    }
     set found [nearest_free {buf_slvt buf} $x $y]
     if {$found eq ""} {
       error "patch: no free buffer for $signal"
@@ -376,9 +400,12 @@ while {[llength $queue]} {
     dict set loads_of $signal [concat [lsearch -all -inline -not -regexp [dict get $loads_of $signal] "^([join $group |])\$"] [list $buffered]]
     say [format "buffer %-24s %-8s %-24s for %d loads of %s at (%.1f, %.1f)" $buffered $kind [$inst getName] \
       [llength $group] $signal $x $y]
+    dict set buffers_in $buffered [expr {[dict exists $buffers_in $signal] ? [dict get $buffers_in $signal] + 1 : 1}]
     lappend queue $buffered
   }
-  lappend queue $signal
+  if {[llength $middle] == 0} {
+    lappend queue $signal
+  }
 }
 
 # Start the incremental route before any connection changes

@@ -15,6 +15,16 @@ start = "build/flow/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "release 1.2's base layers are final, so the report mask is made in the metal layers on its spare cells"
 
+# The read data's new sources, in spare flip-flops
+# The report mask and the held ID and REPORT_MASK decodes join the read data on its way to the
+# register port. Their names follow the spares that the patch takes (eco/report_mask/patch.tcl).
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["spare_*_flop_*"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the mask and the held decodes settle in the access cycle and hold until the next request, and the port samples them with the read data after the synchronized acknowledge"
+
 # Spares only: no cell added, removed, resized or moved
 [[goal]]
 figure = "cells_added"

@@ -104,7 +104,7 @@ diff -ru a/rtl/reg_bank.sv b/rtl/reg_bank.sv
    localparam logic [15:0] ADDRESS_PULSE_THRESHOLD     = 16'h0018;
    localparam logic [15:0] ADDRESS_PULSE_MIN_LEVEL     = 16'h0019;
    localparam logic [15:0] ADDRESS_PREFIX_THRESHOLD    = 16'h001A;
-@@ -111,6 +116,10 @@
+@@ -111,6 +116,11 @@
    logic        descriptor_hit;
    logic        descriptor_high;
    logic [31:0] register_read_data;
@@ -112,10 +112,11 @@ diff -ru a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +  logic        mask_write_address;
 +  logic        mask_read_address;
 +  logic        id_read_address;
++  logic        mask_write_strobe;
  
    logic [11:0] subband_config [8];
  
-@@ -253,6 +262,43 @@
+@@ -253,6 +263,49 @@
      end
    end
  
@@ -135,10 +136,16 @@ diff -ru a/rtl/reg_bank.sv b/rtl/reg_bank.sv
 +  end
 +
 +  // Write the report mask while the write is acknowledged
++  // The enable is registered at the bank, so that the mask loads from the cycle after the
++  // acknowledge rises, while access_data still holds the write.
++  always_ff @(posedge clk) begin
++    mask_write_strobe <= core_acknowledge && mask_write_address;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (reset_local_q) begin
 +      report_mask <= '0;
-+    end else if (core_acknowledge && mask_write_address) begin
++    end else if (mask_write_strobe) begin
 +      report_mask <= access_data[7:0];
 +    end
 +  end

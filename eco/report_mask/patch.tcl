@@ -77,10 +77,10 @@ foreach select {mask_write mask_read id_read} {
 # Hold or load the mask while its write is acknowledged, with the bank's synchronous reset
 lappend patch_gates {*}{
   mask_write_enable nor {A acknowledge_n B mask_write_far}
-  mask_write_enable_n inv_x2 {A mask_write_enable}
+  mask_write_strobe inv_x2 {A mask_write_strobe_n}
 }
 for {set bit 0} {$bit < 8} {incr bit} {
-  lappend patch_gates mask_hold_n$bit ao22 [list A1 mask_write_enable A2 data_n$bit B1 mask_write_enable_n B2 mask_n$bit]
+  lappend patch_gates mask_hold_n$bit ao22 [list A1 mask_write_strobe A2 data_n$bit B1 mask_write_strobe_n B2 mask_n$bit]
   lappend patch_gates mask_next$bit nor [list A reset B mask_hold_n$bit]
 }
 
@@ -136,6 +136,7 @@ set patch_flops {
   mask_write_address mask_write_next mask_write_address_n
   mask_read_address mask_read_next mask_read_address_n
   id_read_address id_read_next id_read_address_n
+  mask_write_strobe_flop mask_write_enable mask_write_strobe_n
   walk_masked walk_lookup walk_masked_n
   report_masked masked_next masked_n
 }
@@ -153,6 +154,7 @@ foreach select {mask_write mask_read id_read} {
   lappend patch_fixed ${select}_far u_reg_port.core_address[0]
 }
 lappend patch_fixed load_n u_reg_port.core_address[0]
+lappend patch_fixed mask_write_enable u_reg_bank.core_acknowledge
 lappend patch_fixed load u_reg_bank.state[0]
 lappend patch_fixed load_far u_reg_bank.state[0]
 lappend patch_fixed reset u_reg_bank.reset_local_q
