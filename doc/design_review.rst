@@ -84,3 +84,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - bench run ``resetlength``
 
 Checked and found sound in the first review: the macro area (15,186 um2), the south and west pin counts, the 236 taps per cycle, the reference memory (240 of 256 words), the delay lines, the window capacity, the capture depth, the drain up to 32 lanes, the ingress budget, the reference broadcast, the macro hold with an early macro clock, the hold-buffer area and the macro power total (26.8 mW).
+
+Release 1.3 review
+------------------
+
+A review of the plan for release 1.3 (``REPORT_MASK`` and a new ``ID`` on release 1.2's spare cells, with the RTL and bench changes kept as patches in ``eco/report_mask`` and a sign-off configuration of their own) found five more cases. Its findings are numbered within that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9
+     - The ``registers`` test writes all ones to ``0x000B`` as an unlisted address and expects 0, and checks ``ID`` against ``0x52534401``. On the new RTL the read gives ``0xFF``, ``ID`` differs, and all eight sub-bands stay masked, so the same run sees no report and fails.
+     - high
+     - The bench patch changes only the ``ID`` value and moves ``0x000B`` from the unlisted addresses to the read-write table, restored to 0 before the test goes on.
+     - the patched bench on the patched RTL (``bench``) and on the metal change's netlist (``gatesim``) in the ECO's sign-off run
+   * - R10
+     - The bench has twelve runs, the most that the sign-off command accepts, and its RTL runs take about 48 s against an aim of 40 s. A new run fails the design check, and a long masked workload slows gate simulation and mutants.
+     - medium
+     - New tests join existing runs as ``+`` lists, with a budget of 3 s for all of them.
+     - the ``design`` check and the bench's run times in the ECO's sign-off run
+   * - R11
+     - The read data into ``core_read_data`` was the worst endpoint at placement and failed in an early final stage, and the flow gave it its margin by resizing, which a metal-only change cannot do. One spare gate and its detour can take that margin.
+     - medium
+     - The estimate lists the present slack of each endpoint that the patch joins. Bits [7:0], the only ones that get a gate, have 107.9 ps or more at SS, so the read-back AO22 goes in front of their D pins and is assigned first. The crossing scheme of the read data is kept.
+     - setup at SS and the ``crossings`` check in the ECO's sign-off run
+   * - R12
+     - A configuration that includes the main one inherits its ``design`` and ``files.synth``, because included files add up and cannot override each other, so the checks would judge the unpatched design. Under the main configuration's name, a recorded pass would also overwrite release 1.2's figures.
+     - high
+     - The main configuration's checks move to ``signoff/radar_detector.common.toml``, which takes the design, the synthesis netlist and the layout from ``[vars]``. ``signoff/radar_detector.toml`` sets them for release 1.2, and ``signoff/radar_detector_eco.toml`` sets them for the change under the name ``radar_detector-eco``, which keeps its own rows in ``runs/signoff.csv``.
+     - the ``lock`` and ``design`` checks of the ECO's configuration, and its rows in ``runs/signoff.csv``
+   * - R13
+     - CI runs coverage and mutants on the base only, whose RTL no longer changes, and a clean clone holds no patched copy, so the ECO's design check fails for a missing file.
+     - high
+     - CI writes the patched copy first (``make eco-source``) and runs the function checks on the ECO's configuration. The base keeps its ``lock`` and ``design`` checks, the flow through global placement and the early check.
+     - a clean-clone run of ``.ci/run``

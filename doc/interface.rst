@@ -48,6 +48,8 @@ Pulse reports
 
 Each labeled pulse gives one beat in the format of the specification's report table. Reports are not dropped at the port: while ``report_tready`` is low, reports wait in the block and descriptors collect in the descriptor memory, which drops new pulses (``DESC_DROPS``) when it is full.
 
+A pulse of a sub-band whose bit is set in ``REPORT_MASK`` gives no beat (new in release 1.3). The mask bit is taken when the report is formed and applied as the report enters the block's report queue. A report formed or queued before its bit was set is still sent, and a masked report that meets a full queue waits for room and is then dropped.
+
 Capture readout
 ~~~~~~~~~~~~~~~
 
@@ -73,7 +75,7 @@ Addresses are word addresses. Every access to an address that is not listed is a
 ==========  ===================  ====  ==========  =======================================================================================================
 address     name                 type  reset       function
 ==========  ===================  ====  ==========  =======================================================================================================
-0x0000      ID                   RO    0x52534401  block identifier and version
+0x0000      ID                   RO    0x52534402  block identifier and version (0x52534401 in release 1.2)
 0x0001      CONTROL              RW    0           [0] ARRAY_DISABLE, [1] TREE_HOLD
 0x0002      CAPTURE_TRIGGER      WO    -           write with [0] = 1 freezes every pending sub-band and every recording one outside its hold-off; reads 0
 0x0003      STATUS               RO    -           [7:0] capture states frozen (1 per sub-band), [16:8] descriptors queued, [17] array busy
@@ -84,6 +86,7 @@ address     name                 type  reset       function
 0x0008      ARRAY_IDLE_MIN       RC    0xFFFFFFFF  least idle cycles in any batch completed since reset or the last write
 0x0009      SYNC_DETECTS         RC    0           sync array detections
 0x000A      PREFIX_DETECTS       RC    0           cyclic-prefix detections
+0x000B      REPORT_MASK          RW    0           [7:0] one bit per sub-band, 1 drops that sub-band's reports; [31:8] read 0 (new in release 1.3)
 0x0010+sb   SUBBAND_CONFIG[sb]   RW    0           [3:0] QUANT_SHIFT, [7:4] PREFIX_SHIFT, [11:8] CAPTURE_SHIFT
 0x0018      PULSE_THRESHOLD      RW    0x00001020  [7:0] K_on, [15:8] K_off (in eighths of the floor)
 0x0019      PULSE_MIN_LEVEL      RW    0x00000040  [23:0] least envelope that starts a pulse
@@ -129,6 +132,8 @@ counter write in the cycle of an increment          the counter reads 0 afterwar
 ARRAY_DISABLE set during a batch                    the reference in progress completes, the rest of the batch is skipped and marked not judged
 TREE_HOLD set during a walk                         the walk stops before its next node read and continues when the bit clears
 configuration write during traffic                  takes effect from the next sample; the order against samples in flight is free
+REPORT_MASK write while reports flow                 a report formed within three clk cycles of the write's access cycle may keep the old bit, and every later one takes the new bit. A report already in the queue is sent
+REPORT_MASK bit set for a report at a full queue     a report formed after the write waits for room and is then dropped, and one formed before it is sent
 ==================================================  ============================================================================================================================================================
 
 Resets

@@ -226,6 +226,28 @@ bits       report field
 
 Bit 52 is set when an output m with s - 512 < m < e lies in the sub-band's latest range of outputs skipped under ``ARRAY_DISABLE``. Reports leave in the order in which their descriptors were written. A report waits in a four-entry queue and then in the two-entry skid buffer at the pins. While both are full the judge stops, and descriptors collect in the descriptor memory.
 
+Report mask
+~~~~~~~~~~~
+
+Release 1.3 adds ``REPORT_MASK`` (one bit per sub-band), so that the radio controller can silence the reports of sub-bands that it does not use. The mask acts where a report enters the four-entry queue. A report whose sub-band bit is set is taken from the judge as usual, when the queue has room, and is not written into the queue. Everything before that point is unchanged: the pulse is judged, its label acts on the capture, and ``DESC_DROPS``, ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count as before. ``REPORT_COUNT`` counts the beats sent at the pins, so it leaves masked reports out. A report that is already in the queue or in the skid buffer when its bit is set is still sent.
+
+The decision for a report is taken when the walker forms it. While the walker walks the tree it looks up the mask bit of the walk's sub-band in a register, and the report keeps that bit from its send until it enters the queue or is dropped there. The register lets the metal change meet the clock with spare gates. The mask register loads while the core acknowledges the write, through a registered strobe, from the second cycle after the write's access cycle. A report formed from the fourth cycle after the write's access cycle on is therefore judged against the new mask. The judge's handshake with the queue is not changed, so the change only gates the queue's write. The cases at the edges follow from that.
+
+========================================================  ==========================================================================================================
+case                                                      outcome
+========================================================  ==========================================================================================================
+mask write while reports are formed                       a report formed within three cycles of ``clk`` after the write's access cycle may keep the old bit, and every later one takes the new bit
+mask bit set while its report waits for room              the report keeps the bit it was formed with, so it is still sent
+masked report that meets a full queue                     it waits for room like any report and is then dropped, because the queue's ready to the judge ignores the mask
+all eight bits set while ``report_tready`` is low         the queued reports wait for ``report_tready`` and are sent, and every report formed later is dropped once the queue has room
+mask change during a capture freeze                       no effect on the capture, because the capture follows the labels and not the reports
+mask 0                                                    the block behaves exactly as release 1.2, apart from ``ID``
+========================================================  ==========================================================================================================
+
+The read data of ``ID`` and ``REPORT_MASK`` is completed on its way to the register port. The register bank decodes the two addresses as it takes an access, in registers that load with ``access_address``, and while such a read is held it gives the port the mask in bits [7:0], or the version field in bits [1:0] of ``ID``. The port samples the read data only after it has seen the acknowledge, so these bits have settled long before. The path into ``core_read_data`` gets no new gate.
+
+``ID`` reads ``0x52534402`` from release 1.3 on. Release 1.2 reads ``0x52534401``, and there ``0x000B`` is an unlisted address that reads 0 and ignores writes.
+
 Capture
 -------
 
@@ -356,6 +378,51 @@ farthest standard cell         19.1 um from a cluster's centre
 Every input of a cluster is held low by the cluster's own TIELO, flip-flop D, SE and SI included, and every output is left unconnected. One metal change frees an input, since only the wire from the tie net to the pin has to be cut. The cells and nets are named ``spare_g<NN>_<cell>_<index>`` and ``spare_p<NN>_<cell>_<index>`` (grid and port clusters), with the tie cell ``spare_g<NN>_tie`` and its net ``spare_g<NN>_low``. The cells are placed FIRM after global placement, so that legalization moves the logic around them, and the gates, ties and tie nets are dont_touch, so that repair and resizing keep them.
 
 The spare flip-flops hang on the clock tree, because the tree builder then balances them with the other flip-flops. Each costs about 1.2 uW of clock power at TT (0.65 fJ of internal energy a cycle at the pin, from the kit's Liberty at 40 ps slew, and its share of the leaf buffers, 14.6 mW over about 25,700 sinks in run 012), so 140 flip-flops cost about 0.17 mW, 0.15% of release 1.1's 114.8 mW. Run 013's first pass measured the spare clusters at 0.18 mW of its 115.2 mW (``make power-split``, unit ``spare cells``), and so did its second first pass, whose database is release 1.2's (run 014). The leakage is from the median leakage of each cell in run 012's power check. A flip-flop whose clock pin was tied would have to be joined to a leaf net later by a metal change. The connection of up to 20 um and the pin add about 3.9 fF to the leaf, which at the leaf buffer's 0.38 ps/fF (BUFx12f in SLVT at SS) delays every flip-flop of that leaf by about 1.5 ps, against a hold margin of 5.7 ps at FF in release 1.1. The spare flip-flops are not on the scan chains. A used spare either joins a chain by the same metal change (its SI from the previous flip-flop's QN, its QN to the next one's SI, its SE to ``scan_enable``), which lengthens one chain by one flip-flop, or stays off the chains and is listed as unscanned by the scan check.
+
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``REPORT_MASK`` and the new ``ID`` in the metal layers alone, on the spares of release 1.2's database. Every input of the new logic is the QN of a register of release 1.2 or the net at the D pin of one, and every output drives a spare flip-flop or takes over the loads of a register's QN net. So the patch (``eco/report_mask/patch.tcl``) finds its connections by register name and does not depend on the names that synthesis gave its nets.
+
+=====================  =====  ================================================================================
+group                  cells  kinds
+=====================  =====  ================================================================================
+address decode         25     12 NAND2 and NOR2 for bits [15:4] and [2], then 10 more and 3 INV for bits 3, 1
+                              and 0 and the direction, at the register port
+held decodes           15     3 flip-flops, 3 AO22, 3 NOR2, 3 SLVT buffers to the bank, and 1 NOR2, 1 SLVT
+                              buffer and 1 INV for the load
+mask register          29     8 flip-flops, 8 AO22, 8 NOR2, 1 NOR2, 1 flip-flop and 1 INVx2 for the write
+                              strobe, 1 INV and 1 buffer for the reset
+read data to the port  12     9 AO22, 1 NOR2, 2 INV
+mask lookup            19     8 INVx2, 3 INV, 7 AO22, 1 flip-flop
+report's bit           5      1 AO22, 1 NOR2, 2 INV, 1 flip-flop
+queue write            2      1 INV, 1 NAND2
+total                  107    14 flip-flops, 28 AO22, 23 NOR2, 15 NAND2, 13 INV, 9 INVx2, 4 SLVT buffers,
+                              1 buffer
+=====================  =====  ================================================================================
+
+The decodes and their flip-flops sit at the register port, next to ``u_reg_port.core_address``, because the address reaches the core's clock domain there under the port's 1 ns limit (its QN nets have 607 ps or more of slack at SS). The mask and the read data's gates sit at the read data registers in the bank, and the lookup between the mask and the judge's ``walk_subband``. The patch holds the cells that drive long wires at their source, and places the others at the mean of the registers and cells that they connect, then gives each the nearest free spare of its kind. The clusters hold one AO22 each (two at the ports), so the AO22 come from clusters up to about 60 um away. The patch stage then splits every net whose estimated load (0.2 fF per um of its span and 0.7 fF per pin) exceeds its driver's limit, 16 fF for an x1 cell or a register and 28 fF for an x2 cell or a buffer, behind free spare buffers, so that no slew at SS reaches the kit's 320 ps.
+
+The registers that the patch taps, with the setup slack at SS of their QN nets in release 1.2 (run 014's database on its sign-off parasitics):
+
+=======================================  ===========  ==============================================
+register                                 QN slack     new load
+=======================================  ===========  ==============================================
+``u_reg_port.core_address``, core_write  +607.3 ps    one gate each, at the register port
+``u_reg_bank.state[0]``, request sync    +213.5 ps    one NOR2 (the load of the held decodes)
+``u_reg_bank.core_acknowledge``          +750.5 ps    one NOR2 (the mask's write enable)
+``u_reg_bank.access_data[7:0]``          +423.4 ps    one AO22 each
+``u_reg_bank.reset_local_q``             +419.9 ps    one INV
+``u_reg_bank.core_read_data[7:0]``       +711.8 ps    one AO22 each, which takes over the port's load
+``u_classifier.u_judge.drop_subband``    +630.1 ps    one INV each and four AO22
+``u_classifier.u_walker.report_valid``   +380.6 ps    one INV, whose NAND2 takes over the queue's loads
+=======================================  ===========  ==============================================
+
+A first patch decoded the address from ``u_reg_bank.access_address`` and put one AO22 in front of each D pin of ``core_read_data[7:0]``. Routed, it missed setup at SS by up to 854 ps: the new loads slowed the QN of ``access_address``, which starts the read data's worst paths (+66.2 ps in release 1.2), and the chains of RVT x1 spare gates with their long wires took 80 to 450 ps a stage. The patch above leaves ``access_address`` and the D pins of ``core_read_data`` alone and puts a register in front of every long chain of spare gates. No new timing exception is needed.
+
+The 14 new flip-flops join the scan chains in the same metal change. Each goes ahead of a chain flip-flop on its own clock leaf net, so it takes that flop's scan input and feeds its SI. That lengthens a chain by one flop for each, and the chains stay within the scan check's balance of 1%. A used spare flop is never left off the chains.
+
+The new tests of the bench join existing runs, because the bench has twelve runs already, the most that the sign-off command accepts. Together they may add at most 3 s to the bench's RTL runs.
 
 Units
 -----

@@ -1,0 +1,56 @@
+Known weaknesses
+================
+
+This list holds every weakness found in the design, its bench and its flow, each with the run that showed it where there is one. The README repeats the ones that bear on integration.
+
+Function
+--------
+
+- The sync array's detection compares ``|c_re| + |c_im|`` with an absolute threshold and is not normalised by the window's power, so its margin against strong pulses rests on the quantizer shift.
+- The coincidence mask is exact only while the two sub-band groups' beats interleave.
+- A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
+
+Bench and verification
+----------------------
+
+- Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
+- Mutants that survive the sign-off draw are listed in ``tb/mutants.rst`` with a test that now catches each or the reason why no bench run can reach it. The draw at ``1941cf9`` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (``tb/macro_clock_monitor.sv``, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives.
+- The macro clock monitor binds into the four macro models and runs only in the coverage and mutant checks, not in the bench and gatesim checks, so it is never run on a netlist.
+- Four lines and a few branches stay uncovered: two same-cycle coincidences in ``capture_buffer.sv`` and ``pulse_classifier.sv`` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
+- The bench's RTL runs took 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load.
+- The scan-shift simulation and bench run ``scanmode`` have no delays, so they show function only. Shift timing at 100 MHz is judged by ``signoff`` in mode ``shift``.
+
+Hand-off views, power and integration
+-------------------------------------
+
+- The power figures rest on the kit's fakeram Liberty, which has a typical view only and charges a fixed energy per clock edge, and on the specification's fixed macro power, so they are estimates.
+- Scan chains can end on register-port flops, so their ``scan_out`` bits cross from ``reg_clk`` in mode ``func`` (releases 1.1 and 1.2: chain 4). The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by ``signoff``.
+- The hand-off Liberty models carry no derates and no minimum clock-to-output, because ``write_timing_model`` writes neither. One nominal SPEF serves every corner, because the kit's extraction rules hold one model.
+- Static IR drop is fed at every M9 strap, the default of ``signoff``, and not at bump positions.
+
+Clock tree and timing
+---------------------
+
+- The capture banks' clocks lead their flops by 21 to 51 ps where the scheduled branch aims at 100 ps, because no earlier tree net lies within the branch's reach; their hold is repaired with buffers instead.
+- Every SPEF that the flow reads comes from ``flow/extract.tcl`` in a session of its own. The flow's SPEF read shift hold up to 5.5 ps better than sign-off's parasitics (run 009, mode ``shift`` at TT), so the ECO keeps margins of 5 ps (``func``) and 10 ps (``shift``).
+- In run 013 the routed ``capture_tready`` wire from the port's buffer to the readout logic, about 166 um, took 90 ps with a repeater and 106 ps without, where release 1.1's route of the same net took 64 ps; why the router's layers differ was not found. The ECO's func round therefore delays the clock of the flops that capture a failing input-port path with one buffer on their leaf net (useful skew): in run 013 two buffers moved three capture hold-off counter flops about 15 ps later, toward the mean arrival that the port budget counts from.
+- The flow's extraction and sign-off's parasitics can disagree on a slew by a few ps: run 013's shift round read no slew over 320 ps where ``signoff`` read 323.5 ps. The shift round now mends slew within a 10% margin in every run.
+- ``scripts/read_corner.tcl``, the timing session of the layout checks, ``make output-hold`` and the views, read the SDC before the parasitics until ``7365367``, so the SDC chose its reference register (nearest the mean clock arrival) on arrivals without wires, and port paths read a few ps off ``signoff`` (a ``capture_tready`` path at 6.3 ps where ``signoff`` reads 10.5). Now it reads the SDC after them. Release 1.2's release run made its layout checks with the old order; on its database the new order gives the same skew, insertion delay and macro clock table rows, and moves the output hold figure from 36.4 to 33.3 ps. Release 1.0's and 1.1's output hold figures (45.4 and 55.0 ps) were read in the old order and not again.
+- ``flow/eco.tcl`` and ``flow/report.tcl`` also read the SDC before the parasitics, so the ECO repairs port paths on budgets a few ps off ``signoff``'s (the final report read +10.30 ps where ``signoff`` reads +10.48). They were not changed in release 1.2, because a change would rebuild the ECO; the func round's setup margin of 30 ps covers the difference.
+
+Layout flow and ECO
+-------------------
+
+- The ECO's func round times the nets that its repairs change on placement estimates under the routed SPEF; before run 013 it timed them on wire-load models, which read a new 80 um wire at 15 ps where the route gave 57 ps. A placement estimate can still read a long routed wire several ps short (48.5 against 56.6 ps in run 013), so the round repairs setup to 30 ps.
+- A metal-only change's detailed route can stop with DRT-1231 on a pin of a net that the change did not touch (run 013: a branch of ``scan_enable``); ``eco/rehearsal.sh`` then routes that net again too, so the router moves wires of nets outside the change, which ``eco/compare_nets.py`` lists.
+- The ECO routes every net again (about 30 minutes a round on 14 threads), because routing only the changed nets stopped the router (DRT-1231, run 008) on a pin of an unchanged net; the cause inside the router was not found.
+- Global route's incremental route after the repairs ended with overflow in run 009 where a fresh route of the same placement had none; the stage now routes the repaired placement again from scratch, and where the incremental overflow lay was not found.
+- Every one of the worst 20 setup paths passes within 0.3 to 5.8 um of a spare cell (``make spare-paths``, run 014's database), as every cell lies within 18.8 um of a cluster by plan. What the paths would give without the spares was not measured.
+- A stage's digest holds the paths of its inputs, so a copy of ``build/flow`` under another name rebuilds from synthesis.
+
+Tools and machine
+-----------------
+
+- Yosys overflowed its 8 MB stack in ``OPT_CLEAN`` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB, and the mutant check has passed under it in every run since (runs 011 to 014); that does not show that a fault this rare is gone.
+- Memory stopped three runs in release 1.2's release work, each beside a sign-off run: the kernel stopped run 014's first detailed route beside run 013's second first pass (it was started again alone), and a hand-run watchdog outside the repository stopped the rehearsal twice when free memory fell under 2.5 GB beside run 014's sign-off, to protect that run; the rehearsal then ran beside the layout checks only.
+- The ECO's detailed route peaks near 33 GB, so it must not share the machine's 48 GB with another large run (a hand run of run 011's shift round was stopped by the kernel for memory).
