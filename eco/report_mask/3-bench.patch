@@ -84,7 +84,7 @@
                   16'h0024, 16'h003F, 16'h0040, 16'h0100, 16'h0FFF, 16'h1140, 16'h11FF, 16'h1200,
                   16'h2000, 16'h4000, 16'h8000, 16'hFFFF};
      foreach (unlisted[k]) reg_write_word(unlisted[k], 32'hFFFF_FFFF);
-@@ -1499,3 +1500,291 @@
+@@ -1499,3 +1500,304 @@
      if (value == 9) fail("PREFIX_DETECTS 9 from a marker with scan_enable high, as in mode func: the clock gates ignore it");
      stop_traffic();
    endtask
@@ -198,6 +198,19 @@
 +    if (value[16:8] < 22 || value[16:8] > 24)
 +      fail($sformatf("STATUS shows %0d descriptors queued behind the full queue, expected 22 to 24", value[16:8]));
 +    if (reports_taken.size() != 0) fail("a report moved while report_tready was low");
++
++    // Let one beat out, so that the seventh report fills the queue and the eighth, masked, meets it
++    @(posedge clk);
++    report_ready_mode = 0;
++    @(posedge clk);
++    report_ready_mode = 1;
++    wait_cycles(200);
++    reg_read_word(ADDR_STATUS, value);
++    $display("[%0t] STATUS %h with a masked report at the full queue", $realtime, value);
++    if (value[16:8] < 21 || value[16:8] > 23)
++      fail($sformatf("STATUS shows %0d descriptors queued with a masked report at the full queue, expected 21 to 23",
++                     value[16:8]));
++    if (reports_taken.size() != 1) fail($sformatf("%0d reports moved for one cycle of report_tready", reports_taken.size()));
 +
 +    // Release the stream
 +    report_ready_mode = 2;
