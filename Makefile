@@ -532,6 +532,11 @@ $(PATCH_PICTURE): $(PATCH_DB) flow/layout_image.py
 		$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 		$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
 
+# Hand-off views of release 1.3, from the metal change's database
+.PHONY: eco-views
+eco-views: $(PATCH_GDS)
+	$(MAKE) --no-print-directory views VIEWS_DB=$(PATCH_DB) VIEWS_DIR=build/views/eco
+
 # Masks that differ between release 1.2's GDS and the metal change's (a report, not a check)
 MASK_OLD ?= $(FINAL_GDS)
 MASK_NEW ?= $(PATCH_GDS)
