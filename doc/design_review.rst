@@ -103,17 +103,17 @@ A review of the plan for release 1.3 (``REPORT_MASK`` and a new ``ID`` on releas
      - The ``registers`` test writes all ones to ``0x000B`` as an unlisted address and expects 0, and checks ``ID`` against ``0x52534401``. On the new RTL the read gives ``0xFF``, ``ID`` differs, and all eight sub-bands stay masked, so the same run sees no report and fails.
      - high
      - The bench patch changes only the ``ID`` value and moves ``0x000B`` from the unlisted addresses to the read-write table, restored to 0 before the test goes on.
-     - the patched bench on the patched RTL (``bench``) and on the metal change's netlist (``gatesim``) in the ECO's sign-off run
+     - the patched bench on the patched RTL (``bench``) and on the metal change's netlist (``gatesim``) in run 015's sign-off run
    * - R10
      - The bench has twelve runs, the most that the sign-off command accepts, and its RTL runs take about 48 s against an aim of 40 s. A new run fails the design check, and a long masked workload slows gate simulation and mutants.
      - medium
-     - New tests join existing runs as ``+`` lists, with a budget of 3 s for all of them.
-     - the ``design`` check and the bench's run times in the ECO's sign-off run
+     - New tests join existing runs as ``+`` lists, with a budget of 3 s for all of them (about 1.6 s, measured run against run).
+     - the ``design`` check and the bench's run times in run 015's sign-off run
    * - R11
      - The read data into ``core_read_data`` was the worst endpoint at placement and failed in an early final stage, and the flow gave it its margin by resizing, which a metal-only change cannot do. One spare gate and its detour can take that margin.
      - medium
-     - The estimate lists the present slack of each endpoint that the patch joins. Bits [7:0], the only ones that get a gate, have 107.9 ps or more at SS, so the read-back AO22 goes in front of their D pins and is assigned first. The crossing scheme of the read data is kept.
-     - setup at SS and the ``crossings`` check in the ECO's sign-off run
+     - The estimate lists the slack of each register that the patch taps. A first patch put an AO22 in front of the D pins of bits [7:0] and decoded from ``access_address``, and missed setup at SS by 854 ps (run 015). The committed patch leaves ``access_address`` and those D pins alone: the bits of ``ID`` and ``REPORT_MASK`` join the read data on its way to the register port, behind decodes that load with the held address, and the new sources are listed with the read data's qualified crossing.
+     - setup at SS and the ``crossings`` check in run 015's sign-off run
    * - R12
      - A configuration that includes the main one inherits its ``design`` and ``files.synth``, because included files add up and cannot override each other, so the checks would judge the unpatched design. Under the main configuration's name, a recorded pass would also overwrite release 1.2's figures.
      - high

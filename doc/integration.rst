@@ -3,7 +3,7 @@ Radar detector integration notes
 
 ``radar_detector`` is a flat ASAP7 hard block of 373.68 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
-Every figure below names the run that measured it. This is release 1.2. Run 014 (``runs/014-release.rst``) is its release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper, the clock tree in SLVT from the clock-tree stage and, from release 1.2, 100 clusters of spare cells in the base layers; its release run (``signoff run ... --release``) gives the timing, power and drop figures. Release 1.2 keeps release 1.1's outline, pins and pin order (``signoff/outline.toml``, run 013). Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout, and those that name run 012 on release 1.1's, and not again.
+Every figure below names the run that measured it. This is release 1.3, in its first pass: a metal-only change on release 1.2's database that adds ``REPORT_MASK`` and the new ``ID`` (run 015, ``runs/015-report-mask.rst``). Its base layers, outline, pins and pin order are release 1.2's, so the placement, pin, supply and clock-tree figures of release 1.2's release run (run 014) hold for it. Run 015's first pass, on ``signoff/radar_detector_eco.toml``, gives the figures that the change moves: setup +11.1 ps at SS and hold +7.3 ps at FF, 115.2 mW at TT, skew 54.4 ps (``signoff``) and 62.9 ps (own), insertion delay 325.6 ps, and the scan chains. Release 1.3's release run from a clean clone has not been run yet. Run 014 (``runs/014-release.rst``) is release 1.2's release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper, the clock tree in SLVT from the clock-tree stage and, from release 1.2, 100 clusters of spare cells in the base layers; its release run (``signoff run ... --release``) gives the timing, power and drop figures. Release 1.2 keeps release 1.1's outline, pins and pin order (``signoff/outline.toml``, run 013). Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout, and those that name run 012 on release 1.1's, and not again.
 
 Placement
 ---------
@@ -127,6 +127,8 @@ phase  you                                                                      
 
 An access takes about 8 cycles of ``reg_clk`` when the core answers at once. An access to the reference memory can wait up to one batch of the sync array (4.2 us), and one to the tree or descriptor memory a few cycles. Lower ``reg_req`` within one cycle of ``reg_clk`` after ``reg_ack`` rises whenever a core reset can meet the access (see Resets).
 
+Release 1.3 adds ``REPORT_MASK`` at 0x000B (bits [7:0], one per sub-band, reset 0), which drops the reports of the sub-bands whose bits are set, and reads ``ID`` as 0x52534402. Read ``ID`` after reset and write ``REPORT_MASK`` only when it reads 0x52534402 or later: release 1.2 reads 0x52534401, acknowledges a write to 0x000B and ignores it, and reads 0 there. A write acts on reports that the block forms from the fourth cycle of ``clk`` after the access, and a report formed earlier keeps its bit, so allow about 10 ns before you count on the new mask. ``REPORT_COUNT`` counts only the reports sent, while the other counters and the capture are unchanged by the mask.
+
 Resets
 ------
 
@@ -164,16 +166,16 @@ chain  input           output           flops  output against input
 0      ``scan_in[0]``  ``scan_out[0]``  3,201  inverted
 1      ``scan_in[1]``  ``scan_out[1]``  3,201  inverted
 2      ``scan_in[2]``  ``scan_out[2]``  3,201  inverted
-3      ``scan_in[3]``  ``scan_out[3]``  3,202  true
-4      ``scan_in[4]``  ``scan_out[4]``  3,201  inverted
-5      ``scan_in[5]``  ``scan_out[5]``  3,201  inverted
+3      ``scan_in[3]``  ``scan_out[3]``  3,203  inverted
+4      ``scan_in[4]``  ``scan_out[4]``  3,206  true
+5      ``scan_in[5]``  ``scan_out[5]``  3,209  inverted
 6      ``scan_in[6]``  ``scan_out[6]``  3,201  inverted
 7      ``scan_in[7]``  ``scan_out[7]``  3,202  true
 =====  ==============  ===============  =====  ====================
 
-Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on run 014's database, whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the same lengths and inversions. Run 014's release run timed mode ``shift`` with a setup slack of +3,597.1 ps at SS and hold slacks of +21.2, +13.5 and +7.3 ps at SS, TT and FF. The 140 spare flip-flops are on no chain.
+Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on release 1.3's database (run 015), whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Release 1.3's 14 new flip-flops lengthen chain 3 by one, chain 4 by five and chain 5 by eight (release 1.2: 3,201 or 3,202 flops on every chain), and the other 126 spare flip-flops are on no chain. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the lengths and inversions by itself. Run 015's first pass timed mode ``shift`` with a setup slack of +3,580.3 ps at SS and hold slacks of +21.9, +14.0 and +7.3 ps at SS, TT and FF.
 
-The chains are stitched by location, so which flops end them follows the placement. In the release 1.2 database, as in release 1.1's, chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
+The chains are stitched by location, so which flops end them follows the placement. In the release 1.2 and 1.3 databases, as in release 1.1's, chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.common.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -219,7 +221,17 @@ A metal-only change is a script on the released database, and the rehearsal (``e
 4. Write the database, DEF and netlist, stream out the GDS, and compare the nets with the release's DEF (``eco/compare_nets.py``), since the router can also move wires of nets that you did not change.
 5. Sign off with a configuration of its own that includes the block's (``signoff/rehearsal.toml``), whose ``[frozen]`` table names the released database and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``.
 
-A spare flip-flop that you use is not scanned. Either stitch it into a chain in the same change (its SI from a chain flip-flop's QN, its QN to the next flip-flop's SI, its SE to ``scan_enable``), which lengthens that chain by one, or list it as unscanned.
+A spare flip-flop that you use must join a chain in the same change (its SI from the net that fed a chain flip-flop's SI, its QN to that flip-flop's SI, its SE from ``scan_enable``), which lengthens that chain by one. The scan check fails a used spare flip-flop off the chains and an unused one on them.
+
+Release 1.3 is such a change (``eco/report_mask.tcl``, run 015). It uses 161 spares in 31 clusters: 14 flip-flops on chains 3, 4 and 5, 28 AO22, 23 NOR2, 15 NAND2, 22 inverters and 59 buffers, most of them around the register bank and between it and the walker. The masks made again are M1 to M7 and V1 to V6; every base layer, M8, M9, V7, V8 and every pin are release 1.2's. For a later change, these spares are left:
+
+=======================================  ====================================================================
+where                                    free spares within 45 um
+=======================================  ====================================================================
+register bank, centre (201.8, 93.5) um   no AO22 and no buffer, 4 flip-flops, 18 INV, 20 NAND2, 9 NOR2, 9 AOI21, 9 OAI21
+report queue, centre (328.9, 41.4) um    12 AO22, 20 buffers, 19 flip-flops, 25 INV, 25 NAND2, 26 NOR2, 11 AOI21, 11 OAI21
+whole die                                82 AO22, 141 buffers, 126 flip-flops, 298 inverters, 205 NAND2, 197 NOR2
+=======================================  ====================================================================
 
 Hand-off views
 --------------

@@ -132,8 +132,8 @@ counter write in the cycle of an increment          the counter reads 0 afterwar
 ARRAY_DISABLE set during a batch                    the reference in progress completes, the rest of the batch is skipped and marked not judged
 TREE_HOLD set during a walk                         the walk stops before its next node read and continues when the bit clears
 configuration write during traffic                  takes effect from the next sample; the order against samples in flight is free
-REPORT_MASK write while reports flow                 a report formed within three clk cycles of the write's access cycle may keep the old bit, and every later one takes the new bit. A report already in the queue is sent
-REPORT_MASK bit set for a report at a full queue     a report formed after the write waits for room and is then dropped, and one formed before it is sent
+REPORT_MASK write while reports flow                a report formed within three clk cycles of the write's access cycle may keep the old bit, and every later one takes the new bit. A report already in the queue is sent
+REPORT_MASK bit set for a report at a full queue    a report formed after the write waits for room and is then dropped, and one formed before it is sent
 ==================================================  ============================================================================================================================================================
 
 Resets

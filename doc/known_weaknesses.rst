@@ -54,3 +54,15 @@ Tools and machine
 - Yosys overflowed its 8 MB stack in ``OPT_CLEAN`` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB, and the mutant check has passed under it in every run since (runs 011 to 014); that does not show that a fault this rare is gone.
 - Memory stopped three runs in release 1.2's release work, each beside a sign-off run: the kernel stopped run 014's first detailed route beside run 013's second first pass (it was started again alone), and a hand-run watchdog outside the repository stopped the rehearsal twice when free memory fell under 2.5 GB beside run 014's sign-off, to protect that run; the rehearsal then ran beside the layout checks only.
 - The ECO's detailed route peaks near 33 GB, so it must not share the machine's 48 GB with another large run (a hand run of run 011's shift round was stopped by the kernel for memory).
+
+Release 1.3's metal change
+--------------------------
+
+- Each grid cluster holds one AO22, so the patch's 28 AO22 come from 26 clusters, and the change spreads over about 200 x 80 um around the register bank and the walker. Its nets then needed 53 spare buffers to keep slews at SS under 320 ps, and the change uses 161 spares in 31 clusters (run 015).
+- The buffering in ``eco/report_mask.tcl`` estimates a net's load as 0.2 fF per um of its span and 0.7 fF per pin, and was tuned on three routed trials of run 015. It is not a timing-driven repair: the routed change is judged by ``make eco-report`` and by ``signoff``.
+- The RTL patch follows the metal change's structure: the decodes of ``ID`` and ``REPORT_MASK`` load with the held address, the mask bits and version field join the read data at the port, and the mask write and the walk's lookup are registered. A report's mask bit is therefore taken when the walker forms it, not when the report enters the queue (specification, report mask).
+- ``signoff``'s ``equiv`` and ``rtl`` match the spare flip-flops to the RTL's new registers by their function, since the layout keeps the spares' names. ``crossings`` lists the read data's new sources by the pattern ``spare_*_flop_*``, so any spare flip-flop that a later change connects to the port's read data falls under the same entry.
+- Five earlier patches missed setup at SS in the own timing report, by 854.0, 371.6, 285.2, 117.0 and 81.4 ps (run 015): new loads on ``u_reg_bank.access_address`` slowed the read data's worst paths, and chains of x1 spare gates on long wires took up to 450 ps a stage.
+- ``flow/eco.tcl`` and ``flow/report.tcl`` still read the SDC before the parasitics, because they build release 1.2's base. The metal change's own timing report (``eco/timing_report.tcl``) reads it after them, through ``scripts/read_corner.tcl``, but times both corners on one SPEF from ``flow/extract.tcl``.
+- The spare checks call a spare used when its output drives a load other than a flop's SI. They look at direct loads only, so a spare flop whose QN reaches an SI through a buffer counts as used and then fails on its tied D.
+

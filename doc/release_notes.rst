@@ -1,6 +1,41 @@
 Radar detector release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``radar_detector`` adds ``REPORT_MASK`` and a new ``ID`` as a metal-only change on release 1.2's database. It is in its first pass (run 015, ``runs/015-report-mask.rst``), and its release run from a clean clone has not been run yet.
+
+==================  ==============================================================
+item                release 1.3
+==================  ==============================================================
+base                release 1.2's database, rebuilt by ``make`` from the unchanged flow; its ``final.odb`` equals run 014's byte for byte
+change              ``eco/report_mask/`` (RTL, model, case and bench patches, and the gate patch on the spares), made by ``eco/report_mask.tcl``
+first pass          run 015, ``SIGNOFF_FLAGS=--record SIGNOFF_RUN=015 make signoff`` at ``98b51f5``, with the bench patch that ``22f0540`` commits
+sign-off command    ``signoff run signoff/radar_detector_eco.toml -j 8``, name ``radar_detector-eco``
+verdict             first pass ``SIGNOFF PASS``: 29 checks passed, ``frozen`` with no cell added, removed, resized or moved; ``record`` wrote 18 figures of ``radar_detector-eco`` to ``runs/signoff.csv``
+release run         not run yet
+==================  ==============================================================
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The radio controller needs to silence the reports of sub-bands that it does not use. ``REPORT_MASK`` (0x000B, bits [7:0], reset 0) drops a report of a masked sub-band where it enters the report queue, and ``ID`` reads 0x52534402 so that software can tell the two releases apart. The pulse is still judged, its label still acts on the capture, and every counter but ``REPORT_COUNT`` counts as before. The specification (report mask) gives the cases at the edges.
+
+Release 1.2's base layers are final, so the change is made in the metal layers alone, on 161 of release 1.2's 1,810 spare cells, with no cell added, removed, resized or moved. The masks made again are M1 to M7 and V1 to V6. Every base layer, M8, M9, V7, V8 and every pin are release 1.2's, and so are the outline and the pin order.
+
+The patched RTL registers the new decodes and lookups, so that spare RVT x1 gates can meet 1 ns at SS. A report's mask bit is looked up while the walker walks the tree and is taken when it forms the report, and the bits of ``ID`` and ``REPORT_MASK`` join the read data on its way to the register port. The read data's register gets no new gate. The 14 new flip-flops join scan chains 3, 4 and 5.
+
+===========  ========================================
+commit       change
+===========  ========================================
+``21a1732``  The sign-off configuration splits into ``signoff/radar_detector.common.toml`` and one file for each release, so that the metal change is signed off on the patched design under its own name and with ``[frozen]``.
+``7432b07``  The scan and spare checks accept the spares that a change uses: a used spare flip-flop must be on a chain, an unused one off them; ``scripts/mask_layers.py`` reports the masks that differ between two GDS files.
+``70deb7f``  ``make eco-source``, ``eco-synth``, ``eco-patch`` and ``eco-report`` build the patched copy, its synthesis, the metal change and its timing. ``make signoff`` signs off the change, and ``make signoff-base`` release 1.2 alone. CI checks the patched copy's function.
+``fcc51ee``  The patch that meets timing at SS: decodes at the register port, registered lookups and write strobe, and spread nets split behind spare buffers.
+``22f0540``  The bench patch's final tests: ``mask``, ``maskfull`` and ``maskflow`` join existing runs.
+===========  ========================================
+
 Release 1.2
 -----------
 
