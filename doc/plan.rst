@@ -401,7 +401,7 @@ total                  107    14 flip-flops, 28 AO22, 23 NOR2, 15 NAND2, 13 INV,
                               1 buffer
 =====================  =====  ================================================================================
 
-The decodes and their flip-flops sit at the register port, next to ``u_reg_port.core_address``, because the address reaches the core's clock domain there under the port's 1 ns limit (its QN nets have 607 ps or more of slack at SS). The mask and the read data's gates sit at the read data registers in the bank, and the lookup between the mask and the judge's ``walk_subband``. The patch holds the cells that drive long wires at their source, and places the others at the mean of the registers and cells that they connect, then gives each the nearest free spare of its kind. The clusters hold one AO22 each (two at the ports), so the AO22 come from clusters up to about 60 um away. The patch stage then splits every net whose estimated load (0.2 fF per um of its span and 0.7 fF per pin) exceeds its driver's limit, 16 fF for an x1 cell or a register and 28 fF for an x2 cell or a buffer, behind free spare buffers, so that no slew at SS reaches the kit's 320 ps.
+The decodes and their flip-flops sit at the register port, next to ``u_reg_port.core_address``, because the address reaches the core's clock domain there under the port's 1 ns limit (its QN nets have 607 ps or more of slack at SS). The mask and the read data's gates sit at the read data registers in the bank, and the lookup between the mask and the judge's ``walk_subband``. The patch holds the cells that drive long wires at their source, and places the others at the mean of the registers and cells that they connect, then gives each the nearest free spare of its kind. The clusters hold one AO22 each (two at the ports), so the AO22 come from clusters up to about 60 um away. The patch stage then splits every net whose estimated load (0.2 fF per um of its span and 0.7 fF per pin) exceeds its driver's limit, 16 fF for an x1 cell or a register and 28 fF for an x2 cell or a buffer, behind free spare buffers, so that no slew at SS reaches the kit's 320 ps. In run 015 that added 53 buffers, so the change uses 161 spares in 31 clusters.
 
 The registers that the patch taps, with the setup slack at SS of their QN nets in release 1.2 (run 014's database on its sign-off parasitics):
 

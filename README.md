@@ -60,7 +60,7 @@ Closed:
 - Spare cells (release 1.2): the plan in the specification (spare cells), the spare stage after global placement (`flow/spares.tcl`, `make spares`), `make check-spares`, which was seen to fail on bad copies of the spare stage's database, the spare flip-flops kept apart by the scan check, the layout picture with the clusters drawn in black, and the cluster map and the steps of a metal-only change in the integration notes. The metal-only change rehearsal (`make rehearsal`, `make rehearsal-signoff`) ran on run 013's first-pass database and again on the release database (run 014): two spare inverters went into the D path of `u_reg_port.state[1]` with no cell moved, and its sign-off run passed `frozen` (base layers, pins, pin order, outline), `equiv`, `lvs`, `drc`, `routing` and `slack` (a partial run of those six checks). `make spare-paths` lists the worst setup paths with their nearest spare cell. `signoff/outline.toml` showed the outline, pins and pin order unchanged against release 1.1's database.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table with the gate enables (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), the power split (`make power-split`), and the checks of the hand-off views (`make views`).
 
-- Release 1.3's metal change (run 015): the specification and interface of `REPORT_MASK` and the new `ID`, with the change's estimate; the RTL, model, case and bench patches in `eco/report_mask/` (the bench patch written from the specification, with `mask`, `maskfull` and `maskflow` joined to existing runs); the gate patch and `make eco-patch`, which routed the change in one attempt with no cell added, removed, resized or moved; the 14 new flip-flops on the scan chains; `make mask-layers`; the review cases R9 to R13 of the release 1.3 review; and CI on the patched copy. `make scan-check`, `check-slvt`, `check-spares` and `xcheck` pass on the change's database and RTL, and the scan and spare checks were seen to fail on bad inputs (`make spare-tests`).
+- Release 1.3's metal change (run 015): the specification and interface of `REPORT_MASK` and the new `ID`, with the change's estimate; the RTL, model, case and bench patches in `eco/report_mask/` (the bench patch written from the specification, with `mask`, `maskfull` and `maskflow` joined to existing runs); the gate patch and `make eco-patch`, which routed the change in one attempt with no cell added, removed, resized or moved; the 14 new flip-flops on the scan chains; `make mask-layers`; the review cases R9 to R13 of the release 1.3 review; and CI on the patched copy. `make scan-check`, `check-slvt`, `check-spares` and `xcheck` pass on the change's database and RTL, and the scan and spare checks were seen to fail on bad copies of the release database, with the commands that `make spare-tests` now holds (the target itself has not been run as one).
 
 Open:
 
