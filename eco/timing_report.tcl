@@ -63,3 +63,7 @@ foreach check [expr {[llength $patch_nets] ? {max min} : {}}] {
   puts $report $path
 }
 close $report
+
+# List the worst endpoints of each clock group
+report_checks -path_delay max -group_path_count 20 -format end >> $report_file
+report_checks -path_delay min -group_path_count 5 -format end >> $report_file

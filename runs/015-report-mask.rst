@@ -85,7 +85,36 @@ frozen                           -                     0 cells added, removed, r
 
 ``equiv`` proved 25,650 registers' next states of the change's netlist against the patched RTL's synthesis, the new registers in spare flip-flops among them, and ``rtl`` compared the netlist with the patched RTL. ``gatesim`` ran the patched bench on both netlists (24 of 24), the new tests among them. ``crossings`` passed 9 of 9 with the new entry for the read data's sources in spare flip-flops; its count of 160 against run 014's 91 includes those and the held decodes' captures of ``core_address``.
 
-Not run in this pass: the release run from a clean clone, the hand-off views of the change's database (``make eco-views``), and the worst 20 endpoints of the change set beside release 1.2's.
+The worst 20 setup endpoints of mode ``func`` at SS, of release 1.2's database and of the change, each in an ``eco/timing_report.tcl`` session on its own ``flow/extract.tcl`` SPEF (the SDC read after the parasitics), set side by side by ``scripts/worst_endpoints.py``. The worst slacks equal the sign-off runs' (+10.48 and +11.12 ps). One endpoint of the change, the walk's lookup flop in ``spare_g37_flop_0``, enters the list at +17.4 ps, and the others moved by up to 2 ps where the router rewired nets beside the changed ones.
+
+==  ===========================================================  ==========  =========================================================  ==========
+#   release 1.2 (run 014's database) endpoint                    slack (ps)  release 1.3 (run 015) endpoint                             slack (ps)
+==  ===========================================================  ==========  =========================================================  ==========
+1   ``u_capture.holdoff_words[0][13]$_SDFFCE_PP0P_/D``           +10.48      ``u_capture.holdoff_words[0][13]$_SDFFCE_PP0P_/D``         +11.12
+2   ``u_capture.holdoff_words[1][18]$_SDFFCE_PP0P_/D``           +11.15      ``u_capture.holdoff_words[1][18]$_SDFFCE_PP0P_/D``         +11.80
+3   ``u_capture.holdoff_words[1][17]$_SDFFCE_PP0P_/D``           +17.50      ``u_array.u_writer.pending_valid_q[5]$_SDFF_PP0_/D``       +14.06
+4   ``u_array.g_lane[16].u_lane.sum_imag_q[12]$_SDFF_PP0_/D``    +17.90      ``spare_g37_flop_0/D`` *                                   +17.43
+5   ``u_array.u_writer.pending_valid_q[5]$_SDFF_PP0_/D``         +19.21      ``u_array.g_lane[16].u_lane.sum_imag_q[12]$_SDFF_PP0_/D``  +17.56
+6   ``u_array.g_lane[15].u_lane.sum_real_q[13]$_SDFF_PP0_/D``    +20.33      ``u_capture.holdoff_words[1][17]$_SDFFCE_PP0P_/D``         +18.15
+7   ``u_capture.holdoff_words[1][19]$_SDFFCE_PP0P_/D``           +20.88      ``u_array.g_lane[15].u_lane.sum_real_q[13]$_SDFF_PP0_/D``  +18.53
+8   ``u_array.g_lane[13].u_lane.sum_real_q[13]$_SDFF_PP0_/D``    +21.30      ``u_array.g_lane[13].u_lane.sum_real_q[13]$_SDFF_PP0_/D``  +19.49
+9   ``u_capture.holdoff_words[0][11]$_SDFFCE_PP0P_/D``           +25.74      ``u_capture.holdoff_words[1][19]$_SDFFCE_PP0P_/D``         +21.53
+10  ``u_capture.holdoff_words[0][16]$_SDFFCE_PP0P_/D``           +27.61      ``u_capture.holdoff_words[0][11]$_SDFFCE_PP0P_/D``         +26.39
+11  ``u_array.g_lane[12].u_lane.sum_imag_q[13]$_SDFF_PP0_/D``    +27.91      ``u_array.g_lane[12].u_lane.sum_imag_q[13]$_SDFF_PP0_/D``  +27.83
+12  ``u_array.g_window[1].u_window_ram.u_ram/addr_in[0]``        +28.24      ``u_array.g_window[1].u_window_ram.u_ram/addr_in[0]``      +28.20
+13  ``u_capture.u_readout.capture_tdata[113]$_SDFFE_PP0P_/D``    +28.31      ``u_capture.holdoff_words[0][16]$_SDFFCE_PP0P_/D``         +28.49
+14  ``u_capture.u_readout.capture_tdata[100]$_SDFFE_PP0P_/D``    +28.71      ``u_array.g_lane[13].u_lane.sum_imag_q[2]$_SDFF_PP0_/D``   +28.80
+15  ``u_array.g_lane[13].u_lane.sum_imag_q[2]$_SDFF_PP0_/D``     +29.35      ``u_capture.u_readout.capture_tdata[113]$_SDFFE_PP0P_/D``  +28.95
+16  ``u_capture.u_readout.capture_tdata[97]$_SDFFE_PP0P_/D``     +29.93      ``u_capture.u_readout.capture_tdata[100]$_SDFFE_PP0P_/D``  +29.35
+17  ``u_capture.u_readout.capture_tdata[110]$_SDFFE_PP0P_/D``    +29.94      ``u_front_end.prefix_count_q[23]$_SDFFE_PP0P_/D`` *        +29.55
+18  ``u_capture.u_readout.capture_tdata[106]$_SDFFE_PP0P_/D`` *  +29.96      ``u_array.g_window[1].u_window_ram.u_ram/addr_in[6]`` *    +30.28
+19  ``u_capture.u_readout.capture_tdata[98]$_SDFFE_PP0P_/D`` *   +30.01      ``u_capture.u_readout.capture_tdata[97]$_SDFFE_PP0P_/D``   +30.57
+20  ``u_capture.u_readout.capture_tdata[99]$_SDFFE_PP0P_/D`` *   +30.13      ``u_capture.u_readout.capture_tdata[110]$_SDFFE_PP0P_/D``  +30.59
+==  ===========================================================  ==========  =========================================================  ==========
+
+An asterisk marks an endpoint that is not in the other list.
+
+Not run in this pass: the release run from a clean clone, and the hand-off views of the change's database (``make eco-views``).
 
 
 .. image:: images/015-final.png
