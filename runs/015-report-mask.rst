@@ -114,7 +114,9 @@ The worst 20 setup endpoints of mode ``func`` at SS, of release 1.2's database a
 
 An asterisk marks an endpoint that is not in the other list.
 
-Not run in this pass: the release run from a clean clone, and the hand-off views of the change's database (``make eco-views``).
+``make eco-views VIEWS_RUN=015`` then wrote and read back the hand-off views of the change's database in ``build/views/eco``: ``views: PASS, 26 steps in 578 s``. ``doc/views_manifest.rst`` stays release 1.2's until release 1.3's release run writes its views.
+
+Not run in this pass: the release run from a clean clone.
 
 
 .. image:: images/015-final.png

@@ -45,7 +45,7 @@ Release 1.3's figures are from run 015's first pass (`SIGNOFF_FLAGS=--record SIG
 | LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass |
 | crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) |
 | spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass |
-| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | not written yet |
+| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass on run 015's database (`make eco-views`); `doc/views_manifest.rst` stays release 1.2's until the release run |
 
 ## Status
 
@@ -64,7 +64,7 @@ Closed:
 
 Open:
 
-- Release 1.3's release run, from a clean clone with an empty build folder, and its hand-off views (`make eco-views`) have not been run. The first pass's figures are committed in `runs/signoff.csv` under the name `radar_detector-eco`, so the release run can compare its own with them.
+- Release 1.3's release run, from a clean clone with an empty build folder, has not been run, nor its views of the release database (`make eco-views` passed 26 of 26 steps on run 015's database). The first pass's figures are committed in `runs/signoff.csv` under the name `radar_detector-eco`, so the release run can compare its own with them.
 - The bench's RTL runs took 42.3 s in run 015's first pass, over the aim of 40 s (the new tests add about 1.6 s; release 1.2's runs took 39.0 to 47.7 s).
 - The netlist has 137,586 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
