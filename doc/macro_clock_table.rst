@@ -1,4 +1,4 @@
-This table is written by ``scripts/macro_clock_table.tcl``. Measured on ``build/eco/final.odb`` with the clock tree, parasitics SPEF build/signoff/eco/parasitics/SS.spef at SS, SPEF build/signoff/eco/parasitics/FF.spef at FF. Run 015, commit 091e9da.
+This table is written by ``scripts/macro_clock_table.tcl``. Measured on ``build/eco/final.odb`` with the clock tree, parasitics SPEF build/signoff/eco/parasitics/SS.spef at SS, SPEF build/signoff/eco/parasitics/FF.spef at FF. Run 016, commit 38b7115.
 
 ===========================================  ===============  =====  ======  =====  ============  =============  ============  ==============  =============  ===============  ==============
 macro                                        master           mode   corner  clock  arrival (ps)  setup in (ps)  hold in (ps)  setup out (ps)  hold out (ps)  gate setup (ps)  gate hold (ps)
