@@ -3,7 +3,7 @@ Radar detector integration notes
 
 ``radar_detector`` is a flat ASAP7 hard block of 373.68 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
-Every figure below names the run that measured it. This is release 1.3, in its first pass: a metal-only change on release 1.2's database that adds ``REPORT_MASK`` and the new ``ID`` (run 015, ``runs/015-report-mask.rst``). Its base layers, outline, pins and pin order are release 1.2's, so the placement, pin, supply and clock-tree figures of release 1.2's release run (run 014) hold for it. Run 015's first pass, on ``signoff/radar_detector_eco.toml``, gives the figures that the change moves: setup +11.1 ps at SS and hold +7.3 ps at FF, 115.2 mW at TT, skew 54.4 ps (``signoff``) and 62.9 ps (own), insertion delay 325.6 ps, and the scan chains. Release 1.3's release run from a clean clone has not been run yet. Run 014 (``runs/014-release.rst``) is release 1.2's release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper, the clock tree in SLVT from the clock-tree stage and, from release 1.2, 100 clusters of spare cells in the base layers; its release run (``signoff run ... --release``) gives the timing, power and drop figures. Release 1.2 keeps release 1.1's outline, pins and pin order (``signoff/outline.toml``, run 013). Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout, and those that name run 012 on release 1.1's, and not again.
+Every figure below names the run that measured it. This is release 1.3 (commit ``38b7115``): a metal-only change on release 1.2's database that adds ``REPORT_MASK`` and the new ``ID`` (runs 015 and 016, ``runs/015-report-mask.rst`` and ``runs/016-release.rst``). Its base layers, outline, pins and pin order are release 1.2's, so the placement, pin, supply and clock-tree figures of release 1.2's release run (run 014) hold for it. Run 016, release 1.3's release run from a clean clone on ``signoff/radar_detector_eco.toml``, gives the figures that the change moves: setup +11.1 ps at SS and hold +7.3 ps at FF, 115.2 mW at TT, skew 54.4 ps (``signoff``) and 62.9 ps (own), insertion delay 325.6 ps, and the scan chains. Its database equals that of run 015, the first pass, byte for byte. Run 014 (``runs/014-release.rst``) is release 1.2's release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper, the clock tree in SLVT from the clock-tree stage and, from release 1.2, 100 clusters of spare cells in the base layers; its release run (``signoff run ... --release``) gives the timing, power and drop figures. Release 1.2 keeps release 1.1's outline, pins and pin order (``signoff/outline.toml``, run 013). Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout, and those that name run 012 on release 1.1's, and not again.
 
 Placement
 ---------
@@ -173,7 +173,7 @@ chain  input           output           flops  output against input
 7      ``scan_in[7]``  ``scan_out[7]``  3,202  true
 =====  ==============  ===============  =====  ====================
 
-Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on release 1.3's database (run 015), whose shift simulation flushed 3,330 bits through each chain without a mismatch. That simulation has no delays. Release 1.3's 14 new flip-flops lengthen chain 3 by one, chain 4 by five and chain 5 by eight (release 1.2: 3,201 or 3,202 flops on every chain), and the other 126 spare flip-flops are on no chain. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the lengths and inversions by itself. Run 015's first pass timed mode ``shift`` with a setup slack of +3,580.3 ps at SS and hold slacks of +21.9, +14.0 and +7.3 ps at SS, TT and FF.
+Every scan flop inverts its scan data, so a chain of odd length delivers its input inverted. The lengths and inversions are from ``make scan-check`` on release 1.3's database (run 016), whose shift simulation flushed 3,337 bits through each chain without a mismatch. That simulation has no delays. Release 1.3's 14 new flip-flops lengthen chain 3 by one, chain 4 by five and chain 5 by eight (release 1.2: 3,201 or 3,202 flops on every chain), and the other 126 spare flip-flops are on no chain. Bench run ``scanmode`` shifts zeros, ones and zeros through the final netlist and finds the lengths and inversions by itself. Run 016's release run timed mode ``shift`` with a setup slack of +3,580.3 ps at SS and hold slacks of +21.9, +14.0 and +7.3 ps at SS, TT and FF.
 
 The chains are stitched by location, so which flops end them follows the placement. In the release 1.2 and 1.3 databases, as in release 1.1's, chain 4 ends on a register-port flop (``u_reg_port.reg_ack``), which ``reg_clk`` clocks in mode ``func`` (in release 1.0 it was chains 1 to 4). ``scan_out[4]`` therefore crosses from ``reg_clk`` in mode ``func``. The crossing is listed in ``signoff/radar_detector.common.toml`` (the first ``[[crossing]]``, ahead of the register-port entries, which would otherwise take these flops, with the register-port flops named by pattern) with its reason, that ``scan_out`` is read only in mode ``shift``, and ``signoff`` does not verify it. Do not sample ``scan_out`` in mission mode, and time it at the top level as an asynchronous output in mode ``func``.
 
@@ -236,7 +236,7 @@ whole die                                82 AO22, 141 buffers, 126 flip-flops, 2
 Hand-off views
 --------------
 
-``scripts/write_views`` writes the views from the final database, reads each one back and checks it, and lists them in a manifest with their sizes, SHA-256 and the run and commit each came from. The manifest of the current views is ``doc/views_manifest.rst``.
+``scripts/write_views`` writes the views from the final database, reads each one back and checks it, and lists them in a manifest with their sizes, SHA-256 and the run and commit each came from. The manifest of the current views is ``doc/views_manifest.rst``: release 1.3's, written by ``make eco-views`` from the metal change's database of run 016.
 
 ===================================================  ===================================================  ========================================
 file                                                 content                                              check on reading it back

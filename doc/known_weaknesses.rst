@@ -14,10 +14,10 @@ Bench and verification
 ----------------------
 
 - Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
-- Mutants that survive the sign-off draw are listed in ``tb/mutants.rst`` with a test that now catches each or the reason why no bench run can reach it. The draw at ``1941cf9`` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (``tb/macro_clock_monitor.sv``, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives.
+- Mutants that survive the sign-off draw are listed in ``tb/mutants.rst`` with a test that now catches each or the reason why no bench run can reach it. The draw at ``1941cf9`` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (``tb/macro_clock_monitor.sv``, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives. Release 1.3's draw of the patched RTL leaves 11, 12 and 109 in its first pass (run 015, 93.3% and 95.0%), and 29 as well in its release run (run 016, 90.0% and 95.0%).
 - The macro clock monitor binds into the four macro models and runs only in the coverage and mutant checks, not in the bench and gatesim checks, so it is never run on a netlist.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in ``capture_buffer.sv`` and ``pulse_classifier.sv`` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
-- The bench's RTL runs took 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load.
+- The bench's RTL runs took 41.4 s in release 1.3's release run (run 016) and 42.3 s in its first pass (run 015), and 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load.
 - The scan-shift simulation and bench run ``scanmode`` have no delays, so they show function only. Shift timing at 100 MHz is judged by ``signoff`` in mode ``shift``.
 
 Hand-off views, power and integration

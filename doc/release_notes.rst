@@ -4,7 +4,9 @@ Radar detector release notes
 Release 1.3
 -----------
 
-Release 1.3 of ``radar_detector`` adds ``REPORT_MASK`` and a new ``ID`` as a metal-only change on release 1.2's database. It is in its first pass (run 015, ``runs/015-report-mask.rst``), and its release run from a clean clone has not been run yet.
+Release 1.3 of ``radar_detector`` is the block at commit ``38b7115``. It adds ``REPORT_MASK`` and a new ``ID`` as a metal-only change on release 1.2's database. It is signed off by ``signoff run signoff/radar_detector_eco.toml -j 8 --release`` on the change that a clean clone made on the base that it built from synthesis in an empty build folder (run 016, ``runs/016-release.rst``).
+
+**Release 1.3 meets the release bars.** The release run ended ``SIGNOFF PASS``: 30 checks passed, none failed, and ``antenna``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge. ``frozen`` found no change to release 1.2's base layers, pins, pin order or outline, and the goals on its figures found no cell added, removed, resized or moved. ``lock`` compared the locked bench and cases, and ``record`` compared 20 figures with the first pass's rows in ``runs/signoff.csv``, each equal. ``make signoff`` ended ``10 passed, 0 failed``. The rebuilt base's ``final.odb`` equals release 1.2's, and the change's ``final.odb`` equals the first pass's, byte for byte.
 
 ==================  ==============================================================
 item                release 1.3
@@ -14,7 +16,7 @@ change              ``eco/report_mask/`` (RTL, model, case and bench patches, an
 first pass          run 015, ``SIGNOFF_FLAGS=--record SIGNOFF_RUN=015 make signoff`` at ``98b51f5``, with the bench patch that ``22f0540`` commits
 sign-off command    ``signoff run signoff/radar_detector_eco.toml -j 8``, name ``radar_detector-eco``
 verdict             first pass ``SIGNOFF PASS``: 29 checks passed, ``frozen`` with no cell added, removed, resized or moved; ``record`` wrote 18 figures of ``radar_detector-eco`` to ``runs/signoff.csv``
-release run         not run yet
+release run         run 016, ``SIGNOFF_FLAGS=--release SIGNOFF_RUN=016 make signoff`` in a clean clone with an empty build folder, at ``38b7115`` (the base built at ``30abdf0``, with the same inputs); ``SIGNOFF PASS``, 30 checks passed
 ==================  ==============================================================
 
 What changed and why
@@ -35,6 +37,40 @@ commit       change
 ``fcc51ee``  The patch that meets timing at SS: decodes at the register port, registered lookups and write strobe, and spread nets split behind spare buffers.
 ``22f0540``  The bench patch's final tests: ``mask``, ``maskfull`` and ``maskflow`` join existing runs.
 ===========  ========================================
+
+Main figures
+~~~~~~~~~~~~
+
+=================================  ====================  ====================
+figure                             release 1.2, run 014  release 1.3, run 016
+=================================  ====================  ====================
+setup, func, SS                    +10.5 ps              +11.1 ps
+hold, FF                           +7.3 ps               +7.3 ps
+shift setup, SS                    +3,597.1 ps           +3,580.3 ps
+power at TT                        115.2 mW              115.2 mW
+clock skew (``signoff``, own)      54.4, 62.9 ps         54.4, 62.9 ps
+insertion delay, SS                325.4 ps              325.6 ps
+IR drop                            1.37%                 1.37%
+scan chains                        3,201 to 3,202 flops  3,201 to 3,209 flops
+mutants                            90.0%, 95.0%          90.0%, 95.0%
+=================================  ====================  ====================
+
+Release 1.3 holds every target of release 1.2 (``README.md``). Figures that moved the wrong way, each within its limit: insertion delay 325.6 ps (release 1.2: 325.4 ps) and the shift setup slack, +3,580.3 ps (+3,597.1 ps). The mutant draw of the patched RTL leaves 11, 12, 29 and 109 alive in the release run, which leaves the extra bench out; ``tb/mutants.rst`` answers each.
+
+Misses
+~~~~~~
+
+``tb/pending`` is empty at the release commit. The release run failed no check and no own check missed. The bench's RTL runs took 41.4 s, over the aim of 40 s. The specification states that a report's mask bit is taken when the walker forms the report, and not where the report enters the queue: a report formed before a mask write keeps its old bit while it waits for room (the specification, report mask, gives the reason).
+
+Masks
+~~~~~
+
+The masks made again are M1 to M7 and V1 to V6, 13 of the 42 layers of the GDS (``make mask-layers``, run 016). Every base layer (well, fin, gate, active, select, LI, V0, the threshold-voltage layers and the boundary), M8, M9, V7, V8 and every pin and label are release 1.2's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views of run 016's release database were written in the clean clone by ``make eco-views VIEWS_RUN=016 VIEWS_REPORT=build/signoff/eco/report.json`` after the release run, with the clone brought forward to ``75eb74c``, which adds this run's row to ``runs/index.rst`` and its macro clock table to ``doc/`` and changes no input of the flow or of ``signoff``. All 26 steps passed in 683 s: the GDS, the netlists with and without supply pins, the LEF abstract, the SPEF, Liberty at SS, TT and FF each in a session of its own, the SDC by mode, the pin order and the macro clock table. The outline, the pins and the pin order are release 1.2's, and so are the SDC files. Their manifest is ``doc/views_manifest.rst``; it ties the change's database (SHA-256 ``0b34139b...``), the GDS and both SDC files to the release run's report. The large views are built, not committed.
 
 Release 1.2
 -----------

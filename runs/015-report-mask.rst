@@ -61,7 +61,7 @@ First pass
 
    SIGNOFF PASS radar_detector-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``record`` wrote 18 figures under the name ``radar_detector-eco`` to ``runs/signoff.csv``; release 1.2's rows are unchanged. ``make signoff`` ran the own checks beside it and the layout checks after it, and ended ``10 passed, 0 failed``: the base's hash, the picture, the mask report, the scan check with its shift simulation (chains of 3,201 to 3,209 flops, 3,330 bits flushed through each), SLVT 10.9%, the spares (161 used, every input driven), the reset X check on the patched RTL, the layout checks (utilization 55.32%, hold buffers 3.18%, skew 62.9 ps and insertion delay 325.6 ps at SS) and the macro clock table, which closed with a least setup into a macro of +28.2 ps, a least hold into one of +7.3 ps and a least gate enable setup of +31.6 ps. The table's header names ``091e9da``, the checkout's commit when the table was written, which differs from ``98b51f5`` only in the bench patch and a make target.
+``record`` wrote 18 figures under the name ``radar_detector-eco`` to ``runs/signoff.csv``; release 1.2's rows are unchanged. ``make signoff`` ran the own checks beside it and the layout checks after it, and ended ``10 passed, 0 failed``: the base's hash, the picture, the mask report, the scan check with its shift simulation (chains of 3,201 to 3,209 flops, 3,337 bits flushed through each), SLVT 10.9%, the spares (161 used, every input driven), the reset X check on the patched RTL, the layout checks (utilization 55.32%, hold buffers 3.18%, skew 62.9 ps and insertion delay 325.6 ps at SS) and the macro clock table, which closed with a least setup into a macro of +28.2 ps, a least hold into one of +7.3 ps and a least gate enable setup of +31.6 ps. The table's header names ``091e9da``, the checkout's commit when the table was written, which differs from ``98b51f5`` only in the bench patch and a make target.
 
 ===============================  ====================  ====================
 figure                           release 1.2, run 014  release 1.3, run 015

@@ -2,9 +2,9 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Release 1.3's metal change on release 1.2's layout (run 015), with the 161 spare cells that it uses in red](runs/images/015-final.png)
+![Release 1.3's metal change on release 1.2's layout (run 016), with the 161 spare cells that it uses in red](runs/images/016-final.png)
 
-**Release 1.3 is in its first pass** (run 015, `runs/015-report-mask.rst`). It adds `REPORT_MASK` (0x000B), which drops the reports of chosen sub-bands at the report queue, and `ID` 0x52534402, as a metal-only change on release 1.2's spare cells: the base layers, pins, pin order and outline are release 1.2's, and only masks M1 to M7 and V1 to V6 are made again. Its first pass, `SIGNOFF_FLAGS=--record SIGNOFF_RUN=015 make signoff` at `98b51f5` with the bench patch that `22f0540` commits, rebuilt nothing of the base (its `final.odb` equals run 014's) and ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 29 checks passed, `frozen` among them: no cell added, removed, resized or moved, and the base layers, pins, pin order and outline kept. Setup is +11.1 ps at SS, hold +7.3 ps at FF, and power 115.2 mW at TT. Its release run, from a clean clone with an empty build folder, has not been run yet.
+**Release 1.3 is signed off** (commit `38b7115`, run 016, `runs/016-release.rst`). It adds `REPORT_MASK` (0x000B), which drops the reports of chosen sub-bands at the report queue, and `ID` 0x52534402, as a metal-only change on release 1.2's spare cells: the base layers, pins, pin order and outline are release 1.2's, and only masks M1 to M7 and V1 to V6 are made again. Its release run, `SIGNOFF_FLAGS=--release SIGNOFF_RUN=016 make signoff` in a clean clone with an empty build folder, rebuilt release 1.2's base from synthesis (its `final.odb` equals run 014's) and ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 30 checks passed. `record` passed 20 of 20, and `frozen` found no cell added, removed, resized or moved, and the base layers, pins, pin order and outline kept. The change's `final.odb` equals the first pass's (run 015) byte for byte. Setup is +11.1 ps at SS, hold +7.3 ps at FF, and power 115.2 mW at TT.
 
 Release 1.3 keeps its sources apart from the frozen base:
 
@@ -12,20 +12,20 @@ Release 1.3 keeps its sources apart from the frozen base:
 - `eco/report_mask/` holds the change: the RTL, model, case-generator and bench patches (`*.patch`, applied by `make eco-source` to a copy in `build/eco/source`), and the gate patch on the spare cells (`patch.tcl`).
 - `eco/report_mask.tcl` is the metal change's stage (`make eco-patch`), and `signoff/radar_detector_eco.toml` its sign-off configuration, with `[frozen]` on release 1.2's base layers, pins, pin order and outline.
 
-**Release 1.2 is signed off** (commit `f7a7de9`, run 014, `runs/014-release.rst`): `SIGNOFF PASS` with 29 checks passed, `record` 20 of 20, every stage database equal to its first pass's. It added 100 clusters of spare cells (1,810 cells, 0.87% of the cell area) to release 1.1's layout. **Release 1.1** (commit `626ee44`, run 012) and **release 1.0** (commit `e4f04cf`, run 010) stay signed off at their commits. The release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
+**Release 1.2** stays signed off at its commit (`f7a7de9`, run 014, `runs/014-release.rst`): `SIGNOFF PASS` with 29 checks passed, `record` 20 of 20, every stage database equal to its first pass's. It added 100 clusters of spare cells (1,810 cells, 0.87% of the cell area) to release 1.1's layout. **Release 1.1** (commit `626ee44`, run 012) and **release 1.0** (commit `e4f04cf`, run 010) stay signed off at their commits. The release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
 ## Targets and results
 
-Release 1.3's figures are from run 015's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=015 make signoff`, `runs/015-report-mask.rst`), with the own checks on the change's database. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
+Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
 
-| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 015 (first pass) |
+| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 |
 |---|---|---|---|---|---|
 | power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass |
 | ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 |
 | dropped beats | 0 | 0 | 0 | 0 | 0 |
 | least idle array cycles in a batch | at least 1 | 324 | 324 | 324 | 324 |
 | line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 93.3%, 95.0% (patched RTL) |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) |
 | synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) |
 | die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass |
 | utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) |
@@ -45,13 +45,13 @@ Release 1.3's figures are from run 015's first pass (`SIGNOFF_FLAGS=--record SIG
 | LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass |
 | crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) |
 | spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass |
-| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass on run 015's database (`make eco-views`); `doc/views_manifest.rst` stays release 1.2's until the release run |
+| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`, release 1.3), review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`, release 1.3's first pass), release notes (`doc/release_notes.rst`, releases 1.0 to 1.3), the macro clock table (`doc/macro_clock_table.rst`, run 015), the views manifest (`doc/views_manifest.rst`, release 1.2, run 014) and the known weaknesses (`doc/known_weaknesses.rst`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`, release 1.3), review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), integration notes (`doc/integration.rst`, release 1.3), release notes (`doc/release_notes.rst`, releases 1.0 to 1.3), the macro clock table (`doc/macro_clock_table.rst`, run 016), the views manifest (`doc/views_manifest.rst`, release 1.3, run 016) and the known weaknesses (`doc/known_weaknesses.rst`).
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`. For releases 1.1 to 1.3 the bench and its cases are locked and unchanged; release 1.3's changes to them are patches in `eco/report_mask/`.
 - Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), and from release 1.1 a clock gate in each memory wrapper. The bench passes on the RTL and on run 014's synthesized and final netlists (`gatesim` 24 of 24), and meets the three locked workload goals and the coverage and mutant bars.
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, fill, KLayout stream-out.
@@ -60,12 +60,12 @@ Closed:
 - Spare cells (release 1.2): the plan in the specification (spare cells), the spare stage after global placement (`flow/spares.tcl`, `make spares`), `make check-spares`, which was seen to fail on bad copies of the spare stage's database, the spare flip-flops kept apart by the scan check, the layout picture with the clusters drawn in black, and the cluster map and the steps of a metal-only change in the integration notes. The metal-only change rehearsal (`make rehearsal`, `make rehearsal-signoff`) ran on run 013's first-pass database and again on the release database (run 014): two spare inverters went into the D path of `u_reg_port.state[1]` with no cell moved, and its sign-off run passed `frozen` (base layers, pins, pin order, outline), `equiv`, `lvs`, `drc`, `routing` and `slack` (a partial run of those six checks). `make spare-paths` lists the worst setup paths with their nearest spare cell. `signoff/outline.toml` showed the outline, pins and pin order unchanged against release 1.1's database.
 - Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table with the gate enables (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), the power split (`make power-split`), and the checks of the hand-off views (`make views`).
 
-- Release 1.3's metal change (run 015): the specification and interface of `REPORT_MASK` and the new `ID`, with the change's estimate; the RTL, model, case and bench patches in `eco/report_mask/` (the bench patch written from the specification, with `mask`, `maskfull` and `maskflow` joined to existing runs); the gate patch and `make eco-patch`, which routed the change in one attempt with no cell added, removed, resized or moved; the 14 new flip-flops on the scan chains; `make mask-layers`; the review cases R9 to R13 of the release 1.3 review; and CI on the patched copy. `make scan-check`, `check-slvt`, `check-spares` and `xcheck` pass on the change's database and RTL, and the scan and spare checks were seen to fail on bad copies of the release database, with the commands that `make spare-tests` now holds (the target itself has not been run as one).
+- Release 1.3's metal change (run 015): the specification and interface of `REPORT_MASK` and the new `ID`, with the change's estimate; the RTL, model, case and bench patches in `eco/report_mask/` (the bench patch written from the specification, with `mask`, `maskfull` and `maskflow` joined to existing runs); the gate patch and `make eco-patch`, which routed the change in one attempt with no cell added, removed, resized or moved; the 14 new flip-flops on the scan chains; `make mask-layers`; the review cases R9 to R13 of the release 1.3 review; and CI on the patched copy. `make scan-check`, `check-slvt`, `check-spares` and `xcheck` pass on the change's database and RTL, and the scan and spare checks were seen to fail on bad copies of the release database. `make spare-tests` holds those runs, and passed as one target in 696 s at `38b7115`.
+- Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps, and `doc/views_manifest.rst` is their manifest.
 
 Open:
 
-- Release 1.3's release run, from a clean clone with an empty build folder, has not been run, nor its views of the release database (`make eco-views` passed 26 of 26 steps on run 015's database). The first pass's figures are committed in `runs/signoff.csv` under the name `radar_detector-eco`, so the release run can compare its own with them.
-- The bench's RTL runs took 42.3 s in run 015's first pass, over the aim of 40 s (the new tests add about 1.6 s; release 1.2's runs took 39.0 to 47.7 s).
+- The bench's RTL runs took 41.4 s in run 016's release run and 42.3 s in run 015's first pass, over the aim of 40 s (the new tests add about 1.6 s; release 1.2's runs took 39.0 to 47.7 s).
 - The netlist has 137,586 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
@@ -76,7 +76,7 @@ Known weaknesses that bear on integration (the full list, with the runs that sho
 - Static IR drop is fed at every M9 strap, the default of `signoff`, and not at bump positions.
 - The power figures rest on the kit's fakeram Liberty, which has a typical view only and charges a fixed energy per clock edge, and on the specification's fixed macro power, so they are estimates.
 - Scan chains can end on register-port flops, so their `scan_out` bits cross from `reg_clk` in mode `func`. The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by `signoff`.
-- Release 1.3's 14 new flip-flops lengthen some scan chains by one flop each, so the chain lengths and inversions differ from release 1.2's (`make scan-check`, run 015).
+- Release 1.3's 14 new flip-flops lengthen scan chain 3 by one flop, chain 4 by five and chain 5 by eight, so the chain lengths and inversions differ from release 1.2's (`make scan-check`, runs 015 and 016).
 - Release 1.3 takes a report's mask bit when the walker forms the report, so a mask write acts on reports formed from the fourth cycle of `clk` after the write's access cycle, and a report formed before it keeps its bit while it waits for room in the queue.
 - The metal change uses 161 of the 1,810 spare cells, and near the register bank it leaves no AO22 or buffer within 45 um, so a later change there must draw on farther clusters (`build/eco/patch_report.txt`).
 
