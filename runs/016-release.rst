@@ -191,6 +191,8 @@ After the release run, the clone was brought forward to ``75eb74c``, which adds 
 Other runs in this session
 --------------------------
 
+A clean-clone ``.ci/run`` with an empty HOME at ``75eb74c`` passed: ``5 passed, 0 failed`` in 1,450 s (the patched copy's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, release 1.2's ``lock`` and ``design``, the flow through global placement and the early check).
+
 ``make spare-tests`` ran as one target in the working build folder at ``38b7115`` and passed in 696 s. It made the bad copies of the release database, and the scan and spare checks failed on each, as the target expects.
 
 .. image:: images/016-final.png
