@@ -19,6 +19,7 @@
     "rtl/prefix_correlator.sv",
     "rtl/descriptor_store.sv",
     "rtl/mark_map.sv",
+    "rtl/skip_map.sv",
     "rtl/pulse_detector.sv",
     "rtl/pulse_judge.sv",
     "rtl/sram_64x28.sv",
@@ -81,14 +82,14 @@
       "+test=registers",
       "+test=resets +seed=7",
       "+test=burst+backpressure",
-      "+test=capture",
+      "+test=capture+mask",
       "+test=tone",
       "+test=offcentre",
       "+test=looptree+longpulse",
       "+test=nearfloor",
       "+test=refreeze+wordend",
-      "+test=resetlength",
-      "+test=scanmode"
+      "+test=resetlength+maskfull",
+      "+test=scanmode+maskflow"
     ],
     "timescale": "1ns/1ps"
   },

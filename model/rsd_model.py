@@ -12,6 +12,9 @@ SUBBANDS = 8
 LANES = 32
 INDEX_MASK = (1 << 24) - 1
 
+# Least mean quantized power |x|^2 of both windows at the main lag
+POWER_FLOOR = 4
+
 NUMEROLOGIES = (
     ("15 kHz", 512, 36, 192),
     ("30 kHz", 256, 18, 96),
@@ -30,6 +33,8 @@ SYNC_JUDGE_DELAY = 31
 STALE_DELAY = 896
 WIDTH_LIMIT = 4095
 END_RUN = 12
+TRAINING_SAMPLES = 64
+TRACKING_WIDTH = 1024
 DESCRIPTOR_ENTRIES = 256
 TREE_NODES = 64
 TREE_VISITS = 16
@@ -122,14 +127,19 @@ def delayed(values, lag):
     return out
 
 
-def lag_passes(i, q, lag, width, threshold):
+def lag_passes(i, q, lag, width, threshold, control=False):
     lagged_i = delayed(i, lag)
     lagged_q = delayed(q, lag)
     real = window_sum(i * lagged_i + q * lagged_q, width)
     imag = window_sum(q * lagged_i - i * lagged_q, width)
     power = window_sum(i * i + q * q, width)
     lagged_power = delayed(power, lag)
-    return 256 * (real * real + imag * imag) > threshold * power * lagged_power
+    scale = 4096 if control else 1024
+    passes = scale * (real * real + imag * imag) > threshold * (power + lagged_power) ** 2
+    if not control:
+        floor = POWER_FLOOR * width
+        passes &= (power >= floor) & (lagged_power >= floor)
+    return passes
 
 
 def prefix_detections(i, q, threshold):
@@ -139,7 +149,7 @@ def prefix_detections(i, q, threshold):
     found = {}
     for index, (_, lag, width, control) in enumerate(NUMEROLOGIES):
         main = lag_passes(i, q, lag, width, threshold)
-        other = lag_passes(i, q, control, width, threshold)
+        other = lag_passes(i, q, control, width, threshold, control=True)
         found[index] = np.flatnonzero(main & ~other)
     return found
 
@@ -235,6 +245,10 @@ def detect_pulses(envelopes, k_on, k_off, min_level):
         for sb in range(SUBBANDS):
             value = int(envelopes[sb][n])
             level = floor[sb] >> 8
+            if n < TRAINING_SAMPLES:
+                # The first samples after reset average into the floor
+                floor[sb] += 4 * value
+                continue
             if not active[sb]:
                 if value > (level * k_on) >> 3 and value > min_level:
                     active[sb] = True
@@ -246,7 +260,9 @@ def detect_pulses(envelopes, k_on, k_off, min_level):
                     floor[sb] += (256 * value - floor[sb]) >> 6
                 continue
 
-            # Inside a pulse the floor holds, closing run included
+            # Inside a pulse the floor holds until the pulse outlasts any radar pulse
+            if n - start[sb] >= TRACKING_WIDTH:
+                floor[sb] += (256 * value - floor[sb]) >> 6
             below = value <= (level * k_off) >> 3
             if (below and run[sb] == END_RUN - 1) or n - start[sb] == WIDTH_LIMIT:
                 active[sb] = False
@@ -320,6 +336,8 @@ class Config:
     sync_thresholds: list = field(default_factory=lambda: [0x400, 0x400, 0x200])
     references: list = field(default_factory=lambda: [0] * REFERENCE_WORDS)
     tree: list = field(default_factory=lambda: [0] * TREE_NODES)
+    array_disable: bool = False
+    report_mask: int = 0
 
     def register_writes(self):
         writes = []
@@ -334,13 +352,23 @@ class Config:
         writes.append((0x1D, self.sync_thresholds[2]))
         writes += [(0x1000 + w, word) for w, word in enumerate(self.references)]
         writes += [(0x1100 + w, word) for w, word in enumerate(self.tree)]
+
+        # Write CONTROL and REPORT_MASK only when set, so that the cases of release 1.2 keep their files
+        if self.array_disable:
+            writes.append((0x01, 1))
+        if self.report_mask:
+            writes.append((0x0B, self.report_mask))
         return writes
 
     @classmethod
     def from_register_writes(cls, writes):
         config = cls()
         for address, data in writes:
-            if 0x10 <= address < 0x18:
+            if address == 0x01:
+                config.array_disable = bool(data & 1)
+            elif address == 0x0B:
+                config.report_mask = data & 0xFF
+            elif 0x10 <= address < 0x18:
                 sb = address - 0x10
                 config.quant_shift[sb] = data & 0xF
                 config.prefix_shift[sb] = data >> 4 & 0xF
@@ -363,9 +391,10 @@ class Config:
 class Timeline:
     """Cycle estimates of sample arrival, correlator judging and the judge."""
 
-    def __init__(self, beat_cycles, samples):
+    def __init__(self, beat_cycles, samples, skipped=None):
         self.beat_cycles = np.asarray(beat_cycles, dtype=np.int64)
         self.samples = samples
+        self.skipped = skipped or {}
         self.batch_done = self._array_schedule()
 
     def envelope_cycle(self, subband, n):
@@ -387,6 +416,11 @@ class Timeline:
         for batch in range(batches):
             for subband in ARRAY_ORDER:
                 ready = self.envelope_cycle(subband, batch * LANES + LANES + 510)
+
+                # Report a skipped batch once its samples are in, without array cycles
+                if batch * LANES in self.skipped.get(subband, ()):
+                    done[subband, batch] = ready
+                    continue
                 start = max(ready, busy_until)
                 busy_until = start + ARRAY_CYCLES_PER_SUBBAND
                 done[subband, batch] = busy_until
@@ -416,6 +450,7 @@ class PulseResult:
     keep: bool = False
     visits: int = 0
     not_judged: bool = False
+    masked: bool = False
     report: int = None
     written_cycle: int = 0
     judge_cycle: int = None
@@ -487,9 +522,12 @@ def run(config, ingress, beat_cycles=None, skipped=None):
     skipped = skipped or {}
     length = min(len(i) for i, _ in ingress)
     samples = length // 4
+    if config.array_disable:
+        every_batch = range(0, complete_batches(samples) * LANES, LANES)
+        skipped = {sb: every_batch for sb in range(SUBBANDS)}
     if beat_cycles is None:
         beat_cycles = [(b * 3125) // 192 for b in range(2 * length)]
-    timeline = Timeline(beat_cycles, samples)
+    timeline = Timeline(beat_cycles, samples, skipped)
 
     # Correlators
     prefix_found = []
@@ -573,6 +611,9 @@ def run(config, ingress, beat_cycles=None, skipped=None):
             result.not_judged = not_judged(skipped.get(sb, ()), descriptor)
             result.report = report_word(result.label, sb, result.not_judged, result.band,
                                         descriptor.width, result.pri, descriptor.start)
+
+            # Leave a masked report out of the queue only, since its pulse is judged as before
+            result.masked = bool(config.report_mask >> sb & 1)
         pulses.append(result)
 
     # Capture
@@ -581,7 +622,8 @@ def run(config, ingress, beat_cycles=None, skipped=None):
     packets, capture_notes = simulate_capture(pulses, streams, timeline)
     ambiguities += capture_notes
 
-    reports = [p.report for p in pulses if p.report is not None]
+    reports = [p.report for p in pulses if p.report is not None and not p.masked]
+    counters["masked_reports"] = sum(p.masked for p in pulses)
     counters["prefix_detects"] = len(prefix_found)
     counters["prefix_detect_samples"] = len({(sb, n) for sb, n, _ in prefix_found})
     counters["sync_detects"] = len(sync_found)
@@ -592,19 +634,8 @@ def run(config, ingress, beat_cycles=None, skipped=None):
 
 
 def not_judged(skipped, descriptor):
-    """Outputs s - 512 < m < e inside the latest merged range of skipped batches."""
-    ranges = []
-    for first in sorted(skipped):
-        if first + LANES - 1 > descriptor.end + SYNC_JUDGE_DELAY:
-            break
-        if ranges and ranges[-1][1] + 1 == first:
-            ranges[-1][1] = first + LANES - 1
-        else:
-            ranges.append([first, first + LANES - 1])
-    if not ranges:
-        return False
-    first, last = ranges[-1]
-    return first < descriptor.end and last > descriptor.start - 512
+    """Some output m with s - 512 < m < e lies in a batch skipped under ARRAY_DISABLE."""
+    return any(first < descriptor.end and first + LANES - 1 > descriptor.start - 512 for first in skipped)
 
 
 def simulate_capture(pulses, streams, timeline):
@@ -760,10 +791,15 @@ def main():
     result = run(config, ingress, cycles)
     print(f"model: {result.samples} samples per sub-band, {len(result.pulses)} descriptors, "
           f"{len(result.reports)} reports, {len(result.packets)} capture packets")
+    if config.report_mask:
+        print(f"model: REPORT_MASK {config.report_mask:#04x} leaves out "
+              f"{result.counters['masked_reports']} reports")
     if args.pulses:
         for p in result.pulses:
             d = p.descriptor
             state = ("not judged" if not p.judged else "dropped" if p.dropped else f"label {p.label}")
+            if p.masked:
+                state += ", masked"
             print(f"  sb {d.subband} s {d.start} w {d.width} peak {d.peak_field} "
                   f"mask {d.mask:08b}: {state}")
     expected_path = os.path.join(args.case, "reports.hex")

@@ -46,32 +46,47 @@ module prefix_compare (
     result_tag <= tag_q[3];
   end
 
-  // Take the magnitudes of the correlation
+  // Take the magnitudes, the window sum and the power floor
+  // A window whose quantized power averages below 4 holds noise, and a few in-phase samples
+  // there correlate fully with any pulse, so the main lag needs that much in both windows.
   logic [12:0] real_magnitude_q;
   logic [12:0] imag_magnitude_q;
-  logic [12:0] power_q;
-  logic [12:0] lag_power_q;
+  logic [13:0] power_sum_q;
+  logic        powered_q;
+  logic        control_q;
+  logic [12:0] power_floor;
+
+  always_comb begin
+    case (request_tag[1:0])
+      2'd0: power_floor = 13'd36;
+      2'd1: power_floor = 13'd72;
+      default: power_floor = 13'd144;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     real_magnitude_q <= 13'(request_real[13] ? -request_real : request_real);
     imag_magnitude_q <= 13'(request_imag[13] ? -request_imag : request_imag);
-    power_q <= request_power;
-    lag_power_q <= request_lag_power;
+    power_sum_q <= {1'b0, request_power} + {1'b0, request_lag_power};
+    powered_q <= !request_tag[2] || (request_power >= power_floor && request_lag_power >= power_floor);
+    control_q <= !request_tag[2];
   end
 
-  // Reduce the squares and the power product to carry-save rows
+  // Reduce the squares to carry-save rows
   logic [25:0] real_sum;
   logic [25:0] real_carry;
   logic [25:0] imag_sum;
   logic [25:0] imag_carry;
-  logic [25:0] power_sum;
-  logic [25:0] power_carry;
+  logic [27:0] power_sum;
+  logic [27:0] power_carry;
   logic [25:0] real_sum_q;
   logic [25:0] real_carry_q;
   logic [25:0] imag_sum_q;
   logic [25:0] imag_carry_q;
-  logic [25:0] power_sum_q;
-  logic [25:0] power_carry_q;
+  logic [27:0] power_square_sum_q;
+  logic [27:0] power_square_carry_q;
+  logic        powered_b_q;
+  logic        control_b_q;
 
   product_rows #(.A_WIDTH(13), .B_WIDTH(13)) u_real_square (
     .multiplicand(real_magnitude_q),
@@ -87,9 +102,9 @@ module prefix_compare (
     .carry_row(imag_carry)
   );
 
-  product_rows #(.A_WIDTH(13), .B_WIDTH(13)) u_power_product (
-    .multiplicand(power_q),
-    .multiplier(lag_power_q),
+  product_rows #(.A_WIDTH(14), .B_WIDTH(14)) u_power_square (
+    .multiplicand(power_sum_q),
+    .multiplier(power_sum_q),
     .sum_row(power_sum),
     .carry_row(power_carry)
   );
@@ -99,17 +114,21 @@ module prefix_compare (
     real_carry_q <= real_carry;
     imag_sum_q <= imag_sum;
     imag_carry_q <= imag_carry;
-    power_sum_q <= power_sum;
-    power_carry_q <= power_carry;
+    power_square_sum_q <= power_sum;
+    power_square_carry_q <= power_carry;
+    powered_b_q <= powered_q;
+    control_b_q <= control_q;
   end
 
-  // Merge the square rows and add the power product
+  // Merge the square rows and add the window sum's square
   logic [4*26-1:0] square_rows;
   logic [25:0] square_sum;
   logic [25:0] square_carry;
   logic [25:0] square_sum_q;
   logic [25:0] square_carry_q;
-  logic [24:0] power_product_q;
+  logic [27:0] power_square_q;
+  logic        powered_c_q;
+  logic        control_c_q;
 
   assign square_rows = {imag_carry_q, imag_sum_q, real_carry_q, real_sum_q};
 
@@ -122,18 +141,22 @@ module prefix_compare (
   always_ff @(posedge clk) begin
     square_sum_q <= square_sum;
     square_carry_q <= square_carry;
-    power_product_q <= 25'(power_sum_q + power_carry_q);
+    power_square_q <= 28'(power_square_sum_q + power_square_carry_q);
+    powered_c_q <= powered_b_q;
+    control_c_q <= control_b_q;
   end
 
-  // Scale the power product by the threshold and add the square rows
-  logic [32:0] scaled_sum;
-  logic [32:0] scaled_carry;
-  logic [32:0] scaled_sum_q;
-  logic [32:0] scaled_carry_q;
+  // Scale the window sum's square by the threshold and add the square rows
+  logic [35:0] scaled_sum;
+  logic [35:0] scaled_carry;
+  logic [35:0] scaled_sum_q;
+  logic [35:0] scaled_carry_q;
   logic [25:0] magnitude_delay_q;
+  logic        powered_d_q;
+  logic        control_d_q;
 
-  product_rows #(.A_WIDTH(25), .B_WIDTH(8)) u_threshold_product (
-    .multiplicand(power_product_q),
+  product_rows #(.A_WIDTH(28), .B_WIDTH(8)) u_threshold_product (
+    .multiplicand(power_square_q),
     .multiplier(threshold),
     .sum_row(scaled_sum),
     .carry_row(scaled_carry)
@@ -143,17 +166,22 @@ module prefix_compare (
     scaled_sum_q <= scaled_sum;
     scaled_carry_q <= scaled_carry;
     magnitude_delay_q <= square_sum_q + square_carry_q;
+    powered_d_q <= powered_c_q;
+    control_d_q <= control_c_q;
   end
 
-  // Test 256 |C|^2 > T P Q as the sign of 256 |C|^2 - T P Q - 1
-  logic [4*35-1:0] difference_rows;
-  logic [34:0] difference_sum;
-  logic [34:0] difference_carry;
-  logic [34:0] difference;
+  // Test 1024 |C|^2 > T (P + Q)^2, or 4096 |C|^2 for the control lag, by the sign of the
+  // difference less one
+  logic [38:0] magnitude_scaled;
+  logic [4*39-1:0] difference_rows;
+  logic [38:0] difference_sum;
+  logic [38:0] difference_carry;
+  logic [38:0] difference;
 
-  assign difference_rows = {35'd1, ~{2'b00, scaled_carry_q}, ~{2'b00, scaled_sum_q}, {1'b0, magnitude_delay_q, 8'd0}};
+  assign magnitude_scaled = control_d_q ? {1'b0, magnitude_delay_q, 12'd0} : {3'b000, magnitude_delay_q, 10'd0};
+  assign difference_rows = {39'd1, ~{3'b000, scaled_carry_q}, ~{3'b000, scaled_sum_q}, magnitude_scaled};
 
-  carry_save_tree #(.ROWS(4), .WIDTH(35)) u_difference_tree (
+  carry_save_tree #(.ROWS(4), .WIDTH(39)) u_difference_tree (
     .rows(difference_rows),
     .sum_row(difference_sum),
     .carry_row(difference_carry)
@@ -162,7 +190,7 @@ module prefix_compare (
   assign difference = difference_sum + difference_carry;
 
   always_ff @(posedge clk) begin
-    result_pass <= !difference[34];
+    result_pass <= powered_d_q && !difference[38];
   end
 
 endmodule

@@ -16,6 +16,7 @@ module pulse_detector (
 
   localparam logic [11:0] WIDTH_LIMIT = 12'd4095;
   localparam logic [4:0]  END_RUN = 5'd12;
+  localparam logic [5:0]  TRAINING_LAST = 6'd63;
 
   logic reset_local_q;
 
@@ -36,6 +37,7 @@ module pulse_detector (
   logic [1:0]  index_low [8];
   logic [7:0]  in_pulse;
   logic [7:0]  previous_strong;
+  logic [7:0]  trained;
 
   // Stage 0: input register
   logic [7:0]  k_on_q;
@@ -143,6 +145,7 @@ module pulse_detector (
   logic        active_s3;
   logic        above_min_s3;
   logic [31:0] next_floor_s3;
+  logic [31:0] training_floor_s3;
   logic [31:0] on_product_s3;
   logic [31:0] off_product_s3;
 
@@ -158,6 +161,7 @@ module pulse_detector (
     active_s3 <= active_s2;
     above_min_s3 <= above_min_s2;
     next_floor_s3 <= floor_s2 + {{6{error_s2[32]}}, error_s2[31:6]};
+    training_floor_s3 <= floor_s2 + {6'd0, value_s2, 2'd0};
     on_product_s3 <= on_vectors_s2[31:0] + on_vectors_s2[63:32];
     off_product_s3 <= off_vectors_s2[31:0] + off_vectors_s2[63:32];
   end
@@ -175,6 +179,7 @@ module pulse_detector (
   logic [4:0]  run_s4;
   logic        above_min_s4;
   logic [31:0] next_floor_s4;
+  logic [31:0] training_floor_s4;
   logic        above_on_s4;
   logic        below_off_s4;
 
@@ -195,6 +200,7 @@ module pulse_detector (
     run_s4 <= below_run[subband_s3];
     above_min_s4 <= above_min_s3;
     next_floor_s4 <= next_floor_s3;
+    training_floor_s4 <= training_floor_s3;
     above_on_s4 <= (on_product_s3[31:27] == 5'd0) && (value_s3 > on_product_s3[26:3]);
     below_off_s4 <= (off_product_s3[31:27] != 5'd0) || (value_s3 <= off_product_s3[26:3]);
   end
@@ -211,6 +217,7 @@ module pulse_detector (
   logic       strong_before;
   logic       ends;
   logic       starts;
+  logic       tracking;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -225,7 +232,8 @@ module pulse_detector (
   assign strong_before = active_s4 && run_s4 == 5'd0;
   assign final_mask = strong_before ? coincidence_s4 | activity : coincidence_s4;
   assign ends = active_s4 && ((below_off_s4 && run_s4 == END_RUN - 5'd1) || width_s4 == WIDTH_LIMIT);
-  assign starts = !active_s4 && above_on_s4 && above_min_s4;
+  assign starts = !active_s4 && above_on_s4 && above_min_s4 && trained[subband_s4];
+  assign tracking = width_s4[11:10] != 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
@@ -239,12 +247,21 @@ module pulse_detector (
       end
       in_pulse <= 8'd0;
       previous_strong <= 8'd0;
+      trained <= 8'd0;
     end else if (valid_s4) begin
       index_low[subband_s4] <= index_s4[1:0];
       previous_strong[subband_s4] <= strong_before;
+      if (index_s4[5:0] == TRAINING_LAST) begin
+        trained[subband_s4] <= 1'b1;
+      end
       if (active_s4) begin
         in_pulse[subband_s4] <= !ends;
         coincidence[subband_s4] <= final_mask;
+
+        // Follow the envelope in a pulse that has outlasted any radar pulse
+        if (tracking) begin
+          noise_floor[subband_s4] <= next_floor_s4;
+        end
 
         // Count the run below the off threshold, which closes the pulse
         if (below_off_s4) begin
@@ -261,8 +278,11 @@ module pulse_detector (
         pulse_peak[subband_s4] <= value_s4;
         coincidence[subband_s4] <= 8'd0;
         below_run[subband_s4] <= 5'd0;
-      end else begin
+      end else if (trained[subband_s4]) begin
         noise_floor[subband_s4] <= next_floor_s4;
+      end else begin
+        // Average the first 64 samples after reset into the floor
+        noise_floor[subband_s4] <= training_floor_s4;
       end
     end
   end

@@ -15,7 +15,6 @@ module pulse_judge (
   input  logic        sync_skip_valid,
   input  logic [2:0]  sync_skip_subband,
   input  logic [23:0] sync_skip_first,
-  input  logic [23:0] sync_skip_last,
   input  logic [8:0]  queue_count,
   output logic        head_request,
   input  logic        head_valid,
@@ -47,7 +46,6 @@ module pulse_judge (
   localparam logic signed [23:0] PREFIX_DELAY = 24'sd548;
   localparam logic signed [23:0] SYNC_DELAY = 24'sd31;
   localparam logic signed [23:0] STALE_DELAY = 24'sd896;
-  localparam logic signed [23:0] SKIP_REACH = -24'sd511;
 
   logic reset_local_q;
 
@@ -60,9 +58,6 @@ module pulse_judge (
   logic [23:0] prefix_judged [8];
   logic [23:0] sync_judged [8];
   logic [23:0] envelope_seen [8];
-  logic [23:0] skip_first [8];
-  logic [23:0] skip_last [8];
-  logic [7:0]  skip_known;
   logic [23:0] previous_start [8];
   logic [7:0]  previous_known;
 
@@ -94,71 +89,13 @@ module pulse_judge (
     end
   end
 
-  // Merge skipped ranges over three stages
-  logic        skip_valid_q;
-  logic [2:0]  skip_subband_q;
-  logic [23:0] skip_first_q;
-  logic [23:0] skip_last_q;
-  logic [23:0] skip_step;
-
-  always_ff @(posedge clk) begin
-    if (reset_local_q) begin
-      skip_valid_q <= 1'b0;
-    end else begin
-      skip_valid_q <= sync_skip_valid;
-    end
-    skip_subband_q <= sync_skip_subband;
-    skip_first_q <= sync_skip_first;
-    skip_last_q <= sync_skip_last;
-  end
-
-  logic        skip_valid_d;
-  logic [2:0]  skip_subband_d;
-  logic [23:0] skip_first_d;
-  logic [23:0] skip_last_d;
-  logic [23:0] skip_previous_d;
-  logic        skip_known_d;
-  logic        skip_valid_e;
-  logic [2:0]  skip_subband_e;
-  logic [23:0] skip_first_e;
-  logic [23:0] skip_last_e;
-  logic [23:0] skip_step_e;
-  logic        skip_known_e;
-  logic        skip_follows_e;
-
-  always_ff @(posedge clk) begin
-    if (reset_local_q) begin
-      skip_valid_d <= 1'b0;
-      skip_valid_e <= 1'b0;
-    end else begin
-      skip_valid_d <= skip_valid_q;
-      skip_valid_e <= skip_valid_d;
-    end
-    skip_subband_d <= skip_subband_q;
-    skip_first_d <= skip_first_q;
-    skip_last_d <= skip_last_q;
-    skip_previous_d <= skip_last[skip_subband_q];
-    skip_known_d <= skip_known[skip_subband_q];
-    skip_subband_e <= skip_subband_d;
-    skip_first_e <= skip_first_d;
-    skip_last_e <= skip_last_d;
-    skip_step_e <= skip_step;
-    skip_known_e <= skip_known_d;
-  end
-
-  assign skip_step = skip_first_d - skip_previous_d;
-  assign skip_follows_e = skip_known_e && skip_step_e == 24'd1;
-
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
       for (int i = 0; i < 8; i++) begin
         prefix_judged[i] <= 24'hFFFFFF;
         sync_judged[i] <= 24'hFFFFFF;
         envelope_seen[i] <= 24'hFFFFFF;
-        skip_first[i] <= 24'd0;
-        skip_last[i] <= 24'd0;
       end
-      skip_known <= 8'd0;
     end else begin
       if (prefix_judged_valid_q) begin
         prefix_judged[prefix_judged_subband_q] <= prefix_judged_index_q;
@@ -168,14 +105,6 @@ module pulse_judge (
       end
       if (envelope_valid) begin
         envelope_seen[envelope_subband] <= envelope_index;
-      end
-      if (skip_valid_e) begin
-        skip_known[skip_subband_e] <= 1'b1;
-        skip_last[skip_subband_e] <= skip_last_e;
-        // Extend the latest range when the new one follows on directly
-        if (!skip_follows_e) begin
-          skip_first[skip_subband_e] <= skip_first_e;
-        end
       end
     end
   end
@@ -207,9 +136,6 @@ module pulse_judge (
   logic [23:0] prefix_judged_s;
   logic [23:0] sync_judged_s;
   logic [23:0] envelope_seen_s;
-  logic [23:0] skip_first_s;
-  logic [23:0] skip_last_s;
-  logic        skip_known_s;
   logic [23:0] previous_start_s;
   logic        previous_known_s;
   logic        selected_valid;
@@ -217,7 +143,6 @@ module pulse_judge (
   // Compare results, registered every cycle
   logic        ready;
   logic        stale;
-  logic        not_judged;
   logic [15:0] interval;
   logic [23:0] interval_difference;
   logic        interval_known;
@@ -228,42 +153,28 @@ module pulse_judge (
   logic signed [23:0] prefix_distance;
   logic signed [23:0] sync_distance;
   logic signed [23:0] envelope_distance;
-  logic signed [23:0] skip_first_distance;
-  logic signed [23:0] skip_last_distance;
   logic [23:0]        start_difference;
   logic signed [23:0] prefix_distance_q;
   logic signed [23:0] sync_distance_q;
   logic signed [23:0] envelope_distance_q;
-  logic signed [23:0] skip_first_distance_q;
-  logic signed [23:0] skip_last_distance_q;
-  logic               skip_known_q;
   logic               distance_valid;
 
   assign prefix_distance = prefix_judged_s - end_index;
   assign sync_distance = sync_judged_s - end_index;
   assign envelope_distance = envelope_seen_s - end_index;
-  assign skip_first_distance = end_index - skip_first_s;
-  assign skip_last_distance = skip_last_s - start_index;
   assign start_difference = start_index - previous_start_s;
 
   always_ff @(posedge clk) begin
     prefix_judged_s <= prefix_judged[subband];
     sync_judged_s <= sync_judged[subband];
     envelope_seen_s <= envelope_seen[subband];
-    skip_first_s <= skip_first[subband];
-    skip_last_s <= skip_last[subband];
-    skip_known_s <= skip_known[subband];
     previous_start_s <= previous_start[subband];
     previous_known_s <= previous_known[subband];
     prefix_distance_q <= prefix_distance;
     sync_distance_q <= sync_distance;
     envelope_distance_q <= envelope_distance;
-    skip_first_distance_q <= skip_first_distance;
-    skip_last_distance_q <= skip_last_distance;
-    skip_known_q <= skip_known_s;
     ready <= prefix_distance_q >= PREFIX_DELAY && sync_distance_q >= SYNC_DELAY;
     stale <= envelope_distance_q > STALE_DELAY;
-    not_judged <= skip_known_q && skip_first_distance_q > 24'sd0 && skip_last_distance_q >= SKIP_REACH;
     interval_difference <= start_difference;
     interval_known <= previous_known_s;
   end
@@ -413,6 +324,38 @@ module pulse_judge (
     end
   end
 
+  // Skipped batches of outputs s - 511 to e - 1
+  logic [7:0] skip_first_slot;
+  logic [7:0] skip_last_slot;
+  logic [23:0] skip_first_index;
+  logic [23:0] skip_last_index;
+  logic       query_skipped;
+
+  assign skip_first_index = start_index - 24'd511;
+  assign skip_last_index = end_index - 24'd1;
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE && prepare_count == 2'd1) begin
+      skip_first_slot <= skip_first_index[12:5];
+      skip_last_slot <= skip_last_index[12:5];
+    end
+  end
+
+  skip_map u_skip_map (
+    .clk            (clk),
+    .reset          (reset),
+    .skip_valid     (sync_skip_valid),
+    .skip_subband   (sync_skip_subband),
+    .skip_first     (sync_skip_first),
+    .judged_valid   (sync_judged_valid),
+    .judged_subband (sync_judged_subband),
+    .judged_index   (sync_judged_index),
+    .query_subband  (subband),
+    .query_first    (skip_first_slot),
+    .query_last     (skip_last_slot),
+    .query_skipped  (query_skipped)
+  );
+
   // Outputs to the map, the walker and the capture
   assign query_subband = subband;
   assign query_first = low_slot;
@@ -426,7 +369,7 @@ module pulse_judge (
       walk_interval <= interval;
       walk_band <= band;
       walk_peak <= peak;
-      walk_not_judged <= not_judged;
+      walk_not_judged <= query_skipped;
       walk_start_index <= start_index[20:0];
       drop_subband <= subband;
       drop_address <= address;

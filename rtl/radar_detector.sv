@@ -88,7 +88,6 @@ module radar_detector (
   logic        sync_skip_valid;
   logic [2:0]  sync_skip_subband;
   logic [23:0] sync_skip_first;
-  logic [23:0] sync_skip_last;
   logic        batch_done;
   logic [15:0] batch_idle_cycles;
   logic        sync_detect_pulse;
@@ -100,6 +99,8 @@ module radar_detector (
   logic        report_ready;
   logic [63:0] report_data;
   logic        report_sent_pulse;
+  logic [7:0]  report_mask;
+  logic        report_masked;
   logic        written_valid;
   logic [2:0]  written_subband;
   logic [7:0]  written_address;
@@ -281,7 +282,6 @@ module radar_detector (
     .skip_valid           (sync_skip_valid),
     .skip_subband         (sync_skip_subband),
     .skip_first           (sync_skip_first),
-    .skip_last            (sync_skip_last),
     .batch_done           (batch_done),
     .batch_idle_cycles    (batch_idle_cycles),
     .detect_pulse         (sync_detect_pulse),
@@ -319,7 +319,6 @@ module radar_detector (
     .sync_skip_valid       (sync_skip_valid),
     .sync_skip_subband     (sync_skip_subband),
     .sync_skip_first       (sync_skip_first),
-    .sync_skip_last        (sync_skip_last),
     .tree_request          (tree_request),
     .tree_write            (tree_write),
     .tree_address          (tree_address),
@@ -333,6 +332,8 @@ module radar_detector (
     .report_valid          (report_valid),
     .report_ready          (report_ready),
     .report_data           (report_data),
+    .report_mask           (report_mask),
+    .report_masked         (report_masked),
     .written_valid         (written_valid),
     .written_subband       (written_subband),
     .written_address       (written_address),
@@ -351,6 +352,7 @@ module radar_detector (
     .report_valid  (report_valid),
     .report_ready  (report_ready),
     .report_data   (report_data),
+    .report_masked (report_masked),
     .report_tdata  (report_tdata),
     .report_tvalid (report_tvalid),
     .report_tready (report_tready),
@@ -422,6 +424,7 @@ module radar_detector (
     .threshold_lte         (threshold_lte),
     .threshold_nr15        (threshold_nr15),
     .threshold_nr30        (threshold_nr30),
+    .report_mask           (report_mask),
     .reference_request     (reference_request),
     .reference_write       (reference_write),
     .reference_address     (reference_address),

@@ -24,6 +24,7 @@ module reg_bank (
   output logic [15:0] threshold_lte,
   output logic [15:0] threshold_nr15,
   output logic [15:0] threshold_nr30,
+  output logic [7:0]  report_mask,
 
   output logic        reference_request,
   output logic        reference_write,
@@ -58,7 +59,7 @@ module reg_bank (
   input  logic        array_busy
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5253_4401;
+  localparam logic [31:0] IDENTIFIER = 32'h5253_4402;
 
   localparam logic [15:0] ADDRESS_ID                  = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL             = 16'h0001;
@@ -71,6 +72,7 @@ module reg_bank (
   localparam logic [15:0] ADDRESS_ARRAY_IDLE_MIN      = 16'h0008;
   localparam logic [15:0] ADDRESS_SYNC_DETECTS        = 16'h0009;
   localparam logic [15:0] ADDRESS_PREFIX_DETECTS      = 16'h000A;
+  localparam logic [15:0] ADDRESS_REPORT_MASK         = 16'h000B;
   localparam logic [15:0] ADDRESS_PULSE_THRESHOLD     = 16'h0018;
   localparam logic [15:0] ADDRESS_PULSE_MIN_LEVEL     = 16'h0019;
   localparam logic [15:0] ADDRESS_PREFIX_THRESHOLD    = 16'h001A;
@@ -111,6 +113,8 @@ module reg_bank (
   logic        descriptor_hit;
   logic        descriptor_high;
   logic [31:0] register_read_data;
+  logic        mask_write_address;
+  logic        mask_write_strobe;
 
   logic [11:0] subband_config [8];
 
@@ -253,6 +257,30 @@ module reg_bank (
     end
   end
 
+  // Decode a REPORT_MASK write as the access is taken
+  always_ff @(posedge clk) begin
+    if (reset_local_q) begin
+      mask_write_address <= 1'b0;
+    end else if (state == IDLE && request_sync) begin
+      mask_write_address <= core_write && core_address == ADDRESS_REPORT_MASK;
+    end
+  end
+
+  // Write the report mask while the write is acknowledged
+  // The enable is registered at the bank, so that the mask loads from the cycle after the
+  // acknowledge rises, while access_data still holds the write.
+  always_ff @(posedge clk) begin
+    mask_write_strobe <= core_acknowledge && mask_write_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local_q) begin
+      report_mask <= '0;
+    end else if (mask_write_strobe) begin
+      report_mask <= access_data[7:0];
+    end
+  end
+
   // Select register read data
   always_comb begin
     register_read_data = '0;
@@ -260,6 +288,7 @@ module reg_bank (
       case (access_address)
         ADDRESS_ID:                  register_read_data = IDENTIFIER;
         ADDRESS_CONTROL:             register_read_data = {30'd0, tree_hold, array_disable};
+        ADDRESS_REPORT_MASK:         register_read_data = {24'd0, report_mask};
         ADDRESS_STATUS:              register_read_data = {14'd0, array_busy_q, queue_count_q, capture_frozen_q};
         ADDRESS_INGRESS_DROPS:       register_read_data = ingress_drops;
         ADDRESS_SLOT_DROPS:          register_read_data = slot_drops;

@@ -44,23 +44,28 @@ module reg_port (
     .sync_out (acknowledge_sync)
   );
 
+  // Hold the access for the core, with no reset
+  // A register-port reset can meet the bank while it takes these buses, so they change only
+  // with a new request and the bank takes the whole access or none of it.
+  always_ff @(posedge clk) begin
+    if (!reset_local_q && state == IDLE && reg_req && !acknowledge_sync) begin
+      core_write      <= reg_write;
+      core_address    <= reg_addr;
+      core_write_data <= reg_wdata;
+    end
+  end
+
   // Run the four-phase handshake on both sides
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
       state           <= IDLE;
       core_request    <= 1'b0;
-      core_write      <= 1'b0;
-      core_address    <= '0;
-      core_write_data <= '0;
       reg_ack         <= 1'b0;
       reg_rdata       <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (reg_req && !acknowledge_sync) begin
-            core_write      <= reg_write;
-            core_address    <= reg_addr;
-            core_write_data <= reg_wdata;
             core_request    <= 1'b1;
             state           <= REQUEST;
           end

@@ -28,7 +28,6 @@ module sync_array (
   output logic        skip_valid,
   output logic [2:0]  skip_subband,
   output logic [23:0] skip_first,
-  output logic [23:0] skip_last,
   output logic        batch_done,
   output logic [15:0] batch_idle_cycles,
   output logic        detect_pulse,
@@ -416,7 +415,6 @@ module sync_array (
     .skip_valid     (skip_valid),
     .skip_subband   (skip_subband),
     .skip_first     (skip_first),
-    .skip_last      (skip_last),
     .detect_pulse   (detect_pulse)
   );
 

@@ -24,6 +24,8 @@ module tree_walker (
   output logic        report_valid,
   input  logic        report_ready,
   output logic [63:0] report_data,
+  input  logic [7:0]  report_mask,
+  output logic        report_masked,
   output logic        label_valid,
   output logic [2:0]  label_subband,
   output logic [7:0]  label_address,
@@ -160,6 +162,11 @@ module tree_walker (
           end else if (!tree_hold) begin
             visits <= visits + 5'd1;
             state <= CAPTURE;
+          end else begin
+            // Restart from the root once the hold clears, because software may rewrite the tree
+            // meanwhile and the walk must not mix old and new nodes.
+            node_loaded <= 1'b0;
+            visits <= 5'd0;
           end
         end
 
@@ -208,6 +215,23 @@ module tree_walker (
       end else if (report_ready) begin
         report_valid <= 1'b0;
       end
+    end
+  end
+
+  // Look up the walk's sub-band in the mask, and keep the bit with the report
+  // The walk's sub-band is stable for the whole walk, so the registered lookup is ready at the
+  // send, and a metal change can make it with spare gates.
+  logic walk_masked;
+
+  always_ff @(posedge clk) begin
+    walk_masked <= report_mask[walk_subband];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local_q) begin
+      report_masked <= 1'b0;
+    end else if (send) begin
+      report_masked <= walk_masked;
     end
   end
 
