@@ -402,33 +402,6 @@ power-split:
 		--power $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
 		--netlist $(POWER_SPLIT_DIR)/netlist.tsv --out $(POWER_SPLIT_DIR)/power_split.txt
 
-# Metal-only change rehearsal on a copy of the final database
-# A pair of spare inverters of a port cluster goes into the net at the D pin of a register-port
-# flop; only the changed nets are routed again, and the GDS is streamed from the result.
-REHEARSAL_BUILD := build/rehearsal
-REHEARSAL_CLUSTER ?= spare_p96
-REHEARSAL_FLOP ?= u_reg_port.state[1]
-REHEARSAL_DB := $(REHEARSAL_BUILD)/final.odb
-.PHONY: rehearsal rehearsal-signoff
-rehearsal: $(REHEARSAL_BUILD)/final.gds
-
-$(REHEARSAL_DB): $(FINAL_DB) eco/rehearsal.tcl eco/rehearsal.sh eco/compare_nets.py
-	@mkdir -p $(REHEARSAL_BUILD)
-	@start=$$(date +%s); \
-	REHEARSAL_INPUT=$(FINAL_DB) REHEARSAL_BUILD=$(REHEARSAL_BUILD) REHEARSAL_CLUSTER=$(REHEARSAL_CLUSTER) \
-		REHEARSAL_FLOP='$(REHEARSAL_FLOP)' THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) eco/rehearsal.sh || exit 1; \
-	echo "rehearsal: $$(( $$(date +%s) - start )) s" | tee $(REHEARSAL_BUILD)/time.txt
-	grep "^Rehearsal:" $(REHEARSAL_BUILD)/rehearsal.log
-	python3 eco/compare_nets.py $(FLOW_BUILD)/final.def $(REHEARSAL_BUILD)/final.def --report $(REHEARSAL_BUILD)/changed_nets.txt
-
-$(REHEARSAL_BUILD)/final.gds: $(REHEARSAL_DB)
-	$(call stream_out,$(REHEARSAL_BUILD),$(REHEARSAL_BUILD)/gds.log)
-
-# Sign-off of the rehearsal: frozen base layers, pins and outline against the final database
-rehearsal-signoff: $(REHEARSAL_BUILD)/final.gds
-	signoff run signoff/rehearsal.toml -D layout=$(REHEARSAL_BUILD)/final -j 8 \
-		--only frozen,equiv,routing,drc,lvs,slack --out build/signoff/rehearsal
-
 # Hand-off views: GDS, netlists, LEF abstract, SPEF, Liberty one corner a session, SDC by mode,
 # pin order and macro clock table, with their manifest
 # The manifest names the run of runs/index.rst (VIEWS_RUN) and the sign-off report (VIEWS_REPORT) when given.
@@ -443,108 +416,6 @@ views: $(VIEWS_DB) $(VIEWS_DB:.odb=.gds)
 
 views-check: $(VIEWS_DB)
 	scripts/write_views --check $(VIEWS_DB) $(VIEWS_DIR)
-
-# ---------------------------------------------------------------------------
-# Release 1.3: report mask, a metal-only change on release 1.2's database
-# ---------------------------------------------------------------------------
-
-# The base flow above stays release 1.2's. The change's RTL, model and bench are patches in
-# eco/report_mask, applied to a copy whose design.json names the copy.
-ECO_PATCHES := eco/report_mask
-ECO_BUILD := build/eco
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_FLOW := $(ECO_BUILD)/flow
-ECO_DESIGN := $(ECO_SOURCE)/design.json
-ECO_SYNTH := $(ECO_FLOW)/1_synth.v
-ECO_SOURCE_INPUTS = $(sort $(wildcard $(ECO_PATCHES)/*) eco/make_source.sh design.json \
-	$(shell find rtl tb tests model -type f 2>/dev/null))
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO_SYNTH)
-
-$(ECO_BUILD)/source.digest: FORCE
-	$(call digest,$(ECO_SOURCE_INPUTS),)
-
-$(ECO_DESIGN): $(ECO_BUILD)/source.digest
-	eco/make_source.sh $(ECO_PATCHES) $(ECO_SOURCE)
-
-# Synthesize the patched RTL with the base flow's settings, in a folder of its own
-# The synthesis rule runs in a second make with FLOW_BUILD set to the ECO's folder, where this
-# rule must not stand.
-ifneq ($(FLOW_BUILD),$(ECO_FLOW))
-$(ECO_SYNTH): $(ECO_DESIGN) FORCE
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) \
-		RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
-endif
-
-# Metal change on a copy of the release database: the patch of eco/report_mask/patch.tcl on free
-# spares, only the changed nets routed again, and the GDS streamed from the result
-PATCH_DB := $(ECO_BUILD)/final.odb
-PATCH_GDS := $(ECO_BUILD)/final.gds
-PATCH_INPUTS := $(FINAL_DB) eco/report_mask.tcl eco/report_mask.sh eco/report_mask/patch.tcl flow/platform.tcl
-
-.PHONY: eco-patch
-eco-patch: $(PATCH_GDS)
-
-$(ECO_BUILD)/patch.digest: FORCE $(FINAL_DB)
-	$(call digest,$(PATCH_INPUTS),$(ROUTE_SETTINGS) ECO_ROUTE_ITERATIONS ROUTE_THREADS)
-
-$(PATCH_DB): $(ECO_BUILD)/patch.digest $(FINAL_DB)
-	@start=$$(date +%s); \
-	ECO_INPUT=$(FINAL_DB) ECO_BUILD=$(ECO_BUILD) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) eco/report_mask.sh || exit 1; \
-	echo "report_mask: $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/time.txt
-	grep -oP 'GRT-0240\] Net \K.*' $(ECO_BUILD)/patch.log | sed 's/^/routed /' >> $(ECO_BUILD)/patch_report.txt
-	python3 eco/compare_nets.py $(FINAL_DB:.odb=.def) $(ECO_BUILD)/final.def --report $(ECO_BUILD)/changed_nets.txt
-
-$(PATCH_GDS): $(PATCH_DB)
-	$(call stream_out,$(ECO_BUILD),$(ECO_BUILD)/gds.log)
-
-# Timing of the metal change on its extracted parasitics, one corner and mode a session
-PATCH_SPEF := $(ECO_BUILD)/final.spef
-PATCH_TIMING := $(ECO_BUILD)/reports/timing.rpt
-.PHONY: eco-report
-eco-report: $(PATCH_TIMING)
-
-$(PATCH_TIMING): $(PATCH_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/extract.tcl eco/timing_report.tcl scripts/read_corner.tcl
-	@mkdir -p $(@D)
-	EXTRACT_INPUT=$(PATCH_DB) EXTRACT_SPEF=$(PATCH_SPEF) FLOW_THREADS=$(FLOW_THREADS) \
-		$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(ECO_BUILD)/extract.log flow/extract.tcl > /dev/null
-	for corner in ss ff; do for mode in func shift; do \
-		CHECK_DB=$(PATCH_DB) CHECK_CORNER=$$corner TIMING_MODE=$$mode CHECK_THREADS=$(FLOW_THREADS) \
-			SPEF_SS=$(PATCH_SPEF) SPEF_FF=$(PATCH_SPEF) REPORT_FILE=$(@D)/timing_$${mode}_$$corner.rpt \
-			$(OPENROAD) -no_init -no_splash -exit -log $(@D)/timing_$${mode}_$$corner.log eco/timing_report.tcl > /dev/null \
-			|| { tail -5 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; \
-		grep "^Timing: .* worst slack" $(@D)/timing_$${mode}_$$corner.log; \
-	done; done
-	cat $(@D)/timing_*.rpt > $@
-
-# Picture of the metal change with the used spares in red, and the masks that differ from
-# release 1.2's GDS
-PATCH_PICTURE := $(ECO_BUILD)/reports/final.png
-.PHONY: eco-picture
-eco-picture: $(PATCH_PICTURE)
-
-$(PATCH_PICTURE): $(PATCH_DB) flow/layout_image.py
-	@mkdir -p $(@D)
-	awk '$$1 == "cell" || $$1 == "buffer" { print $$4 }' $(ECO_BUILD)/patch_report.txt > $(ECO_BUILD)/used_spares.txt
-	python3 flow/layout_image.py $(ECO_BUILD)/final.def $@ --mark $(ECO_BUILD)/used_spares.txt \
-		$(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-		$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
-
-# Hand-off views of release 1.3, from the metal change's database
-.PHONY: eco-views
-eco-views: $(PATCH_GDS)
-	$(MAKE) --no-print-directory views VIEWS_DB=$(PATCH_DB) VIEWS_DIR=build/views/eco
-
-# Masks that differ between release 1.2's GDS and the metal change's (a report, not a check)
-MASK_OLD ?= $(FINAL_GDS)
-MASK_NEW ?= $(PATCH_GDS)
-MASK_REPORT ?= $(ECO_BUILD)/reports/mask_layers.txt
-.PHONY: mask-layers
-mask-layers:
-	@mkdir -p $(dir $(MASK_REPORT))
-	$(PYTHON_EXE) scripts/mask_layers.py $(MASK_OLD) $(MASK_NEW) --top $(DESIGN_NAME) --out $(MASK_REPORT) --threads 4
 
 # Test inputs for the spare and scan checks, written from copies of the final database, and the
 # checks on them: good passes both, each other kind fails its check
@@ -572,10 +443,6 @@ spare-tests: spare-inputs
 	@echo "spare-tests: PASS"
 
 # Layout to GDS, the sign-off command on the whole design, and the project's own checks
-.PHONY: signoff signoff-base
+.PHONY: signoff
 signoff:
 	scripts/signoff.sh
-
-# Sign-off of release 1.2's database alone, with its own configuration
-signoff-base:
-	scripts/signoff.sh --base

@@ -80,7 +80,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R14
      - The core reset's minimum of 8 cycles of clk was shorter than one register handshake. A core reset just after the register-port side sampled the acknowledge left the request high, and the core served it a second time after the reset, reading the register's reset value or repeating the write.
      - medium
-     - ``rst_n`` lasts at least 20 cycles of clk, which outlasts an answered request when ``reg_req`` falls within one cycle of ``reg_ack``. ``reg_rst_n`` lasts at least 1,000 cycles of ``reg_clk``, which covers the longest core access and its handshake.
+     - ``rst_n`` lasts at least 20 cycles of clk and four cycles of ``reg_clk``, which outlasts an answered request when ``reg_req`` falls within one cycle of ``reg_ack``. ``reg_rst_n`` lasts at least 1,000 cycles of ``reg_clk``, which covers the longest core access and its handshake.
      - bench run ``resetlength``
 
 Checked and found sound in the first review: the macro area (15,186 um2), the south and west pin counts, the 236 taps per cycle, the reference memory (240 of 256 words), the delay lines, the window capacity, the capture depth, the drain up to 32 lanes, the ingress budget, the reference broadcast, the macro hold with an early macro clock, the hold-buffer area and the macro power total (26.8 mW).

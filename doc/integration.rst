@@ -114,7 +114,7 @@ The mean arrivals, the port-register offset and the clock-pin slew are from run 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk``. The request and the acknowledge each cross through a two-flop synchronizer, and the handshake holds address and data meanwhile, so ``reg_clk`` needs no relation to ``clk``.
+The register port is a four-phase handshake on ``reg_clk``. The request and the acknowledge each cross through a two-flop synchronizer, so ``reg_clk`` needs no relation to ``clk``. The port loads the address, the write bit and the write data only when it takes a new request, and no reset clears them, so a register-port reset cannot change them while the core may still take the access. The core's read data register has no reset either, and it holds until the port has sampled it.
 
 =====  =========================================================================  ========================================
 phase  you                                                                        the block
@@ -132,16 +132,16 @@ Release 1.3 adds ``REPORT_MASK`` at 0x000B (bits [7:0], one per sub-band, reset 
 Resets
 ------
 
-The two resets are independent and active low. Each asserts asynchronously into a two-stage reset synchronizer in its own clock domain and releases through it, followed by a reset pipeline. The registers reset synchronously from that pipeline, so keep the clock running during reset.
+The two resets are independent and active low. Each asserts asynchronously into a two-stage reset synchronizer in its own clock domain and releases through it, followed by a reset pipeline. The registers reset synchronously from that pipeline, so keep the clock running during reset. Each reset acts at the ports from the fourth rising edge of its own clock after its pin falls, once it has passed the synchronizer, the pipeline and the local stage, and ingress beats and register requests in the cycles before that edge may still be taken.
 
-=========  =======================  ======================  ========================================
-reset      minimum length           release after it rises  what it clears
-=========  =======================  ======================  ========================================
-rst_n      20 cycles of clk         5 cycles of clk         the core: ingress, datapath, classifier, capture, register bank
-reg_rst_n  1,000 cycles of reg_clk  5 cycles of reg_clk     the register-port side: its request, acknowledge and synchronizers
-=========  =======================  ======================  ========================================
+=========  ===========================================  ======================  ==================================================================
+reset      minimum length                               release after it rises  what it clears
+=========  ===========================================  ======================  ==================================================================
+rst_n      20 cycles of clk and four cycles of reg_clk  5 cycles of clk         the core: ingress, datapath, classifier, capture, register bank
+reg_rst_n  1,000 cycles of reg_clk                      5 cycles of reg_clk     the register-port side: its request, acknowledge and synchronizers
+=========  ===========================================  ======================  ==================================================================
 
-The specification (``doc/plan.rst``) derives both lengths. A core reset shorter than 20 cycles of ``clk`` can end before the request of an access that ``reg_ack`` has already answered has fallen, and the core then serves that access again, so a write takes effect twice. The same can happen when ``reg_req`` stays high for more than one cycle of ``reg_clk`` after ``reg_ack`` rises. A register-port reset shorter than 1,000 cycles of ``reg_clk`` (5 us) can end while the core still works on an abandoned reference access, whose late acknowledge would then answer the next request. The first access after a reset can start in the first cycle after it ends, and it is acknowledged once the reset pipelines have released. Memory contents survive both resets.
+The specification (``doc/plan.rst``) derives both lengths. A shorter core reset can end before the request of an access that ``reg_ack`` has already answered has fallen, and the core then serves that access again, so a write takes effect twice. The same can happen when ``reg_req`` stays high for more than one cycle of ``reg_clk`` after ``reg_ack`` rises. A register-port reset shorter than 1,000 cycles of ``reg_clk`` (5 us) can end while the core still works on an abandoned reference access, whose late acknowledge would then answer the next request. The first access after a reset can start in the first cycle after it ends, and it is acknowledged once the reset pipelines have released. Memory contents survive both resets.
 
 =========  =============================================
 reset      what you see at the ports while it acts alone

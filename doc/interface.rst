@@ -41,7 +41,7 @@ Both streams follow AXI4-Stream. A beat moves in a cycle with ``tvalid`` and ``t
 Ingress
 ~~~~~~~
 
-A beat with ``ingress_tvalid`` high is taken in every cycle. Sample k of the beat (k = 0 to 3) lies in bits [32k + 31 : 32k] and belongs to sub-band 4 ``ingress_tuser`` + k, with I in the lower 16 bits. The average rate is one beat per 16.28 cycles, and up to five beats in consecutive cycles are accepted from an empty buffer. The front end takes one beat every fourth cycle at most. A beat that finds the four-entry buffer full is lost and counted in ``INGRESS_DROPS``.
+A beat with ``ingress_tvalid`` high is taken in every cycle. Sample k of the beat (k = 0 to 3) lies in bits [32k + 31 : 32k] and belongs to sub-band 4 ``ingress_tuser`` + k, with I in the lower 16 bits. The beats of the two groups alternate (group 0, group 1, group 0 and so on). The average rate is one beat per 16.28 cycles, and up to five beats in consecutive cycles are accepted from an empty buffer. The front end takes one beat every fourth cycle at most. A beat that finds the four-entry buffer full is lost and counted in ``INGRESS_DROPS``. Runs of up to 22 beats may come as fast as one every fourth cycle if the average rate holds over the run and the gap after it. A longer run can overflow the eight-entry input queue of a prefix engine, which takes one sample every 16 cycles, and the samples lost there are counted in ``SLOT_DROPS``.
 
 Pulse reports
 ~~~~~~~~~~~~~
@@ -65,12 +65,12 @@ The register port uses a four-phase handshake on ``reg_clk``.
 3. You lower ``reg_req``.
 4. The block lowers ``reg_ack`` once the core has seen the request fall. Only then can the next request start.
 
-An access takes about 8 cycles of ``reg_clk`` when the core answers at once. A request that arrives while the register-port side is in reset is ignored. ``reg_ack`` is low during and after either reset, until a request has been served.
+An access takes about 8 cycles of ``reg_clk`` when the core answers at once. ``reg_clk`` may stop while no access is in progress (``reg_req`` and ``reg_ack`` low), and it must run while ``reg_rst_n`` is low. The register-port side takes no request while it is in reset, and a request that is still high when a register-port reset has released is served then. ``reg_ack`` is low during and after either reset, until a request has been served.
 
 Registers
 ---------
 
-Addresses are word addresses. Every access to an address that is not listed is acknowledged, reads 0 and writes nothing.
+Addresses are word addresses. Every access to an address that is not listed is acknowledged, reads 0 and writes nothing. Bits outside a register's listed fields read 0, and writes to them are ignored.
 
 ==========  ===================  ====  ==========  =======================================================================================================
 address     name                 type  reset       function
@@ -83,7 +83,7 @@ address     name                 type  reset       function
 0x0005      SLOT_DROPS           RC    0           samples lost to the correlators' windows or queues
 0x0006      DESC_DROPS           RC    0           pulses lost because the descriptor memory was full
 0x0007      REPORT_COUNT         RC    0           reports sent
-0x0008      ARRAY_IDLE_MIN       RC    0xFFFFFFFF  least idle cycles in any batch completed since reset or the last write
+0x0008      ARRAY_IDLE_MIN       RC    0xFFFFFFFF  least idle cycles in any batch completed since reset or the last write. A write sets it to 0xFFFFFFFF
 0x0009      SYNC_DETECTS         RC    0           sync array detections
 0x000A      PREFIX_DETECTS       RC    0           cyclic-prefix detections
 0x000B      REPORT_MASK          RW    0           [7:0] one bit per sub-band, 1 drops that sub-band's reports; [31:8] read 0 (new in release 1.3)
@@ -101,7 +101,7 @@ address     name                 type  reset       function
 0x1100+w    TREE[w]              RW    -           tree node w (0 to 63), bits [27:0]
 ==========  ===================  ====  ==========  =======================================================================================================
 
-RC counters saturate at 0xFFFFFFFF and clear on any write to their address. Writes to RO registers are acknowledged and ignored. A configuration change takes effect from the next sample that the unit concerned starts, and samples already in the pipeline may use either value.
+RC counters other than ``ARRAY_IDLE_MIN`` saturate at 0xFFFFFFFF and clear on any write to their address. Writes to RO registers are acknowledged and ignored. ``DESC_ADDR`` selects a word of the descriptor queue, which after a core reset writes word 0 first and then each next word, wrapping after word 255. A configuration change takes effect from the next sample that the unit concerned starts, and samples already in the pipeline may use either value.
 
 Shared memories
 ~~~~~~~~~~~~~~~
@@ -128,9 +128,9 @@ capture trigger during a readout                    the sub-band being read out 
 capture trigger while a freeze is pending           the sub-band becomes KEPT whatever its label
 descriptor or trigger during a capture hold-off     the sub-band keeps recording and nothing is counted, and the pulse is judged and reported as usual
 label of a pulse whose sub-band is already frozen   no effect on the capture
-counter write in the cycle of an increment          the counter reads 0 afterwards; the increment is lost
+counter write in the cycle of an increment          the counter reads its cleared value afterwards (0, or 0xFFFFFFFF for ARRAY_IDLE_MIN), and the increment is lost
 ARRAY_DISABLE set during a batch                    the reference in progress completes, the rest of the batch is skipped and marked not judged
-TREE_HOLD set during a walk                         the walk stops before its next node read and continues when the bit clears
+TREE_HOLD set during a walk                         the walk stops before its next node read and starts again from node 0 when the bit clears
 configuration write during traffic                  takes effect from the next sample; the order against samples in flight is free
 REPORT_MASK write while reports flow                a report formed within three clk cycles of the write's access cycle may keep the old bit, and every later one takes the new bit. A report already in the queue is sent
 REPORT_MASK bit set for a report at a full queue    a report formed after the write waits for room and is then dropped, and one formed before it is sent
@@ -143,7 +143,9 @@ Resets
 
 ``reg_rst_n`` alone resets the register-port side. ``reg_ack`` goes low and a request in progress is abandoned. Its write may or may not have taken effect. The core and both streams carry on.
 
-``rst_n`` must last at least 20 cycles of ``clk`` (four cycles of ``reg_clk``), and ``reg_rst_n`` at least 1,000 cycles of ``reg_clk`` (5 us). The specification derives both. A shorter core reset lets the core serve an access again after the reset although ``reg_ack`` has already answered it, so a write takes effect once more. The same can happen when ``reg_req`` stays high for more than one cycle of ``reg_clk`` after ``reg_ack`` rises, so lower it at once if a core reset can meet the access. A shorter register-port reset lets the late acknowledge of an abandoned reference access answer the next request. The first access after a reset can start in the first cycle after the reset ends, and it is acknowledged once the reset pipelines have released.
+Each reset acts at the ports from the fourth rising edge of its own clock after its pin falls (``clk`` for ``rst_n``, ``reg_clk`` for ``reg_rst_n``), once it has passed the reset synchronizer, the reset pipeline and the local stage. Ingress beats and register requests in the cycles before that edge may still be taken.
+
+``rst_n`` must last at least 20 cycles of ``clk`` and four cycles of ``reg_clk``, and ``reg_rst_n`` at least 1,000 cycles of ``reg_clk`` (5 us). The specification derives both. A shorter core reset lets the core serve an access again after the reset although ``reg_ack`` has already answered it, so a write takes effect once more. The same can happen when ``reg_req`` stays high for more than one cycle of ``reg_clk`` after ``reg_ack`` rises, so lower it at once if a core reset can meet the access. A shorter register-port reset lets the late acknowledge of an abandoned reference access answer the next request. The first access after a reset can start in the first cycle after the reset ends, and it is acknowledged once the reset pipelines have released.
 
 Integration notes
 -----------------

@@ -7,8 +7,13 @@ Function
 --------
 
 - The sync array's detection compares ``|c_re| + |c_im|`` with an absolute threshold and is not normalised by the window's power, so its margin against strong pulses rests on the quantizer shift.
-- The coincidence mask is exact only while the two sub-band groups' beats interleave.
 - A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
+- The 60 kHz numerology tests a window of only 9 samples, so noise alone passes its main lag now and then while its control lag fails, and each such detection marks 137 samples as cellular. The power floor of 4 W keeps noise of about 1 LSB rms or less from passing. Noise that fills the 4-bit quantizer clears the floor, and at the standard threshold (0xA0) a 9-sample window of Gaussian noise correlates above it about once in 2,600 samples (``(1 - 160/256)^8``), which can drop an isolated radar pulse near it. Choose ``PREFIX_SHIFT`` so that the noise stays near 1 LSB rms.
+- The interface's bound on bursts (runs of up to 22 beats at one every fourth cycle) was derived from a cycle model of the prefix engines' input queues and checked in Verilator runs of the RTL under a stand-alone stimulus. The bench does not test it.
+- The floor trains on the first 64 samples after a core reset, so a pulse that starts in the first 8.3 us after reset is not detected.
+- From its 1,024th sample (133 us) a pulse is no longer held against the floor from before it, so a pulse longer than that is closed once the floor has risen to its level, usually a few hundred samples later, and is reported with that width.
+- A report's mask bit is taken when the walker forms the report, not when the report enters the queue (specification, report mask).
+- ``ID`` reads 0x52534402 in release 1.4 as in release 1.3, so software cannot tell the two apart by ``ID``. The release notes list what changed.
 
 Bench and verification
 ----------------------
@@ -36,7 +41,7 @@ Clock tree and timing
 - In run 013 the routed ``capture_tready`` wire from the port's buffer to the readout logic, about 166 um, took 90 ps with a repeater and 106 ps without, where release 1.1's route of the same net took 64 ps; why the router's layers differ was not found. The ECO's func round therefore delays the clock of the flops that capture a failing input-port path with one buffer on their leaf net (useful skew): in run 013 two buffers moved three capture hold-off counter flops about 15 ps later, toward the mean arrival that the port budget counts from.
 - The flow's extraction and sign-off's parasitics can disagree on a slew by a few ps: run 013's shift round read no slew over 320 ps where ``signoff`` read 323.5 ps. The shift round now mends slew within a 10% margin in every run.
 - ``scripts/read_corner.tcl``, the timing session of the layout checks, ``make output-hold`` and the views, read the SDC before the parasitics until ``7365367``, so the SDC chose its reference register (nearest the mean clock arrival) on arrivals without wires, and port paths read a few ps off ``signoff`` (a ``capture_tready`` path at 6.3 ps where ``signoff`` reads 10.5). Now it reads the SDC after them. Release 1.2's release run made its layout checks with the old order; on its database the new order gives the same skew, insertion delay and macro clock table rows, and moves the output hold figure from 36.4 to 33.3 ps. Release 1.0's and 1.1's output hold figures (45.4 and 55.0 ps) were read in the old order and not again.
-- ``flow/eco.tcl`` and ``flow/report.tcl`` also read the SDC before the parasitics, so the ECO repairs port paths on budgets a few ps off ``signoff``'s (the final report read +10.30 ps where ``signoff`` reads +10.48). They were not changed in release 1.2, because a change would rebuild the ECO; the func round's setup margin of 30 ps covers the difference.
+- ``flow/eco.tcl`` and ``flow/report.tcl`` also read the SDC before the parasitics, so the ECO repairs port paths on budgets a few ps off ``signoff``'s (the final report read +10.30 ps where ``signoff`` reads +10.48 in release 1.2). The func round's setup margin of 30 ps covers the difference.
 
 Layout flow and ECO
 -------------------
@@ -47,6 +52,8 @@ Layout flow and ECO
 - Global route's incremental route after the repairs ended with overflow in run 009 where a fresh route of the same placement had none; the stage now routes the repaired placement again from scratch, and where the incremental overflow lay was not found.
 - Every one of the worst 20 setup paths passes within 0.3 to 5.8 um of a spare cell (``make spare-paths``, run 014's database), as every cell lies within 18.8 um of a cluster by plan. What the paths would give without the spares was not measured.
 - A stage's digest holds the paths of its inputs, so a copy of ``build/flow`` under another name rebuilds from synthesis.
+- The spare checks call a spare used when its output drives a load other than a flop's SI. They look at direct loads only, so a spare flop whose QN reaches an SI through a buffer counts as used and then fails on its tied D.
+- Release 1.3 was a metal-only change on release 1.2's spares, and its weaknesses (the spread of its 161 spares, its load-estimated buffering, its crossing entry by the pattern ``spare_*_flop_*``) belong to that layout, which stays signed off at ``38b7115``.
 
 Tools and machine
 -----------------
@@ -54,15 +61,3 @@ Tools and machine
 - Yosys overflowed its 8 MB stack in ``OPT_CLEAN`` twice (run 008, and the mutant check of run 011's first pass) and passed on the same input on retry. The sign-off and CI scripts now raise the stack to 1 GB, and the mutant check has passed under it in every run since (runs 011 to 014); that does not show that a fault this rare is gone.
 - Memory stopped three runs in release 1.2's release work, each beside a sign-off run: the kernel stopped run 014's first detailed route beside run 013's second first pass (it was started again alone), and a hand-run watchdog outside the repository stopped the rehearsal twice when free memory fell under 2.5 GB beside run 014's sign-off, to protect that run; the rehearsal then ran beside the layout checks only.
 - The ECO's detailed route peaks near 33 GB, so it must not share the machine's 48 GB with another large run (a hand run of run 011's shift round was stopped by the kernel for memory).
-
-Release 1.3's metal change
---------------------------
-
-- Each grid cluster holds one AO22, so the patch's 28 AO22 come from 26 clusters, and the change spreads over about 200 x 80 um around the register bank and the walker. Its nets then needed 53 spare buffers to keep slews at SS under 320 ps, and the change uses 161 spares in 31 clusters (run 015).
-- The buffering in ``eco/report_mask.tcl`` estimates a net's load as 0.2 fF per um of its span and 0.7 fF per pin, and was tuned on three routed trials of run 015. It is not a timing-driven repair: the routed change is judged by ``make eco-report`` and by ``signoff``.
-- The RTL patch follows the metal change's structure: the decodes of ``ID`` and ``REPORT_MASK`` load with the held address, the mask bits and version field join the read data at the port, and the mask write and the walk's lookup are registered. A report's mask bit is therefore taken when the walker forms it, not when the report enters the queue (specification, report mask).
-- ``signoff``'s ``equiv`` and ``rtl`` match the spare flip-flops to the RTL's new registers by their function, since the layout keeps the spares' names. ``crossings`` lists the read data's new sources by the pattern ``spare_*_flop_*``, so any spare flip-flop that a later change connects to the port's read data falls under the same entry.
-- Five earlier patches missed setup at SS in the own timing report, by 854.0, 371.6, 285.2, 117.0 and 81.4 ps (run 015): new loads on ``u_reg_bank.access_address`` slowed the read data's worst paths, and chains of x1 spare gates on long wires took up to 450 ps a stage.
-- ``flow/eco.tcl`` and ``flow/report.tcl`` still read the SDC before the parasitics, because they build release 1.2's base. The metal change's own timing report (``eco/timing_report.tcl``) reads it after them, through ``scripts/read_corner.tcl``, but times both corners on one SPEF from ``flow/extract.tcl``.
-- The spare checks call a spare used when its output drives a load other than a flop's SI. They look at direct loads only, so a spare flop whose QN reaches an SI through a buffer counts as used and then fails on its tied D.
-

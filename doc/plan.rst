@@ -8,7 +8,7 @@ The block is one level, ``radar_detector``, implemented flat in ASAP7 around 19 
 Sample indices
 --------------
 
-Every sub-band has its own sample streams, which all count from the core reset.
+Every sub-band has its own sample streams, which all count from the core reset. The index t counts the beats that the ingress buffer accepts, so a lost beat takes no index.
 
 ==========  ==========  ==============================================================
 symbol      rate        meaning
@@ -66,7 +66,7 @@ The second stage uses the 11-tap halfband h2 = [3, 0, -25, 0, 150, 256, 150, 0, 
 
 Here >>> is an arithmetic shift and sat16 clamps to [-32768, 32767]. The first stage attenuates the band that folds onto the second stage's passband by about 30 dB, and the second stage rejects its own alias band by about 45 dB. That is more than the 4-bit quantizer resolves (about 25 dB), and a longer filter would add flip-flops without a visible effect. The two stages hold 8 x (6 + 10) complex 16-bit samples, 4,096 flip-flops in all.
 
-The passband of the second stage is about the centre 6 MHz of each 20 MHz sub-band. It feeds only the sync array, whose references occupy the centre 1.9 MHz. The envelope, the capture and the prefix correlator take the ingress samples, so that a pulse or a cellular burst anywhere in a sub-band is seen.
+The passband of the second stage is about the centre 6 MHz of each 20 MHz sub-band. It feeds only the sync array, whose references occupy the centre 1.9 MHz (3.8 MHz for NR at 30 kHz). The envelope, the capture and the prefix correlator take the ingress samples, so that a pulse or a cellular burst anywhere in a sub-band is seen.
 
 Quantizers
 ----------
@@ -94,15 +94,23 @@ For a lag L and window W the running sums after prefix sample n are
 
    C_L[n] = sum over i = 0 to W-1 of x[n-i] conj(x[n-i-L])
 
-   P[n] = sum over i = 0 to W-1 of |x[n-i]|^2,  Q_L[n] = sum over i = 0 to W-1 of |x[n-i-L]|^2
+   P[n] = sum over i = 0 to W-1 of \|x[n-i]\|^2,  Q_L[n] = sum over i = 0 to W-1 of \|x[n-i-L]\|^2
 
-with samples before the first taken as zero. They are kept as exact integers, updated by adding the newest term and subtracting the one that leaves the window. The lag passes when
+with samples before the first taken as zero. They are kept as exact integers, updated by adding the newest term and subtracting the one that leaves the window. The main lag N passes when
 
-   256 |C_L|^2 > T_p P Q_L
+   1024 \|C_N\|^2 > T_p (P + Q_N)^2,  P >= 4 W  and  Q_N >= 4 W
 
-where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. The numerology detects a symbol at n when its main lag passes and its control lag does not. Normalising by both windows' power keeps the metric at 1 or below, so a strong pulse stored at the lag cannot pass against quiet samples. The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
+and the control lag Nc passes when
 
-The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum against a 34-bit product, which is computed exactly.
+   4096 \|C_Nc\|^2 > T_p (P + Q_Nc)^2
+
+where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. The numerology detects a symbol at n when its main lag passes and its control lag does not.
+
+The metric ``4 |C|^2 / (P + Q)^2`` is at most 1, and it reaches 1 only when both windows hold the same power. A strong pulse against quiet samples therefore stays far below any useful threshold, even where the quiet window holds a few nonzero samples in phase with the pulse. The floor of 4 W on both windows of the main lag (a mean ``|x|^2`` of 4) keeps windows of sparse quantized noise, whose few nonzero samples can line up by chance, from passing at all.
+
+The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. The tone reaches the correlator rounded and clipped to 4 bits, so its metric varies from lag to lag, by up to a factor of about 2.6 for a clipped tone. The control lag therefore passes at a quarter of the main lag's threshold. A tone that passes at N then passes at Nc as well, while an OFDM symbol passes at Nc only by chance. A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
+
+The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum, shifted by 10 or 12 bits, against the 36-bit product of T_p and the 28-bit square of P + Q, which is computed exactly.
 
 Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count. A sample that finds the input queue full is lost, and the next accepted sample of that sub-band restarts its sums as if it were the first, so that the sums stay exact.
 
@@ -160,15 +168,17 @@ The envelope of sample n is the power of the ingress samples t = 4n to 4n + 3, t
 
    e[n] = (sum over t of (I_t >>> 4)^2 + (Q_t >>> 4)^2) >> 2     (24 bits)
 
-Each sub-band tracks a noise floor F (24 integer and 8 fraction bits), cleared by reset. F is updated as F = F + (256 e[n] - F) >>> 6 on a sample that is outside a pulse and does not start one. A pulse starts at n when e[n] > (F >> 8) x K_on >> 3 and e[n] > ``PULSE_MIN_LEVEL``. K_on and K_off come from ``PULSE_THRESHOLD``.
+Each sub-band tracks a noise floor F (24 integer and 8 fraction bits), cleared by reset. The first 64 samples after a core reset (n = 0 to 63) train it as F = F + 4 e[n], so that F is 256 times their mean after sample 63, and none of them starts a pulse. From then on F is updated as F = F + (256 e[n] - F) >>> 6 on a sample that is outside a pulse and does not start one. A pulse starts at n when e[n] > (F >> 8) x K_on >> 3 and e[n] > ``PULSE_MIN_LEVEL``. K_on and K_off come from ``PULSE_THRESHOLD``.
 
-After the start sample s, a sample with e[n] <= (F >> 8) x K_off >> 3 is low. The detector counts the low samples in a row, and a sample that is not low sets the count back to 0, so the low samples before it stay in the pulse. The pulse is closed by the sample c that brings the count to 12, or by the sample c = s + 4,095, whichever comes first. With r the count just before c, the pulse has width w = c - s - r and covers [s, s + w - 1], so a closing run of low samples is not part of it. F holds from s up to and including c, and c does not start a new pulse.
+After the start sample s, a sample with e[n] <= (F >> 8) x K_off >> 3 is low. The detector counts the low samples in a row, and a sample that is not low sets the count back to 0, so the low samples before it stay in the pulse. The pulse is closed by the sample c that brings the count to 12, or by the sample c = s + 4,095, whichever comes first. With r the count just before c, the pulse has width w = c - s - r and covers [s, s + w - 1], so a closing run of low samples is not part of it. F holds from s to s + 1,023. On every later sample of the pulse, c included, F is updated as outside a pulse, and c does not start a new pulse.
+
+The training lets the thresholds start from the noise after reset, where F = 0 would make every sample a pulse sample. The update after 1,024 samples (133 us, longer than any radar pulse) lets F follow a lasting rise of the noise, which would otherwise hold the detector in pulses that run to the cap back to back. A pulse of up to 1,024 samples keeps its width and peak exactly. A longer one ends when F has risen so close to its level that 12 samples in a row are low.
 
 The run of 12 samples (1.6 us) keeps an OFDM burst whose power sits near the thresholds in one pulse. Ending a pulse at the first low sample split such a burst into a pulse about every four samples, and two such sub-bands filled the descriptor memory. In return, two pulses with fewer than 12 low samples between them are reported as one.
 
 The start sample and the samples of the pulse that are not low are its strong samples. The peak is the largest e over the strong samples, which is the largest e over [s, s + w - 1] whenever K_off <= K_on. The coincidence mask has bit i set when sub-band i has a strong sample of a pulse at the index of a strong sample of this pulse, so the pulse's own bit is always set. A sample of the other group with the same index counts as coincident.
 
-The descriptor is written into the descriptor memory a few cycles after the closing sample c.
+The descriptor is written into the descriptor memory a few cycles after the closing sample c. Pulses that close on the same beat are written in sub-band order.
 
 =========  =======================================
 bits       descriptor field
@@ -181,7 +191,7 @@ bits       descriptor field
 [0]        0
 =========  =======================================
 
-The descriptor memory is a queue of 256 entries. A descriptor that finds it full is dropped and counted in ``DESC_DROPS``, and it freezes no capture.
+The descriptor memory is a queue of 256 entries. After a core reset the queue writes word 0 first and then each next word, wrapping after word 255. A descriptor that finds it full is dropped and counted in ``DESC_DROPS``, and it freezes no capture.
 
 Judging, blanking and the decision tree
 ---------------------------------------
@@ -208,7 +218,7 @@ bits       internal node (bit 27 = 0)        leaf (bit 27 = 1)
 
 The features are 0: width, 1: min(PRI >> 3, 8191), 2: B, 3: min(peak field >> 3, 8191). Every node read counts as a visit, and a leaf read as the 16th visit is accepted. A walk that has visited 16 nodes without reaching a leaf stops with label 255 and no capture keep, so a malformed or looping tree cannot hang the classifier. The largest useful depth is therefore 15 internal nodes.
 
-While ``TREE_HOLD`` is set, the walker starts no node read, and the walk in progress and all later descriptors wait. Software sets it before rewriting the tree and clears it afterwards, so that no walk sees a mix of old and new nodes.
+While ``TREE_HOLD`` is set, the walker starts no node read, and the walk in progress and all later descriptors wait. A walk that the bit stops before its leaf starts again from node 0 when the bit clears, so each label comes from the nodes of one tree. Software sets the bit before rewriting the tree and clears it afterwards.
 
 The report of a labeled pulse is
 
@@ -224,14 +234,14 @@ bits       report field
 [20:0]     start index s, lower 21 bits
 =========  =======================================
 
-Bit 52 is set when an output m with s - 512 < m < e lies in the sub-band's latest range of outputs skipped under ``ARRAY_DISABLE``. Reports leave in the order in which their descriptors were written. A report waits in a four-entry queue and then in the two-entry skid buffer at the pins. While both are full the judge stops, and descriptors collect in the descriptor memory.
+Bit 52 is set when an output m with s - 512 < m < e lies in a batch that the sub-band skipped under ``ARRAY_DISABLE``. The classifier keeps one bit for each of the sub-band's last 192 batches, which covers the longest pulse and the judge's longest wait, whatever the number of episodes. Reports leave in the order in which their descriptors were written. A finished report waits in the walker's output register, then in a four-entry queue and then in the two-entry skid buffer at the pins. While all three are full, the judge still drops cellular and stale pulses and stops only at its next surviving pulse, whose walk then waits to hand over its report. Descriptors then collect in the descriptor memory.
 
 Report mask
 ~~~~~~~~~~~
 
-Release 1.3 adds ``REPORT_MASK`` (one bit per sub-band), so that the radio controller can silence the reports of sub-bands that it does not use. The mask acts where a report enters the four-entry queue. A report whose sub-band bit is set is taken from the judge as usual, when the queue has room, and is not written into the queue. Everything before that point is unchanged: the pulse is judged, its label acts on the capture, and ``DESC_DROPS``, ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count as before. ``REPORT_COUNT`` counts the beats sent at the pins, so it leaves masked reports out. A report that is already in the queue or in the skid buffer when its bit is set is still sent.
+``REPORT_MASK`` (one bit per sub-band, from release 1.3) lets the radio controller silence the reports of sub-bands that it does not use. The mask acts where a report enters the four-entry queue. A report whose sub-band bit is set is taken from the judge as usual, when the queue has room, and is not written into the queue. Everything before that point is unchanged: the pulse is judged, its label acts on the capture, and ``DESC_DROPS``, ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count as before. ``REPORT_COUNT`` counts the beats sent at the pins, so it leaves masked reports out. A report that is already in the queue or in the skid buffer when its bit is set is still sent.
 
-The decision for a report is taken when the walker forms it. While the walker walks the tree it looks up the mask bit of the walk's sub-band in a register, and the report keeps that bit from its send until it enters the queue or is dropped there. The register lets the metal change meet the clock with spare gates. The mask register loads while the core acknowledges the write, through a registered strobe, from the second cycle after the write's access cycle. A report formed from the fourth cycle after the write's access cycle on is therefore judged against the new mask. The judge's handshake with the queue is not changed, so the change only gates the queue's write. The cases at the edges follow from that.
+The decision for a report is taken when the walker forms it. While the walker walks the tree it looks up the mask bit of the walk's sub-band in a register, and the report keeps that bit from its send until it enters the queue or is dropped there. The mask register loads while the core acknowledges the write, through a registered strobe, from the second cycle after the write's access cycle. A report formed from the fourth cycle after the write's access cycle on is therefore judged against the new mask. The judge's handshake with the queue is not changed, so the change only gates the queue's write. The cases at the edges follow from that.
 
 ========================================================  ==========================================================================================================
 case                                                      outcome
@@ -241,12 +251,12 @@ mask bit set while its report waits for room              the report keeps the b
 masked report that meets a full queue                     it waits for room like any report and is then dropped, because the queue's ready to the judge ignores the mask
 all eight bits set while ``report_tready`` is low         the queued reports wait for ``report_tready`` and are sent, and every report formed later is dropped once the queue has room
 mask change during a capture freeze                       no effect on the capture, because the capture follows the labels and not the reports
-mask 0                                                    the block behaves exactly as release 1.2, apart from ``ID``
+mask 0                                                    no report is dropped at the queue
 ========================================================  ==========================================================================================================
 
-The read data of ``ID`` and ``REPORT_MASK`` is completed on its way to the register port. The register bank decodes the two addresses as it takes an access, in registers that load with ``access_address``, and while such a read is held it gives the port the mask in bits [7:0], or the version field in bits [1:0] of ``ID``. The port samples the read data only after it has seen the acknowledge, so these bits have settled long before. The path into ``core_read_data`` gets no new gate.
+``ID`` and ``REPORT_MASK`` are read like every other register, through the bank's read multiplexer into ``core_read_data``, which has no reset.
 
-``ID`` reads ``0x52534402`` from release 1.3 on. Release 1.2 reads ``0x52534401``, and there ``0x000B`` is an unlisted address that reads 0 and ignores writes.
+``ID`` reads ``0x52534402``. Release 1.2 reads ``0x52534401``, and there ``0x000B`` is an unlisted address that reads 0 and ignores writes.
 
 Capture
 -------
@@ -264,7 +274,7 @@ KEPT        frozen and waiting for readout                     no
 READOUT     being sent on the capture stream                   no
 ==========  =================================================  ===========================
 
-A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped as cellular, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every PENDING sub-band, and every RECORDING sub-band outside its hold-off, to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 80 us of a pending freeze are lost to the capture. A freeze by a descriptor first completes the word being assembled, so that the record ends between 0 and 64 samples after the closing sample (t = 4c + 3). A freeze by the trigger or by a kept label discards the partial word. Recording resumes with a new word.
+A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped, as cellular or as stale, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every PENDING sub-band, and every RECORDING sub-band outside its hold-off, to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 80 us of a pending freeze are lost to the capture. A freeze by a descriptor first completes the word being assembled, so that the record ends between 0 and 64 samples after the closing sample (t = 4c + 3). A freeze by the trigger or by a kept label discards the partial word. Recording resumes with a new word.
 
 A sub-band that returns to RECORDING, after its readout or after a pending freeze is released, is held off until 128 new words (1,024 samples, 33.3 us) have been written. During the hold-off a descriptor or a trigger freezes nothing in that sub-band and is not counted. The descriptor is judged and reported as usual, and its label has no effect on the capture. The hold-off starts in the cycle of the release, so a descriptor written in that cycle is held off too. Without it, a freeze soon after a release kept a record of a few new samples joined to samples from before the earlier freeze, read out as one packet with an unmarked gap. Reset clears the hold-off.
 
@@ -291,14 +301,14 @@ In scan mode the clock mux ``scan_clock_mux`` puts the register-port flip-flops 
 
 Both resets assert asynchronously into a two-stage reset synchronizer and release through it, followed by a two-stage reset pipeline at the top. Every module with resettable flip-flops takes one more copy of the pipeline output (``reset_local_q``) and resets its own registers from it, which keeps each reset net local on the 360 x 180 um die. A module passes the pipeline output to its submodules unchanged, so every register sees one local stage and all units leave reset in the same cycle. The two-flop synchronizers on both sides of the register port take the pipeline output directly. Every clock gate's enable includes its module's local reset, so that gated registers see an edge during reset.
 
-==========  =======================  ===================  ==================================================================
-reset       minimum length           release after        what it clears
-==========  =======================  ===================  ==================================================================
-rst_n       20 cycles of clk         5 cycles of clk      the core: ingress, datapath, classifier, capture, register bank
-reg_rst_n   1,000 cycles of reg_clk  5 cycles of reg_clk  the register-port side: its request, acknowledge and synchronizers
-==========  =======================  ===================  ==================================================================
+==========  ===========================================  ===================  ==================================================================
+reset       minimum length                               release after        what it clears
+==========  ===========================================  ===================  ==================================================================
+rst_n       20 cycles of clk and four cycles of reg_clk  5 cycles of clk      the core: ingress, datapath, classifier, capture, register bank
+reg_rst_n   1,000 cycles of reg_clk                      5 cycles of reg_clk  the register-port side: its request, acknowledge and synchronizers
+==========  ===========================================  ===================  ==================================================================
 
-Inside the core, 6 cycles of clk would do: two for the synchronizer, two for the pipeline, one for the local stage and one gated edge. The core reset must also outlast a register request that the register-port side has already acknowledged, or the core serves it a second time after the reset. The core's acknowledge can reach the first synchronizer stage on the register-port side up to 4 ns after ``rst_n`` falls, ``reg_ack`` follows two ``reg_clk`` edges later, and a ``reg_req`` lowered within one ``reg_clk`` cycle of ``reg_ack`` takes the request down 19 ns after ``rst_n`` falls. The core samples the request again from 5 cycles after ``rst_n`` rises, so any reset longer than 14 ns keeps that request from it, and 20 cycles leave 5 ns in hand.
+Inside the core, 6 cycles of clk would do: two for the synchronizer, two for the pipeline, one for the local stage and one gated edge. The core reset must also outlast a register request that the register-port side has already acknowledged, or the core serves it a second time after the reset. The core's acknowledge can reach the first synchronizer stage on the register-port side up to 4 ns after ``rst_n`` falls, ``reg_ack`` follows two ``reg_clk`` edges later, and a ``reg_req`` lowered within one ``reg_clk`` cycle of ``reg_ack`` takes the request down 19 ns after ``rst_n`` falls. The core samples the request again from 5 cycles after ``rst_n`` rises, so any reset longer than 14 ns keeps that request from it, and 20 cycles leave 5 ns in hand. At a slower ``reg_clk`` the request falls up to 4 ns plus three of its cycles after ``rst_n`` falls, and a reset of four cycles of ``reg_clk`` covers that as well.
 
 A register-port reset takes the request down but cannot stop a core access already under way. A reference access can wait one batch (4,167 cycles of ``clk``) for the memory, and the core then raises and drops its acknowledge for the abandoned request. That has to end before a new request reaches the core, or the late acknowledge answers the new request. With the 20 ns that the request takes to fall and the 25 ns of release, about 4.2 us of reset are needed, and 1,000 cycles of ``reg_clk`` (5 us) cover it.
 
@@ -379,50 +389,10 @@ Every input of a cluster is held low by the cluster's own TIELO, flip-flop D, SE
 
 The spare flip-flops hang on the clock tree, because the tree builder then balances them with the other flip-flops. Each costs about 1.2 uW of clock power at TT (0.65 fJ of internal energy a cycle at the pin, from the kit's Liberty at 40 ps slew, and its share of the leaf buffers, 14.6 mW over about 25,700 sinks in run 012), so 140 flip-flops cost about 0.17 mW, 0.15% of release 1.1's 114.8 mW. Run 013's first pass measured the spare clusters at 0.18 mW of its 115.2 mW (``make power-split``, unit ``spare cells``), and so did its second first pass, whose database is release 1.2's (run 014). The leakage is from the median leakage of each cell in run 012's power check. A flip-flop whose clock pin was tied would have to be joined to a leaf net later by a metal change. The connection of up to 20 um and the pin add about 3.9 fF to the leaf, which at the leaf buffer's 0.38 ps/fF (BUFx12f in SLVT at SS) delays every flip-flop of that leaf by about 1.5 ps, against a hold margin of 5.7 ps at FF in release 1.1. The spare flip-flops are not on the scan chains. A used spare either joins a chain by the same metal change (its SI from the previous flip-flop's QN, its QN to the next one's SI, its SE to ``scan_enable``), which lengthens one chain by one flip-flop, or stays off the chains and is listed as unscanned by the scan check.
 
-Release 1.3 change
-~~~~~~~~~~~~~~~~~~
+Use of the spares
+~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds ``REPORT_MASK`` and the new ``ID`` in the metal layers alone, on the spares of release 1.2's database. Every input of the new logic is the QN of a register of release 1.2 or the net at the D pin of one, and every output drives a spare flip-flop or takes over the loads of a register's QN net. So the patch (``eco/report_mask/patch.tcl``) finds its connections by register name and does not depend on the names that synthesis gave its nets.
-
-=====================  =====  ================================================================================
-group                  cells  kinds
-=====================  =====  ================================================================================
-address decode         25     12 NAND2 and NOR2 for bits [15:4] and [2], then 10 more and 3 INV for bits 3, 1
-                              and 0 and the direction, at the register port
-held decodes           15     3 flip-flops, 3 AO22, 3 NOR2, 3 SLVT buffers to the bank, and 1 NOR2, 1 SLVT
-                              buffer and 1 INV for the load
-mask register          29     8 flip-flops, 8 AO22, 8 NOR2, 1 NOR2, 1 flip-flop and 1 INVx2 for the write
-                              strobe, 1 INV and 1 buffer for the reset
-read data to the port  12     9 AO22, 1 NOR2, 2 INV
-mask lookup            19     8 INVx2, 3 INV, 7 AO22, 1 flip-flop
-report's bit           5      1 AO22, 1 NOR2, 2 INV, 1 flip-flop
-queue write            2      1 INV, 1 NAND2
-total                  107    14 flip-flops, 28 AO22, 23 NOR2, 15 NAND2, 13 INV, 9 INVx2, 4 SLVT buffers,
-                              1 buffer
-=====================  =====  ================================================================================
-
-The decodes and their flip-flops sit at the register port, next to ``u_reg_port.core_address``, because the address reaches the core's clock domain there under the port's 1 ns limit (its QN nets have 607 ps or more of slack at SS). The mask and the read data's gates sit at the read data registers in the bank, and the lookup between the mask and the judge's ``walk_subband``. The patch holds the cells that drive long wires at their source, and places the others at the mean of the registers and cells that they connect, then gives each the nearest free spare of its kind. The clusters hold one AO22 each (two at the ports), so the AO22 come from clusters up to about 60 um away. The patch stage then splits every net whose estimated load (0.2 fF per um of its span and 0.7 fF per pin) exceeds its driver's limit, 16 fF for an x1 cell or a register and 28 fF for an x2 cell or a buffer, behind free spare buffers, so that no slew at SS reaches the kit's 320 ps. In run 015 that added 53 buffers, so the change uses 161 spares in 31 clusters.
-
-The registers that the patch taps, with the setup slack at SS of their QN nets in release 1.2 (run 014's database on its sign-off parasitics):
-
-=======================================  ===========  ==============================================
-register                                 QN slack     new load
-=======================================  ===========  ==============================================
-``u_reg_port.core_address``, core_write  +607.3 ps    one gate each, at the register port
-``u_reg_bank.state[0]``, request sync    +213.5 ps    one NOR2 (the load of the held decodes)
-``u_reg_bank.core_acknowledge``          +750.5 ps    one NOR2 (the mask's write enable)
-``u_reg_bank.access_data[7:0]``          +423.4 ps    one AO22 each
-``u_reg_bank.reset_local_q``             +419.9 ps    one INV
-``u_reg_bank.core_read_data[7:0]``       +711.8 ps    one AO22 each, which takes over the port's load
-``u_classifier.u_judge.drop_subband``    +630.1 ps    one INV each and four AO22
-``u_classifier.u_walker.report_valid``   +380.6 ps    one INV, whose NAND2 takes over the queue's loads
-=======================================  ===========  ==============================================
-
-A first patch decoded the address from ``u_reg_bank.access_address`` and put one AO22 in front of each D pin of ``core_read_data[7:0]``. Routed, it missed setup at SS by up to 854 ps: the new loads slowed the QN of ``access_address``, which starts the read data's worst paths (+66.2 ps in release 1.2), and the chains of RVT x1 spare gates with their long wires took 80 to 450 ps a stage. The patch above leaves ``access_address`` and the D pins of ``core_read_data`` alone and puts a register in front of every long chain of spare gates. No new timing exception is needed.
-
-The 14 new flip-flops join the scan chains in the same metal change. Each goes ahead of a chain flip-flop on its own clock leaf net, so it takes that flop's scan input and feeds its SI. That lengthens a chain by one flop for each, and the chains stay within the scan check's balance of 1%. A used spare flop is never left off the chains.
-
-The new tests of the bench join existing runs, because the bench has twelve runs already, the most that the sign-off command accepts. Together they may add at most 3 s to the bench's RTL runs.
+Release 1.3 made ``REPORT_MASK`` and the new ``ID`` in the metal layers alone, on 161 spares of release 1.2's layout (release notes, release 1.3). The layout is now built from synthesis with that logic in the RTL, so every cluster is unused again.
 
 Units
 -----

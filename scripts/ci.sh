@@ -38,11 +38,9 @@ verdict() {
 # same read passed three times on retry.
 ulimit -s 1048576
 
-# Check release 1.3's patched copy, the only RTL and bench that change, and release 1.2's sources
+# Check the function through the sign-off command, then the flow through global placement
 mkdir -p build/ci
-step source make eco-source
-step function verdict build/ci/function.log signoff run signoff/radar_detector_eco.toml -j 8 --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
-step base verdict build/ci/base.log signoff run signoff/radar_detector.toml --only lock,design --out build/ci/base
+step function verdict build/ci/function.log signoff run signoff/radar_detector.toml -j 8 --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
 step flow make flow-ci
 step early verdict build/ci/early.log signoff run signoff/radar_detector.toml -j 8 --early build/flow/3_1_global_place.odb --out build/ci/early
 

@@ -38,30 +38,15 @@ verdict() {
 # same read passed three times on retry.
 ulimit -s 1048576
 
-# Sign off release 1.3's metal change, or with --base release 1.2's database alone
-if [ "${1:-}" = "--base" ]; then
-  config=signoff/radar_detector.toml
-  final_db=build/flow/final.odb
-  out=build/signoff/full
-  design=design.json
-  scan_out=build/scan/final
-else
-  config=signoff/radar_detector_eco.toml
-  final_db=build/eco/final.odb
-  out=build/signoff/eco
-  design=build/eco/source/design.json
-  scan_out=build/scan/eco
-fi
+config=signoff/radar_detector.toml
+final_db=build/flow/final.odb
+out=build/signoff/full
 export MACRO_TABLE_RUN=${SIGNOFF_RUN:-}
 mkdir -p build/signoff
 
-# Build the base layout, then the metal change on it
+# Build the layout
 if ! make gds final-report route-picture; then
   echo "=== layout FAILED: nothing to sign off"
-  exit 1
-fi
-if [ "$config" = signoff/radar_detector_eco.toml ] && ! make eco-source eco-synth eco-patch eco-report; then
-  echo "=== metal change FAILED: nothing to sign off"
   exit 1
 fi
 
@@ -71,15 +56,10 @@ verdict "$out.log" signoff run "$config" -j 8 ${SIGNOFF_FLAGS:-} --out "$out" > 
 signoff_pid=$!
 
 # Run the project's own checks
-if [ "$config" = signoff/radar_detector_eco.toml ]; then
-  step base sha256sum --check eco/report_mask/base.sha256
-  step picture make eco-picture
-  step masks make mask-layers
-fi
-step scan make scan-check SCAN_DB="$final_db" SCAN_OUT="$scan_out"
+step scan make scan-check SCAN_DB="$final_db" SCAN_OUT=build/scan/final
 step slvt make check-slvt SLVT_DB="$final_db"
 step spares make check-spares SPARE_CHECK_DB="$final_db"
-step xcheck make xcheck XCHECK_DESIGN="$design"
+step xcheck make xcheck
 
 # Wait for the sign-off command, then check the layout on its parasitics
 step signoff wait "$signoff_pid"

@@ -96,7 +96,7 @@ reason = "the request and acknowledge levels of the four-phase handshake each cr
 scheme = "qualified"
 modes = ["func"]
 from = ["u_reg_port.core_write", "u_reg_port.core_address", "u_reg_port.core_write_data", "u_reg_bank.core_read_data"]
-reason = "address, write data and read data are held by the handshake until the synchronized request or acknowledge has been seen"
+reason = "the port loads address, write bit and write data only with a new request and no reset clears them, so they hold while the bank can take them through its synchronized request; the bank's read data register has no reset and loads only while the bank serves the access, so it holds until the port has sampled it after the synchronized acknowledge"
 
 # Power is taken over the measured window of the workload
 [power]
