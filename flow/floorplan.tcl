@@ -126,6 +126,13 @@ if {$core_width < $band_width} {
 }
 set core_width [expr {ceil($core_width / $grid) * $grid}]
 set core_height [expr {ceil($core_area / $core_width / $grid) * $grid}]
+
+# Keep the frozen outline where the settings give one
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+  puts [format "Core: the frozen outline replaces the sized core of %.2f x %.2f um" $core_width $core_height]
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+}
 set least_height [expr {ceil(($band_depth + 2 * $halo + 10.0) / $grid) * $grid}]
 if {$core_height < $least_height} {
   puts [format "Core: height raised from %.2f to %.2f um to leave rows under the band" $core_height $least_height]
