@@ -14,7 +14,6 @@ module pulse_judge (
   input  logic [23:0] sync_judged_index,
   input  logic        sync_skip_valid,
   input  logic [2:0]  sync_skip_subband,
-  input  logic [23:0] sync_skip_first,
   input  logic [8:0]  queue_count,
   output logic        head_request,
   input  logic        head_valid,
@@ -325,19 +324,14 @@ module pulse_judge (
   end
 
   // Skipped batches of outputs s - 511 to e - 1
-  logic [7:0] skip_first_slot;
-  logic [7:0] skip_last_slot;
   logic [23:0] skip_first_index;
   logic [23:0] skip_last_index;
-  logic       query_skipped;
-
-  assign skip_first_index = start_index - 24'd511;
-  assign skip_last_index = end_index - 24'd1;
+  logic        query_skipped;
 
   always_ff @(posedge clk) begin
     if (state == PREPARE && prepare_count == 2'd1) begin
-      skip_first_slot <= skip_first_index[12:5];
-      skip_last_slot <= skip_last_index[12:5];
+      skip_first_index <= start_index - 24'd511;
+      skip_last_index <= end_index - 24'd1;
     end
   end
 
@@ -346,13 +340,12 @@ module pulse_judge (
     .reset          (reset),
     .skip_valid     (sync_skip_valid),
     .skip_subband   (sync_skip_subband),
-    .skip_first     (sync_skip_first),
     .judged_valid   (sync_judged_valid),
     .judged_subband (sync_judged_subband),
     .judged_index   (sync_judged_index),
     .query_subband  (subband),
-    .query_first    (skip_first_slot),
-    .query_last     (skip_last_slot),
+    .query_first    (skip_first_index),
+    .query_last     (skip_last_index),
     .query_skipped  (query_skipped)
   );
 

@@ -87,7 +87,6 @@ module radar_detector (
   logic [23:0] sync_judged_index;
   logic        sync_skip_valid;
   logic [2:0]  sync_skip_subband;
-  logic [23:0] sync_skip_first;
   logic        batch_done;
   logic [15:0] batch_idle_cycles;
   logic        sync_detect_pulse;
@@ -281,7 +280,6 @@ module radar_detector (
     .judged_index         (sync_judged_index),
     .skip_valid           (sync_skip_valid),
     .skip_subband         (sync_skip_subband),
-    .skip_first           (sync_skip_first),
     .batch_done           (batch_done),
     .batch_idle_cycles    (batch_idle_cycles),
     .detect_pulse         (sync_detect_pulse),
@@ -318,7 +316,6 @@ module radar_detector (
     .sync_judged_index     (sync_judged_index),
     .sync_skip_valid       (sync_skip_valid),
     .sync_skip_subband     (sync_skip_subband),
-    .sync_skip_first       (sync_skip_first),
     .tree_request          (tree_request),
     .tree_write            (tree_write),
     .tree_address          (tree_address),

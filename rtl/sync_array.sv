@@ -27,7 +27,6 @@ module sync_array (
   output logic [23:0] judged_index,
   output logic        skip_valid,
   output logic [2:0]  skip_subband,
-  output logic [23:0] skip_first,
   output logic        batch_done,
   output logic [15:0] batch_idle_cycles,
   output logic        detect_pulse,
@@ -414,7 +413,6 @@ module sync_array (
     .judged_index   (judged_index),
     .skip_valid     (skip_valid),
     .skip_subband   (skip_subband),
-    .skip_first     (skip_first),
     .detect_pulse   (detect_pulse)
   );
 

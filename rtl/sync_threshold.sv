@@ -30,7 +30,6 @@ module sync_threshold #(
   output logic [23:0]        judged_index,
   output logic               skip_valid,
   output logic [2:0]         skip_subband,
-  output logic [23:0]        skip_first,
   output logic               detect_pulse
 );
 
@@ -191,7 +190,6 @@ module sync_threshold #(
       mark_last <= '0;
       skip_valid <= 1'b0;
       skip_subband <= '0;
-      skip_first <= '0;
       judged_pending_q <= 1'b0;
       judged_pending_subband_q <= '0;
       judged_pending_index_q <= '0;
@@ -205,7 +203,6 @@ module sync_threshold #(
       mark_last <= metric_last_q;
       skip_valid <= metric_end_q && metric_skip_q;
       skip_subband <= metric_subband_q;
-      skip_first <= {metric_index_q[23:LANE_BITS], LANE_BITS'(0)};
       judged_pending_q <= metric_end_q;
       judged_pending_subband_q <= metric_subband_q;
       judged_pending_index_q <= metric_index_q;
