@@ -234,7 +234,7 @@ bits       report field
 [20:0]     start index s, lower 21 bits
 =========  =======================================
 
-Bit 52 is set when an output m with s - 512 < m < e lies in a batch that the sub-band skipped under ``ARRAY_DISABLE``. The classifier keeps one bit for each of the sub-band's last 192 batches, which covers the longest pulse and the judge's longest wait, whatever the number of episodes. Reports leave in the order in which their descriptors were written. A finished report waits in the walker's output register, then in a four-entry queue and then in the two-entry skid buffer at the pins. While all three are full, the judge still drops cellular and stale pulses and stops only at its next surviving pulse, whose walk then waits to hand over its report. Descriptors then collect in the descriptor memory.
+Bit 52 is set when an output m with s - 512 < m < e lies in a batch that the sub-band skipped under ``ARRAY_DISABLE``. The classifier keeps for each sub-band one bit for each of its last 16 batches and the latest skipped batch before them. A pulse is judged at most 13 batches after its last output e - 1 (the array lags the envelope by at least 511 samples, and the judge drops a descriptor once the envelope passes e + 896), so that answers the rule exactly, whatever the number of episodes. Reports leave in the order in which their descriptors were written. A finished report waits in the walker's output register, then in a four-entry queue and then in the two-entry skid buffer at the pins. While all three are full, the judge still drops cellular and stale pulses and stops only at its next surviving pulse, whose walk then waits to hand over its report. Descriptors then collect in the descriptor memory.
 
 Report mask
 ~~~~~~~~~~~
