@@ -80,16 +80,16 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=resets +seed=7",
+      "+test=resets+sparse +seed=7",
       "+test=burst+backpressure",
       "+test=capture+mask",
-      "+test=tone",
+      "+test=tone+longtone",
       "+test=offcentre",
       "+test=looptree+longpulse",
-      "+test=nearfloor",
-      "+test=refreeze+wordend",
-      "+test=resetlength+maskfull",
-      "+test=scanmode+maskflow"
+      "+test=nearfloor+floor",
+      "+test=refreeze+wordend+episodes",
+      "+test=resetlength+maskfull+readreset",
+      "+test=scanmode+maskflow+treehold"
     ],
     "timescale": "1ns/1ps"
   },

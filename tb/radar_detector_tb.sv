@@ -16,6 +16,7 @@ module radar_detector_tb;
   localparam logic [15:0] ADDR_ARRAY_IDLE_MIN     = 16'h0008;
   localparam logic [15:0] ADDR_SYNC_DETECTS       = 16'h0009;
   localparam logic [15:0] ADDR_PREFIX_DETECTS     = 16'h000A;
+  localparam logic [15:0] ADDR_REPORT_MASK        = 16'h000B;
   localparam logic [15:0] ADDR_SUBBAND_CONFIG     = 16'h0010;
   localparam logic [15:0] ADDR_PULSE_THRESHOLD    = 16'h0018;
   localparam logic [15:0] ADDR_PULSE_MIN_LEVEL    = 16'h0019;
@@ -29,7 +30,7 @@ module radar_detector_tb;
   localparam logic [15:0] ADDR_REFERENCE          = 16'h1000;
   localparam logic [15:0] ADDR_TREE               = 16'h1100;
 
-  localparam logic [31:0] ID_VALUE = 32'h5253_4401;
+  localparam logic [31:0] ID_VALUE = 32'h5253_4402;
   localparam logic [31:0] CONTROL_ARRAY_DISABLE = 32'h1;
   localparam logic [31:0] CONTROL_TREE_HOLD = 32'h2;
 
@@ -259,14 +260,27 @@ module radar_detector_tb;
   int previous_start [8];
   bit previous_valid [8];
 
-  // Prefix markers: a sample at n and its copy at n + lag, which only the numerology of that
-  // main lag correlates (128 for 60 kHz, 512 for 15 kHz)
+  // Prefix markers: a block of samples centred on n and its copy centred on n + lag, which only
+  // the numerology of that main lag correlates (128 for 60 kHz, 512 for 15 kHz). Each sample
+  // quantizes to 2 + 2j at a prefix shift of 5, and the block spans the numerology's window
+  // (35 samples for 15 kHz), so that both windows pass the power floor of 4 W at exactly
+  // n + lag to n + lag + W - 1, one detection for each sample of the window.
   typedef struct {
     int subband;
     int first;
     int lag;
   } marker_t;
   marker_t markers [$];
+
+  localparam int MARKER_LEVEL = 64;
+
+  function automatic int marker_reach(input int lag);
+    return lag == 512 ? 17 : 4;
+  endfunction
+
+  // The first 64 samples after a core reset train the noise floor and start no pulse, so
+  // directed pulses begin after them
+  localparam int TRAINING = 64;
 
   // Low envelope samples in a row that close a pulse; on the bench's quiet background the
   // closing sample of a pulse that covers [first, last - 1] is last + CLOSING_RUN - 1
@@ -427,10 +441,15 @@ module radar_detector_tb;
       end
     end
     foreach (markers[k]) begin
-      if (markers[k].subband == subband
-          && (t == 4 * markers[k].first + 3 || t == 4 * (markers[k].first + markers[k].lag) + 3)) begin
-        i = 16'sd32;
-        q = 16'sd32;
+      int n;
+      int reach;
+      n = t / 4;
+      reach = marker_reach(markers[k].lag);
+      if (markers[k].subband == subband && t % 4 == 3
+          && ((n >= markers[k].first - reach && n <= markers[k].first + reach)
+              || (n >= markers[k].first + markers[k].lag - reach && n <= markers[k].first + markers[k].lag + reach))) begin
+        i = 16'(MARKER_LEVEL);
+        q = 16'(MARKER_LEVEL);
       end
     end
   endfunction
@@ -1312,6 +1331,16 @@ module radar_detector_tb;
         "wordend": test_wordend();
         "resetlength": test_resetlength();
         "scanmode": test_scanmode();
+        "mask": test_mask();
+        "maskfull": test_maskfull();
+        "maskflow": test_maskflow();
+        "floor": test_floor();
+        "sparse": test_sparse();
+        "longtone": test_longtone();
+        "treehold": test_treehold();
+        "episodes": test_episodes();
+        "readreset": test_readreset();
+        "heldbus": test_heldbus();
         default: fail($sformatf("unknown test %s", test_list[k]));
       endcase
     end

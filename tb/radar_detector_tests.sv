@@ -157,6 +157,7 @@
     rw.push_back('{ADDR_SYNC_THRESHOLD_NR15, 32'hFFFF, 32'h400, "SYNC_THRESHOLD_NR15"});
     rw.push_back('{ADDR_SYNC_THRESHOLD_NR30, 32'hFFFF, 32'h200, "SYNC_THRESHOLD_NR30"});
     rw.push_back('{ADDR_DESC_ADDR, 32'hFF, 32'h0, "DESC_ADDR"});
+    rw.push_back('{ADDR_REPORT_MASK, 32'hFF, 32'h0, "REPORT_MASK"});
     foreach (rw[k]) check_reg(rw[k].address, rw[k].reset, rw[k].name);
 
     // Read and write every field; bits outside the fields read 0
@@ -190,7 +191,7 @@
 
     // Unlisted addresses read 0 and write nothing
     $display("[%0t] unlisted addresses", $realtime);
-    unlisted = '{16'h000B, 16'h000C, 16'h000F, 16'h001E, 16'h001F, 16'h0023,
+    unlisted = '{16'h000C, 16'h000F, 16'h001E, 16'h001F, 16'h0023,
                  16'h0024, 16'h003F, 16'h0040, 16'h0100, 16'h0FFF, 16'h1140, 16'h11FF, 16'h1200,
                  16'h2000, 16'h4000, 16'h8000, 16'hFFFF};
     foreach (unlisted[k]) reg_write_word(unlisted[k], 32'hFFFF_FFFF);
@@ -493,10 +494,10 @@
 
     // Core reset alone in traffic: a pending pulse is lost, beats in reset are not counted
     $display("[%0t] rst_n alone in traffic", $realtime);
-    pulse(6, 40, 5);
+    pulse(6, TRAINING + 40, 5);
     commit_pulses();
     reg_write_word(ADDR_PULSE_MIN_LEVEL, 32'h41);
-    wait_sample(6, 60);
+    wait_sample(6, TRAINING + 60);
     @(negedge clk);
     rst_n = 1'b0;
     wait_cycles(core_reset_cycles());
@@ -514,11 +515,11 @@
     $display("[%0t] reg_rst_n alone in traffic", $realtime);
     directed_setup(1'b1, 32'h0FF);
     start_traffic(traffic_gap());
-    pulse(6, 40, 5);
-    pulse(3, 50, 5);
-    pulse(6, 60, 9);
+    pulse(6, TRAINING + 40, 5);
+    pulse(3, TRAINING + 50, 5);
+    pulse(6, TRAINING + 60, 9);
     commit_pulses();
-    wait_sample(3, 30);
+    wait_sample(3, TRAINING + 30);
     repeat (3) @(negedge reg_clk);
     reg_rst_n = 1'b0;
     #(port_reset_minimum_ns);
@@ -775,44 +776,44 @@
 
     // Pulses are judged one array batch (32 samples) or more apart, so that the readout order is fixed.
     // A pending freeze released by its label
-    pulse(2, 30, 8);
+    pulse(2, TRAINING + 30, 8);
     // Kept pulses, two of them at the sub-band edges
-    pulse(5, 290, 4);
-    pulse(0, 330, 4, SHAPE_UPPER_EDGE, 6000);
-    pulse(7, 370, 4, SHAPE_LOWER_EDGE, 6000);
+    pulse(5, TRAINING + 290, 4);
+    pulse(0, TRAINING + 330, 4, SHAPE_UPPER_EDGE, 6000);
+    pulse(7, TRAINING + 370, 4, SHAPE_LOWER_EDGE, 6000);
     // A kept pulse read out under back-pressure, and a pending one at the trigger
-    pulse(6, 410, 4);
-    pulse(3, 422, 8);
+    pulse(6, TRAINING + 410, 4);
+    pulse(3, TRAINING + 422, 8);
     // A second pending one, in sub-band 2 once its record has refilled after the release
-    pulse(2, 886, 4);
+    pulse(2, TRAINING + 886, 4);
     commit_pulses();
     foreach (pulses[k])
       if (pulse_keeps(k))
         expect_packet(pulses[k].subband, 4 * closing_sample(pulses[k].last) + 3,
                       4 * closing_sample(pulses[k].last) + 67, 1'b1);
-    sb6_end = 4 * closing_sample(414) + 3;
-    pending_end = 4 * closing_sample(430) + 3;
-    second_end = 4 * closing_sample(890) + 3;
+    sb6_end = 4 * closing_sample(TRAINING + 414) + 3;
+    pending_end = 4 * closing_sample(TRAINING + 430) + 3;
+    second_end = 4 * closing_sample(TRAINING + 890) + 3;
     void'(packets_expected.pop_back());
     void'(packets_expected.pop_back());
 
-    wait_sample(2, closing_sample(38) + 2);
+    wait_sample(2, closing_sample(TRAINING + 38) + 2);
     reg_read_word(ADDR_STATUS, value);
     if (!value[2]) fail($sformatf("STATUS %h: sub-band 2 not frozen while its pulse is pending", value));
-    wait_sample(2, judge_sample(38) + 20);
+    wait_sample(2, judge_sample(TRAINING + 38) + 20);
     reg_read_word(ADDR_STATUS, value);
     if (value[2]) fail($sformatf("STATUS %h: sub-band 2 still frozen after a label without keep", value));
 
     // Sub-bands 5, 0 and 7 kept in label order
-    wait_sample(7, judge_sample(374) + 4);
+    wait_sample(7, judge_sample(TRAINING + 374) + 4);
     wait_packets(10_000, "kept pulses");
 
     // Trigger while sub-band 6 is read out under back-pressure; sub-band 3 is still pending
     capture_ready_mode = 1;
     while (!capture_tvalid) @(negedge clk);
-    if (t_count[0] / 4 + 10 > judge_sample(430)) fail("bench timing: sub-band 3 is no longer pending at the trigger");
-    if (t_count[0] / 4 < closing_sample(890) + 2) fail("bench timing: the pulse of sub-band 2 has not closed at the trigger");
-    if (t_count[0] / 4 > judge_sample(294) + 250) fail("bench timing: sub-band 5 has left its hold-off at the trigger");
+    if (t_count[0] / 4 + 10 > judge_sample(TRAINING + 430)) fail("bench timing: sub-band 3 is no longer pending at the trigger");
+    if (t_count[0] / 4 < closing_sample(TRAINING + 890) + 2) fail("bench timing: the pulse of sub-band 2 has not closed at the trigger");
+    if (t_count[0] / 4 > judge_sample(TRAINING + 294) + 250) fail("bench timing: sub-band 5 has left its hold-off at the trigger");
     if (capture_tuser != 3'd6) fail($sformatf("readout of sub-band %0d, expected 6", capture_tuser));
     expect_packet(6, sb6_end, sb6_end + 64, 1'b1);
     capture_trigger();
@@ -868,7 +869,7 @@
   //--------------------------------------------------------------------------------------------------
   task automatic test_looptree();
     logic [27:0] nodes [0:63];
-    watchdog_cycles = 300_000;
+    watchdog_cycles = 360_000;
     if (case_present("looptree")) begin
       load_case("looptree");
       run_case();
@@ -887,10 +888,10 @@
     nodes[40] = tree_node(1, 0, 40, 40);
     write_tree(nodes);
     start_traffic(traffic_gap());
-    pulse(1, 40, 5);
-    pulse(4, 60, 15);
-    pulse(6, 80, 25);
-    pulse(1, 120, 5);
+    pulse(1, TRAINING + 40, 5);
+    pulse(4, TRAINING + 60, 15);
+    pulse(6, TRAINING + 80, 25);
+    pulse(1, TRAINING + 120, 5);
     commit_pulses();
     wait_reports(100_000, "looptree");
     final_checks(0);
@@ -899,8 +900,8 @@
   endtask
 
   //--------------------------------------------------------------------------------------------------
-  // ARRAY_DISABLE in the middle of the batch at m = 32: the sub-bands that the array had not
-  // reached are skipped, so the not-judged bits of pulses ending by m = 64 follow the batch order
+  // ARRAY_DISABLE in the middle of the batch at m = 96: the sub-bands that the array had not
+  // reached are skipped, so the not-judged bits of pulses ending by m = 128 follow the batch order
   task automatic test_skip_order();
     int order [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
     int skipped_from;
@@ -910,16 +911,16 @@
     reg_write_word(ADDR_CONTROL, 0);
     fast = 1'b0;
     start_traffic(16);
-    for (int sb = 0; sb < 8; sb++) pulse(sb, 36 + 2 * sb, 6);
+    for (int sb = 0; sb < 8; sb++) pulse(sb, TRAINING + 36 + 2 * sb, 6);
     commit_pulses();
     foreach (expected[k]) expected[k].any_not_judged = 1'b1;
     foreach (not_judged_seen[k]) not_judged_seen[k] = 1'b0;
 
     // Disable about 1,200 cycles into the batch, while sub-band 4 is being correlated
     $display("[%0t] ARRAY_DISABLE inside a batch", $realtime);
-    wait_sample(0, 32 + 542 + 9);
+    wait_sample(0, TRAINING + 32 + 542 + 9);
     reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
-    wait_sample(0, 32 + 542 + 40);
+    wait_sample(0, TRAINING + 32 + 542 + 40);
     reg_write_word(ADDR_CONTROL, 0);
     wait_reports(200_000, "ARRAY_DISABLE inside a batch");
 
@@ -990,9 +991,10 @@
     pulses[pulses.size() - 1].dropped = 1'b1;
     marker(7, 88);
 
-    // Slots 122 and 123, with a mark from slot 124 that arrives before the judge
+    // Slots 122 and 123, with a mark from slot 124 that arrives before the judge. The marker's
+    // first block starts after the pulse has closed, since its envelope would hold the pulse open.
     pulse(3, 1960, 20, SHAPE_GATED);
-    marker(3, 1992);
+    marker(3, 1996);
 
     // End e = 256 and a 15 kHz mark from e - 1 found at e + 546. With the array disabled the batch
     // of e + 31 is skipped once sample e + 542 is in, so only the wait for the prefix report of
@@ -1110,6 +1112,9 @@
                           latency - 2));
     end
     $display("[%0t] writes answered before the reset done", $realtime);
+
+    // Port resets around the core release, which the held access monitor watches in RTL runs
+    test_heldbus();
   endtask
 
   // One write with a core reset as in timed_read
@@ -1498,4 +1503,618 @@
     $display("[%0t] PREFIX_DETECTS %0d after a marker with scan_enable high", $realtime, value);
     if (value == 9) fail("PREFIX_DETECTS 9 from a marker with scan_enable high, as in mode func: the clock gates ignore it");
     stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Report mask on a case of the model with sub-bands 2, 3 and 5 masked, under random back-pressure
+  // on both streams. The reports are the model's reports of the other sub-bands in order, and the
+  // kept pulse of sub-band 3 still gives its capture packet.
+  task automatic test_mask();
+    logic [31:0] mask;
+    watchdog_cycles = 300_000;
+    if (!case_present("mask")) begin
+      fail("tests/cases/mask/meta.hex is missing");
+      return;
+    end
+
+    // Keep the mask over reg_rst_n, clear it with rst_n
+    $display("[%0t] REPORT_MASK over both resets", $realtime);
+    check_reg(ADDR_REPORT_MASK, 0, "REPORT_MASK after the core reset");
+    reg_write_word(ADDR_REPORT_MASK, 32'hFFFF_FFA5);
+    check_reg(ADDR_REPORT_MASK, 32'hA5, "REPORT_MASK after a write of FFFFFFA5");
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    #(port_reset_minimum_ns);
+    reg_rst_n = 1'b1;
+    check_reg(ADDR_REPORT_MASK, 32'hA5, "REPORT_MASK after reg_rst_n");
+    core_reset(core_reset_cycles());
+    wait_cycles(12);
+    check_reg(ADDR_REPORT_MASK, 0, "REPORT_MASK after rst_n");
+
+    // Run the case with both streams stalling
+    load_case("mask");
+    mask = case_meta[10];
+    $display("[%0t] REPORT_MASK %h from the case", $realtime, mask);
+    report_ready_mode = 2;
+    capture_ready_mode = 2;
+    run_case();
+    report_ready_mode = 0;
+    capture_ready_mode = 0;
+
+    // Compare the counters
+    check_reg(ADDR_REPORT_MASK, mask, "REPORT_MASK at the end of the case");
+    check_reg(ADDR_REPORT_COUNT, reports_received, "REPORT_COUNT with the mask");
+    check_reg(ADDR_DESC_DROPS, 0, "DESC_DROPS with the mask");
+    check_reg(ADDR_STATUS, 0, "STATUS after the case");
+    $display("[%0t] mask: %0d of %0d reports and %0d of %0d capture packets", $realtime, reports_received,
+             case_meta[2], packets_received, case_meta[5]);
+    if (reports_received != int'(case_meta[2]))
+      fail($sformatf("%0d reports received with the mask, expected %0d", reports_received, case_meta[2]));
+    if (packets_received != int'(case_meta[5]))
+      fail($sformatf("%0d capture packets received with the mask, expected %0d", packets_received, case_meta[5]));
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // All eight bits masked while report_tready is low. The six reports in the queue and the skid
+  // buffer and the one that the walker formed before the write are sent, and every report formed
+  // later is dropped once there is room. Then sub-bands 2, 4 and 7 alone are masked and the stream
+  // is held again, so that reports of both kinds meet a full queue. Their intervals reach back to
+  // the masked pulses, which the judge must have taken.
+  task automatic test_maskfull();
+    localparam logic [7:0] PARTIAL = 8'h94;
+    logic [31:0] value;
+    logic [63:0] wanted [$];
+    logic [63:0] sent [$];
+    int first_end [8];
+    int second_end [6];
+    int third_end [16];
+    int cycles;
+    watchdog_cycles = 200_000;
+    $display("[%0t] all eight bits masked with report_tready low", $realtime);
+    directed_setup(1'b1, 32'h0FF);
+    free_streams = 1'b1;
+    reports_taken.delete();
+    report_ready_mode = 1;
+    start_traffic(traffic_gap());
+
+    // Schedule eight pulses for the port and the judge, six for the full mask and sixteen after it
+    for (int sb = 0; sb < 8; sb++) begin
+      pulse(sb, TRAINING + 20 + 6 * sb, 3);
+      first_end[sb] = TRAINING + 23 + 6 * sb;
+    end
+    for (int sb = 0; sb < 6; sb++) begin
+      pulse(sb, TRAINING + 66 + 3 * sb, 1);
+      second_end[sb] = TRAINING + 67 + 3 * sb;
+    end
+    for (int sb = 0; sb < 8; sb++) begin
+      pulse(sb, TRAINING + 96 + sb, 1);
+      pulse(sb, TRAINING + 110 + sb, 1);
+      third_end[sb] = TRAINING + 97 + sb;
+      third_end[8 + sb] = TRAINING + 111 + sb;
+    end
+    commit_pulses();
+    foreach (expected[k]) wanted.push_back(expected[k].word);
+    expected.delete();
+    reports_expected_total = 0;
+
+    // Set the mask with the seventh report formed and waiting
+    wait_sample(6, judge_sample(first_end[6]) + 4);
+    if (reports_taken.size() != 0) fail("a report moved while report_tready was low");
+    reg_write_word(ADDR_REPORT_MASK, 32'hFF);
+    if (t_count[1] / 4 >= judge_sample(first_end[7]) - 2)
+      fail("bench timing: the eighth pulse was judged before the mask was set");
+    $display("[%0t] REPORT_MASK FF at n = %0d", $realtime, t_count[0] / 4);
+
+    // Check that the judge waits behind the full queue
+    wait_sample(5, judge_sample(second_end[5]) + 4);
+    reg_read_word(ADDR_STATUS, value);
+    $display("[%0t] STATUS %h with report_tready low and every bit masked", $realtime, value);
+    if (value[16:8] < 22 || value[16:8] > 24)
+      fail($sformatf("STATUS shows %0d descriptors queued behind the full queue, expected 22 to 24", value[16:8]));
+    if (reports_taken.size() != 0) fail("a report moved while report_tready was low");
+
+    // Let one beat out, so that the seventh report fills the queue and the eighth, masked, meets it
+    @(posedge clk);
+    report_ready_mode = 0;
+    @(posedge clk);
+    report_ready_mode = 1;
+    wait_cycles(200);
+    reg_read_word(ADDR_STATUS, value);
+    $display("[%0t] STATUS %h with a masked report at the full queue", $realtime, value);
+    if (value[16:8] < 21 || value[16:8] > 23)
+      fail($sformatf("STATUS shows %0d descriptors queued with a masked report at the full queue, expected 21 to 23",
+                     value[16:8]));
+    if (reports_taken.size() != 1) fail($sformatf("%0d reports moved for one cycle of report_tready", reports_taken.size()));
+
+    // Release the stream
+    report_ready_mode = 2;
+    wait_cycles(600);
+    reg_read_word(ADDR_STATUS, value);
+    if (value[16:8] != 16)
+      fail($sformatf("STATUS shows %0d descriptors queued after the release, expected the last 16", value[16:8]));
+    $display("[%0t] %0d reports after the release", $realtime, reports_taken.size());
+
+    // Mask part of the sub-bands and hold the stream before the last sixteen
+    reg_write_word(ADDR_REPORT_MASK, 32'(PARTIAL));
+    report_ready_mode = 1;
+    if (t_count[0] / 4 >= judge_sample(third_end[0]) - 2)
+      fail("bench timing: the last pulses were judged before the partial mask was set");
+    wait_sample(7, judge_sample(third_end[15]) + 4);
+
+    // Let single beats out, two cycles apart, then about one in 32 cycles. The modes change on the
+    // rising edge, so that the monitor takes each one at the falling edge that follows.
+    for (int k = 0; k < 7; k++) sent.push_back(wanted[k]);
+    for (int k = 14; k < 30; k++) if (!PARTIAL[wanted[k][55:53]]) sent.push_back(wanted[k]);
+    for (int k = 0; k < 4; k++) begin
+      @(posedge clk);
+      report_ready_mode = k % 2;
+    end
+    cycles = 0;
+    while (reports_taken.size() < sent.size() && cycles < 20_000) begin
+      @(posedge clk);
+      report_ready_mode = $urandom_range(0, 31) == 0 ? 0 : 1;
+      cycles++;
+    end
+    report_ready_mode = 0;
+    wait_cycles(600);
+
+    // Compare the reports sent
+    $display("[%0t] %0d reports with REPORT_MASK %h", $realtime, reports_taken.size(), PARTIAL);
+    if (reports_taken.size() != sent.size())
+      fail($sformatf("%0d reports sent, expected the 7 formed before the mask and %0d of the last 16",
+                     reports_taken.size(), sent.size() - 7));
+    foreach (reports_taken[k]) begin
+      if (k >= sent.size()) break;
+      if (reports_taken[k] != sent[k])
+        fail($sformatf("report %0d is %h (%s), expected %h (%s)", k, reports_taken[k], report_fields(reports_taken[k]),
+                       sent[k], report_fields(sent[k])));
+    end
+    check_reg(ADDR_REPORT_COUNT, reports_taken.size(), "REPORT_COUNT after the masked reports");
+    check_reg(ADDR_DESC_DROPS, 0, "DESC_DROPS after the masked reports");
+    check_reg(ADDR_STATUS, 0, "STATUS after the masked reports");
+    free_streams = 1'b0;
+    reports_received = 0;
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // REPORT_MASK written while reports flow under random back-pressure. A masked report that stands
+  // at the pins during the write must still be sent, and no masked report formed after the write
+  // may be. Which other reports were formed before the write is left to timing, so the check asks
+  // only that a masked sub-band loses its reports from one point on and that at most seven of them,
+  // six in the queue and the skid buffer and one at the walker, leave after the write.
+  typedef struct {
+    logic [63:0] word;
+    int ready_sample;
+    bit masked;
+    bit present;
+    int position;
+  } flow_report_t;
+
+  task automatic test_maskflow();
+    localparam logic [7:0] MASK = 8'h96;
+    flow_report_t flow [$];
+    flow_report_t entry;
+    logic [63:0] held;
+    int held_index;
+    int ack_sample [2];
+    int next;
+    int dropped_from;
+    int judged_late;
+    watchdog_cycles = 200_000;
+    $display("[%0t] REPORT_MASK %h written while reports flow", $realtime, MASK);
+    directed_setup(1'b1, 32'h0FF);
+    free_streams = 1'b1;
+    reports_taken.delete();
+    report_ready_mode = 2;
+    start_traffic(traffic_gap());
+
+    // Schedule six rounds over the sub-bands and one pulse after the mask
+    for (int round = 0; round < 6; round++)
+      for (int sb = 0; sb < 8; sb++) pulse(sb, TRAINING + 20 + 16 * round + 2 * sb, 2);
+    pulse(7, TRAINING + 140, 2);
+    commit_pulses();
+    foreach (expected[k]) begin
+      entry.word = expected[k].word;
+      entry.ready_sample = judge_sample(int'(entry.word[20:0]) + int'(entry.word[48:37])) - 2;
+      entry.masked = MASK[entry.word[55:53]] && k < expected.size() - 1;
+      entry.present = 1'b0;
+      entry.position = -1;
+      flow.push_back(entry);
+    end
+    expected.delete();
+    reports_expected_total = 0;
+
+    // Hold a masked report at the pins
+    while (reports_taken.size() < 12) @(negedge clk);
+    held_index = -1;
+    while (held_index < 0 && reports_taken.size() < 40) begin
+      report_ready_mode = 2;
+      while (!(report_tvalid && MASK[report_tdata[55:53]]) && reports_taken.size() < 40) @(negedge clk);
+      report_ready_mode = 1;
+      wait_cycles(2);
+      if (report_tvalid && MASK[report_tdata[55:53]]) begin
+        held = report_tdata;
+        held_index = reports_taken.size();
+      end
+    end
+    if (held_index < 0) fail("bench timing: no report of a masked sub-band stood at the pins");
+
+    // Write the mask, then let the stream go on
+    reg_write_word(ADDR_REPORT_MASK, 32'(MASK));
+    for (int g = 0; g < 2; g++) ack_sample[g] = t_count[g] / 4;
+    report_ready_mode = 2;
+    $display("[%0t] REPORT_MASK %h written at n = %0d with report %0d held at the pins", $realtime, MASK,
+             ack_sample[0], held_index);
+
+    // Clear the mask before the last pulse
+    wait_sample(7, flow[flow.size() - 2].ready_sample + 6);
+    wait_cycles(600);
+    reg_write_word(ADDR_REPORT_MASK, 32'h0);
+    if (t_count[1] / 4 >= flow[flow.size() - 1].ready_sample)
+      fail("bench timing: the last pulse was judged before the mask was cleared");
+    wait_sample(7, flow[flow.size() - 1].ready_sample + 6);
+    wait_cycles(600);
+
+    // Place the reports in pulse order
+    next = 0;
+    foreach (reports_taken[k]) begin
+      while (next < flow.size() && flow[next].word != reports_taken[k]) next++;
+      if (next == flow.size()) begin
+        fail($sformatf("report %0d, %h (%s), is out of order or not expected", k, reports_taken[k],
+                       report_fields(reports_taken[k])));
+        break;
+      end
+      flow[next].present = 1'b1;
+      flow[next].position = k;
+      next++;
+    end
+
+    // Check the held report, the unmasked ones and where the masked ones stop
+    if (held_index >= 0 && (held_index >= reports_taken.size() || reports_taken[held_index] != held))
+      fail($sformatf("report %h (%s) stood at the pins during the write and was not the next one sent", held,
+                     report_fields(held)));
+    dropped_from = flow.size();
+    judged_late = 0;
+    foreach (flow[k]) begin
+      if (!flow[k].masked && !flow[k].present)
+        fail($sformatf("no report %h (%s) of an unmasked sub-band", flow[k].word, report_fields(flow[k].word)));
+      if (flow[k].masked && !flow[k].present && dropped_from == flow.size()) dropped_from = k;
+      if (flow[k].masked && flow[k].present && k > dropped_from)
+        fail($sformatf("report %h (%s) sent after an earlier masked report was dropped", flow[k].word,
+                       report_fields(flow[k].word)));
+      if (flow[k].masked && flow[k].ready_sample > ack_sample[flow[k].word[55]]) begin
+        judged_late++;
+        if (flow[k].present)
+          fail($sformatf("report %h (%s) judged after the mask write was sent", flow[k].word,
+                         report_fields(flow[k].word)));
+      end
+      if (flow[k].masked && flow[k].present && flow[k].position >= held_index + 7)
+        fail($sformatf("report %h (%s) of a masked sub-band left as beat %0d after the write, beyond the seven formed",
+                       flow[k].word, report_fields(flow[k].word), flow[k].position - held_index + 1));
+    end
+    if (judged_late == 0) fail("bench timing: no report of a masked sub-band was judged after the write");
+    $display("[%0t] %0d reports of %0d, masked ones lost from report %0d, %0d judged after the write", $realtime,
+             reports_taken.size(), flow.size(), dropped_from, judged_late);
+    check_reg(ADDR_REPORT_COUNT, reports_taken.size(), "REPORT_COUNT after the mask write");
+    check_reg(ADDR_DESC_DROPS, 0, "DESC_DROPS after the mask write");
+    check_reg(ADDR_STATUS, 0, "STATUS after the mask write");
+    free_streams = 1'b0;
+    reports_received = 0;
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Model cases on their own
+  task automatic case_only(input string name, input int limit_cycles);
+    watchdog_cycles = limit_cycles;
+    if (!case_present(name)) begin
+      fail({"tests/cases/", name, "/meta.hex is missing"});
+      return;
+    end
+    load_case(name);
+    run_case();
+    check_reg(ADDR_DESC_DROPS, 0, {name, " DESC_DROPS"});
+  endtask
+
+  // Noise floor trained after reset, with the pulse registers at their reset values, and a floor
+  // that follows a lasting noise rise of 9.5 dB inside a pulse
+  task automatic test_floor();
+    case_only("floor", 250_000);
+  endtask
+
+  // Tone pulses against windows of sparse quantized noise at a prefix shift of 9
+  task automatic test_sparse();
+    case_only("sparse", 120_000);
+  endtask
+
+  // Clipped tones of 30 and 60 us, and LTE and NR bursts of every numerology that only the
+  // prefix correlator drops
+  task automatic test_longtone();
+    case_only("longtone", 180_000);
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // TREE_HOLD set while a walk of a chain of fifteen nodes to leaf A0 runs, then nodes 0 to 40
+  // rewritten to a tree whose node 0 leads to leaf 11 at node 40 and whose nodes 1 to 15 are leaves
+  // 81 to 8F, and the hold cleared. The chain is written back between the attempts. The ports do
+  // not show when a walk starts, so the hold is swept over the judge time of one pulse after
+  // another. A label of 81 to 8F or E4 means that a walk mixed the two trees.
+  localparam int HOLD_ATTEMPTS = 10;
+  localparam int HOLD_SUBBAND = 2;
+  localparam int HOLD_FIRST_END = 128;
+  localparam int HOLD_SPACING = 32;
+  localparam int HOLD_FIRST_CYCLES = 32;
+  localparam int HOLD_STEP_CYCLES = 8;
+
+  // Write only the nodes where the two trees differ, so that both rewrites fit between two pulses
+  task automatic rewrite_tree_held(input logic [27:0] nodes [0:63]);
+    reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE | CONTROL_TREE_HOLD);
+    for (int k = 0; k <= 40; k++)
+      if (k < 16 || k == 40) reg_write_word(ADDR_TREE + 16'(k), {4'd0, nodes[k]});
+    reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
+  endtask
+
+  task automatic test_treehold();
+    logic [27:0] chain [0:63];
+    logic [27:0] root [0:63];
+    logic [63:0] wanted [$];
+    logic [7:0] label;
+    int new_labels;
+    int found;
+    watchdog_cycles = 120_000;
+    $display("[%0t] TREE_HOLD over walks, with a tree rewrite", $realtime);
+    directed_setup(1'b1, 32'h0FF);
+
+    // Build both trees
+    foreach (chain[k]) chain[k] = tree_leaf(8'hE4, 1'b0);
+    for (int k = 0; k < 15; k++) chain[k] = tree_node(0, 0, k + 1, k + 1);
+    chain[15] = tree_leaf(8'hA0, 1'b0);
+    root = chain;
+    root[0] = tree_node(0, 0, 40, 40);
+    for (int k = 1; k < 16; k++) root[k] = tree_leaf(8'h80 + k, 1'b0);
+    root[40] = tree_leaf(8'h11, 1'b0);
+    write_tree(chain);
+
+    // Schedule one pulse for each attempt. Each pulse ends on a batch boundary, so that the
+    // prefix correlator, not the skipped batch, sets its judge time.
+    free_streams = 1'b1;
+    reports_taken.delete();
+    start_traffic(traffic_gap());
+    for (int j = 0; j < HOLD_ATTEMPTS; j++) pulse(HOLD_SUBBAND, HOLD_FIRST_END - 3 + HOLD_SPACING * j, 3);
+    commit_pulses();
+    foreach (expected[k]) wanted.push_back(expected[k].word);
+    expected.delete();
+    reports_expected_total = 0;
+
+    // Hold and rewrite a little later in each attempt, then restore the chain
+    for (int j = 0; j < HOLD_ATTEMPTS; j++) begin
+      wait_sample(HOLD_SUBBAND, HOLD_FIRST_END + HOLD_SPACING * j + 548);
+      wait_cycles(HOLD_FIRST_CYCLES + HOLD_STEP_CYCLES * j);
+      rewrite_tree_held(root);
+      wait_cycles(100);
+      rewrite_tree_held(chain);
+      if (t_count[HOLD_SUBBAND / 4] / 4 >= HOLD_FIRST_END + HOLD_SPACING * (j + 1) + 548)
+        fail($sformatf("bench timing: the tree rewrites of attempt %0d ended after the next pulse was ready", j));
+    end
+    wait_cycles(2000);
+
+    // Check that every label comes from one tree, and every other field is the pulse's own
+    new_labels = 0;
+    if (reports_taken.size() != HOLD_ATTEMPTS)
+      fail($sformatf("%0d reports under TREE_HOLD, expected %0d", reports_taken.size(), HOLD_ATTEMPTS));
+    foreach (reports_taken[k]) begin
+      label = reports_taken[k][63:56];
+      found = -1;
+      foreach (wanted[j]) if (found < 0 && reports_taken[k][55:0] == wanted[j][55:0]) found = j;
+      if (found < 0)
+        fail($sformatf("report %h (%s) under TREE_HOLD matches no pulse", reports_taken[k], report_fields(reports_taken[k])));
+      else if (label != 8'hA0 && label != 8'h11)
+        fail($sformatf("report %h (%s) of attempt %0d has a label from a mix of two trees", reports_taken[k],
+                       report_fields(reports_taken[k]), found));
+      else if (label == 8'h11)
+        new_labels++;
+    end
+    $display("[%0t] %0d of %0d walks took the tree written under TREE_HOLD", $realtime, new_labels, reports_taken.size());
+    check_reg(ADDR_REPORT_COUNT, reports_taken.size(), "REPORT_COUNT after the tree rewrites");
+    check_reg(ADDR_DESC_DROPS, 0, "DESC_DROPS after the tree rewrites");
+    free_streams = 1'b0;
+    reports_received = 0;
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Two ARRAY_DISABLE episodes. The first lasts from reset past the batches at m = 0 and 32, the
+  // second starts after the batch at m = 64 has run, and skips from the batch at m = 96 on. The
+  // reports are held until the second episode has begun, so that most pulses are judged after it.
+  // Every pulse ends by n = 96 and reaches back to the first episode, so each report has bit 52.
+  task automatic test_episodes();
+    int first_clear;
+    int second_set;
+    watchdog_cycles = 120_000;
+    $display("[%0t] bit 52 over two ARRAY_DISABLE episodes", $realtime);
+    directed_setup(1'b1, 32'h0FF);
+    report_ready_mode = 1;
+    start_traffic(traffic_gap());
+
+    // Sixteen pulses, two in each sub-band, all ending by n = 96
+    for (int sb = 0; sb < 8; sb++) begin
+      pulse(sb, TRAINING + 2 + 2 * sb, 1);
+      pulse(sb, TRAINING + 16 + 2 * sb, 1);
+    end
+    commit_pulses();
+
+    // End the first episode once the batch at m = 0 is skipped, at the traffic rate of the array
+    wait_sample(0, 580);
+    reg_write_word(ADDR_CONTROL, 0);
+    first_clear = t_count[0] / 4;
+    fast = 1'b0;
+    synth_gap = traffic_gap();
+
+    // Start the second episode inside the batch at m = 96, then release the reports
+    wait_sample(0, 96 + 542 + 12);
+    reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
+    second_set = t_count[0] / 4;
+    fast = 1'b1;
+    synth_gap = traffic_gap();
+    if (first_clear > 32 + 542 + 32 || second_set < 64 + 542 + 32)
+      fail($sformatf("bench timing: episodes end at n = %0d and start at n = %0d", first_clear, second_set));
+    wait_sample(7, 128 + 542 + 20);
+    report_ready_mode = 2;
+    $display("[%0t] first episode cleared at n = %0d, second set at n = %0d, reports released at n = %0d",
+             $realtime, first_clear, second_set, t_count[0] / 4);
+    wait_sample(7, 128 + 542 + 80);
+    reg_write_word(ADDR_CONTROL, 0);
+    wait_reports(50_000, "episodes");
+    final_checks(0);
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Reads of ID and REPORT_MASK that meet a core reset of the least length, which starts 6 to 14
+  // cycles of clk after reg_req rises. A read that the core served before the reset returns the
+  // value before it, and one served after the reset returns the value after it.
+  task automatic read_over_reset(input logic [15:0] address, input int delay_cycles, output bit acked,
+                                 output bit served_before, output logic [31:0] read_data);
+    real release_ns;
+    acked = 1'b0;
+    served_before = 1'b0;
+    read_data = '0;
+    release_ns = 0.0;
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    fork
+      begin
+        #(delay_cycles * period_ns);
+        rst_n = 1'b0;
+        #(core_reset_minimum_ns);
+        rst_n = 1'b1;
+        release_ns = $realtime;
+        core_reset_state();
+      end
+      begin
+        int edges;
+        edges = 0;
+        while (!reg_ack && edges < reg_timeout) begin
+          @(negedge reg_clk);
+          edges++;
+        end
+        acked = reg_ack;
+        read_data = reg_rdata;
+        served_before = release_ns == 0.0 || $realtime < release_ns + 5 * period_ns;
+        reg_req = 1'b0;
+        while (reg_ack && edges < 2 * reg_timeout) begin
+          @(negedge reg_clk);
+          edges++;
+        end
+      end
+    join
+  endtask
+
+  task automatic test_readreset();
+    localparam logic [31:0] MASK = 32'hA5;
+    logic [15:0] address;
+    logic [31:0] prior;
+    logic [31:0] fresh_value;
+    logic [31:0] value;
+    bit acked;
+    bit served_before;
+    int fresh;
+    watchdog_cycles = 100_000;
+    $display("[%0t] ID and REPORT_MASK reads meeting rst_n", $realtime);
+    fresh = 0;
+    for (int delay = 6; delay <= 14; delay++) begin
+      for (int r = 0; r < 2; r++) begin
+        address = r == 0 ? ADDR_ID : ADDR_REPORT_MASK;
+        prior = r == 0 ? ID_VALUE : MASK;
+        fresh_value = r == 0 ? ID_VALUE : 32'h0;
+        reg_write_word(ADDR_REPORT_MASK, MASK);
+        read_over_reset(address, delay, acked, served_before, value);
+        if (!acked) fail($sformatf("read of %h with rst_n %0d cycles after reg_req never acknowledged", address, delay));
+        else if (value !== (served_before ? prior : fresh_value))
+          fail($sformatf("read of %h with rst_n %0d cycles after reg_req, served %s the reset, returns %h, expected %h",
+                         address, delay, served_before ? "before" : "after", value, served_before ? prior : fresh_value));
+        if (!served_before) fresh++;
+        check_reg(ADDR_REPORT_MASK, 0, $sformatf("REPORT_MASK after rst_n %0d cycles into a read", delay));
+      end
+    end
+    $display("[%0t] %0d reads over rst_n, %0d of them served after the reset", $realtime, 2 * (14 - 6 + 1), fresh);
+    check_reg(ADDR_ID, ID_VALUE, "ID after the reads over rst_n");
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // A write that waits through a core reset of the least length, with reg_rst_n of the least length
+  // falling in steps of a fraction of a clk cycle around the moment when the core takes the
+  // request after its reset. The write either takes effect once or not at all, and the register
+  // port serves the next access. Runs with the held access monitor also check that the held
+  // address, write bit and data stay still while the core sees the request.
+  localparam int HELD_STEPS = 8;
+  localparam real HELD_FIRST_NS = -14.0;
+  localparam real HELD_STEP_NS = 0.6;
+
+  task automatic test_heldbus();
+    logic [31:0] value;
+    logic [31:0] data;
+    int taken;
+    watchdog_cycles = 200_000;
+    $display("[%0t] reg_rst_n around the core reset release with a write waiting", $realtime);
+    taken = 0;
+    for (int step = 0; step < HELD_STEPS; step++) begin
+      real offset;
+      real release_ns;
+      bit acked;
+      offset = HELD_FIRST_NS + HELD_STEP_NS * step;
+      data = 32'h300 + step;
+      acked = 1'b0;
+
+      // Raise the request inside the core reset
+      @(negedge clk);
+      rst_n = 1'b0;
+      release_ns = $realtime + core_reset_minimum_ns;
+      @(negedge reg_clk);
+      reg_write = 1'b1;
+      reg_addr = ADDR_PULSE_MIN_LEVEL;
+      reg_wdata = data;
+      reg_req = 1'b1;
+
+      // Release the core, cut the request with the port reset, and take an acknowledge before it
+      fork
+        begin
+          #(release_ns - $realtime);
+          rst_n = 1'b1;
+          core_reset_state();
+        end
+        begin
+          #(release_ns + offset - $realtime);
+          reg_rst_n = 1'b0;
+          #(port_reset_minimum_ns);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          while (reg_rst_n) begin
+            @(negedge reg_clk);
+            if (reg_rst_n && reg_req && reg_ack) begin
+              acked = 1'b1;
+              reg_req = 1'b0;
+            end
+          end
+          reg_req = 1'b0;
+        end
+      join
+      @(negedge reg_clk);
+      if (reg_ack) fail("reg_ack high right after the register-port reset");
+
+      // Check that the write took effect once or not at all
+      reg_read_word(ADDR_PULSE_MIN_LEVEL, value);
+      if (value == data) taken++;
+      else if (value != 32'h40)
+        fail($sformatf("write cut by reg_rst_n %0.1f ns from the core release leaves %h", offset, value));
+      if (acked && value != data)
+        fail($sformatf("write acknowledged before reg_rst_n %0.1f ns from the core release did not take effect", offset));
+      check_reg(ADDR_ID, ID_VALUE, $sformatf("ID after reg_rst_n %0.1f ns from the core release", offset));
+    end
+    $display("[%0t] %0d of %0d writes took effect", $realtime, taken, HELD_STEPS);
   endtask

@@ -105,11 +105,12 @@ def us(value):
 
 
 class Scene:
-    def __init__(self, duration_us, seed):
+    def __init__(self, duration_us, seed, sigma=NOISE_SIGMA):
         self.length = us(duration_us) // 8 * 8
+        self.sigma = sigma
         self.rng = np.random.default_rng(seed)
-        self.signal = [self.rng.normal(0, NOISE_SIGMA, self.length)
-                       + 1j * self.rng.normal(0, NOISE_SIGMA, self.length)
+        self.signal = [self.rng.normal(0, sigma, self.length)
+                       + 1j * self.rng.normal(0, sigma, self.length)
                        for _ in range(model.SUBBANDS)]
         self.items = []
 
@@ -176,6 +177,15 @@ class Scene:
         self.add(subband, us(start_us), waveform, "radar",
                  f"chirp {low_mhz:+.1f}..{high_mhz:+.1f} MHz, {width_us} us, amplitude {amplitude}")
 
+    def rise(self, subband, first, gain_db):
+        # Add independent noise from ingress sample first on, so that the noise power grows by gain_db
+        extra = self.sigma * np.sqrt(10 ** (gain_db / 10) - 1)
+        count = self.length - first
+        self.signal[subband][first:] += (self.rng.normal(0, extra, count)
+                                         + 1j * self.rng.normal(0, extra, count))
+        self.items.append(dict(subband=subband, first=first, last=self.length - 1, kind="noise",
+                               text=f"noise {gain_db:+.1f} dB"))
+
     def train(self, subband, first_us, last_us, interval_us, width_us, kind, *args):
         start = first_us
         while start <= last_us:
@@ -197,6 +207,11 @@ def steady_cycles(beats):
     # 61.44 Mbeat/s at 1 GHz is 3125 cycles for every 192 beats
     first = 16
     return [first + (b * 3125) // 192 for b in range(beats)]
+
+
+def fast_cycles(beats, gap=10):
+    # Once the array is disabled, the prefix correlator alone bounds the beat rate
+    return [16 + gap * b for b in range(beats)]
 
 
 def burst_cycles(beats, size=5, pause=78):
@@ -292,6 +307,21 @@ def base_config(references):
     return config
 
 
+def standard_config(references):
+    config = model.Config()
+    config.quant_shift = [9] * model.SUBBANDS
+    config.prefix_shift = [8] * model.SUBBANDS
+    config.capture_shift = [5] * model.SUBBANDS
+    config.min_level = 6000
+    config.references = list(references)
+    config.tree = classifier_tree()
+    return config
+
+
+def samples_us(t):
+    return t / SAMPLE_RATE * 1e6
+
+
 def wide_chirp(scene, subbands, start_us, width_us, amplitude):
     for subband in subbands:
         scene.chirp(subband, start_us, width_us, -9.0, 9.0, amplitude)
@@ -309,6 +339,7 @@ class Case:
         self.expect_packets = None
         self.checks = []
         self.extra = []
+        self.extra_text = ""
 
 
 def subband_mask(scene, kind):
@@ -433,11 +464,100 @@ def case_nearfloor(references):
     case = Case("nearfloor", scene, config, steady_cycles(2 * scene.length))
     case.checks.append(labels_check([0x10]))
     case.extra = [subband_mask(scene, "radar"), subband_mask(scene, "cellular")]
+    case.extra_text = "sub-bands of radar and of cellular items"
     return case
 
 
+def case_mask(references):
+    # Pulse trains from 13 us, once the noise floor has settled, to 36 us in most sub-bands, and NR
+    # bursts that must be dropped in sub-bands 4 and 7. Sub-bands 2, 3 and 5 are masked: the long
+    # pulse of sub-band 3 keeps its capture, and the wide chirp counts sub-band 5 in its bandwidth.
+    # The array is disabled and a beat comes every 10 cycles, so that the bench run stays short.
+    scene = Scene(110, seed=909)
+    scene.train(0, 13, 35, 2.5, 0.5, "tone", 2.0, 4000)
+    scene.train(1, 14, 34, 5, 2, "chirp", -3.0, 3.0, 3000)
+    scene.train(2, 13, 35, 3, 1, "tone", -6.0, 5000)
+    scene.tone(3, 13, 21, 0.8, 2500)
+    scene.ofdm(4, 12, "nr60", 0, 1, 15)
+    scene.train(4, 33.5, 36, 2.2, 0.5, "tone", 5.0, 3000)
+    scene.train(5, 13, 29, 4, 1.5, "chirp", 1.0, 6.0, 3000)
+    scene.train(6, 14, 27, 6, 3, "tone", -1.5, 2500)
+    scene.ofdm(7, 12, "nr60", 0, 1, 15)
+    wide_chirp(scene, (5, 6, 7), 33, 2, 3000)
+    config = base_config(references)
+    config.array_disable = True
+
+    # Close the train pulses at three floors, since the floor is still rising at 13 us
+    config.k_off = 24
+
+    # Mask a set that any inverted or stuck bit of the sub-band index would change
+    config.report_mask = 0x2C
+    case = Case("mask", scene, config, fast_cycles(2 * scene.length))
+    case.expect_packets = 1
+    case.checks.append(mask_check(config.report_mask))
+    case.extra = [config.report_mask]
+    case.extra_text = "report mask"
+    return case
+
+
+def case_floor(references):
+    # The pulse detector's registers at their reset values, where a floor of 0 after reset made
+    # every sample a pulse sample. Tones of 60 samples in every sub-band once the floor is trained,
+    # then the noise of sub-bands 0 to 3 rises by 9.5 dB for good. The long pulse of the rise ends
+    # once the floor has followed it, and tones 20 dB above the new noise are reported on their own.
+    # Seed 4 gives no pulse of noise alone outside the rise.
+    scene = Scene(268, seed=4, sigma=300.0)
+    rng = np.random.default_rng(1004)
+    for sb in range(model.SUBBANDS):
+        scene.tone(sb, samples_us(300 + 40 * sb), samples_us(60), rng.uniform(-12, 12), 6000)
+    for sb in range(4):
+        scene.rise(sb, 800, 9.5)
+    amplitude = 300.0 * np.sqrt(10 ** ((9.5 + 20) / 10))
+    for sb in range(4):
+        scene.tone(sb, samples_us(5600 + 40 * sb), samples_us(20 + 20 * sb), rng.uniform(-12, 12), amplitude)
+    config = standard_config(references)
+    config.min_level = 0x40
+    config.array_disable = True
+    return Case("floor", scene, config, fast_cycles(2 * scene.length))
+
+
+def case_sparse(references):
+    # At a prefix shift of 9 the noise leaves a few samples of +-1 in a window, which a pulse
+    # edge can match. Tones of 60 samples once the floor has settled, none of them cellular.
+    # With seed 21 a test of 256 |C|^2 against T P Q drops two of the eight tones.
+    scene = Scene(128, seed=21, sigma=300.0)
+    rng = np.random.default_rng(1021)
+    for sb in range(model.SUBBANDS):
+        scene.tone(sb, samples_us(1200 + 40 * sb), samples_us(60), rng.uniform(-12, 12), 6000)
+    config = standard_config(references)
+    config.prefix_shift = [9] * model.SUBBANDS
+    config.array_disable = True
+    return Case("sparse", scene, config, fast_cycles(2 * scene.length))
+
+
+LONGTONE_BURSTS = (("lte", None), ("nr30", None), ("nr15", None), ("nr60", None),
+                   ("lte", (5.5, 9.5)), ("nr30", (5.5, 9.5)), ("nr15", (5.5, 9.5)), ("nr60", (5.5, 9.5)))
+
+
+def case_longtone(references):
+    # One OFDM symbol of every numerology, centred and off centre, then a clipped tone of 30 or
+    # 60 us at a random frequency in each sub-band. The bursts must be dropped by the prefix
+    # correlator alone, and every tone reported. With seed 20 a test of 256 |C|^2 against T P Q
+    # at both lags drops seven of the eight tones.
+    scene = Scene(205, seed=20)
+    rng = np.random.default_rng(1020)
+    for sb, (family, band) in enumerate(LONGTONE_BURSTS):
+        end_us = scene.ofdm(sb, samples_us(300 + 40 * sb), family, 1, 1, 15, band_mhz=band)
+        start = int(round(end_us * SAMPLE_RATE / 1e6)) + 200
+        width = 1843 if sb % 2 else 922
+        scene.tone(sb, samples_us(start), samples_us(width), rng.uniform(-0.4, 0.4) * SAMPLE_RATE / 1e6, 6000)
+    config = standard_config(references)
+    config.array_disable = True
+    return Case("longtone", scene, config, fast_cycles(2 * scene.length))
+
+
 CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree, case_carriers,
-         case_nearfloor)
+         case_nearfloor, case_mask, case_floor, case_sparse, case_longtone)
 
 
 # Checks
@@ -509,6 +629,18 @@ def labels_check(wanted):
     return check
 
 
+def mask_check(mask):
+    def check(result):
+        kept = [p for p in result.pulses if p.report is not None and not p.masked]
+        if not result.counters["masked_reports"] or not kept:
+            return (f"{result.counters['masked_reports']} reports masked and {len(kept)} kept: "
+                    f"the mask should leave some of each")
+        if not any(mask >> packet.subband & 1 for packet in result.packets):
+            return "no capture packet of a masked sub-band"
+        return None
+    return check
+
+
 # Files
 
 def write_hex(path, values, digits, text):
@@ -535,7 +667,7 @@ def write_case(folder, case, result, beats, writes):
             "sync and prefix detection counts")
     if case.extra:
         meta += case.extra
-        text += ", sub-bands of radar and of cellular items"
+        text += ", " + case.extra_text
     write_hex(os.path.join(folder, "meta.hex"), meta, 8, text)
     write_hex(os.path.join(folder, "regs.hex"), [(a << 32) | d for a, d in writes], 12,
               "{address, data}")
@@ -595,7 +727,8 @@ def main():
         writes = case.config.register_writes()
         write_case(os.path.join(args.out, case.name), case, result, beats, writes)
         print(f"generate: {case.name}: {len(beats)} beats, {len(result.pulses)} descriptors, "
-              f"{len(result.reports)} reports, {len(result.packets)} packets, "
+              f"{len(result.reports)} reports, {result.counters['masked_reports']} masked, "
+              f"{len(result.packets)} packets, "
               f"{result.counters['prefix_detects']} prefix and {result.counters['sync_detects']} "
               f"sync detections, queue peak {result.counters['queue_peak']}, "
               f"{time.time() - started:.1f} s")
