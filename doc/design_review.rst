@@ -50,18 +50,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R8
      - A tree rewrite in mid-traffic mixes old and new nodes and can loop, and a reference rewrite spans two batches of mixed taps.
      - medium
-     - ``TREE_HOLD`` pauses the walk, a 16-node limit ends every walk, and ``ARRAY_DISABLE`` stops the array and marks the spans it did not judge.
-     - runs ``registers`` (rewrites under hold and disable) and ``looptree+longpulse``
+     - ``TREE_HOLD`` pauses the walk, and a walk that it stops starts again from node 0 when the bit clears. A 16-node limit ends every walk. ``ARRAY_DISABLE`` stops the array, and the classifier keeps every skipped batch of the last 16 and the latest one before them, so bit 52 covers every episode.
+     - runs ``registers`` (rewrites under hold and disable), ``looptree+longpulse``, ``scanmode+maskflow+treehold`` (hold and rewrite swept over ten walks) and ``refreeze+wordend+episodes`` (two episodes)
    * - R9
      - The prefix metric normalised by the power of the current window only. A strong pulse stored at the lag against quantized noise gave a ratio of 5.4 where a perfect prefix gives 1, so the pulse was taken for a symbol and dropped.
      - high
-     - The squared correlation is compared with the threshold times the product of both windows' powers, so the metric cannot exceed 1.
-     - run ``tone`` (strong short pulse reported)
+     - The squared correlation is compared with the threshold times the square of the two windows' mean power, so the metric cannot exceed 1 and stays far below it when one window is quiet. Both windows of the main lag must hold a mean ``|x|^2`` of 4, so that sparse quantized noise cannot line up with a pulse.
+     - runs ``tone+longtone`` (strong short pulse reported) and ``resets+sparse`` (60-sample tones against sparse noise at ``PREFIX_SHIFT`` 9)
    * - R10
      - An unmodulated pulse longer than N + W correlates coherently at lag N, passes the 60 kHz test from sample 137 on, and is dropped as cellular.
      - high
-     - A control lag of 3N/8 is tested over the same window, and a symbol passes only when the control lag does not.
-     - run ``tone`` (30 us unmodulated pulse reported)
+     - A control lag of 3N/8 is tested over the same window at a quarter of the threshold, because a tone clipped to 4 bits correlates unevenly from lag to lag, and a symbol passes only when the control lag does not.
+     - run ``tone+longtone`` (30 us unmodulated pulse, clipped tones of 30 and 60 us reported, and a symbol of every LTE and NR numerology, centred and off centre, dropped)
    * - R11
      - An LTE burst at +5.5 to +9.5 MHz of a sub-band is removed by the second halfband, so neither correlator sees it and its envelope pulse is reported as a radar.
      - high
@@ -112,8 +112,8 @@ A review of the plan for release 1.3 (``REPORT_MASK`` and a new ``ID`` on releas
    * - R11
      - The read data into ``core_read_data`` was the worst endpoint at placement and failed in an early final stage, and the flow gave it its margin by resizing, which a metal-only change cannot do. One spare gate and its detour can take that margin.
      - medium
-     - The estimate lists the slack of each register that the patch taps. A first patch put an AO22 in front of the D pins of bits [7:0] and decoded from ``access_address``, and missed setup at SS by 854 ps (run 015). The committed patch leaves ``access_address`` and those D pins alone: the bits of ``ID`` and ``REPORT_MASK`` join the read data on its way to the register port, behind decodes that load with the held address, and the new sources are listed with the read data's qualified crossing.
-     - setup at SS and the ``crossings`` check in run 015's sign-off run
+     - Release 1.3's patch joined the bits of ``ID`` and ``REPORT_MASK`` to the read data on its way to the register port, behind decodes that loaded with the held address. Those decodes were reset by a core reset, so a read that met one returned ``0x52534401`` or 0. In the rebuilt layout both registers are read through the bank's read multiplexer into ``core_read_data``, which has no reset.
+     - setup at SS in run 015, and run ``resetlength+maskfull+readreset`` (reads of ``ID`` and ``REPORT_MASK`` with a core reset swept over them)
    * - R12
      - A configuration that includes the main one inherits its ``design`` and ``files.synth``, because included files add up and cannot override each other, so the checks would judge the unpatched design. Under the main configuration's name, a recorded pass would also overwrite release 1.2's figures.
      - high

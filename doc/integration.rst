@@ -146,7 +146,7 @@ The specification (``doc/plan.rst``) derives both lengths. A shorter core reset 
 =========  =============================================
 reset      what you see at the ports while it acts alone
 =========  =============================================
-rst_n      Ingress beats are ignored and not counted, and ``report_tvalid`` and ``capture_tvalid`` are low. A capture packet in progress stops without ``capture_tlast``. No register request is acknowledged until 5 cycles of ``clk`` after ``rst_n`` rises, and a request that was waiting is then served as if it had just arrived. The core's read-data register has no reset, so a read that meets a core reset never returns a reset value with a normal acknowledge.
+rst_n      Ingress beats are ignored and not counted, and ``report_tvalid`` and ``capture_tvalid`` are low. A capture packet in progress stops without ``capture_tlast``. No register request is acknowledged until 5 cycles of ``clk`` after ``rst_n`` rises, and a request that was waiting is then served as if it had just arrived. The core's read-data register has no reset, so a read served before the reset returns the data of its access, and one served after it returns the register's value at that time, which can be its reset value.
 reg_rst_n  ``reg_ack`` goes low and a request in progress is abandoned, and its write may or may not have taken effect. The core and both streams carry on.
 =========  =============================================
 

@@ -139,7 +139,7 @@ REPORT_MASK bit set for a report at a full queue    a report formed after the wr
 Resets
 ------
 
-``rst_n`` alone resets the core. Ingress beats are ignored, both streams hold ``tvalid`` low, and no register request is acknowledged until the reset has ended and its pipeline has released (5 cycles of ``clk`` after ``rst_n`` rises). A capture packet in progress stops without ``capture_tlast``. A register request that was waiting is then served as if it had just arrived, so a write can take effect twice and a read returns fresh data. The core's read-data register has no reset, so a read that meets a core reset never returns a reset value with a normal acknowledge.
+``rst_n`` alone resets the core. Ingress beats are ignored, both streams hold ``tvalid`` low, and no register request is acknowledged until the reset has ended and its pipeline has released (5 cycles of ``clk`` after ``rst_n`` rises). A capture packet in progress stops without ``capture_tlast``. A register request that was waiting is then served as if it had just arrived, so a write can take effect twice and a read returns fresh data. The core's read-data register has no reset, so a read served before the reset returns the data of its access, and one served after it returns the register's value at that time, which can be its reset value.
 
 ``reg_rst_n`` alone resets the register-port side. ``reg_ack`` goes low and a request in progress is abandoned. Its write may or may not have taken effect. The core and both streams carry on.
 
