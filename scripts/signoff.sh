@@ -52,7 +52,7 @@ fi
 
 # Run the sign-off command on the whole design, in the background
 # The own checks that do not read its parasitics run beside it, one after another.
-verdict "$out.log" signoff run "$config" -j 8 ${SIGNOFF_FLAGS:-} --out "$out" > /dev/null 2>&1 &
+verdict "$out.log" signoff run "$config" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_FLAGS:-} --out "$out" > /dev/null 2>&1 &
 signoff_pid=$!
 
 # Run the project's own checks

@@ -86,13 +86,9 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the patched copy of release 1.3 (`make eco-source`) with its bench, coverage and mutants through `signoff`, `lock` and `design` of release 1.2's configuration, flow through global placement with its checks, `signoff --early` on the placed database |
-| `make signoff` | release 1.2's flow to GDS from a clean checkout, then release 1.3's metal change on it, `signoff` on the change (`signoff/radar_detector_eco.toml`) with the own checks that need no sign-off parasitics beside it (the base's hash, scan, SLVT, spares, reset X check, picture, masks), then the layout checks on its parasitics (hours; `SIGNOFF_FLAGS=--record` records the figures) |
-| `make signoff-base` | the same for release 1.2's database alone, with `signoff/radar_detector.toml` |
-| `make eco-source`, `eco-synth`, `eco-patch`, `eco-report`, `eco-picture` | release 1.3: the patched copy in `build/eco/source`, its synthesis, the metal change on a copy of the final database (`build/eco/final.odb`, `final.gds`, `patch_report.txt`), its timing at SS and FF in both modes, and its picture with the used spares in red |
-| `make mask-layers` | a report, not a check: the layers whose shapes differ between release 1.2's GDS and the change's |
+| `make ci` | the test command: `lock`, `design`, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, and `signoff --early` on the placed database |
+| `make signoff` | the flow to GDS from a clean checkout, `signoff` on it (`signoff/radar_detector.toml`) with the own checks that need no sign-off parasitics beside it (scan, SLVT, spares, reset X check), then the layout checks on its parasitics (hours; `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars) |
 | `make spare-tests` | writes bad and good copies of the final database and shows the scan and spare checks fail and pass on them |
-| `make eco-views` | hand-off views of the change's database in `build/views/eco/` |
 | `make cases` | regenerates `tests/cases/` from `tests/generate_cases.py` |
 | `make synth`, `floorplan`, `spares`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` (`spares` puts the spare clusters in after global placement) |
 | `make final-report`, `make route-picture` | timing of the final database in both modes at SS and FF on extracted parasitics, and pictures of the layout |
@@ -101,14 +97,15 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 | `make scan-check` | chain check and scan-shift simulation of the final database (`SCAN_DB=` another database) |
 | `make check-slvt` | SLVT share (`SLVT_DB=` another database) |
 | `make check-spares` | the spare cells against the plan in `flow/spare_plan.tcl`: contents of each cluster, ties, unloaded outputs, flop clocks, placement, dont_touch and the farthest cell from a cluster (`SPARE_CHECK_DB=` another database) |
-| `make rehearsal`, `make rehearsal-signoff` | the metal-only change rehearsal on a copy of the final database in `build/rehearsal/`, and its sign-off with `signoff/rehearsal.toml` |
-| `make xcheck` | four-state reset simulation in Icarus (`XCHECK_DESIGN=build/eco/source/design.json` for release 1.3) |
+| `make xcheck` | four-state reset simulation in Icarus |
 | `make power-split` | power of a sign-off run (`POWER_SIGNOFF=`) by unit and group, with the access shares of the memories and register banks |
 | `make output-hold` | a report, not a check: the least hold slacks at the outputs in mode `func` at FF (`OUTPUT_HOLD_CORNER=ss` for SS), on the sign-off run's parasitics, for the integration notes |
 | `make spare-paths` | a report, not a check: the worst setup paths of mode `func` at SS with the spare cell nearest to each, on the sign-off run's parasitics (stops with FAIL on a database without spares) |
 | `make views` | hand-off views in `build/views/final/`: netlists with and without supply pins, LEF abstract, SPEF, Liberty at SS, TT and FF (one corner a session), SDC by mode, each read back and checked |
 
 Each stage saves its database in `build/flow/` and is redone only when the content of its inputs changes.
+
+The metal-only changes are not part of this build. Release 1.3's change (`eco/report_mask/`, `eco/report_mask.tcl`, `eco/report_mask.sh`, `signoff/radar_detector_eco.toml`) and release 1.2's rehearsal (`eco/rehearsal.tcl`, `eco/rehearsal.sh`, `signoff/rehearsal.toml`) run at commit `38b7115` with `make eco-source eco-synth eco-patch eco-report` and `make rehearsal rehearsal-signoff`.
 
 ## Layout of the repository
 
@@ -120,7 +117,7 @@ Each stage saves its database in `build/flow/` and is redone only when the conte
 | `tests/` | case generator, generated cases, reset X check |
 | `constraints/` | SDC by mode and the frozen pin order |
 | `flow/` | synthesis settings and the Tcl stages |
-| `eco/` | metal-only change scripts on the final database, and release 1.3's patches in `eco/report_mask/` |
-| `signoff/` | sign-off configurations (`radar_detector.common.toml` with one file for each release), locked limits and the pending list |
+| `eco/` | the metal-only change scripts of releases 1.2 and 1.3, which run at `38b7115` and are not built here |
+| `signoff/` | sign-off configurations (`radar_detector.toml` with the common checks in `radar_detector.common.toml`; `radar_detector_eco.toml` and `rehearsal.toml` serve the metal-only changes at `38b7115`), locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and report excerpts |
