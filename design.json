@@ -87,7 +87,7 @@
       "+test=offcentre",
       "+test=looptree+longpulse",
       "+test=nearfloor+floor",
-      "+test=refreeze+wordend+episodes",
+      "+test=refreeze+wordend+episodes+older",
       "+test=resetlength+maskfull+readreset",
       "+test=scanmode+maskflow+treehold"
     ],

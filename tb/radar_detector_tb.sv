@@ -1339,6 +1339,7 @@ module radar_detector_tb;
         "longtone": test_longtone();
         "treehold": test_treehold();
         "episodes": test_episodes();
+        "older": test_older();
         "readreset": test_readreset();
         "heldbus": test_heldbus();
         default: fail($sformatf("unknown test %s", test_list[k]));

@@ -1971,6 +1971,50 @@
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // One ARRAY_DISABLE episode from reset past the batches at m = 0 and 32, then the array runs.
+  // Pulse A reaches back to m = 29 and is judged after the batch at m = 608, by which time the
+  // skipped batches have left the classifier's ring of 16 batches, so only the older skip can set
+  // its bit 52. Pulse B of the same sub-band reaches back to m = 109 and must not have bit 52.
+  localparam int OLDER_SUBBAND = 0;
+  localparam int OLDER_FIRST = 540;
+  localparam int OLDER_WIDTH = 40;
+  localparam int YOUNGER_FIRST = 620;
+  localparam int YOUNGER_WIDTH = 20;
+
+  task automatic test_older();
+    int first_clear;
+    watchdog_cycles = 200_000;
+    $display("[%0t] bit 52 from a skipped batch older than the last 16", $realtime);
+    directed_setup(1'b1, 32'h0FF);
+    start_traffic(traffic_gap());
+
+    // Schedule both pulses, with bit 52 by their reach rather than by the mode at the start
+    pulse(OLDER_SUBBAND, OLDER_FIRST, OLDER_WIDTH);
+    pulses[pulses.size() - 1].not_judged = 1'b1;
+    pulse(OLDER_SUBBAND, YOUNGER_FIRST, YOUNGER_WIDTH);
+    pulses[pulses.size() - 1].not_judged = 1'b0;
+    commit_pulses();
+
+    // End the episode once the batch at m = 32 is skipped and before the batch at m = 64 is due
+    wait_sample(OLDER_SUBBAND, 580);
+    reg_write_word(ADDR_CONTROL, 0);
+    first_clear = t_count[OLDER_SUBBAND / 4] / 4;
+    fast = 1'b0;
+    synth_gap = traffic_gap();
+    if (first_clear > 64 + 542)
+      fail($sformatf("bench timing: episode ends at n = %0d, after the batch at m = 64 was due", first_clear));
+    $display("[%0t] episode cleared at n = %0d, pulses reach back to m = %0d and %0d", $realtime, first_clear,
+             OLDER_FIRST - 511, YOUNGER_FIRST - 511);
+
+    // Check the reports, whose bit 52 is compared exactly
+    wait_reports(100_000, "older");
+    $display("[%0t] %0d reports, last not-judged bit of sub-band %0d is %0d", $realtime, reports_received,
+             OLDER_SUBBAND, not_judged_seen[OLDER_SUBBAND]);
+    final_checks(0);
+    stop_traffic();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // Reads of ID and REPORT_MASK that meet a core reset of the least length, which starts 6 to 14
   // cycles of clk after reg_req rises. A read that the core served before the reset returns the
   // value before it, and one served after the reset returns the value after it.
