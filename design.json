@@ -88,7 +88,7 @@
       "+test=looptree+longpulse",
       "+test=nearfloor+floor",
       "+test=refreeze+wordend+episodes+older",
-      "+test=resetlength+maskfull+readreset",
+      "+test=resetlength+maskfull+readreset+minlevel",
       "+test=scanmode+maskflow+treehold"
     ],
     "timescale": "1ns/1ps"

@@ -53,6 +53,7 @@ module radar_detector_tb;
   localparam int SHAPE_UPPER_EDGE = 1;
   localparam int SHAPE_LOWER_EDGE = 2;
   localparam int SHAPE_GATED = 3;
+  localparam int SHAPE_FLAT = 4;
 
   // Ports
   logic clk = 1'b0;
@@ -248,6 +249,7 @@ module radar_detector_tb;
     int last;
     int shape;
     int amplitude;
+    int quadrature;
     bit not_judged;
     bit dropped;
     bit committed;
@@ -423,6 +425,10 @@ module radar_detector_tb;
           SHAPE_DC: begin
             i = 16'(pulses[k].amplitude);
             q = 16'(pulses[k].amplitude - 16 * int'(h[3:0]));
+          end
+          SHAPE_FLAT: begin
+            i = 16'(pulses[k].amplitude);
+            q = 16'(pulses[k].quadrature);
           end
           // Leave the prefix sample (t = 4n + 3) at the background, so that the
           // prefix correlator sees nothing of the pulse
@@ -1120,6 +1126,7 @@ module radar_detector_tb;
     p.last = first + width;
     p.shape = shape;
     p.amplitude = amplitude;
+    p.quadrature = amplitude;
     p.not_judged = 1'b0;
     p.dropped = 1'b0;
     p.committed = 1'b0;
@@ -1342,6 +1349,7 @@ module radar_detector_tb;
         "older": test_older();
         "readreset": test_readreset();
         "heldbus": test_heldbus();
+        "minlevel": test_minlevel();
         default: fail($sformatf("unknown test %s", test_list[k]));
       endcase
     end

@@ -2162,3 +2162,68 @@
     end
     $display("[%0t] %0d of %0d writes took effect", $realtime, taken, HELD_STEPS);
   endtask
+
+  //--------------------------------------------------------------------------------------------------
+  // Flat pulses at PULSE_MIN_LEVEL and one above it on the quiet background, where the floor trains
+  // to 0. A pulse must start only when its envelope exceeds the level, so the pulse at exactly the
+  // level leaves the reports and the descriptor queue alone.
+  localparam int MIN_LEVEL = 72;
+
+  task automatic read_descriptor(input int index, output logic [63:0] word);
+    reg_write_word(ADDR_DESC_ADDR, 32'(index));
+    reg_read_word(ADDR_DESC_DATA_LO, word[31:0]);
+    reg_read_word(ADDR_DESC_DATA_HI, word[63:32]);
+  endtask
+
+  task automatic test_minlevel();
+    int above;
+    int at_level;
+    logic [63:0] head_word;
+    logic [63:0] next_word;
+    logic [63:0] value;
+    watchdog_cycles = 150_000;
+    $display("[%0t] flat pulses at PULSE_MIN_LEVEL %0d and one above", $realtime, MIN_LEVEL);
+    directed_setup(1'b1, 32'h0FF);
+    reg_write_word(ADDR_PULSE_MIN_LEVEL, MIN_LEVEL);
+    start_traffic(traffic_gap());
+
+    // Upper 12 bits of (128, 48) give 8^2 + 3^2 = 73, those of (96, 96) give 6^2 + 6^2 = 72
+    pulse(5, TRAINING + 16, 8, SHAPE_FLAT, 128);
+    pulses[pulses.size() - 1].quadrature = 48;
+    above = pulses.size() - 1;
+    pulse(2, TRAINING + 136, 8, SHAPE_FLAT, 96);
+    at_level = pulses.size() - 1;
+    if (envelope(5, pulses[above].first) != MIN_LEVEL + 1 || envelope(2, pulses[at_level].first) != MIN_LEVEL)
+      fail($sformatf("bench envelopes %0d and %0d, expected %0d and %0d", envelope(5, pulses[above].first),
+                     envelope(2, pulses[at_level].first), MIN_LEVEL + 1, MIN_LEVEL));
+
+    // Commit only the pulse above the level, since the other must start nothing
+    pulses[at_level].committed = 1'b1;
+    commit_pulses();
+
+    // Take the queue once the first descriptor is in and before the second pulse begins
+    wait_sample(5, closing_sample(pulses[above].last) + 8);
+    read_descriptor(0, head_word);
+    read_descriptor(1, next_word);
+    if (t_count[0] >= 4 * pulses[at_level].first)
+      fail($sformatf("bench timing: queue read at n = %0d, after the pulse at n = %0d", t_count[0] / 4,
+                     pulses[at_level].first));
+    if (head_word !== pulses[above].descriptor)
+      fail($sformatf("descriptor 0 is %h, expected %h for e = %0d", head_word, pulses[above].descriptor,
+                     MIN_LEVEL + 1));
+    $display("[%0t] descriptor 0 %h, word 1 %h before the pulse at the level", $realtime, head_word, next_word);
+
+    // Wait past the judge of a pulse that the level should have stopped
+    wait_reports(100_000, "pulse above PULSE_MIN_LEVEL");
+    wait_sample(2, judge_sample(pulses[at_level].last) + 40);
+    wait_cycles(200);
+    read_descriptor(1, value);
+    if (value !== next_word)
+      fail($sformatf("descriptor 1 changed from %h to %h: a pulse with e = PULSE_MIN_LEVEL = %0d started",
+                     next_word, value, MIN_LEVEL));
+    $display("[%0t] %0d reports, descriptor 1 %h", $realtime, reports_received, value);
+    read_descriptor(0, value);
+    if (value !== head_word) fail($sformatf("descriptor 0 changed from %h to %h", head_word, value));
+    final_checks(0);
+    stop_traffic();
+  endtask
