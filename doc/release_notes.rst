@@ -1,6 +1,55 @@
 Radar detector release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``radar_detector`` is in progress. Its RTL, specification, model, cases and bench are committed, and its layout is being built from synthesis in release 1.1's outline (run 017, ``runs/017-rebuild.rst``). It has no final database, sign-off run or release run yet, and release 1.3 stays the signed-off release.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 broke seven rules of the requirements and of its own specification. Each was mended in the RTL, the specification, the model, the cases and the bench, and the layout was built again from synthesis, because the mends add 646 cells and change the prefix correlator's arithmetic, which no metal-only change on the spares could cover. ``REPORT_MASK`` and ``ID`` (still 0x52534402) behave as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - mend
+   * - The noise floor never trained from reset and never followed a rise of the noise.
+     - The first 64 samples after a core reset train the floor as their mean and start no pulse, and from sample s + 1,024 of a pulse on the floor follows the envelope.
+   * - Radar pulses were dropped by chance prefix detections against quiet samples.
+     - The main lag passes when 1024 ``|C|^2`` > T (P + Q)^2 with P and Q at least 4 W, so a strong pulse against quiet or sparse quantized samples cannot pass.
+   * - Clipped tones of 30 to 60 us were dropped as cellular symbols.
+     - The control lag passes at a quarter of the threshold, so a clipped tone that passes at N passes there too.
+   * - ``TREE_HOLD`` during a walk let the walk finish on the new tree.
+     - A walk that the hold stops starts again from node 0 when the bit clears.
+   * - Bit 52 was clear on pulses that an earlier ``ARRAY_DISABLE`` episode skipped.
+     - The classifier keeps every skipped batch of the last 16 and the latest skipped batch before them.
+   * - Reads of ``ID`` and ``REPORT_MASK`` met by a core reset returned 0x52534401 and 0.
+     - Both registers are read through the bank's read multiplexer into ``core_read_data``, which has no reset.
+   * - A register-port reset changed the held access while the bank took it.
+     - ``core_write``, ``core_address`` and ``core_write_data`` have no reset and load only with a new request.
+
+Software that depends on the old behaviour should note three visible changes. A pulse that starts in the first 8.3 us after a core reset is not detected. A pulse longer than 1,024 samples (133 us) is closed once the floor has risen to its level. The prefix correlator detects fewer symbols on windows of sparse or weak samples, so ``PREFIX_DETECTS`` counts less on noise.
+
+Each mend has a test that fails on release 1.3's design (release 1.3's RTL with its patches) and passes on release 1.4's:
+
+=======================  ==============================================  ==================================================================
+test                     run                                             what fails on release 1.3
+=======================  ==============================================  ==================================================================
+``floor``                ``nearfloor+floor``                             all 16 tone reports after reset and after the noise rise missing
+``sparse``               ``resets+sparse``                               a 60-sample tone against sparse noise dropped as cellular
+``longtone``             ``tone+longtone``                               seven clipped tones of 30 and 60 us dropped as cellular
+``treehold``             ``scanmode+maskflow+treehold``                  labels 0x81, 0x83, 0x88 and 0x8B from a mix of two trees
+``episodes``             ``refreeze+wordend+episodes+older``             nine reports without bit 52 after the second episode began
+``readreset``            ``resetlength+maskfull+readreset+minlevel``     reads of 0x52534401 and 0 for ``ID`` and ``REPORT_MASK``
+held access monitor      extra bench, ``resetlength``                    the held access changed while the bank saw the request
+=======================  ==============================================  ==================================================================
+
+``longtone`` also shows that one symbol of every LTE and NR numerology, centred and at +5.5 to +9.5 MHz, is still dropped. ``older`` tests the skip map's older skip, and ``minlevel`` the envelope at the start threshold (``tb/mutants.rst``).
+
 Release 1.3
 -----------
 
