@@ -1,7 +1,7 @@
 Run 017: release 1.4's layout from synthesis, through detailed routing
 ======================================================================
 
-Run 017 lays out release 1.4's RTL, which mends seven faults of release 1.3 (release notes, release 1.4), from synthesis in a clean clone with an empty build folder. The mends change the prefix correlator's arithmetic and add a skip map, so no metal-only change on the spares covers them. The run reached the ECO's func round on the routed database, which was still running when this record was written, so it has no final database and no sign-off run yet.
+Run 017 lays out release 1.4's RTL, which mends seven faults of release 1.3 (release notes, release 1.4), from synthesis in a clean clone with an empty build folder. The mends change the prefix correlator's arithmetic and add a skip map, so no metal-only change on the spares covers them. The run finished the ECO's func round and was in its shift round when this record was written, so it has no final database and no sign-off run yet.
 
 Synthesis and the outline
 -------------------------
@@ -53,8 +53,11 @@ Stage times, in the clean clone ``/work/release14`` at ``daa8fab``, with the ben
    4_cts_shift: 187 s
    5_1_global_route: 1464 s
    5_2_detail_route: 4311 s
+   5_3_extract_route: 105 s
+   5_3_eco_func: 4565 s
+   5_3_extract_func: 117 s
 
-Detailed routing took 4,311 s against 1,511 s in run 014, because the mutant check and the bench's builds shared the machine with its 14 threads.
+Detailed routing took 4,311 s against 1,511 s in run 014, and the ECO's func round 4,565 s against 1,915 s, because the mutant check and the bench's builds shared the machine with their 14 threads. The func round changed 432 nets and routed every net again. On its extraction the shift round read, in mode ``shift``, +3,735.6 ps of setup at SS, +3.0 ps of hold at FF, and one slew miss, which that round mends.
 
 Checks run so far
 -----------------
@@ -63,4 +66,4 @@ Checks run so far
 - ``signoff run signoff/radar_detector.toml --early build/flow/3_1_global_place.odb`` passed ``lock``, ``placement``, ``exceptions``, ``constrained`` and ``sdc`` (``SIGNOFF PARTIAL``, as an early run is).
 - ``signoff run signoff/radar_detector.toml --only lock,design,bench,coverage,mutants`` at ``d9afec4`` passed: lines 99.6%, branches 99.4%, mutants 86.7% and 90.0% (``tb/mutants.rst``). The bench's RTL runs took 93 s with the flow beside them.
 
-Not run yet: the ECO rounds, the final database, ``make signoff`` and its own checks, and a release run.
+Not run yet: the rest of the ECO's shift round, the routing repair, the final database and GDS, the final timing report, ``make signoff`` and its own checks, the hand-off views, and a release run.

@@ -4,7 +4,7 @@
 
 ![Release 1.3's metal change on release 1.2's layout (run 016), with the 161 spare cells that it uses in red](runs/images/016-final.png)
 
-**Release 1.4 is in progress, and release 1.3 is the signed-off release** (commit `38b7115`, run 016, `runs/016-release.rst`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout is built from synthesis in release 1.1's outline (run 017, `runs/017-rebuild.rst`), and has reached the ECO on the routed database. Release 1.4 has no final database, sign-off run or release run yet, so the table below gives no figures for it beyond run 017's.
+**Release 1.4 is in progress, and release 1.3 is the signed-off release** (commit `38b7115`, run 016, `runs/016-release.rst`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout is built from synthesis in release 1.1's outline (run 017, `runs/017-rebuild.rst`), and has finished the ECO's func round on the routed database. Release 1.4 has no final database, sign-off run or release run yet, so the table below gives no figures for it beyond run 017's.
 
 Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only change on release 1.2's spare cells, and its release run ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 30 checks passed: setup +11.1 ps at SS, hold +7.3 ps at FF, power 115.2 mW at TT. `rtl/`, `model/`, `tb/` and `tests/` now hold release 1.4's sources, which include release 1.3's patches. The metal change's scripts and patches stay in `eco/` and run at `38b7115`.
 
@@ -62,7 +62,7 @@ Closed:
 
 Open:
 
-- Release 1.4's layout (run 017): the ECO rounds, the final database and GDS, `make signoff` with `--record` and its own checks, the hand-off views, and a release run. Run 017 has reached the ECO on the routed database.
+- Release 1.4's layout (run 017): the ECO rounds, the final database and GDS, `make signoff` with `--record` and its own checks, the hand-off views, and a release run. Run 017 was in the ECO's shift round at this commit.
 - The bench's RTL runs took 93 to 115 s with release 1.4's tests while the layout flow shared the machine, against an aim of 40 s (release 1.3's bench took 80.5 s under the same load, and 41.4 s in run 016's release run).
 - Release 1.4's mutant draw left mutant 28 alive; test `minlevel`, added after the draw, catches it in a direct run, and the check has not drawn again since (`tb/mutants.rst`).
 - The netlist has 139,700 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
