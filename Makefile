@@ -41,7 +41,7 @@ export FLOW_HOME DESIGN_NAME PLATFORM FLOW_THREADS ASAP7_USE_VT DONT_USE_CELLS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT MACRO_CHANNEL MACRO_HALO PIN_ORDER_FILE
 export POWER_PIN_LAYER PLACE_DENSITY SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_REPORTS
-export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_WIRE_LENGTH ECO_SKEW_SLACK ECO_ROUTE_ITERATIONS CLOCK_VT
+export CLOCK_ROUTING_LAYERS MACRO_CLOCK_LEAD MACRO_CLOCK_LEADS SETUP_MARGIN HOLD_MARGIN ROUTING_ADJUSTMENT ROUTE_ITERATIONS ECO_HOLD_MARGIN ECO_SHIFT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MAX_WIRE_LENGTH ECO_SKEW_SLACK ECO_ROUTE_ITERATIONS CLOCK_VT SWAP_SETUP_MARGIN
 
 # A stage reruns only when the digest of its inputs changes: the stamp is rewritten
 # only then, so dates from a checkout or a copy do not matter.
@@ -201,10 +201,21 @@ $(FLOW_BUILD)/drc_repair.digest: FORCE $(ECO_DB)
 $(DRC_REPAIR_DB): $(FLOW_BUILD)/drc_repair.digest $(ECO_DB)
 	$(call run_openroad,flow/drc_repair.tcl,5_4_drc_repair,DRC_REPAIR_INPUT=$(ECO_DB) DRC_REPAIR_OUTPUT=$(DRC_REPAIR_DB),$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/final.digest: FORCE $(DRC_REPAIR_DB)
-	$(call digest,$(DRC_REPAIR_DB) flow/platform.tcl flow/final.tcl,DESIGN_NAME ASAP7_USE_VT)
+# Swap cells on the paths that the last route leaves below the setup margin to SLVT
+# The flavours share footprint and pins, so the routed wires and their extraction stay as they are.
+SWAP_DB := $(FLOW_BUILD)/5_5_setup_swap.odb
 
-$(FINAL_DB): $(FLOW_BUILD)/final.digest $(DRC_REPAIR_DB)
+$(FLOW_BUILD)/setup_swap.digest: FORCE $(DRC_REPAIR_DB)
+	$(call digest,$(DRC_REPAIR_DB) $(SDC_FUNC) flow/platform.tcl flow/extract.tcl flow/setup_swap.tcl,DESIGN_NAME ASAP7_USE_VT SWAP_SETUP_MARGIN ECO_HOLD_MARGIN)
+
+$(SWAP_DB): $(FLOW_BUILD)/setup_swap.digest $(DRC_REPAIR_DB)
+	$(call run_openroad,flow/extract.tcl,5_5_extract_repair,EXTRACT_INPUT=$(DRC_REPAIR_DB) EXTRACT_SPEF=$(FLOW_BUILD)/5_4_drc_repair.spef)
+	$(call run_openroad,flow/setup_swap.tcl,5_5_setup_swap,SWAP_INPUT=$(DRC_REPAIR_DB) SWAP_SPEF=$(FLOW_BUILD)/5_4_drc_repair.spef SWAP_OUTPUT=$(SWAP_DB))
+
+$(FLOW_BUILD)/final.digest: FORCE $(SWAP_DB)
+	$(call digest,$(SWAP_DB) flow/platform.tcl flow/final.tcl,DESIGN_NAME ASAP7_USE_VT)
+
+$(FINAL_DB): $(FLOW_BUILD)/final.digest $(SWAP_DB)
 	$(call run_openroad,flow/final.tcl,6_final)
 
 # Stream out through KLayout

@@ -1,7 +1,7 @@
 # radar_detector fill and final views
 
 source flow/platform.tcl
-read_db $::env(FLOW_BUILD)/5_4_drc_repair.odb
+read_db $::env(FLOW_BUILD)/5_5_setup_swap.odb
 
 # Fill the rows
 # Decap cells are left out because, placed after routing, they can break spacing to the wires.

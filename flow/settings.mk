@@ -83,6 +83,10 @@ ECO_MAX_WIRE_LENGTH := 120
 ECO_SKEW_SLACK := 10
 # The ECO routes every net again along its guides, so it takes the first route's limit.
 ECO_ROUTE_ITERATIONS := 64
+# The setup swap after the routing repair swaps cells to SLVT on every path of mode func below
+# this slack, in ps, on the flow's SPEF, which read setup up to 0.2 ps worse than sign-off's
+# parasitics (run 014: +10.30 against +10.48 ps).
+SWAP_SETUP_MARGIN := 10
 
 # Timing
 SDC_FUNC := constraints/radar_detector.func.sdc
