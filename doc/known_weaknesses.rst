@@ -22,7 +22,7 @@ Bench and verification
 - Mutants that survive the sign-off draw are listed in ``tb/mutants.rst`` with a test that now catches each or the reason why no bench run can reach it. The draw at ``1941cf9`` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (``tb/macro_clock_monitor.sv``, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives. Release 1.3's draw of the patched RTL leaves 11, 12 and 109 in its first pass (run 015, 93.3% and 95.0%), and 29 as well in its release run (run 016, 90.0% and 95.0%).
 - The macro clock monitor binds into the four macro models and runs only in the coverage and mutant checks, not in the bench and gatesim checks, so it is never run on a netlist.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in ``capture_buffer.sv`` and ``pulse_classifier.sv`` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
-- The bench's RTL runs took 41.4 s in release 1.3's release run (run 016) and 42.3 s in its first pass (run 015), and 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load.
+- The bench's RTL runs took 41.4 s in release 1.3's release run (run 016) and 42.3 s in its first pass (run 015), and 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load. With release 1.4's tests they took 109 s in run 017's first pass, with the sign-off run's other checks beside them, on a machine that routes about half as fast as run 016's.
 - The scan-shift simulation and bench run ``scanmode`` have no delays, so they show function only. Shift timing at 100 MHz is judged by ``signoff`` in mode ``shift``.
 
 Hand-off views, power and integration
@@ -41,6 +41,7 @@ Clock tree and timing
 - In run 013 the routed ``capture_tready`` wire from the port's buffer to the readout logic, about 166 um, took 90 ps with a repeater and 106 ps without, where release 1.1's route of the same net took 64 ps; why the router's layers differ was not found. The ECO's func round therefore delays the clock of the flops that capture a failing input-port path with one buffer on their leaf net (useful skew): in run 013 two buffers moved three capture hold-off counter flops about 15 ps later, toward the mean arrival that the port budget counts from.
 - The flow's extraction and sign-off's parasitics can disagree on a slew by a few ps: run 013's shift round read no slew over 320 ps where ``signoff`` read 323.5 ps. The shift round now mends slew within a 10% margin in every run.
 - ``scripts/read_corner.tcl``, the timing session of the layout checks, ``make output-hold`` and the views, read the SDC before the parasitics until ``7365367``, so the SDC chose its reference register (nearest the mean clock arrival) on arrivals without wires, and port paths read a few ps off ``signoff`` (a ``capture_tready`` path at 6.3 ps where ``signoff`` reads 10.5). Now it reads the SDC after them. Release 1.2's release run made its layout checks with the old order; on its database the new order gives the same skew, insertion delay and macro clock table rows, and moves the output hold figure from 36.4 to 33.3 ps. Release 1.0's and 1.1's output hold figures (45.4 and 55.0 ps) were read in the old order and not again.
+- In run 017 the worst setup paths end at the mark map's partial sums (``u_classifier.u_map.partial``). Their start, a flop that synthesis left unnamed (``_245085_``), reaches its loads through a chain of 14 buffers that each drive 10 loads (about 560 ps at SS), and its clock arrives 62 ps after the capture clock. The setup swap stage took the path from -0.2 to +11.3 ps with 39 cells in SLVT; the chain itself stays, and why the repair built a chain instead of a tree was not looked for.
 - ``flow/eco.tcl`` and ``flow/report.tcl`` also read the SDC before the parasitics, so the ECO repairs port paths on budgets a few ps off ``signoff``'s (the final report read +10.30 ps where ``signoff`` reads +10.48 in release 1.2). The func round's setup margin of 30 ps covers the difference.
 
 Layout flow and ECO
@@ -48,7 +49,7 @@ Layout flow and ECO
 
 - The ECO's func round times the nets that its repairs change on placement estimates under the routed SPEF; before run 013 it timed them on wire-load models, which read a new 80 um wire at 15 ps where the route gave 57 ps. A placement estimate can still read a long routed wire several ps short (48.5 against 56.6 ps in run 013), so the round repairs setup to 30 ps.
 - A metal-only change's detailed route can stop with DRT-1231 on a pin of a net that the change did not touch (run 013: a branch of ``scan_enable``); ``eco/rehearsal.sh`` then routes that net again too, so the router moves wires of nets outside the change, which ``eco/compare_nets.py`` lists.
-- The ECO routes every net again (about 30 minutes a round on 14 threads), because routing only the changed nets stopped the router (DRT-1231, run 008) on a pin of an unchanged net; the cause inside the router was not found.
+- The ECO routes every net again (about 30 minutes a round on 14 threads in run 014, and 68 to 76 minutes on run 017's slower machine), because routing only the changed nets stopped the router (DRT-1231, run 008) on a pin of an unchanged net; the cause inside the router was not found. So neither round's repair sees the route that it makes: in run 017 the shift round's route left mode ``func`` at -0.2 ps at SS. The setup swap after the routing repair (``flow/setup_swap.tcl``) mends such a remainder by swapping cells to SLVT only; a remainder that the swap cannot reach is printed by the stage and left to the final report and ``signoff``.
 - Global route's incremental route after the repairs ended with overflow in run 009 where a fresh route of the same placement had none; the stage now routes the repaired placement again from scratch, and where the incremental overflow lay was not found.
 - Every one of the worst 20 setup paths passes within 0.3 to 5.8 um of a spare cell (``make spare-paths``, run 014's database), as every cell lies within 18.8 um of a cluster by plan. What the paths would give without the spares was not measured.
 - A stage's digest holds the paths of its inputs, so a copy of ``build/flow`` under another name rebuilds from synthesis.

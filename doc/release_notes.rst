@@ -4,7 +4,19 @@ Radar detector release notes
 Release 1.4
 -----------
 
-Release 1.4 of ``radar_detector`` is in progress. Its RTL, specification, model, cases and bench are committed, and its layout is being built from synthesis in release 1.1's outline (run 017, ``runs/017-rebuild.rst``). It has no final database, sign-off run or release run yet, and release 1.3 stays the signed-off release.
+Release 1.4 of ``radar_detector`` is the block at commit ``16af91a``, laid out from synthesis in release 1.1's outline in a clean clone with an empty build folder and signed off by its first pass, ``SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff`` (run 017, ``runs/017-rebuild.rst``), which ran ``signoff run signoff/radar_detector.toml -j 12 --record``. The sign-off run ended ``SIGNOFF PASS`` with 28 checks passed, none failed, and ``record`` wrote its 18 main figures to ``runs/signoff.csv``. Its release run (``--release``) and its hand-off views have not been run yet, so release 1.3 stays the last release that passed the release bars.
+
+==================  ==============================================================
+item                release 1.4, run 017
+==================  ==============================================================
+setup               +11.3 ps in mode ``func`` at SS, after the setup swap of 39 cells to SLVT
+hold                +3.3 ps at FF (capture bank 0, ``wd_in[84]``)
+power at TT         116.2 mW over the workload window, against the goal of 141.5 mW
+cells               139,700 synthesized, 155,040 in the final database, 16.2% SLVT
+die                 71,029 um2, release 1.1's outline and pin order
+spares              1,793 cells in 99 clusters, none used (releases 1.2 and 1.3: 1,810 in 100; the spare stage adds a cluster for each cell that lies over 20 um from the grid's clusters, so the count follows the placement)
+bench               16 of 16 runs; coverage 99.6% of lines and 99.4% of branches; mutants 90.0% and 90.0%
+==================  ==============================================================
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -49,6 +61,8 @@ held access monitor      extra bench, ``resetlength``                    the hel
 =======================  ==============================================  ==================================================================
 
 ``longtone`` also shows that one symbol of every LTE and NR numerology, centred and at +5.5 to +9.5 MHz, is still dropped. ``older`` tests the skip map's older skip, and ``minlevel`` the envelope at the start threshold (``tb/mutants.rst``).
+
+The layout flow gains one stage. Each ECO round routes every net again, so neither round's repair sees the route that it makes, and run 017's shift round left mode ``func`` at -0.2 ps at SS. ``flow/setup_swap.tcl``, after the routing repair, swaps the combinational cells of every path of mode ``func`` below 10 ps to SLVT, which shares their footprint and pins; in run 017 it swapped 39 cells and took setup to +11.3 ps with hold unchanged.
 
 Release 1.3
 -----------

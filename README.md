@@ -2,9 +2,9 @@
 
 `radar_detector` is the shared-band radar sensing detector of a 5G radio-unit SoC. It watches eight 20 MHz sub-bands of the 3.5 GHz shared band, drops the LTE and NR bursts of other operators with a cyclic-prefix correlator and a 32-lane primary-sync correlator array, and labels the remaining pulses with a decision tree, so that the radio can vacate for a radar. It is implemented flat in ASAP7 around 19 SRAM macros and signed off at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Release 1.3's metal change on release 1.2's layout (run 016), with the 161 spare cells that it uses in red](runs/images/016-final.png)
+![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.4 is in progress, and release 1.3 is the signed-off release** (commit `38b7115`, run 016, `runs/016-release.rst`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout is built from synthesis in release 1.1's outline (run 017, `runs/017-rebuild.rst`), and has finished the ECO's func round on the routed database. Release 1.4 has no final database, sign-off run or release run yet, so the table below gives no figures for it beyond run 017's.
+**Release 1.4 is signed off by its first pass, and its release run is open** (run 017, `runs/017-rebuild.rst`, its figures in `runs/signoff.csv`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout was built from synthesis in a clean clone with an empty build folder, in release 1.1's outline, and `SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` at `16af91a` ended `SIGNOFF PASS` with 28 checks passed (`frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge, and `record` wrote its figures), and `7 passed, 0 failed` on the project's own checks. The release run (`SIGNOFF_FLAGS=--release make signoff`) and the hand-off views of release 1.4 have not been run, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
 Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only change on release 1.2's spare cells, and its release run ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 30 checks passed: setup +11.1 ps at SS, hold +7.3 ps at FF, power 115.2 mW at TT. `rtl/`, `model/`, `tb/` and `tests/` now hold release 1.4's sources, which include release 1.3's patches. The metal change's scripts and patches stay in `eco/` and run at `38b7115`.
 
@@ -12,36 +12,36 @@ Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only cha
 
 ## Targets and results
 
-Release 1.4's figures so far are from run 017 (`runs/017-rebuild.rst`), for synthesis, the outline and the routed database's state before the ECO, and from the function check at `d9afec4` (`signoff ... --only lock,design,bench,coverage,mutants`) for the bench, coverage and mutant rows. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
+Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
 
-| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (in progress) |
+| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) |
 |---|---|---|---|---|---|---|
-| power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass | not run |
+| power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass | 116.2 mW, `goals` pass |
 | ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 |
 | dropped beats | 0 | 0 | 0 | 0 | 0 | 0 |
 | least idle array cycles in a batch | at least 1 | 324 | 324 | 324 | 324 | 324 |
-| line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) | 99.6%, 99.4% (at `d9afec4`) |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 86.7%, 90.0% (at `d9afec4`) |
+| line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) | 99.6%, 99.4% |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 93.3% (90.0% by the own bench alone), 90.0% |
 | synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 |
 | die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass | 71,029 um2, release 1.1's outline |
-| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 53.0%, 55% routed |
-| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.7% at synthesis, placed share not checked |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops stitched, shift not simulated |
-| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | not run |
-| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | not run |
-| clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps | 41.9 ps | 41.9 ps | not run |
-| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | not run |
+| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% |
+| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none |
+| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) |
+| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps |
+| clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps | 41.9 ps | 41.9 ps | 39.1 ps |
+| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% |
 | global route overflow | 0 | 0 | 0 | 0 | - (the change routes incrementally) | 0 |
-| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0 (router) |
-| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +2.2 ps (routed, before the ECO) |
-| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | -2.9 ps (FF, routed, before the ECO) |
-| max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | not run |
-| static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | not run |
-| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | not run |
-| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | not run |
-| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | not run |
-| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,810 cells in 100 clusters, not checked |
-| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | not written |
+| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass |
+| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) |
+| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) |
+| max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 |
+| static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | 1.81% |
+| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) |
+| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass |
+| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 |
+| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass |
+| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | not written yet |
 
 ## Status
 
@@ -50,7 +50,7 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and integration notes (`doc/integration.rst`), release 1.4, review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.3 and release 1.4 in progress) and the known weaknesses (`doc/known_weaknesses.rst`). The macro clock table (`doc/macro_clock_table.rst`) and the views manifest (`doc/views_manifest.rst`) are release 1.3's, run 016.
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`, release 1.4.
 - Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), from release 1.1 a clock gate in each memory wrapper, and release 1.4's seven mends. The bench passes on the RTL (16 of 16 items) and meets the three locked workload goals and the coverage and mutant bars (at `d9afec4`). It was last run on a final netlist in release 1.3 (`gatesim` 24 of 24, run 016).
-- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, fill, KLayout stream-out.
+- Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, a setup swap to SLVT on the routed database, fill, KLayout stream-out.
 - Clock tree: a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers, built in SLVT at the clock-tree stage. Each memory is clocked through its own gate, fed from a scheduled branch.
 - Power: `make power-split` splits a sign-off run's power by unit and group, with the access shares of the memories and register banks (`runs/011-power.rst`). Release 1.1's goal of 141.5 mW is in `signoff/radar_detector.common.toml`, so it holds for every release.
 - Spare cells (release 1.2): the plan in the specification (spare cells), the spare stage after global placement (`flow/spares.tcl`, `make spares`), `make check-spares`, which was seen to fail on bad copies of the spare stage's database, the spare flip-flops kept apart by the scan check, the layout picture with the clusters drawn in black, and the cluster map and the steps of a metal-only change in the integration notes. The metal-only change rehearsal (`make rehearsal`, `make rehearsal-signoff`) ran on run 013's first-pass database and again on the release database (run 014): two spare inverters went into the D path of `u_reg_port.state[1]` with no cell moved, and its sign-off run passed `frozen` (base layers, pins, pin order, outline), `equiv`, `lvs`, `drc`, `routing` and `slack` (a partial run of those six checks). `make spare-paths` lists the worst setup paths with their nearest spare cell. `signoff/outline.toml` showed the outline, pins and pin order unchanged against release 1.1's database.
@@ -59,12 +59,12 @@ Closed:
 - Release 1.3's metal change (run 015): the specification and interface of `REPORT_MASK` and the new `ID`, with the change's estimate; the RTL, model, case and bench patches in `eco/report_mask/` (the bench patch written from the specification, with `mask`, `maskfull` and `maskflow` joined to existing runs); the gate patch and `make eco-patch`, which routed the change in one attempt with no cell added, removed, resized or moved; the 14 new flip-flops on the scan chains; `make mask-layers`; the review cases R9 to R13 of the release 1.3 review; and CI on the patched copy. `make scan-check`, `check-slvt`, `check-spares` and `xcheck` pass on the change's database and RTL, and the scan and spare checks were seen to fail on bad copies of the release database. `make spare-tests` holds those runs, and passed as one target in 696 s at `38b7115`.
 - Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps, and `doc/views_manifest.rst` is their manifest.
 - Release 1.4's mends in the RTL, specification, model, cases and bench, with a test for each that fails on release 1.3's design (`doc/release_notes.rst`, release 1.4), and the floorplan in release 1.1's outline.
+- Release 1.4's layout from synthesis to GDS in a clean clone (run 017), with the setup swap stage after the routing repair (`flow/setup_swap.tcl`), and its first pass: `SIGNOFF PASS` with 28 checks passed, and `7 passed, 0 failed` on the own checks (scan, SLVT, spares, reset X check, layout checks and the macro clock table).
 
 Open:
 
-- Release 1.4's layout (run 017): the ECO rounds, the final database and GDS, `make signoff` with `--record` and its own checks, the hand-off views, and a release run. Run 017 was in the ECO's shift round at this commit.
-- The bench's RTL runs took 93 to 115 s with release 1.4's tests while the layout flow shared the machine, against an aim of 40 s (release 1.3's bench took 80.5 s under the same load, and 41.4 s in run 016's release run).
-- Release 1.4's mutant draw left mutant 28 alive; test `minlevel`, added after the draw, catches it in a direct run, and the check has not drawn again since (`tb/mutants.rst`).
+- Release 1.4's release run (`SIGNOFF_FLAGS=--release make signoff` from a clean checkout), its hand-off views (`make views`) and `make spare-tests` on its database have not been run. The macro clock table in `doc/` is run 017's; the views manifest is still release 1.3's.
+- The bench's RTL runs took 109 s in run 017's first pass, with the sign-off run's other checks beside them, on a machine that routes about half as fast as run 016's, against an aim of 40 s (release 1.3's release run: 41.4 s).
 - The netlist has 139,700 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
@@ -89,7 +89,7 @@ You need the installed tools of this machine: OpenROAD, OpenROAD-flow-scripts (`
 | `make signoff` | the flow to GDS from a clean checkout, `signoff` on it (`signoff/radar_detector.toml`) with the own checks that need no sign-off parasitics beside it (scan, SLVT, spares, reset X check), then the layout checks on its parasitics (hours; `SIGNOFF_FLAGS=--record` records the figures, `--release` applies the release bars) |
 | `make spare-tests` | writes bad and good copies of the final database and shows the scan and spare checks fail and pass on them |
 | `make cases` | regenerates `tests/cases/` from `tests/generate_cases.py` |
-| `make synth`, `floorplan`, `spares`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` (`spares` puts the spare clusters in after global placement) |
+| `make synth`, `floorplan`, `spares`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the physical flow by stage, in `build/flow/` (`spares` puts the spare clusters in after global placement; `final` runs the routing repair and the setup swap before fill) |
 | `make final-report`, `make route-picture` | timing of the final database in both modes at SS and FF on extracted parasitics, and pictures of the layout |
 | `make flow-ci`, `make early` | flow through global placement with its checks, and the early sign-off check |
 | `make check-layout` | utilization, skew and insertion delay, hold-buffer area and the macro clock table on the final database |
