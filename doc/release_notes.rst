@@ -4,7 +4,7 @@ Radar detector release notes
 Release 1.4
 -----------
 
-Release 1.4 of ``radar_detector`` is the block at commit ``16af91a``, laid out from synthesis in release 1.1's outline in a clean clone with an empty build folder and signed off by its first pass, ``SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff`` (run 017, ``runs/017-rebuild.rst``), which ran ``signoff run signoff/radar_detector.toml -j 12 --record``. The sign-off run ended ``SIGNOFF PASS`` with 28 checks passed, none failed, and ``record`` wrote its 18 main figures to ``runs/signoff.csv``. Its release run (``--release``) and its hand-off views have not been run yet, so release 1.3 stays the last release that passed the release bars.
+Release 1.4 of ``radar_detector`` is the block at commit ``16af91a``, laid out from synthesis in release 1.1's outline in a clean clone with an empty build folder and signed off by its first pass, ``SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff`` (run 017, ``runs/017-rebuild.rst``), which ran ``signoff run signoff/radar_detector.toml -j 12 --record``. The sign-off run ended ``SIGNOFF PASS`` with 28 checks passed, none failed, and ``record`` wrote its 18 main figures to ``runs/signoff.csv``. Its hand-off views passed 26 of 26 steps (``doc/views_manifest.rst``). Its release run (``--release``) has not been run yet, so release 1.3 stays the last release that passed the release bars.
 
 ==================  ==============================================================
 item                release 1.4, run 017

@@ -250,6 +250,11 @@ Own checks
 
 The time on the ``signoff`` line is the wait after the other own checks had ended. The macro clock table (``doc/macro_clock_table.rst``, run 017) has 76 rows: least setup into a macro +21.8 ps (tree memory, SS), least hold into one +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS). The 9,550 hold buffers take 696.2 um2, 3.04% of the standard-cell area.
 
+Views
+-----
+
+After the first pass, the clone was brought forward to ``cab39fa``, which commits this run's figures, macro clock table and index row, none of them an input of the flow or of ``signoff``. ``make views VIEWS_RUN=017 VIEWS_REPORT=build/signoff/full/report.json`` then wrote and read back the hand-off views of the final database: ``views: PASS, 26 steps in 1116 s``. Its manifest, copied to ``doc/views_manifest.rst``, ties the database (SHA-256 ``0f33711a...``) to the sign-off report of this run.
+
 .. image:: images/017-final.png
    :width: 100%
 

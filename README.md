@@ -4,7 +4,7 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.4 is signed off by its first pass, and its release run is open** (run 017, `runs/017-rebuild.rst`, its figures in `runs/signoff.csv`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout was built from synthesis in a clean clone with an empty build folder, in release 1.1's outline, and `SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` at `16af91a` ended `SIGNOFF PASS` with 28 checks passed (`frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge, and `record` wrote its figures), and `7 passed, 0 failed` on the project's own checks. The release run (`SIGNOFF_FLAGS=--release make signoff`) and the hand-off views of release 1.4 have not been run, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
+**Release 1.4 is signed off by its first pass, and its release run is open** (run 017, `runs/017-rebuild.rst`, its figures in `runs/signoff.csv`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout was built from synthesis in a clean clone with an empty build folder, in release 1.1's outline, and `SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` at `16af91a` ended `SIGNOFF PASS` with 28 checks passed (`frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge, and `record` wrote its figures), and `7 passed, 0 failed` on the project's own checks. Its hand-off views (`make views VIEWS_RUN=017`) passed 26 of 26 steps. The release run (`SIGNOFF_FLAGS=--release make signoff`) has not been run, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
 Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only change on release 1.2's spare cells, and its release run ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 30 checks passed: setup +11.1 ps at SS, hold +7.3 ps at FF, power 115.2 mW at TT. `rtl/`, `model/`, `tb/` and `tests/` now hold release 1.4's sources, which include release 1.3's patches. The metal change's scripts and patches stay in `eco/` and run at `38b7115`.
 
@@ -41,13 +41,13 @@ Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIG
 | LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass |
 | crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 |
 | spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass |
-| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | not written yet |
+| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | 26 steps pass (`make views VIEWS_RUN=017`, `doc/views_manifest.rst`) |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and integration notes (`doc/integration.rst`), release 1.4, review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.3 and release 1.4 in progress) and the known weaknesses (`doc/known_weaknesses.rst`). The macro clock table (`doc/macro_clock_table.rst`) and the views manifest (`doc/views_manifest.rst`) are release 1.3's, run 016.
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and integration notes (`doc/integration.rst`), release 1.4, review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.3 and release 1.4 in progress) and the known weaknesses (`doc/known_weaknesses.rst`). The macro clock table (`doc/macro_clock_table.rst`) and the views manifest (`doc/views_manifest.rst`) are release 1.4's, run 017.
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`, release 1.4.
 - Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), from release 1.1 a clock gate in each memory wrapper, and release 1.4's seven mends. The bench passes on the RTL (16 of 16 items) and meets the three locked workload goals and the coverage and mutant bars (at `d9afec4`). It was last run on a final netlist in release 1.3 (`gatesim` 24 of 24, run 016).
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, a setup swap to SLVT on the routed database, fill, KLayout stream-out.
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 
-- Release 1.4's release run (`SIGNOFF_FLAGS=--release make signoff` from a clean checkout), its hand-off views (`make views`) and `make spare-tests` on its database have not been run. The macro clock table in `doc/` is run 017's; the views manifest is still release 1.3's.
+- Release 1.4's release run (`SIGNOFF_FLAGS=--release make signoff` from a clean checkout) and `make spare-tests` on its database have not been run. The macro clock table and the views manifest in `doc/` are run 017's.
 - The bench's RTL runs took 109 s in run 017's first pass, with the sign-off run's other checks beside them, on a machine that routes about half as fast as run 016's, against an aim of 40 s (release 1.3's release run: 41.4 s).
 - The netlist has 139,700 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
