@@ -47,7 +47,7 @@ Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIG
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and integration notes (`doc/integration.rst`), release 1.4, review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.3 and release 1.4 in progress) and the known weaknesses (`doc/known_weaknesses.rst`). The macro clock table (`doc/macro_clock_table.rst`) and the views manifest (`doc/views_manifest.rst`) are release 1.4's, run 017.
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and integration notes (`doc/integration.rst`), release 1.4, review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.4) and the known weaknesses (`doc/known_weaknesses.rst`). The macro clock table (`doc/macro_clock_table.rst`) and the views manifest (`doc/views_manifest.rst`) are release 1.4's, run 017.
 - Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`, release 1.4.
 - Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), from release 1.1 a clock gate in each memory wrapper, and release 1.4's seven mends. The bench passes on the RTL (16 of 16 items) and meets the three locked workload goals and the coverage and mutant bars (at `d9afec4`). It was last run on a final netlist in release 1.3 (`gatesim` 24 of 24, run 016).
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, a setup swap to SLVT on the routed database, fill, KLayout stream-out.
@@ -57,7 +57,7 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan and scan targets (in CI), utilization, skew and insertion delay, hold-buffer area and the macro clock table with the gate enables (`make check-layout`), chain check and scan-shift simulation (`make scan-check`), SLVT share (`make check-slvt`), four-state reset simulation (`make xcheck`), the power split (`make power-split`), and the checks of the hand-off views (`make views`).
 
 - Release 1.3's metal change (run 015): the specification and interface of `REPORT_MASK` and the new `ID`, with the change's estimate; the RTL, model, case and bench patches in `eco/report_mask/` (the bench patch written from the specification, with `mask`, `maskfull` and `maskflow` joined to existing runs); the gate patch and `make eco-patch`, which routed the change in one attempt with no cell added, removed, resized or moved; the 14 new flip-flops on the scan chains; `make mask-layers`; the review cases R9 to R13 of the release 1.3 review; and CI on the patched copy. `make scan-check`, `check-slvt`, `check-spares` and `xcheck` pass on the change's database and RTL, and the scan and spare checks were seen to fail on bad copies of the release database. `make spare-tests` holds those runs, and passed as one target in 696 s at `38b7115`.
-- Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps, and `doc/views_manifest.rst` is their manifest.
+- Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps (`runs/016-release.rst`; `doc/views_manifest.rst` at `75eb74c` is their manifest).
 - Release 1.4's mends in the RTL, specification, model, cases and bench, with a test for each that fails on release 1.3's design (`doc/release_notes.rst`, release 1.4), and the floorplan in release 1.1's outline.
 - Release 1.4's layout from synthesis to GDS in a clean clone (run 017), with the setup swap stage after the routing repair (`flow/setup_swap.tcl`), and its first pass: `SIGNOFF PASS` with 28 checks passed, and `7 passed, 0 failed` on the own checks (scan, SLVT, spares, reset X check, layout checks and the macro clock table).
 
