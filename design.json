@@ -35,6 +35,7 @@
     "rtl/sram_256x32.sv",
     "rtl/sync_lane.sv",
     "rtl/sync_scheduler.sv",
+    "rtl/sync_energy.sv",
     "rtl/sync_threshold.sv",
     "rtl/window_writer.sv",
     "rtl/sync_array.sv",

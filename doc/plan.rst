@@ -104,11 +104,19 @@ and the control lag Nc passes when
 
    4096 \|C_Nc\|^2 > T_p (P + Q_Nc)^2
 
-where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. The numerology detects a symbol at n when its main lag passes and its control lag does not.
+where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. The window at the control lag is quiet when
+
+   Q_Nc < 4 W  or  4 Q_Nc < P
+
+The numerology detects a symbol at n when its main lag passes, its control lag does not pass, and the window at its control lag is not quiet.
 
 The metric ``4 |C|^2 / (P + Q)^2`` is at most 1, and it reaches 1 only when both windows hold the same power. A strong pulse against quiet samples therefore stays far below any useful threshold, even where the quiet window holds a few nonzero samples in phase with the pulse. The floor of 4 W on both windows of the main lag (a mean ``|x|^2`` of 4) keeps windows of sparse quantized noise, whose few nonzero samples can line up by chance, from passing at all.
 
-The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. The tone reaches the correlator rounded and clipped to 4 bits, so its metric varies from lag to lag, by up to a factor of about 2.6 for a clipped tone. The control lag therefore passes at a quarter of the main lag's threshold. A tone that passes at N then passes at Nc as well, while an OFDM symbol passes at Nc only by chance. A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
+The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. The tone reaches the correlator rounded and clipped to 4 bits, so its metric varies from lag to lag, by up to a factor of about 2.6 for a clipped tone. The control lag therefore passes at a quarter of the main lag's threshold. A tone that passes at N then passes at Nc as well, while an OFDM symbol passes at Nc only by chance.
+
+The quiet test rejects radar pulses N samples apart. Two equal pulses at that distance correlate at lag N just as a prefix and its copy do, and the main lag passes wherever its two windows hold the two pulses. The window at the control lag lies between them, N - Nc - W samples after the older window, and holds noise there. In an OFDM symbol whose prefix the main lag finds, the same window lies inside the symbol's useful part and holds the symbol's power. A quiet window therefore vetoes the detection as a passing control lag does. The test covers pulse trains whose interval is N of any numerology (16.7, 33.3 and 66.7 us, or 512, 1,024 and 2,048 ingress samples) or near it, trains at twice that interval for the smaller N, and chirped pulses. Its floor is the main lag's floor of a mean ``|x|^2`` of 4, so a pulse that stands out of a noise below that floor is vetoed at every position of its edges, and the quarter of P vetoes a pulse that stands out of a stronger noise by more than 6 dB.
+
+A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
 
 The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum, shifted by 10 or 12 bits, against the 36-bit product of T_p and the 28-bit square of P + Q, which is computed exactly.
 
@@ -125,7 +133,17 @@ For a reference r of length L and an output index m of a sub-band, the correlati
 
    c_re = sum over k of (xI[m+k] sI[k] + xQ[m+k] sQ[k]),   c_im = sum over k of (xQ[m+k] sI[k] - xI[m+k] sQ[k])
 
-over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the I and Q parts of the reference's time-domain samples, so that the sum is the correlation of x with the conjugate of the sign sequence. A sign of exactly zero counts as +1. The metric is ``|c_re| + |c_im|``, which needs no multiplier. The reference detects a symbol at m when the metric reaches ``SYNC_THRESHOLD`` of its family, and the detection marks [m, m + L - 1] as cellular. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
+over k = 0 to L-1, where sI and sQ are the signs (+1 or -1) of the I and Q parts of the reference's time-domain samples, so that the sum is the correlation of x with the conjugate of the sign sequence. A sign of exactly zero counts as +1. The metric is ``|c_re| + |c_im|``, which needs no multiplier. The sums stay within 512 x 16 = 8,192, so each accumulator has 15 bits.
+
+The decision also weighs the metric against the energy of the samples. For a batch whose first output is m0 (see below) and a reference of length L, the energy E is the sum of ``|xI[k]| + |xQ[k]|`` over k = m0 to m0 + L - 1, and E_j for j = 0 to 3 is the same sum over the j-th quarter, k = m0 + j L/4 to m0 + (j + 1) L/4 - 1, so that E = E_0 + E_1 + E_2 + E_3. The reference detects a symbol at m of that batch when
+
+   metric >= ``SYNC_THRESHOLD`` of its family,  16 metric >= 7 E  and  8 E_j >= E for each j
+
+and the detection marks [m, m + L - 1] as cellular.
+
+A primary-sync symbol correlates with the signs of its own samples, so its metric comes near the sum of the magnitudes that it holds: for the matched symbol alone, ``c_re`` equals E when the carrier phase is zero, and the metric lies between E and 1.41 E at other phases. The data carriers that share the symbol inside the second stage's passband add to E and not to the metric, and so do noise and the clipping of a strong burst, so the metric of an LTE sync symbol whose carrier is wider than the passband comes to a little over half of E. A tone correlates with a sign reference only through the reference's spectrum at the tone's frequency. Once the quantizer clips it, its metric can pass every reset threshold, but it stays at a small part of E when the tone fills the window, and reaches a larger part of E only over a window that the tone fills in part. The second test rejects the first kind, and the third the second: a tone shorter than about three quarters of L leaves a quarter of the window with noise alone. E counts the window of the batch's first output for all 32 outputs of the batch, so that the array computes it once per reference.
+
+The array's first lane sums ``|xI| + |xQ|`` of its eight samples in every step, in the same stage as the lanes' sums, and the sums are added up by quarter (16 steps of a 512-tap reference, 8 of a 256-tap one). The four quarter sums (12 bits each) go to the threshold compare with the lanes' accumulators, which forms E (14 bits), the quarter test and 7 E once per lane and compares 16 metric with 7 E beside the threshold.
 
 ==========  ====================================  ====  ======================
 references  definition                            taps  reference memory words

@@ -142,6 +142,13 @@ def lag_passes(i, q, lag, width, threshold, control=False):
     return passes
 
 
+def middle_quiet(i, q, control, width):
+    """The window at the control lag holds less than the power floor, or less than a quarter of P."""
+    power = window_sum(i * i + q * q, width)
+    middle = delayed(power, control)
+    return (middle < POWER_FLOOR * width) | (4 * middle < power)
+
+
 def prefix_detections(i, q, threshold):
     """Return {numerology index: array of n at which it detects}."""
     i = np.asarray(i, dtype=np.int64)
@@ -150,6 +157,7 @@ def prefix_detections(i, q, threshold):
     for index, (_, lag, width, control) in enumerate(NUMEROLOGIES):
         main = lag_passes(i, q, lag, width, threshold)
         other = lag_passes(i, q, control, width, threshold, control=True)
+        other |= middle_quiet(i, q, control, width)
         found[index] = np.flatnonzero(main & ~other)
     return found
 
@@ -186,6 +194,16 @@ def complete_batches(samples):
     return 0 if last < 0 else last // LANES + 1
 
 
+def batch_energy_passes(cumulative, first, length, metric):
+    """Energy test of a batch whose first output is first: E is the sum of |I| + |Q| over the
+    window [first, first + length - 1], and each quarter of that window holds at least E / 8."""
+    quarter = length // 4
+    quarters = [int(cumulative[first + (k + 1) * quarter] - cumulative[first + k * quarter])
+                for k in range(4)]
+    energy = sum(quarters)
+    return all(8 * part >= energy for part in quarters) and 16 * metric >= 7 * energy
+
+
 def sync_detections(i, q, taps, thresholds, skipped=()):
     """Return (detections [(m, reference, metric)], outputs judged)."""
     batches = complete_batches(len(i))
@@ -196,11 +214,15 @@ def sync_detections(i, q, taps, thresholds, skipped=()):
     active = np.ones(outputs, dtype=bool)
     for first in skipped:
         active[first:first + LANES] = False
+    magnitude = np.abs(np.asarray(i, dtype=np.int64)) + np.abs(np.asarray(q, dtype=np.int64))
+    cumulative = np.concatenate([[0], np.cumsum(magnitude)])
     for reference, reference_taps_pair in enumerate(taps):
         metric = sync_metrics(i, q, reference_taps_pair, outputs)
         threshold = thresholds[REFERENCE_FAMILY[reference]]
+        length = len(reference_taps_pair[0])
         for m in np.flatnonzero((metric >= threshold) & active):
-            found.append((int(m), reference, int(metric[m])))
+            if batch_energy_passes(cumulative, m // LANES * LANES, length, int(metric[m])):
+                found.append((int(m), reference, int(metric[m])))
     found.sort()
     return found, outputs
 

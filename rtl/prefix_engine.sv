@@ -471,7 +471,8 @@ module prefix_engine #(
     end
   end
 
-  // Detections: the main lag passes and the control lag does not
+  // Detections: the main lag passes and the control test does not (its lag does not pass and
+  // its window is not quiet)
   logic       own_result;
   logic       main_pass_q;
   logic       detect_q;

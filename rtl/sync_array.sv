@@ -135,6 +135,7 @@ module sync_array (
   logic             drain_active;
   logic signed [14:0] drain_real [LANES+1];
   logic signed [14:0] drain_imag [LANES+1];
+  logic [3:0][11:0] energy_quarters;
 
   sync_scheduler #(
     .LANES (LANES)
@@ -383,6 +384,17 @@ module sync_array (
     );
   end
 
+  // Energy of the window of the first lane, by quarter of the reference
+  sync_energy u_energy (
+    .clk        (clk),
+    .reset      (reset),
+    .step_valid (token_sum_q.valid),
+    .step_first (token_sum_q.first_step),
+    .step_short (token_sum_q.reference_number >= 4'd6),
+    .samples    (window[63:0]),
+    .quarters   (energy_quarters)
+  );
+
   // Threshold compare and reports
   sync_threshold #(
     .LANES (LANES)
@@ -400,6 +412,7 @@ module sync_array (
     .load_skip      (token_accumulate_q.skip),
     .drain_real     (drain_real[0]),
     .drain_imag     (drain_imag[0]),
+    .load_quarters  (energy_quarters),
     .inject_skip    (inject_skip),
     .inject_subband (inject_subband),
     .inject_batch   (inject_batch),

@@ -17,6 +17,7 @@ module sync_threshold #(
   input  logic               load_skip,
   input  logic signed [14:0] drain_real,
   input  logic signed [14:0] drain_imag,
+  input  logic [3:0][11:0]   load_quarters,
   input  logic               inject_skip,
   input  logic [2:0]         inject_subband,
   input  logic [23:LANE_BITS]        inject_batch,
@@ -47,6 +48,7 @@ module sync_threshold #(
   family_t              drain_family_q;
   logic                 drain_end_q;
   logic                 drain_skip_q;
+  logic [3:0][11:0]     drain_quarters_q;
   family_t              load_family;
 
   logic        magnitude_mark_q;
@@ -57,6 +59,10 @@ module sync_threshold #(
   family_t     magnitude_family_q;
   logic [14:0] magnitude_real_q;
   logic [14:0] magnitude_imag_q;
+  logic [13:0] magnitude_energy_q;
+  logic        magnitude_spread_q;
+  logic [13:0] drain_energy;
+  logic        drain_spread;
 
   logic        metric_mark_q;
   logic        metric_end_q;
@@ -66,6 +72,8 @@ module sync_threshold #(
   logic [23:0] metric_last_q;
   family_t     metric_family_q;
   logic [14:0] metric_q;
+  logic [16:0] metric_energy_q;
+  logic        metric_spread_q;
 
   logic        judged_pending_q;
   logic [2:0]  judged_pending_subband_q;
@@ -111,6 +119,7 @@ module sync_threshold #(
       drain_family_q <= FAMILY_LTE;
       drain_end_q <= 1'b0;
       drain_skip_q <= 1'b0;
+      drain_quarters_q <= '0;
     end else begin
       if (drain_load) begin
         drain_active <= 1'b1;
@@ -120,11 +129,26 @@ module sync_threshold #(
         drain_family_q <= load_family;
         drain_end_q <= load_end;
         drain_skip_q <= load_skip;
+        drain_quarters_q <= load_quarters;
       end else if (drain_active) begin
         drain_lane_q <= drain_lane_q + 1'b1;
         if (drain_lane_q == LANE_BITS'(LANES - 1)) begin
           drain_active <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Energy E of the window of the batch's first output, and whether each quarter of that window
+  // holds at least E / 8. A tone shorter than about three quarters of the reference leaves a
+  // quarter without it.
+  always_comb begin
+    drain_energy = 14'(drain_quarters_q[0]) + 14'(drain_quarters_q[1])
+                 + 14'(drain_quarters_q[2]) + 14'(drain_quarters_q[3]);
+    drain_spread = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if ({drain_quarters_q[k], 3'b000} < 15'(drain_energy)) begin
+        drain_spread = 1'b0;
       end
     end
   end
@@ -140,6 +164,8 @@ module sync_threshold #(
       magnitude_family_q <= FAMILY_LTE;
       magnitude_real_q <= '0;
       magnitude_imag_q <= '0;
+      magnitude_energy_q <= '0;
+      magnitude_spread_q <= 1'b0;
     end else if (inject_skip) begin
       magnitude_mark_q <= 1'b0;
       magnitude_end_q <= 1'b1;
@@ -155,6 +181,8 @@ module sync_threshold #(
       magnitude_family_q <= drain_family_q;
       magnitude_real_q <= drain_real[14] ? 15'(-drain_real) : drain_real;
       magnitude_imag_q <= drain_imag[14] ? 15'(-drain_imag) : drain_imag;
+      magnitude_energy_q <= drain_energy;
+      magnitude_spread_q <= drain_spread;
     end
   end
 
@@ -169,6 +197,8 @@ module sync_threshold #(
       metric_last_q <= '0;
       metric_family_q <= FAMILY_LTE;
       metric_q <= '0;
+      metric_energy_q <= '0;
+      metric_spread_q <= 1'b0;
     end else begin
       metric_mark_q <= magnitude_mark_q;
       metric_end_q <= magnitude_end_q;
@@ -178,10 +208,13 @@ module sync_threshold #(
       metric_last_q <= magnitude_index_q + ((magnitude_family_q == FAMILY_NR30) ? 24'd255 : 24'd511);
       metric_family_q <= magnitude_family_q;
       metric_q <= magnitude_real_q + magnitude_imag_q;
+      metric_energy_q <= {magnitude_energy_q, 3'b000} - 17'(magnitude_energy_q);
+      metric_spread_q <= magnitude_spread_q;
     end
   end
 
-  // Compare and report. Judged follows one cycle after the last mark of the batch.
+  // Compare and report: the metric reaches the family's threshold and 7/16 of E, and E is spread
+  // over the window. Judged follows one cycle after the last mark of the batch.
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
       mark_valid <= 1'b0;
@@ -197,7 +230,8 @@ module sync_threshold #(
       judged_subband <= '0;
       judged_index <= '0;
     end else begin
-      mark_valid <= metric_mark_q && {1'b0, metric_q} >= threshold_q[metric_family_q];
+      mark_valid <= metric_mark_q && {1'b0, metric_q} >= threshold_q[metric_family_q]
+                    && metric_spread_q && {metric_q, 4'b0000} >= 19'(metric_energy_q);
       mark_subband <= metric_subband_q;
       mark_first <= metric_index_q;
       mark_last <= metric_last_q;

@@ -556,8 +556,54 @@ def case_longtone(references):
     return Case("longtone", scene, config, fast_cycles(2 * scene.length))
 
 
+TONE_STEPS = (1, -1, 2, -2, 3, -3, 4, -4)
+
+
+def case_synctone(references):
+    # Clipped tones of 30, 60 and 15 us near the centre of every sub-band, at multiples of 0.01
+    # cycles per ingress sample (0.31 MHz), with the sync array enabled. Sign references of every
+    # family correlate with such tones above their reset thresholds. The 30 us tone of sub-band 0
+    # at +0.31 MHz from t = 2,000 is the one that the LTE reference of NID2 2 took for a symbol.
+    # The sub-bands start 100 samples apart, so that their captures freeze one at a time.
+    scene = Scene(296, seed=36)
+    for sb in range(model.SUBBANDS):
+        for start, width, step in ((2000, 922, TONE_STEPS[sb]), (3200, 1843, -TONE_STEPS[(sb + 3) % 8]),
+                                   (5300, 461, TONE_STEPS[(sb + 5) % 8])):
+            scene.tone(sb, samples_us(start + 100 * sb), samples_us(width), 0.01 * step * SAMPLE_RATE / 1e6,
+                       6000)
+    config = standard_config(references)
+    return Case("synctone", scene, config, steady_cycles(2 * scene.length))
+
+
+def tone_pulse(scene, subband, start, width, cycles_per_sample, amplitude):
+    scene.tone(subband, samples_us(start), samples_us(width), cycles_per_sample * SAMPLE_RATE / 1e6, amplitude)
+
+
+def case_pulsetrain(references):
+    # Radar trains whose interval is N or 2 N of a numerology at the prefix rate (every 512, 1,024
+    # or 2,048 ingress samples), near it, and chirped, with the sync array enabled. Two equal
+    # pulses N apart correlate at lag N as a prefix and its copy do, and the window at the
+    # control lag between them holds noise. Sub-band 7 holds NR bursts, which must still be dropped.
+    scene = Scene(296, seed=37)
+    trains = ((0, 512, 8), (1, 1024, 5), (2, 2048, 3), (3, 1044, 4))
+    for sb, interval, count in trains:
+        for k in range(count):
+            tone_pulse(scene, sb, 2050 + interval * k, 60, 0.12, 6000)
+    for k in range(5):
+        scene.chirp(4, samples_us(2050 + 1024 * k), samples_us(60), -3.0, 3.0, 6000)
+    for k in range(8):
+        scene.chirp(5, samples_us(2050 + 512 * k), samples_us(60), 1.0, 5.0, 6000)
+    for start in (2050, 3050):
+        tone_pulse(scene, 6, start, 60, -0.07, 6000)
+    scene.ofdm(7, samples_us(2050), "nr30", 3, 2, 15)
+    scene.ofdm(7, samples_us(4400), "nr60", 0, 4, 15, band_mhz=(5.5, 9.5))
+    config = standard_config(references)
+    return Case("pulsetrain", scene, config, steady_cycles(2 * scene.length))
+
+
 CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree, case_carriers,
-         case_nearfloor, case_mask, case_floor, case_sparse, case_longtone)
+         case_nearfloor, case_mask, case_floor, case_sparse, case_longtone, case_synctone,
+         case_pulsetrain)
 
 
 # Checks
