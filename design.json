@@ -80,7 +80,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers+pulsetrain",
       "+test=resets+sparse +seed=7",
       "+test=burst+backpressure",
       "+test=capture+mask",
@@ -89,7 +89,7 @@
       "+test=looptree+longpulse",
       "+test=nearfloor+floor",
       "+test=refreeze+wordend+episodes+older",
-      "+test=resetlength+maskfull+readreset+minlevel",
+      "+test=resetlength+maskfull+readreset+minlevel+synctone",
       "+test=scanmode+maskflow+treehold"
     ],
     "timescale": "1ns/1ps"

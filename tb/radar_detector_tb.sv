@@ -224,6 +224,9 @@ module radar_detector_tb;
   // Streams taken as they come, or with each capture packet checked only for consecutive samples
   bit free_streams = 1'b0;
 
+  // Reports checked as they come and also kept in reports_taken
+  bit keep_reports = 1'b0;
+
   // While the chains shift, every flop takes scan data and the outputs carry it, so the stream and
   // register-port monitors stand aside from the shift until both resets after it have ended
   bit scan_shift = 1'b0;
@@ -267,6 +270,11 @@ module radar_detector_tb;
   // quantizes to 2 + 2j at a prefix shift of 5, and the block spans the numerology's window
   // (35 samples for 15 kHz), so that both windows pass the power floor of 4 W at exactly
   // n + lag to n + lag + W - 1, one detection for each sample of the window.
+  // The windows at the control lag of those detections (within W - 1 of n + lag - Nc) hold samples
+  // that alternate between 2 + 2j and -2 - 2j. They are not quiet (Q_Nc = 8 W), and against the copy
+  // they sum to at most one term, so the control lag passes only at a PREFIX_THRESHOLD below 21. The
+  // rest of the gap stays quiet, which keeps the fill off every main lag and lets a pulse that ends
+  // inside the first block close.
   typedef struct {
     int subband;
     int first;
@@ -278,6 +286,10 @@ module radar_detector_tb;
 
   function automatic int marker_reach(input int lag);
     return lag == 512 ? 17 : 4;
+  endfunction
+
+  function automatic int marker_fill_reach(input int lag);
+    return lag == 512 ? 35 : 8;
   endfunction
 
   // The first 64 samples after a core reset train the noise floor and start no pulse, so
@@ -449,13 +461,19 @@ module radar_detector_tb;
     foreach (markers[k]) begin
       int n;
       int reach;
+      int fill;
       n = t / 4;
       reach = marker_reach(markers[k].lag);
+      fill = markers[k].first + markers[k].lag - 3 * markers[k].lag / 8;
       if (markers[k].subband == subband && t % 4 == 3
           && ((n >= markers[k].first - reach && n <= markers[k].first + reach)
               || (n >= markers[k].first + markers[k].lag - reach && n <= markers[k].first + markers[k].lag + reach))) begin
         i = 16'(MARKER_LEVEL);
         q = 16'(MARKER_LEVEL);
+      end else if (markers[k].subband == subband && t % 4 == 3
+                   && n >= fill - marker_fill_reach(markers[k].lag) && n <= fill + marker_fill_reach(markers[k].lag)) begin
+        i = (n - markers[k].first) % 2 == 0 ? 16'(MARKER_LEVEL) : 16'(-MARKER_LEVEL);
+        q = i;
       end
     end
   endfunction
@@ -642,12 +660,11 @@ module radar_detector_tb;
 
   task automatic receive_report(input logic [63:0] word);
     int found;
+    longint key;
     reports_received++;
     reports_total++;
-    if (free_streams) begin
-      reports_taken.push_back(word);
-      return;
-    end
+    if (free_streams || keep_reports) reports_taken.push_back(word);
+    if (free_streams) return;
     if (expected.size() == 0) begin
       fail($sformatf("unexpected report %h (%s)", word, report_fields(word)));
       return;
@@ -657,6 +674,22 @@ module radar_detector_tb;
       if (report_matches(word, expected[k])) begin
         found = k;
         break;
+      end
+    end
+
+    // Look further down the queue, so that a report that never came fails once and not every
+    // report after it
+    if (found < 0) begin
+      for (int k = 0; k < expected.size() && found < 0; k++)
+        if (expected[k].key > expected[0].key && report_matches(word, expected[k])) found = k;
+      if (found > 0) begin
+        key = expected[found].key;
+        while (expected[0].key < key) begin
+          fail($sformatf("report missing before report %0d: expected %h (%s)", reports_received - 1,
+                         expected[0].word, report_fields(expected[0].word)));
+          expected.delete(0);
+          found--;
+        end
       end
     end
     if (found < 0) begin
@@ -1350,6 +1383,8 @@ module radar_detector_tb;
         "readreset": test_readreset();
         "heldbus": test_heldbus();
         "minlevel": test_minlevel();
+        "synctone": test_synctone();
+        "pulsetrain": test_pulsetrain();
         default: fail($sformatf("unknown test %s", test_list[k]));
       endcase
     end

@@ -1834,6 +1834,111 @@
     case_only("longtone", 180_000);
   endtask
 
+  // Run a model case with its reports kept, then check the drop counters and REPORT_COUNT
+  task automatic case_kept(input string name, input int limit_cycles, output bit loaded);
+    watchdog_cycles = limit_cycles;
+    loaded = case_present(name);
+    if (!loaded) begin
+      fail({"tests/cases/", name, "/meta.hex is missing"});
+      return;
+    end
+    load_case(name);
+    reports_taken.delete();
+    keep_reports = 1'b1;
+    run_case();
+    keep_reports = 1'b0;
+    check_reg(ADDR_DESC_DROPS, 0, {name, " DESC_DROPS"});
+    check_reg(ADDR_INGRESS_DROPS, 0, {name, " INGRESS_DROPS"});
+    check_reg(ADDR_SLOT_DROPS, 0, {name, " SLOT_DROPS"});
+    check_reg(ADDR_REPORT_COUNT, case_meta[2], {name, " REPORT_COUNT"});
+  endtask
+
+  // Kept reports of a sub-band that start within two samples of n
+  function automatic int reports_near(input int subband, input int n);
+    int count;
+    int start;
+    count = 0;
+    foreach (reports_taken[k]) begin
+      start = int'(reports_taken[k][20:0]);
+      if (reports_taken[k][55:53] == 3'(subband) && start >= n - 2 && start <= n + 2) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int reports_of(input int subband);
+    int count;
+    count = 0;
+    foreach (reports_taken[k]) if (reports_taken[k][55:53] == 3'(subband)) count++;
+    return count;
+  endfunction
+
+  // Clipped tones of 30, 60 and 15 us near the centre of every sub-band, with the sync array on,
+  // from n = 500, 800 and 1,325 and 25 samples later in each next sub-band. The sign references
+  // pass their reset thresholds on such tones, and the energy test must keep every tone from
+  // being taken for a primary-sync symbol.
+  task automatic test_synctone();
+    int tone_first [3] = '{500, 800, 1325};
+    int tone_us [3] = '{30, 60, 15};
+    int count;
+    int n;
+    bit loaded;
+    case_kept("synctone", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check that no tone counts as a sync symbol
+    if (case_meta[8] != 0) fail($sformatf("synctone: the case expects %0d sync detections, not 0", case_meta[8]));
+
+    // Check one judged report for every tone
+    for (int sb = 0; sb < 8; sb++)
+      for (int k = 0; k < 3; k++) begin
+        n = tone_first[k] + 25 * sb;
+        count = reports_near(sb, n);
+        if (count != 1)
+          fail($sformatf("synctone: %0d reports of the %0d us tone of sub-band %0d at n = %0d, expected 1",
+                         count, tone_us[k], sb, n));
+      end
+    foreach (reports_taken[k])
+      if (reports_taken[k][52]) fail($sformatf("synctone: report %h not judged", reports_taken[k]));
+    $display("[%0t] synctone: %0d tone reports of 24", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
+  // Pulse trains at intervals of 512, 1,024, 2,048 and 1,044 ingress samples (128, 256, 512 and 261
+  // in n), chirped trains at 256 and 128, two pulses 250 apart, and NR bursts in sub-band 7. The
+  // quiet test must keep every train pulse, and the bursts must still be dropped.
+  task automatic test_pulsetrain();
+    int train_interval [7] = '{128, 256, 512, 261, 256, 128, 250};
+    int train_count [7] = '{8, 5, 3, 4, 5, 8, 2};
+    int count;
+    int n;
+    bit loaded;
+    case_kept("pulsetrain", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check that the bursts are still found
+    if (case_meta[9] == 0) fail("pulsetrain: the case holds no prefix detection of the NR bursts");
+
+    // Check one report for every train pulse
+    for (int sb = 0; sb < 7; sb++) begin
+      for (int k = 0; k < train_count[sb]; k++) begin
+        n = 512 + k * train_interval[sb];
+        count = reports_near(sb, n);
+        if (count != 1)
+          fail($sformatf("pulsetrain: %0d reports of pulse %0d of the sub-band %0d train at n = %0d, expected 1",
+                         count, k, sb, n));
+      end
+      count = reports_of(sb);
+      if (count != train_count[sb])
+        fail($sformatf("pulsetrain: %0d reports of sub-band %0d, expected %0d", count, sb, train_count[sb]));
+    end
+
+    // Check that the bursts leave no report
+    count = reports_of(7);
+    if (count != 0) fail($sformatf("pulsetrain: %0d reports of the burst sub-band 7", count));
+    $display("[%0t] pulsetrain: %0d train reports of 35", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
   //--------------------------------------------------------------------------------------------------
   // TREE_HOLD set while a walk of a chain of fifteen nodes to leaf A0 runs, then nodes 0 to 40
   // rewritten to a tree whose node 0 leads to leaf 11 at node 40 and whose nodes 1 to 15 are leaves

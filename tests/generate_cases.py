@@ -564,11 +564,14 @@ def case_synctone(references):
     # cycles per ingress sample (0.31 MHz), with the sync array enabled. Sign references of every
     # family correlate with such tones above their reset thresholds. The 30 us tone of sub-band 0
     # at +0.31 MHz from t = 2,000 is the one that the LTE reference of NID2 2 took for a symbol.
-    # The sub-bands start 100 samples apart, so that their captures freeze one at a time.
+    # The sub-bands start 100 samples apart, so that their captures freeze one at a time, and
+    # tones that follow each other lie at least 0.61 MHz apart, so that no prefix test of
+    # release 1.4 pairs them.
     scene = Scene(296, seed=36)
     for sb in range(model.SUBBANDS):
-        for start, width, step in ((2000, 922, TONE_STEPS[sb]), (3200, 1843, -TONE_STEPS[(sb + 3) % 8]),
-                                   (5300, 461, TONE_STEPS[(sb + 5) % 8])):
+        step = TONE_STEPS[sb]
+        for start, width, step in ((2000, 922, step), (3200, 1843, -step),
+                                   (5300, 461, (5 - abs(step)) * (1 if step > 0 else -1))):
             scene.tone(sb, samples_us(start + 100 * sb), samples_us(width), 0.01 * step * SAMPLE_RATE / 1e6,
                        6000)
     config = standard_config(references)
