@@ -433,18 +433,22 @@ def case_looptree(references):
     return case
 
 
+CARRIER_FIRST_SYMBOL = {"lte": 6, "nr15": 2, "nr30": 2, "nr60": 0}
+
+
 def case_carriers(references):
+    # Bursts that start with their sync symbol, so that the array judges it
     scene = Scene(90, seed=707)
     families = ("lte", "nr15", "nr30", "nr60", "lte", "nr15", "nr30", "lte")
     for subband, family in enumerate(families):
-        scene.ofdm(subband, 2 + subband, family, 0, 6, 12, identity=subband % 3)
+        scene.ofdm(subband, 2 + subband, family, CARRIER_FIRST_SYMBOL[family], 6, 12, identity=subband % 3)
     config = base_config(references)
 
-    # Spread the shifts and put the sync thresholds inside the metric spread,
-    # so that every lane and both rounding paths move the detection counts
+    # Spread the shifts, and put the LTE and NR 30 kHz thresholds within a few counts of a
+    # detection's metric, so that a change of one window sample in a batch moves the counts
     config.quant_shift = [5, 6, 7, 8, 9, 6, 7, 8]
     config.prefix_shift = [5, 5, 5, 5, 6, 7, 8, 5]
-    config.sync_thresholds = [300, 300, 210]
+    config.sync_thresholds = [573, 3000, 1901]
     config.prefix_threshold = 96
     return Case("carriers", scene, config, steady_cycles(2 * scene.length))
 
