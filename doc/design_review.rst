@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the specification carries every fix. A second review of the plan added findings R9 to R11, and the second design review of the specification added R12 to R14. The last column names the test or run that covers the finding. Where that run is not yet passing, ``signoff/pending`` lists it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the specification carries every fix. A second review of the plan added findings R9 to R11, and the second design review of the specification added R12 to R14. R15 and R16 are two kinds of radar pulse that release 1.4's design dropped as cellular, mended in release 1.5. The last column names the test or run that covers the finding. Where that run is not yet passing, ``signoff/pending`` lists it.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,16 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - ``rst_n`` lasts at least 20 cycles of clk and four cycles of ``reg_clk``, which outlasts an answered request when ``reg_req`` falls within one cycle of ``reg_ack``. ``reg_rst_n`` lasts at least 1,000 cycles of ``reg_clk``, which covers the longest core access and its handshake.
      - bench run ``resetlength``
+   * - R15
+     - A tone of amplitude 6,000 at +0.31 MHz in sub-band 0 from t = 2,000 to 2,921 (30 us), at the standard register values and 250 LSB rms of noise, with the sync array enabled. Clipped to 4 bits, it correlates with the LTE reference of NID2 2 over the whole reference, reaches a metric of about 1,150 at m = 245 against the threshold of 1,024, and [245, 756] is marked as cellular, so the pulse is dropped. Tones of 15, 30 and 60 us near the centre of any sub-band are dropped the same way by LTE and NR references, which breaks R10.
+     - high
+     - A detection also needs 16 metric >= 7 E and 8 E_j >= E for each quarter j, with E the sum of ``|xI| + |xQ|`` over the window of the batch's first output. A sync symbol's metric comes near E, a tone that fills the window stays at a small part of it, and a shorter tone leaves a quarter of the window with noise alone.
+     - bench run ``synctone`` (24 tones of 15, 30 and 60 us at up to +-1.23 MHz, all reported), and run ``workload`` for the sync symbols that are still dropped
+   * - R16
+     - Pulses of 60 ingress samples, a tone of amplitude 6,000 at 0.12 cycles per sample, every 1,024 samples (33.3 us) in sub-band 1. The 30 kHz numerology's main lag holds one pulse in its window and the one before in its lagged window, passes, and its control lag holds noise and fails, so the train is marked as cellular and every pulse is dropped. Trains every 512 and 2,048 samples fail the same way.
+     - high
+     - The window at the control lag, which lies between the two windows of the main lag, must not be quiet: a detection also needs Q_Nc >= 4 W and 4 Q_Nc >= P. Inside an OFDM symbol that window holds the symbol's power, and between two pulses it holds noise.
+     - bench run ``pulsetrain`` (trains every 512, 1,024, 2,048 and 1,044 samples, chirped trains, all reported, and NR bursts still dropped), and runs ``tone+longtone``, ``offcentre`` and ``carriers`` for the bursts that are still dropped
 
 Checked and found sound in the first review: the macro area (15,186 um2), the south and west pin counts, the 236 taps per cycle, the reference memory (240 of 256 words), the delay lines, the window capacity, the capture depth, the drain up to 32 lanes, the ingress budget, the reference broadcast, the macro hold with an early macro clock, the hold-buffer area and the macro power total (26.8 mW).
 

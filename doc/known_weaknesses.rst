@@ -6,14 +6,15 @@ This list holds every weakness found in the design, its bench and its flow, each
 Function
 --------
 
-- The sync array's detection compares ``|c_re| + |c_im|`` with an absolute threshold and is not normalised by the window's power, so its margin against strong pulses rests on the quantizer shift.
+- The sync array's energy test (specification, Sync correlator array) weighs each metric against the energy of the window of its batch's first output, not of its own window, which differs by up to 31 samples at each end. The bar of 7/16 of E lies between the largest share that a tone reaches over a window that it spreads across (a little under half of E) and the least share of an LTE sync symbol whose carrier is wider than the second stage's passband (a little over half of E), so the margin is small on both sides. A radar waveform that is neither a tone nor a chirp, or an LTE carrier clipped harder than the cases test, can fall on the wrong side.
+- The prefix correlator's quiet test vetoes two pulses N apart only when their noise is below the power floor or more than 6 dB under the pulses, and it vetoes an OFDM symbol whose window at the control lag happens to hold under a quarter of P. With 9 samples in that window, the 60 kHz numerology loses a few detections of bursts at 3 dB SNR and below, where release 1.4 detected them by chance.
 - A 15 kHz prefix detection 549 to 562 samples after a pulse can drop it or not depending on timing (specification, Judging).
 - The 60 kHz numerology tests a window of only 9 samples, so noise alone passes its main lag now and then while its control lag fails, and each such detection marks 137 samples as cellular. The power floor of 4 W keeps noise of about 1 LSB rms or less from passing. Noise that fills the 4-bit quantizer clears the floor, and at the standard threshold (0xA0) a 9-sample window of Gaussian noise correlates above it about once in 2,600 samples (``(1 - 160/256)^8``), which can drop an isolated radar pulse near it. Choose ``PREFIX_SHIFT`` so that the noise stays near 1 LSB rms.
 - The interface's bound on bursts (runs of up to 22 beats at one every fourth cycle) was derived from a cycle model of the prefix engines' input queues and checked in Verilator runs of the RTL under a stand-alone stimulus. The bench does not test it.
 - The floor trains on the first 64 samples after a core reset, so a pulse that starts in the first 8.3 us after reset is not detected.
 - From its 1,024th sample (133 us) a pulse is no longer held against the floor from before it, so a pulse longer than that is closed once the floor has risen to its level, usually a few hundred samples later, and is reported with that width.
 - A report's mask bit is taken when the walker forms the report, not when the report enters the queue (specification, report mask).
-- ``ID`` reads 0x52534402 in release 1.4 as in release 1.3, so software cannot tell the two apart by ``ID``. The release notes list what changed.
+- ``ID`` reads 0x52534402 in releases 1.3, 1.4 and 1.5, so software cannot tell them apart by ``ID``. The release notes list what changed.
 
 Bench and verification
 ----------------------

@@ -1,6 +1,40 @@
 Radar detector release notes
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 of ``radar_detector`` mends two kinds of radar pulse that release 1.4 dropped as cellular. Both mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its layout and sign-off are not finished yet, and release 1.4's release run will not be made, because release 1.5 replaces its layout.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - mend
+   * - Clipped tones of 15 us and longer near a sub-band's centre were dropped as primary-sync symbols, because the sync array compared ``|c_re| + |c_im|`` with an absolute threshold, and a tone that the 4-bit quantizer clips correlates with a sign reference over the whole reference.
+     - A detection also needs 16 metric >= 7 E and 8 E_j >= E for each quarter j of the window, with E the sum of ``|xI| + |xQ|`` over the window of the batch's first output (specification, Sync correlator array). The new unit ``sync_energy`` sums the first lane's samples by quarter.
+   * - Radar trains whose interval is near 16.7, 33.3 or 66.7 us (N of a numerology) were dropped as cellular, because two equal pulses N apart pass the main lag as a prefix and its copy do, and the control lag then holds noise and fails.
+     - The window at the control lag must not be quiet: a detection also needs Q_Nc >= 4 W and 4 Q_Nc >= P (specification, Cyclic-prefix correlator). A quiet window counts as a passing control lag in ``prefix_compare``.
+
+Software that depends on the old behaviour should note that ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count fewer detections on tones, pulse trains and noise.
+
+Each mend has a test that fails on release 1.4's design and passes on release 1.5's:
+
+==============  ======================================================  ==================================================================================
+test            run                                                     what fails on release 1.4
+==============  ======================================================  ==================================================================================
+``synctone``    ``resetlength+maskfull+readreset+minlevel+synctone``     all 24 tone reports missing, and 2,987 sync detections where none is expected
+``pulsetrain``  ``registers+pulsetrain``                                train reports missing from the first one on (the model keeps 4 of the 35)
+==============  ======================================================  ==================================================================================
+
+Each test also fails on a design with the other fault's mend alone and passes on one with its own mend alone. ``pulsetrain`` also shows that NR bursts of 30 kHz, centred, and of 60 kHz at +5.5 to +9.5 MHz are still dropped, and ``workload``, ``tone+longtone``, ``offcentre`` and ``carriers`` that every burst of the earlier cases still is.
+
+The bench's prefix markers, a block of samples and its copy N later, were such a pulse pair, so the windows at their control lag now hold samples of alternating sign.
+
 Release 1.4
 -----------
 
