@@ -23,7 +23,7 @@ Bench and verification
 - Mutants that survive the sign-off draw are listed in ``tb/mutants.rst`` with a test that now catches each or the reason why no bench run can reach it. The draw at ``1941cf9`` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (``tb/macro_clock_monitor.sv``, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives. Release 1.3's draw of the patched RTL leaves 11, 12 and 109 in its first pass (run 015, 93.3% and 95.0%), and 29 as well in its release run (run 016, 90.0% and 95.0%).
 - The macro clock monitor binds into the four macro models and runs only in the coverage and mutant checks, not in the bench and gatesim checks, so it is never run on a netlist.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in ``capture_buffer.sv`` and ``pulse_classifier.sv`` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.
-- The bench's RTL runs took 41.4 s in release 1.3's release run (run 016) and 42.3 s in its first pass (run 015), and 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load. With release 1.4's tests they took 109 s in run 017's first pass, with the sign-off run's other checks beside them, on a machine that routes about half as fast as run 016's.
+- The bench's RTL runs took 41.4 s in release 1.3's release run (run 016) and 42.3 s in its first pass (run 015), and 47.7 s in run 014's release run, with a CI run beside it (39.0 s in run 013's second first pass, 38.0 s in run 012's release run, 58.8 s in run 010's), against an aim of 40 s (``signoff`` notes that over 40 s makes gatesim and mutants slow); the time varies with the machine's load. With release 1.4's tests they took 109 s in run 017's first pass, with the sign-off run's other checks beside them, on a machine that routes about half as fast as run 016's. With release 1.5's tests, which join two cases of about 300 us each to existing runs, they took 145 s in the function checks at ``2cce225`` beside the layout flow.
 - The scan-shift simulation and bench run ``scanmode`` have no delays, so they show function only. Shift timing at 100 MHz is judged by ``signoff`` in mode ``shift``.
 
 Hand-off views, power and integration

@@ -143,7 +143,7 @@ and the detection marks [m, m + L - 1] as cellular.
 
 A primary-sync symbol correlates with the signs of its own samples, so its metric comes near the sum of the magnitudes that it holds: for the matched symbol alone, ``c_re`` equals E when the carrier phase is zero, and the metric lies between E and 1.41 E at other phases. The data carriers that share the symbol inside the second stage's passband add to E and not to the metric, and so do noise and the clipping of a strong burst, so the metric of an LTE sync symbol whose carrier is wider than the passband comes to a little over half of E. A tone correlates with a sign reference only through the reference's spectrum at the tone's frequency. Once the quantizer clips it, its metric can pass every reset threshold, but it stays at a small part of E when the tone fills the window, and reaches a larger part of E only over a window that the tone fills in part. The second test rejects the first kind, and the third the second: a tone shorter than about three quarters of L leaves a quarter of the window with noise alone. E counts the window of the batch's first output for all 32 outputs of the batch, so that the array computes it once per reference.
 
-The array's first lane sums ``|xI| + |xQ|`` of its eight samples in every step, in the same stage as the lanes' sums, and the sums are added up by quarter (16 steps of a 512-tap reference, 8 of a 256-tap one). The four quarter sums (12 bits each) go to the threshold compare with the lanes' accumulators, which forms E (14 bits), the quarter test and 7 E once per lane and compares 16 metric with 7 E beside the threshold.
+An energy unit beside the first lane sums ``|xI| + |xQ|`` of that lane's eight samples in every step, in the same stage as the lanes' sums, and the sums are added up by quarter (16 steps of a 512-tap reference, 8 of a 256-tap one). The four quarter sums (12 bits each) go to the threshold compare with the lanes' accumulators, which forms E (14 bits), the quarter test and 7 E once per lane and compares 16 metric with 7 E beside the threshold.
 
 ==========  ====================================  ====  ======================
 references  definition                            taps  reference memory words
@@ -415,19 +415,19 @@ Release 1.3 made ``REPORT_MASK`` and the new ``ID`` in the metal layers alone, o
 Units
 -----
 
-=====================  ====================  ===============================================================
+=====================  ====================  ================================================================================
 instance               module                contents
-=====================  ====================  ===============================================================
+=====================  ====================  ================================================================================
 u_ingress              ingress_port          pin register, four-beat buffer, drop count
 u_front_end            front_end             halfbands, quantizers, envelope, capture samples
 u_prefix               prefix_correlator     two engines, eight delay lines
-u_array                sync_array            lanes, window and head registers, references, threshold compare
+u_array                sync_array            lanes, window and head registers, references, window energy, threshold compare
 u_classifier           pulse_classifier      pulse detector, descriptor store, mark map, judge, tree walker
 u_report               report_port           report queue and pin skid buffer
 u_capture              capture_buffer        capture writer, freeze states, readout, pin skid buffer
 u_reg_port             reg_port              register-port side on reg_clk
 u_reg_bank             reg_bank              registers, counters and memory access in the core
-=====================  ====================  ===============================================================
+=====================  ====================  ================================================================================
 
 Every macro is instantiated through a wrapper (``sram_256x64``, ``sram_256x32``, ``sram_256x128``, ``sram_64x28``) as ``u_ram``. A wrapper reads when enabled without write, and its read data is valid in the next cycle only. The wrapper's clock gate (``u_clock_gate``) passes a clock edge to the macro only in a cycle with its enable high, or with ``scan_enable`` high, because the kit's macro Liberty charges 1.345 pJ on every clock edge whatever ``ce_in`` holds. The enable still drives ``ce_in``. The read data of a cycle without an access is unused, as before. The project's own models of the four macros replace the word on a write and give unknown read data in every cycle without a read, because the shipped models OR each write into the old word and the 64x28 ships none.
 
