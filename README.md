@@ -4,9 +4,11 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.4 is signed off by its first pass, and its release run is open** (run 017, `runs/017-rebuild.rst`, its figures in `runs/signoff.csv`). Release 1.4 mends seven faults of release 1.3 in the RTL: the noise floor's training and its update in long pulses, the prefix correlator's normalisation and control lag, the walk's restart after `TREE_HOLD`, bit 52 over every `ARRAY_DISABLE` episode, the read path of `ID` and `REPORT_MASK`, and the register port's held access (`doc/release_notes.rst`, release 1.4). The specification, model, cases and bench follow the mends, with a test for each that fails on release 1.3's design. Its layout was built from synthesis in a clean clone with an empty build folder, in release 1.1's outline, and `SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` at `16af91a` ended `SIGNOFF PASS` with 28 checks passed (`frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge, and `record` wrote its figures), and `7 passed, 0 failed` on the project's own checks. Its hand-off views (`make views VIEWS_RUN=017`) passed 26 of 26 steps. The release run (`SIGNOFF_FLAGS=--release make signoff`) has not been run, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
+**Release 1.5 is in layout and not signed off.** Release 1.5 mends two kinds of radar pulse that release 1.4 dropped as cellular: clipped tones of 15 us and longer near a sub-band's centre, which the sync array took for primary-sync symbols, and pulse trains whose interval is N of a numerology (16.7, 33.3 and 66.7 us), which the prefix correlator took for a prefix and its copy (`doc/release_notes.rst`, release 1.5). The RTL, specification, model, cases and bench hold the mends (commits `fcd37ea` and `732c75d`), with a test for each (`synctone`, `pulsetrain`) that fails on release 1.4's design and on the design with only the other mend. Its layout (run 018, `runs/018-rebuild.rst`) is being built from synthesis in a clean clone with an empty build folder at `fcd37ea`, in release 1.1's outline, and has run through the ECO's func round: 140,647 cells after synthesis, no overflow at global route, no violation after detailed routing and after the func round's route, and +4.2 ps of setup at SS and +2.1 ps of hold at FF in mode `func` on that round's extraction. The shift round, the routing repair, the setup swap, fill and sign-off are still to run, so the table below holds no release 1.5 column yet.
 
-Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only change on release 1.2's spare cells, and its release run ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 30 checks passed: setup +11.1 ps at SS, hold +7.3 ps at FF, power 115.2 mW at TT. `rtl/`, `model/`, `tb/` and `tests/` now hold release 1.4's sources, which include release 1.3's patches. The metal change's scripts and patches stay in `eco/` and run at `38b7115`.
+**Release 1.4** (commit `16af91a`, run 017, `runs/017-rebuild.rst`) was signed off by its first pass, `SIGNOFF PASS` with 28 checks passed and `7 passed, 0 failed` on the own checks. Its release run will not be made, because release 1.5 replaces its layout, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
+
+Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only change on release 1.2's spare cells, and its release run ended `SIGNOFF PASS` on `signoff/radar_detector_eco.toml` with 30 checks passed: setup +11.1 ps at SS, hold +7.3 ps at FF, power 115.2 mW at TT. `rtl/`, `model/`, `tb/` and `tests/` now hold release 1.5's sources, which include release 1.3's patches. The metal change's scripts and patches stay in `eco/` and run at `38b7115`.
 
 **Release 1.2** stays signed off at its commit (`f7a7de9`, run 014, `runs/014-release.rst`): `SIGNOFF PASS` with 29 checks passed, `record` 20 of 20, every stage database equal to its first pass's. It added 100 clusters of spare cells (1,810 cells, 0.87% of the cell area) to release 1.1's layout. **Release 1.1** (commit `626ee44`, run 012) and **release 1.0** (commit `e4f04cf`, run 010) stay signed off at their commits. The release notes are `doc/release_notes.rst`, and the integration notes `doc/integration.rst`.
 
@@ -47,9 +49,9 @@ Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIG
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and integration notes (`doc/integration.rst`), release 1.4, review table with R1 to R14 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.4) and the known weaknesses (`doc/known_weaknesses.rst`). The macro clock table (`doc/macro_clock_table.rst`) and the views manifest (`doc/views_manifest.rst`) are release 1.4's, run 017.
-- Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`, release 1.4.
-- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), from release 1.1 a clock gate in each memory wrapper, and release 1.4's seven mends. The bench passes on the RTL (16 of 16 items) and meets the three locked workload goals and the coverage and mutant bars (at `d9afec4`). It was last run on a final netlist in release 1.3 (`gatesim` 24 of 24, run 016).
+- Specification (`doc/plan.rst`) and interface (`doc/interface.rst`), release 1.5, review table with R1 to R16 and the release 1.3 review's R9 to R13 (`doc/design_review.rst`), the macro clock scheme (`doc/macro_clocks.rst`), release notes (`doc/release_notes.rst`, releases 1.0 to 1.5, with release 1.5's figures open) and the known weaknesses (`doc/known_weaknesses.rst`).
+- Reference model (`model/rsd_model.py`) and test-case generator (`tests/generate_cases.py`), with the cases in `tests/cases/`, release 1.5.
+- Full RTL at 32 lanes, with the fixes of review cases 4 to 6 (R12 to R14), from release 1.1 a clock gate in each memory wrapper, release 1.4's seven mends and release 1.5's two (R15, R16). The bench passes on the RTL (16 of 16 items) and meets the three locked workload goals and the coverage and mutant bars (`signoff run ... --only lock,design,bench,coverage,mutants` at `2cce225`: lines 99.6%, branches 99.4%, mutants 90.0% and 90.0%). It was last run on a final netlist in release 1.4 (`gatesim` 24 of 24, run 017).
 - Constraints for the `func` and `shift` modes, the frozen pin order, and the flow from synthesis to GDS as make stages: floorplan, placement with scan stitching, the own clock tree (`flow/clock_tree.tcl`) with the scheduled macro branch, global and detailed routing, ECO, routing rule check and repair, a setup swap to SLVT on the routed database, fill, KLayout stream-out.
 - Clock tree: a root at the `clk` pin, a grid trunk on M5 to M7 with doubled spacing, equal-load taps, gates upsized to stand in for a stage, no delay buffers, built in SLVT at the clock-tree stage. Each memory is clocked through its own gate, fed from a scheduled branch.
 - Power: `make power-split` splits a sign-off run's power by unit and group, with the access shares of the memories and register banks (`runs/011-power.rst`). Release 1.1's goal of 141.5 mW is in `signoff/radar_detector.common.toml`, so it holds for every release.
@@ -60,12 +62,13 @@ Closed:
 - Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps (`runs/016-release.rst`; `doc/views_manifest.rst` at `75eb74c` is their manifest).
 - Release 1.4's mends in the RTL, specification, model, cases and bench, with a test for each that fails on release 1.3's design (`doc/release_notes.rst`, release 1.4), and the floorplan in release 1.1's outline.
 - Release 1.4's layout from synthesis to GDS in a clean clone (run 017), with the setup swap stage after the routing repair (`flow/setup_swap.tcl`), and its first pass: `SIGNOFF PASS` with 28 checks passed, and `7 passed, 0 failed` on the own checks (scan, SLVT, spares, reset X check, layout checks and the macro clock table).
+- Release 1.5's mends in the RTL, specification, model, cases and bench: the sync array's energy test (`rtl/sync_energy.sv`, `rtl/sync_threshold.sv`) and the prefix correlator's quiet control window (`rtl/prefix_compare.sv`), tests `synctone` and `pulsetrain`, each of which fails on release 1.4's design and on the design with only the other mend, the bench's prefix markers filled to form a symbol, and the `carriers` case's thresholds placed to catch mutant 32 (`tb/mutants.rst`). The reset X check passes on the RTL (`make xcheck`, 3,032 core and 600 register-side checks).
 
 Open:
 
-- Release 1.4's release run (`SIGNOFF_FLAGS=--release make signoff` from a clean checkout) and `make spare-tests` on its database have not been run. The macro clock table and the views manifest in `doc/` are run 017's.
-- The bench's RTL runs took 109 s in run 017's first pass, with the sign-off run's other checks beside them, on a machine that routes about half as fast as run 016's, against an aim of 40 s (release 1.3's release run: 41.4 s).
-- The netlist has 139,700 cells against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
+- Release 1.5's layout (run 018, `runs/018-rebuild.rst`) from synthesis in a clean clone, its first pass and its release run (`SIGNOFF_FLAGS=--release make signoff`), and `make spare-tests` and the hand-off views on its database. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017).
+- The bench's RTL runs took 145 s in the function checks at `2cce225`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s). A Verilator run of the 12 runs four at a time took 45 s beside the flow.
+- The netlist has 140,647 cells (run 018's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
@@ -77,7 +80,7 @@ Known weaknesses that bear on integration (the full list, with the runs that sho
 - Scan chains can end on register-port flops, so their `scan_out` bits cross from `reg_clk` in mode `func`. The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by `signoff`.
 - A report's mask bit is taken when the walker forms the report, so a mask write acts on reports formed from the fourth cycle of `clk` after the write's access cycle, and a report formed before it keeps its bit while it waits for room in the queue.
 - A pulse that starts in the first 8.3 us after a core reset is not detected, because the noise floor trains there, and a pulse longer than 1,024 samples (133 us) is closed once the floor has risen to its level.
-- `ID` reads 0x52534402 in releases 1.3 and 1.4.
+- `ID` reads 0x52534402 in releases 1.3, 1.4 and 1.5.
 
 ## Building
 
