@@ -104,25 +104,27 @@ and the control lag Nc passes when
 
    4096 \|C_Nc\|^2 > T_p (P + Q_Nc)^2
 
-where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. The window at the control lag is quiet when
+where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``.
 
-   Q_Nc < 4 W  or  4 Q_Nc < P
+Two more tests look beyond the two windows. The span of a numerology at n holds the windows that end at n - N to n, leaving out those that would end before the sub-band's first sample. The span is uneven when, for some j from 0 to 3, one of its windows has P < W 2^j and another has P >= 8 W 2^j. An even pass at n is one where the main lag passes and the span is not uneven, and a clean pass is an even pass where the control lag does not pass.
 
-The numerology detects a symbol at n when its main lag passes, its control lag does not pass, and the window at its control lag is not quiet.
+The even passes of a numerology form groups: an even pass less than 2W samples after the previous one joins that one's group, and any other starts a new group. For a group whose first pass is at f, a candidate is a clean pass at n < f + 2W that lies more than N after the previous group's last pass, if there is one. A group with at least one candidate waits for its decision at f + D, where D is 144 for 15 kHz, 239 for 30 kHz and 120 for 60 kHz. It detects a symbol when fewer than four even passes lie at f + 2W to f + D, and the fourth such pass ends the wait without a detection. A group that starts while an earlier group waits has no candidates. The detection marks the span [a - N - W + 1, b] of its sub-band as cellular, where a and b are the group's first and last candidates.
 
 The metric ``4 |C|^2 / (P + Q)^2`` is at most 1, and it reaches 1 only when both windows hold the same power. A strong pulse against quiet samples therefore stays far below any useful threshold, even where the quiet window holds a few nonzero samples in phase with the pulse. The floor of 4 W on both windows of the main lag (a mean ``|x|^2`` of 4) keeps windows of sparse quantized noise, whose few nonzero samples can line up by chance, from passing at all.
 
 The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. The tone reaches the correlator rounded and clipped to 4 bits, so its metric varies from lag to lag, by up to a factor of about 2.6 for a clipped tone. The control lag therefore passes at a quarter of the main lag's threshold. A tone that passes at N then passes at Nc as well, while an OFDM symbol passes at Nc only by chance.
 
-The quiet test rejects radar pulses N samples apart. Two equal pulses at that distance correlate at lag N just as a prefix and its copy do, and the main lag passes wherever its two windows hold the two pulses. The window at the control lag lies between them, N - Nc - W samples after the older window, and holds noise there. In an OFDM symbol whose prefix the main lag finds, the same window lies inside the symbol's useful part and holds the symbol's power. A quiet window therefore vetoes the detection as a passing control lag does. The test covers pulse trains whose interval is N of any numerology (16.7, 33.3 and 66.7 us, or 512, 1,024 and 2,048 ingress samples) or near it, trains at twice that interval for the smaller N, and chirped pulses. Its floor is the main lag's floor of a mean ``|x|^2`` of 4, so a pulse that stands out of a noise below that floor is vetoed at every position of its edges, and the quarter of P vetoes a pulse that stands out of a stronger noise by more than 6 dB.
+The span test rejects pulses that the main lag pairs across a gap. Two equal pulses N samples apart correlate at lag N just as a prefix and its copy do, and so do pulses N/2, N/3 or N/5 apart, the edges of wider pulses, and chirped pulses at those intervals. An OFDM symbol carries its power from its prefix to its end, so no W-sample window of the span falls to an eighth of another. Pulses leave gaps of noise in which a window does, against the windows that hold a whole pulse. That stays true where the main lag passes on a single sample at each window's edge, because the span still holds the older pulse's full windows. The bounds are powers of two, so that each window is compared with eight constants per numerology and no multiplier is needed. Two windows that differ by a factor of 8 to 32 therefore make the span uneven or not depending on where the factor falls between the bounds.
 
-A detection at n marks the span [n - N - W + 1, n] of its sub-band as cellular.
+The group tests reject pulses whose samples correlate at lag N along their whole length, such as pulses whose phase steps with a code. In an OFDM symbol the samples correlate across the prefix only, so the main lag passes within fewer than 2W positions around the prefix. The previous symbol's prefix lies N + W earlier and the next one N + W later, so their passes end more than N before the pass at the prefix itself and start at least N - W + 2 samples after f. In a phase-coded pulse the passes run on, or come back wherever the code leaves the two windows in step, and the look-ahead to f + D sees them. D is N - W + 1 for 30 and 60 kHz, the most that stays clear of the next prefix. For 15 kHz it is 4W, so that the judge waits for fewer samples (see Judging). The 60 kHz numerology's 9-sample windows correlate by chance now and then inside a symbol, a few passes at a time, so a group is cancelled only by four even passes. Passes on an uneven span do not count, so that a pulse train just before or after a burst does not hide its symbols. A phase-coded pulse that ends less than 2W after its first pass at lag N holds no more than one symbol would, and cannot be told from one.
 
 The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum, shifted by 10 or 12 bits, against the 36-bit product of T_p and the 28-bit square of P + Q, which is computed exactly.
 
 Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count. A sample that finds the input queue full is lost, and the next accepted sample of that sub-band restarts its sums as if it were the first, so that the sums stay exact.
 
-After finishing sample n of a sub-band the correlator reports n as judged. The detections of sample n reach the classifier before that report.
+Each engine keeps a record for each sub-band and numerology, updated once per sample when the control lag's result returns. It holds eight ages, which count the samples since the last window with P < W 2^j and since the last window with P >= 8 W 2^j for j = 0 to 3, each held at N + 1 once the window has left the span. It also holds the ages since the last even pass (held at N + 1), since the group's first pass (held at 2W) and of the previous group's last pass (held at N + 1), the group's blocked bit, and for a waiting group its age, its count of later even passes and the offsets of its first and last candidates from f. A record has 134 bits, 3,216 flip-flops in all, and turns in a ring of three per sub-band. A restarted sub-band starts its records with every age held and nothing waiting, as after reset.
+
+After finishing sample n of a sub-band the correlator reports n as judged. The detections decided at sample n reach the classifier before that report. A detection whose span reaches sample e is decided at most 547 + 144 samples after e (15 kHz), 272 + 239 (30 kHz) or 136 + 120 (60 kHz).
 
 Sync correlator array
 ---------------------
@@ -139,9 +141,9 @@ The decision also weighs the metric against the energy of the samples. For a bat
 
    metric >= ``SYNC_THRESHOLD`` of its family,  16 metric >= 7 E  and  8 E_j >= E for each j
 
-and the detection marks [m, m + L - 1] as cellular.
+and its metric is at least 5 times the metric of output m - 8 or of output m + 8 of the same batch, where such an output exists. The detection marks [m, m + L - 1] as cellular.
 
-A primary-sync symbol correlates with the signs of its own samples, so its metric comes near the sum of the magnitudes that it holds: for the matched symbol alone, ``c_re`` equals E when the carrier phase is zero, and the metric lies between E and 1.41 E at other phases. The data carriers that share the symbol inside the second stage's passband add to E and not to the metric, and so do noise and the clipping of a strong burst, so the metric of an LTE sync symbol whose carrier is wider than the passband comes to a little over half of E. A tone correlates with a sign reference only through the reference's spectrum at the tone's frequency. Once the quantizer clips it, its metric can pass every reset threshold, but it stays at a small part of E when the tone fills the window, and reaches a larger part of E only over a window that the tone fills in part. The second test rejects the first kind, and the third the second: a tone shorter than about three quarters of L leaves a quarter of the window with noise alone. E counts the window of the batch's first output for all 32 outputs of the batch, so that the array computes it once per reference.
+A primary-sync symbol correlates with the signs of its own samples, so its metric comes near the sum of the magnitudes that it holds: for the matched symbol alone, ``c_re`` equals E when the carrier phase is zero, and the metric lies between E and 1.41 E at other phases. The data carriers that share the symbol inside the second stage's passband add to E and not to the metric, and so do noise and the clipping of a strong burst, so the metric of an LTE sync symbol whose carrier is wider than the passband comes to a little over half of E. A tone correlates with a sign reference only through the reference's spectrum at the tone's frequency. Once the quantizer clips it, its metric can pass every reset threshold, but it stays at a small part of E when the tone fills the window, and reaches a larger part of E only over a window that the tone fills in part. The second test rejects the first kind, and the third the second: a tone shorter than about three quarters of L leaves a quarter of the window with noise alone. E counts the window of the batch's first output for all 32 outputs of the batch, so that the array computes it once per reference. The last test looks at the shape of the correlation. A primary-sync symbol's correlation falls to its first null about 8 outputs from its peak (7.68 Msps over the 0.93 MHz of the LTE sequence, and nearer for NR), so the metric 8 outputs away is a small part of the peak on at least one side, even where an echo lies on the other. A chirp whose frequency moves slowly can pass the energy test with a metric near half of E, as an LTE sync symbol in a wide carrier does, but it correlates with a sign reference over a broad run of outputs, and its metric 8 outputs away stays within a factor of about 3. A tone's metric changes only with its phase from one output to the next.
 
 An energy unit beside the first lane sums ``|xI| + |xQ|`` of that lane's eight samples in every step, in the same stage as the lanes' sums, and the sums are added up by quarter (16 steps of a 512-tap reference, 8 of a 256-tap one). The four quarter sums (12 bits each) go to the threshold compare with the lanes' accumulators, which forms E (14 bits), the quarter test and 7 E once per lane and compares 16 metric with 7 E beside the threshold.
 
@@ -171,7 +173,7 @@ A batch covers outputs m0 to m0 + 31 of every sub-band, with m0 a multiple of 32
 
 The four window memories hold sub-bands 2w and 2w + 1 in memory w, 128 words (1,024 samples) each, sample n at word 128 (sb mod 2) + ((n >> 3) mod 128). Consecutive sub-bands of the order lie in different memories. The window register holds 40 samples and shifts by 8 samples in every busy cycle. Lane k reads window samples k to k + 7 by fixed wiring. A head register keeps the first 40 samples of the current sub-band and reloads the window in one cycle at the start of every reference. The head of the next sub-band is read (five words) into a second head register during the current sub-band's last reference, from the other memory, or at once when the array is idle. The first step of each reference therefore takes its samples from the head, and the window memory is read in the other steps. Sample writes go through a write buffer into a memory that is not being read.
 
-The reference memory sits at the middle of the array's north edge. Each word is read in two consecutive cycles, one for each half word, because the memory model gives no held output. The selected eight taps reach every lane's tap register in the cycle after the memory's output, with no register between. Each lane sums its 16 conditionally negated terms of I and Q in a carry-save tree, registers the two sums, and adds them to its accumulators in the next stage. At the end of a reference the accumulators move to a second set, which shifts from lane k + 1 to lane k and drains one lane per cycle from lane 0 into the shared threshold compare while the next reference runs. A 256-tap reference lasts 32 cycles, so the drain of 32 lanes fits.
+The reference memory sits at the middle of the array's north edge. Each word is read in two consecutive cycles, one for each half word, because the memory model gives no held output. The selected eight taps reach every lane's tap register in the cycle after the memory's output, with no register between. Each lane sums its 16 conditionally negated terms of I and Q in a carry-save tree, registers the two sums, and adds them to its accumulators in the next stage. At the end of a reference the accumulators move to a second set, which shifts from lane k + 1 to lane k and drains one lane per cycle from lane 0 into the shared threshold compare while the next reference runs. A 256-tap reference lasts 32 cycles, so the drain of 32 lanes fits. The compare keeps the metrics of the last eight lanes drained and decides each output when the output eight lanes after it drains, so that both neighbours are known. The last eight outputs of a reference are decided in the eight cycles after its drain, beside the first lanes of the next drain, which need no decision then. Marks and the judged report leave the compare eight cycles after their lanes.
 
 After the last reference of sub-band sb, the array reports m0 + 31 as judged for sb. The batch's idle cycles are the cycles of its period in which no lane accumulated. ``ARRAY_IDLE_MIN`` keeps the least idle count of any completed batch. A value of 0 means that the array ran a batch back to back with the next and is falling behind.
 
@@ -216,7 +218,7 @@ Judging, blanking and the decision tree
 
 The classifier keeps a map of cellular marks for each sub-band, one bit for every 16 samples, in a ring of 128 slots (2,048 samples). A mark [a, b] from either correlator sets the slots a >> 4 to b >> 4. When the sub-band's envelope enters slot k, slot (k + 8) mod 128 is cleared, so the map covers the last 1,920 samples.
 
-The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 548 and the sync array has reported e + 31 as judged for its sub-band. That is about 80 us after the pulse. The judge then tests the slots max(s, e - 1024) >> 4 to (e - 1) >> 4 together and drops the pulse if any of them is marked. A mark and a clear of the same slot in one cycle leave it clear. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. Because a slot covers 16 samples, a mark whose span starts after e but inside the pulse's last slot also drops the pulse when it arrives before the judge reads that slot. Only a 15 kHz prefix detection at e + 549 to e + 562 can do that, so whether it counts depends on timing. If the sub-band's envelope passes e + 896 while the head descriptor waits, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
+The head descriptor (start s, end e = s + w) is judged once the prefix correlator has reported e + 692 and the sync array has reported e + 31 as judged for its sub-band. That is about 90 us after the pulse. The judge then tests the slots max(s, e - 1024) >> 4 to (e - 1) >> 4 together and drops the pulse if any of them is marked. A mark and a clear of the same slot in one cycle leave it clear. A pulse longer than 1,024 samples (133 us) is therefore checked over its last 1,024 samples only. Because a slot covers 16 samples, a mark whose span starts after e but inside the pulse's last slot also drops the pulse when it arrives before the judge reads that slot. Only a 15 kHz prefix detection decided after e + 692 can do that, so whether it counts depends on timing. If the sub-band's envelope passes e + 896 while the head descriptor waits, older slots may have been reused, so the descriptor is dropped and counted in ``DESC_DROPS``. That happens only after long back-pressure on the report stream. A dropped pulse ends there.
 
 A surviving pulse gets its repetition interval and bandwidth:
 
@@ -292,7 +294,7 @@ KEPT        frozen and waiting for readout                     no
 READOUT     being sent on the capture stream                   no
 ==========  =================================================  ===========================
 
-A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped, as cellular or as stale, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every PENDING sub-band, and every RECORDING sub-band outside its hold-off, to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 80 us of a pending freeze are lost to the capture. A freeze by a descriptor first completes the word being assembled, so that the record ends between 0 and 64 samples after the closing sample (t = 4c + 3). A freeze by the trigger or by a kept label discards the partial word. Recording resumes with a new word.
+A descriptor written for a RECORDING sub-band moves it to PENDING, owned by that descriptor. When the owner's walk ends with a leaf whose capture-keep bit is set, the sub-band moves to KEPT. When the owner is dropped, as cellular or as stale, or its label has no capture keep, the sub-band returns to RECORDING. A write of 1 to ``CAPTURE_TRIGGER`` moves every PENDING sub-band, and every RECORDING sub-band outside its hold-off, to KEPT. While a sub-band is frozen it records nothing, so a second pulse in it gets no capture of its own, and the samples that arrive during the 90 us of a pending freeze are lost to the capture. A freeze by a descriptor first completes the word being assembled, so that the record ends between 0 and 64 samples after the closing sample (t = 4c + 3). A freeze by the trigger or by a kept label discards the partial word. Recording resumes with a new word.
 
 A sub-band that returns to RECORDING, after its readout or after a pending freeze is released, is held off until 128 new words (1,024 samples, 33.3 us) have been written. During the hold-off a descriptor or a trigger freezes nothing in that sub-band and is not counted. The descriptor is judged and reported as usual, and its label has no effect on the capture. The hold-off starts in the cycle of the release, so a descriptor written in that cycle is held off too. Without it, a freeze soon after a release kept a record of a few new samples joined to samples from before the earlier freeze, read out as one packet with an unmarked gap. Reset clears the hold-off.
 
@@ -445,7 +447,7 @@ item                              budget                             margin
 ================================  =================================  =================
 sync array, cycles per batch      3,840 busy of 4,167                327 idle
 prefix correlator, per engine     64 of 130.2 cycles per sample      51%
-descriptor memory                 256 entries for 80 us              3.2 pulses per us
+descriptor memory                 256 entries for 90 us              2.8 pulses per us
 reference memory                  240 of 256 words                   16 words
 delay line                        548 of 2,048 samples               ring
 window memory                     551 of 1,024 samples per sub-band  ring

@@ -15,6 +15,16 @@ INDEX_MASK = (1 << 24) - 1
 # Least mean quantized power |x|^2 of both windows at the main lag
 POWER_FLOOR = 4
 
+# Samples from a prefix group's first pass to its decision, per numerology
+DECISION_DELAY = (144, 239, 120)
+
+# Even passes after a prefix group's first 2 W samples that cancel its detection
+LATER_PASSES = 4
+
+# A sync detection's metric stands PEAK_RATIO times above the metric PEAK_DISTANCE outputs away
+PEAK_DISTANCE = 8
+PEAK_RATIO = 5
+
 NUMEROLOGIES = (
     ("15 kHz", 512, 36, 192),
     ("30 kHz", 256, 18, 96),
@@ -28,7 +38,7 @@ REFERENCE_FAMILY = (0, 0, 0, 1, 1, 1, 2, 2, 2)
 
 SLOT_SAMPLES = 16
 JUDGE_SPAN = 1024
-PREFIX_JUDGE_DELAY = 548
+PREFIX_JUDGE_DELAY = 692
 SYNC_JUDGE_DELAY = 31
 STALE_DELAY = 896
 WIDTH_LIMIT = 4095
@@ -142,23 +152,61 @@ def lag_passes(i, q, lag, width, threshold, control=False):
     return passes
 
 
-def middle_quiet(i, q, control, width):
-    """The window at the control lag holds less than the power floor, or less than a quarter of P."""
-    power = window_sum(i * i + q * q, width)
-    middle = delayed(power, control)
-    return (middle < POWER_FLOOR * width) | (4 * middle < power)
+def span_uneven(power, lag, width):
+    """The windows ending in [n - N, n] hold one with P < W 2^j and one with P >= 8 W 2^j for
+    some j from 0 to 3. Windows ending before the first sample do not count."""
+    uneven = np.zeros(len(power), dtype=bool)
+    for j in range(4):
+        quiet = window_sum((power < (width << j)).astype(np.int64), lag + 1) > 0
+        loud = window_sum((power >= (width << (j + 3))).astype(np.int64), lag + 1) > 0
+        uneven |= quiet & loud
+    return uneven
 
 
 def prefix_detections(i, q, threshold):
-    """Return {numerology index: array of n at which it detects}."""
+    """Return {numerology index: [(first candidate, last candidate, sample of the decision)]}.
+
+    An even pass is a main lag pass whose span is even, and a clean pass an even pass whose
+    control lag fails. Even passes form groups, one less than 2 W after the previous joining its
+    group. A candidate is a clean pass less than 2 W after its group's first pass f and more than
+    N after the previous group's last pass. A group with candidates waits for its decision at
+    f + D and detects when fewer than LATER_PASSES even passes lie in [f + 2 W, f + D]. The pass
+    that reaches that count ends the wait, and a group that starts during the wait has no
+    candidates."""
     i = np.asarray(i, dtype=np.int64)
     q = np.asarray(q, dtype=np.int64)
     found = {}
     for index, (_, lag, width, control) in enumerate(NUMEROLOGIES):
         main = lag_passes(i, q, lag, width, threshold)
         other = lag_passes(i, q, control, width, threshold, control=True)
-        other |= middle_quiet(i, q, control, width)
-        found[index] = np.flatnonzero(main & ~other)
+        power = window_sum(i * i + q * q, width)
+        even = main & ~span_uneven(power, lag, width)
+        clean = even & ~other
+        even_passes = np.flatnonzero(even)
+        decision = DECISION_DELAY[index]
+        groups = []
+        for n in even_passes.tolist():
+            if groups and n - groups[-1][-1] < 2 * width:
+                groups[-1].append(n)
+            else:
+                groups.append([n])
+        detections = []
+        waiting = -1
+        previous = None
+        for group in groups:
+            first = group[0]
+            picked = [n for n in group if n - first < 2 * width and clean[n]
+                      and (previous is None or n - previous > lag)]
+            previous = group[-1]
+            if first < waiting or not picked:
+                continue
+            later = even_passes[(even_passes >= first + 2 * width) & (even_passes <= first + decision)]
+            waiting = first + decision
+            if len(later) >= LATER_PASSES:
+                waiting = int(later[LATER_PASSES - 1])
+            elif first + decision < len(main):
+                detections.append((picked[0], picked[-1], first + decision))
+        found[index] = detections
     return found
 
 
@@ -204,6 +252,15 @@ def batch_energy_passes(cumulative, first, length, metric):
     return all(8 * part >= energy for part in quarters) and 16 * metric >= 7 * energy
 
 
+def peak_passes(metric, first, m):
+    """The metric at m is at least PEAK_RATIO times the metric PEAK_DISTANCE outputs before or
+    after it, counting only outputs of the same batch."""
+    for other in (m - PEAK_DISTANCE, m + PEAK_DISTANCE):
+        if first <= other < first + LANES and metric[m] >= PEAK_RATIO * metric[other]:
+            return True
+    return False
+
+
 def sync_detections(i, q, taps, thresholds, skipped=()):
     """Return (detections [(m, reference, metric)], outputs judged)."""
     batches = complete_batches(len(i))
@@ -221,7 +278,9 @@ def sync_detections(i, q, taps, thresholds, skipped=()):
         threshold = thresholds[REFERENCE_FAMILY[reference]]
         length = len(reference_taps_pair[0])
         for m in np.flatnonzero((metric >= threshold) & active):
-            if batch_energy_passes(cumulative, m // LANES * LANES, length, int(metric[m])):
+            first = m // LANES * LANES
+            if (batch_energy_passes(cumulative, first, length, int(metric[m]))
+                    and peak_passes(metric, first, int(m))):
                 found.append((int(m), reference, int(metric[m])))
     found.sort()
     return found, outputs
@@ -525,10 +584,10 @@ def judge_pulse(result, marks):
         slot_first, slot_last = slot_span(first, last)
         if slot_first > high or slot_last < low:
             continue
-        if source.startswith("prefix 15") and when > descriptor.end + PREFIX_JUDGE_DELAY:
-            # The 15 kHz prefix detections just after e + 548 can reach the last
-            # slot of the pulse. Whether they arrive before the judge depends on
-            # the cycle timing, so they only flag the pulse.
+        if source.startswith("prefix") and when > descriptor.end + PREFIX_JUDGE_DELAY:
+            # A prefix detection decided after e + 692 can reach the last slot of the
+            # pulse. Whether it arrives before the judge depends on the cycle timing,
+            # so it only flags the pulse.
             result.ambiguous.append(f"{source} at {when} may reach slot {high}")
             continue
         result.marked_by.append((source, when, first, last))
@@ -561,10 +620,9 @@ def run(config, ingress, beat_cycles=None, skipped=None):
         pi, pq = prefix_samples(i[:length], q[:length], config.prefix_shift[sb])
         for numerology, detections in prefix_detections(pi, pq, config.prefix_threshold).items():
             name, lag, width, _ = NUMEROLOGIES[numerology]
-            for n in detections:
-                n = int(n)
-                prefix_found.append((sb, n, numerology))
-                marks[sb].append((n - lag - width + 1, n, f"prefix {name}", n))
+            for first, last, decided in detections:
+                prefix_found.append((sb, last, numerology))
+                marks[sb].append((first - lag - width + 1, last, f"prefix {name}", decided))
         si, sq = sync_samples(i[:length], q[:length], config.quant_shift[sb])
         si, sq = si[:samples], sq[:samples]
         found, sync_outputs = sync_detections(si, sq, taps, config.sync_thresholds,

@@ -49,14 +49,11 @@ module prefix_compare (
   // Take the magnitudes, the window sum and the power floor
   // A window whose quantized power averages below 4 holds noise, and a few in-phase samples
   // there correlate fully with any pulse, so the main lag needs that much in both windows.
-  // The window at the control lag lies inside an OFDM symbol whose prefix the main lag finds,
-  // so it is quiet (below the floor, or below a quarter of P) only between two pulses.
   logic [12:0] real_magnitude_q;
   logic [12:0] imag_magnitude_q;
   logic [13:0] power_sum_q;
   logic        powered_q;
   logic        control_q;
-  logic        quiet_q;
   logic [12:0] power_floor;
 
   always_comb begin
@@ -73,8 +70,6 @@ module prefix_compare (
     power_sum_q <= {1'b0, request_power} + {1'b0, request_lag_power};
     powered_q <= !request_tag[2] || (request_power >= power_floor && request_lag_power >= power_floor);
     control_q <= !request_tag[2];
-    quiet_q <= !request_tag[2]
-               && (request_lag_power < power_floor || {request_lag_power, 2'b00} < {2'b00, request_power});
   end
 
   // Reduce the squares to carry-save rows
@@ -92,7 +87,6 @@ module prefix_compare (
   logic [27:0] power_square_carry_q;
   logic        powered_b_q;
   logic        control_b_q;
-  logic        quiet_b_q;
 
   product_rows #(.A_WIDTH(13), .B_WIDTH(13)) u_real_square (
     .multiplicand(real_magnitude_q),
@@ -124,7 +118,6 @@ module prefix_compare (
     power_square_carry_q <= power_carry;
     powered_b_q <= powered_q;
     control_b_q <= control_q;
-    quiet_b_q <= quiet_q;
   end
 
   // Merge the square rows and add the window sum's square
@@ -136,7 +129,6 @@ module prefix_compare (
   logic [27:0] power_square_q;
   logic        powered_c_q;
   logic        control_c_q;
-  logic        quiet_c_q;
 
   assign square_rows = {imag_carry_q, imag_sum_q, real_carry_q, real_sum_q};
 
@@ -152,7 +144,6 @@ module prefix_compare (
     power_square_q <= 28'(power_square_sum_q + power_square_carry_q);
     powered_c_q <= powered_b_q;
     control_c_q <= control_b_q;
-    quiet_c_q <= quiet_b_q;
   end
 
   // Scale the window sum's square by the threshold and add the square rows
@@ -163,7 +154,6 @@ module prefix_compare (
   logic [25:0] magnitude_delay_q;
   logic        powered_d_q;
   logic        control_d_q;
-  logic        quiet_d_q;
 
   product_rows #(.A_WIDTH(28), .B_WIDTH(8)) u_threshold_product (
     .multiplicand(power_square_q),
@@ -178,12 +168,10 @@ module prefix_compare (
     magnitude_delay_q <= square_sum_q + square_carry_q;
     powered_d_q <= powered_c_q;
     control_d_q <= control_c_q;
-    quiet_d_q <= quiet_c_q;
   end
 
   // Test 1024 |C|^2 > T (P + Q)^2, or 4096 |C|^2 for the control lag, by the sign of the
-  // difference less one. A quiet control window counts as a control pass, which vetoes the
-  // detection.
+  // difference less one
   logic [38:0] magnitude_scaled;
   logic [4*39-1:0] difference_rows;
   logic [38:0] difference_sum;
@@ -202,7 +190,7 @@ module prefix_compare (
   assign difference = difference_sum + difference_carry;
 
   always_ff @(posedge clk) begin
-    result_pass <= (powered_d_q && !difference[38]) || quiet_d_q;
+    result_pass <= powered_d_q && !difference[38];
   end
 
 endmodule

@@ -78,6 +78,22 @@ module prefix_engine #(
     endcase
   endfunction
 
+  function automatic logic [5:0] numerology_width(input logic [1:0] numerology);
+    case (numerology)
+      2'd0: return 6'd9;
+      2'd1: return 6'd18;
+      default: return 6'd36;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] numerology_lag(input logic [1:0] numerology);
+    case (numerology)
+      2'd0: return 10'd128;
+      2'd1: return 10'd256;
+      default: return 10'd512;
+    endcase
+  endfunction
+
   typedef enum logic [1:0] {
     ROLE_POWER,
     ROLE_ENTER,
@@ -199,6 +215,7 @@ module prefix_engine #(
   context_t   current_q;
   logic [1:0] previous_subband_q;
   logic [23:0] previous_index_q;
+  logic        previous_restart_q;
   logic [9:0] count_q [4];
   logic [9:0] head_count;
 
@@ -221,6 +238,7 @@ module prefix_engine #(
       current_q.count <= head_count;
       previous_subband_q <= current_q.subband;
       previous_index_q <= current_q.index;
+      previous_restart_q <= current_q.restart;
     end
     if (frame_q == 4'd1 && current_q.valid && current_q.count != 10'd1023) begin
       count_q[current_q.subband] <= current_q.count + 10'd1;
@@ -451,6 +469,24 @@ module prefix_engine #(
     assign power_heads[s] = power_ring_q[0];
   end
 
+  // Compare the window power with the span bounds W 2^j and 8 W 2^j. The result waits here for
+  // the record update after the control lag's result, before the next sample overwrites it.
+  logic [1:0]      power_numerology;
+  logic [12:0]     power_width;
+  logic [2:0][7:0] level_q;
+
+  assign power_numerology = slot_numerology(update_tag_q.slot);
+  assign power_width = 13'(numerology_width(power_numerology));
+
+  always_ff @(posedge clk) begin
+    if (update_power) begin
+      for (int j = 0; j < 4; j++) begin
+        level_q[power_numerology][j] <= power_next < (power_width << j);
+        level_q[power_numerology][j + 4] <= power_next >= (power_width << (j + 3));
+      end
+    end
+  end
+
   // Compare requests
   always_ff @(posedge clk) begin
     if (update_power) begin
@@ -471,16 +507,57 @@ module prefix_engine #(
     end
   end
 
-  // Detections: the main lag passes and the control test does not (its lag does not pass and
-  // its window is not quiet)
-  logic       own_result;
-  logic       main_pass_q;
-  logic       detect_q;
-  logic [1:0] detect_numerology_q;
-  logic       last_q;
-  logic [1:0] judge_q;
-  logic       mark_pending_q;
-  logic [23:0] span_q;
+  // Detections: a clean pass (even, and the control lag fails) in the first 2W of a group of
+  // even passes (main lag passes, span even) that starts more than N after the previous group,
+  // with fewer than four even passes from f + 2W to the decision at f + D
+  typedef struct packed {
+    logic [3:0][9:0] quiet_age;
+    logic [3:0][9:0] loud_age;
+    logic [9:0]      even_age;
+    logic [6:0]      group_age;
+    logic [9:0]      previous_even_age;
+    logic            blocked;
+    logic            pending;
+    logic [7:0]      pending_age;
+    logic [2:0]      later_count;
+    logic [6:0]      first_offset;
+    logic [6:0]      last_offset;
+  } record_t;
+
+  logic        own_result;
+  logic        main_pass_q;
+  logic        state_valid_q;
+  logic        state_main_q;
+  logic        state_control_q;
+  logic [1:0]  state_numerology_q;
+  logic        detect_q;
+  logic [23:0] detect_first_q;
+  logic [23:0] detect_last_q;
+  logic        last_q;
+  logic [3:0]  judge_q;
+  logic        mark_pending_q;
+  logic [23:0] mark_first_q;
+  logic [23:0] mark_last_q;
+  record_t     record_heads [4];
+  record_t     record_old;
+  record_t     record_aged;
+  record_t     aged_q;
+  logic        aged_valid_q;
+  logic        aged_even_q;
+  logic        aged_clean_q;
+  logic [1:0]  aged_numerology_q;
+  logic [1:0]  aged_subband_q;
+  logic [9:0]  span_limit;
+  record_t     record_next;
+  record_t     record_held;
+  logic [9:0]  lag_limit;
+  logic [6:0]  window_pair;
+  logic [7:0]  decision_delay;
+  logic [9:0]  even_since;
+  logic        uneven;
+  logic        new_group;
+  logic        candidate;
+  logic        decided;
 
   assign own_result = result_valid && result_engine == 1'(ENGINE);
 
@@ -489,12 +566,145 @@ module prefix_engine #(
       main_pass_q <= result_pass;
     end
     if (own_result) begin
-      detect_numerology_q <= result_tag[1:0];
+      state_main_q <= main_pass_q;
+      state_control_q <= result_pass;
+      state_numerology_q <= result_tag[1:0];
+    end
+  end
+
+  // Hold every age at its limit after reset and after a restart
+  assign span_limit = numerology_lag(state_numerology_q) + 10'd1;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      record_held.quiet_age[j] = span_limit;
+      record_held.loud_age[j] = span_limit;
+    end
+    record_held.even_age = span_limit;
+    record_held.group_age = {numerology_width(state_numerology_q), 1'b0};
+    record_held.previous_even_age = span_limit;
+    record_held.blocked = 1'b0;
+    record_held.pending = 1'b0;
+    record_held.pending_age = '0;
+    record_held.later_count = '0;
+    record_held.first_offset = '0;
+    record_held.last_offset = '0;
+  end
+
+  assign record_old = previous_restart_q ? record_held : record_heads[previous_subband_q];
+
+  // Age the window levels and test the span. The sub-band of the results is the previous
+  // frame's, which is valid one cycle after the result.
+  always_comb begin
+    record_aged = record_old;
+    uneven = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      record_aged.quiet_age[j] = level_q[state_numerology_q][j] ? '0
+                                 : (record_old.quiet_age[j] == span_limit ? span_limit : record_old.quiet_age[j] + 10'd1);
+      record_aged.loud_age[j] = level_q[state_numerology_q][j + 4] ? '0
+                                : (record_old.loud_age[j] == span_limit ? span_limit : record_old.loud_age[j] + 10'd1);
+      uneven |= record_aged.quiet_age[j] != span_limit && record_aged.loud_age[j] != span_limit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
+      aged_valid_q <= 1'b0;
+    end else begin
+      aged_valid_q <= state_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aged_q <= record_aged;
+    aged_even_q <= state_main_q && !uneven;
+    aged_clean_q <= state_main_q && !uneven && !state_control_q;
+    aged_numerology_q <= state_numerology_q;
+    aged_subband_q <= previous_subband_q;
+  end
+
+  // Group the lag results a cycle later
+  always_comb begin
+    case (aged_numerology_q)
+      2'd0: decision_delay = 8'd120;
+      2'd1: decision_delay = 8'd239;
+      default: decision_delay = 8'd144;
+    endcase
+  end
+
+  assign lag_limit = numerology_lag(aged_numerology_q) + 10'd1;
+  assign window_pair = {numerology_width(aged_numerology_q), 1'b0};
+
+  always_comb begin
+    record_next = aged_q;
+
+    // Group the even passes, and keep the age of the previous group's last pass
+    even_since = aged_q.even_age == lag_limit ? lag_limit : aged_q.even_age + 10'd1;
+    record_next.even_age = aged_even_q ? '0 : even_since;
+    new_group = aged_even_q && even_since >= 10'(window_pair);
+    if (new_group) begin
+      record_next.group_age = '0;
+      record_next.previous_even_age = even_since;
+    end else begin
+      record_next.group_age = aged_q.group_age == window_pair ? window_pair : aged_q.group_age + 7'd1;
+      record_next.previous_even_age = aged_q.previous_even_age == lag_limit ? lag_limit
+                                      : aged_q.previous_even_age + 10'd1;
+    end
+
+    // Count the even passes from f + 2W on, and decide the waiting group at f + D
+    decided = 1'b0;
+    if (aged_q.pending) begin
+      record_next.pending_age = aged_q.pending_age + 8'd1;
+      if (aged_even_q && record_next.pending_age >= 8'(window_pair)) begin
+        record_next.later_count = aged_q.later_count + 3'd1;
+      end
+      if (record_next.later_count == 3'd4) begin
+        record_next.pending = 1'b0;
+      end else if (record_next.pending_age == decision_delay) begin
+        record_next.pending = 1'b0;
+        decided = 1'b1;
+      end
+    end
+
+    // Block a group that starts while an earlier one waits, and take its candidates otherwise
+    if (new_group) begin
+      record_next.blocked = record_next.pending;
+    end
+    candidate = aged_clean_q && !record_next.blocked && record_next.group_age < window_pair
+                && record_next.previous_even_age == lag_limit;
+    if (candidate) begin
+      if (!record_next.pending) begin
+        record_next.pending_age = 8'(record_next.group_age);
+        record_next.later_count = '0;
+        record_next.first_offset = record_next.group_age;
+      end
+      record_next.pending = 1'b1;
+      record_next.last_offset = record_next.group_age;
+    end
+  end
+
+  // Keep one ring of three records per sub-band, turned once per numerology
+  for (genvar s = 0; s < 4; s++) begin : g_records
+    logic          record_clock;
+    record_t [2:0] record_ring_q;
+
+    clock_gate u_record_gate (
+      .clk(clk),
+      .enable(reset_local_q || (aged_valid_q && aged_subband_q == 2'(s))),
+      .test_enable(scan_enable),
+      .gated_clk(record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      record_ring_q <= {record_next, record_ring_q[2:1]};
+    end
+
+    assign record_heads[s] = record_ring_q[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local_q) begin
+      state_valid_q <= 1'b0;
       detect_q <= 1'b0;
       last_q <= 1'b0;
       judge_q <= '0;
@@ -502,21 +712,26 @@ module prefix_engine #(
       mark_valid <= 1'b0;
       judged_valid <= 1'b0;
     end else begin
-      detect_q <= own_result && !result_tag[2] && main_pass_q && !result_pass;
+      state_valid_q <= own_result && !result_tag[2];
+      detect_q <= aged_valid_q && decided;
       last_q <= own_result && !result_tag[2] && result_tag[1:0] == 2'd2;
-      judge_q <= {judge_q[0], last_q};
+      judge_q <= {judge_q[2:0], last_q};
       mark_pending_q <= detect_q;
       mark_valid <= mark_pending_q;
-      judged_valid <= judge_q[1];
+      judged_valid <= judge_q[3];
     end
   end
 
-  // Marks and judged reports come from the previous frame's context
+  // Marks and judged reports come from the previous frame's context. The mark runs from
+  // N + W - 1 before the first candidate to the last one, counted back from the decision.
   always_ff @(posedge clk) begin
-    span_q <= numerology_span(detect_numerology_q);
+    detect_first_q <= 24'(decision_delay) - 24'(record_next.first_offset) + numerology_span(aged_numerology_q);
+    detect_last_q <= 24'(decision_delay) - 24'(record_next.last_offset);
+    mark_first_q <= previous_index_q - detect_first_q;
+    mark_last_q <= previous_index_q - detect_last_q;
     mark_subband <= previous_subband_q;
-    mark_first <= previous_index_q - span_q;
-    mark_last <= previous_index_q;
+    mark_first <= mark_first_q;
+    mark_last <= mark_last_q;
     judged_subband <= previous_subband_q;
     judged_index <= previous_index_q;
   end

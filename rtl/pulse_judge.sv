@@ -42,7 +42,7 @@ module pulse_judge (
   output logic        stale_pulse
 );
 
-  localparam logic signed [23:0] PREFIX_DELAY = 24'sd548;
+  localparam logic signed [23:0] PREFIX_DELAY = 24'sd692;
   localparam logic signed [23:0] SYNC_DELAY = 24'sd31;
   localparam logic signed [23:0] STALE_DELAY = 24'sd896;
 

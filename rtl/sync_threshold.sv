@@ -69,11 +69,28 @@ module sync_threshold #(
   logic        metric_skip_q;
   logic [2:0]  metric_subband_q;
   logic [23:0] metric_index_q;
-  logic [23:0] metric_last_q;
   family_t     metric_family_q;
   logic [14:0] metric_q;
   logic [16:0] metric_energy_q;
   logic        metric_spread_q;
+
+  typedef struct packed {
+    logic        pass;
+    logic        end_of_batch;
+    logic        skip;
+    logic        short_reference;
+    logic        left_peak;
+    logic [2:0]  subband;
+    logic [23:0] index;
+    logic [14:0] metric;
+  } delay_entry_t;
+
+  delay_entry_t [7:0] delay_q;
+  delay_entry_t       delay_in;
+  delay_entry_t       decide;
+  logic               neighbour_valid;
+  logic [17:0]        metric_five;
+  logic [17:0]        decide_five;
 
   logic        judged_pending_q;
   logic [2:0]  judged_pending_subband_q;
@@ -186,7 +203,7 @@ module sync_threshold #(
     end
   end
 
-  // Add the magnitudes and find the end of the marked span
+  // Add the magnitudes
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
       metric_mark_q <= 1'b0;
@@ -194,7 +211,6 @@ module sync_threshold #(
       metric_skip_q <= 1'b0;
       metric_subband_q <= '0;
       metric_index_q <= '0;
-      metric_last_q <= '0;
       metric_family_q <= FAMILY_LTE;
       metric_q <= '0;
       metric_energy_q <= '0;
@@ -205,7 +221,6 @@ module sync_threshold #(
       metric_skip_q <= magnitude_skip_q;
       metric_subband_q <= magnitude_subband_q;
       metric_index_q <= magnitude_index_q;
-      metric_last_q <= magnitude_index_q + ((magnitude_family_q == FAMILY_NR30) ? 24'd255 : 24'd511);
       metric_family_q <= magnitude_family_q;
       metric_q <= magnitude_real_q + magnitude_imag_q;
       metric_energy_q <= {magnitude_energy_q, 3'b000} - 17'(magnitude_energy_q);
@@ -213,8 +228,37 @@ module sync_threshold #(
     end
   end
 
-  // Compare and report: the metric reaches the family's threshold and 7/16 of E, and E is spread
-  // over the window. Judged follows one cycle after the last mark of the batch.
+  // Compare with the threshold and with E. The metric passes when it reaches the family's
+  // threshold and 7/16 of E, and E is spread over the window.
+  always_comb begin
+    delay_in.pass = metric_mark_q && {1'b0, metric_q} >= threshold_q[metric_family_q]
+                    && metric_spread_q && {metric_q, 4'b0000} >= 19'(metric_energy_q);
+    delay_in.end_of_batch = metric_end_q;
+    delay_in.skip = metric_skip_q;
+    delay_in.short_reference = metric_family_q == FAMILY_NR30;
+    delay_in.subband = metric_subband_q;
+    delay_in.index = metric_index_q;
+    delay_in.metric = metric_q;
+    delay_in.left_peak = neighbour_valid && {3'b000, metric_q} >= decide_five;
+  end
+
+  // Compare outputs eight lanes apart. The drain is contiguous, so the output that leaves the
+  // delay line belongs to the same drain whenever the lane entering it is 8 or more.
+  assign decide = delay_q[7];
+  assign neighbour_valid = metric_mark_q && metric_index_q[LANE_BITS-1:3] != '0;
+  assign metric_five = {3'b000, metric_q} + {1'b0, metric_q, 2'b00};
+  assign decide_five = {3'b000, decide.metric} + {1'b0, decide.metric, 2'b00};
+
+  always_ff @(posedge clk) begin
+    if (reset_local_q) begin
+      delay_q <= '0;
+    end else begin
+      delay_q <= {delay_q[6:0], delay_in};
+    end
+  end
+
+  // Report a detection when its metric stands five times above the output eight lanes before or
+  // after it. Judged follows one cycle after the last mark of the batch.
   always_ff @(posedge clk) begin
     if (reset_local_q) begin
       mark_valid <= 1'b0;
@@ -230,16 +274,16 @@ module sync_threshold #(
       judged_subband <= '0;
       judged_index <= '0;
     end else begin
-      mark_valid <= metric_mark_q && {1'b0, metric_q} >= threshold_q[metric_family_q]
-                    && metric_spread_q && {metric_q, 4'b0000} >= 19'(metric_energy_q);
-      mark_subband <= metric_subband_q;
-      mark_first <= metric_index_q;
-      mark_last <= metric_last_q;
-      skip_valid <= metric_end_q && metric_skip_q;
-      skip_subband <= metric_subband_q;
-      judged_pending_q <= metric_end_q;
-      judged_pending_subband_q <= metric_subband_q;
-      judged_pending_index_q <= metric_index_q;
+      mark_valid <= decide.pass
+                    && (decide.left_peak || (neighbour_valid && {3'b000, decide.metric} >= metric_five));
+      mark_subband <= decide.subband;
+      mark_first <= decide.index;
+      mark_last <= decide.index + (decide.short_reference ? 24'd255 : 24'd511);
+      skip_valid <= decide.end_of_batch && decide.skip;
+      skip_subband <= decide.subband;
+      judged_pending_q <= decide.end_of_batch;
+      judged_pending_subband_q <= decide.subband;
+      judged_pending_index_q <= decide.index;
       judged_valid <= judged_pending_q;
       judged_subband <= judged_pending_subband_q;
       judged_index <= judged_pending_index_q;
