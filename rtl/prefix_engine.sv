@@ -683,20 +683,16 @@ module prefix_engine #(
     end
   end
 
-  // Keep one ring of three records per sub-band, turned once per numerology
+  // Keep one ring of three records per sub-band, turned once per numerology. The rings take an
+  // enable rather than a clock gate, because a gated branch of 402 spread flops arrived about
+  // 140 ps after the branches around it and broke hold in mode shift.
   for (genvar s = 0; s < 4; s++) begin : g_records
-    logic          record_clock;
     record_t [2:0] record_ring_q;
 
-    clock_gate u_record_gate (
-      .clk(clk),
-      .enable(reset_local_q || (aged_valid_q && aged_subband_q == 2'(s))),
-      .test_enable(scan_enable),
-      .gated_clk(record_clock)
-    );
-
-    always_ff @(posedge record_clock) begin
-      record_ring_q <= {record_next, record_ring_q[2:1]};
+    always_ff @(posedge clk) begin
+      if (reset_local_q || (aged_valid_q && aged_subband_q == 2'(s))) begin
+        record_ring_q <= {record_next, record_ring_q[2:1]};
+      end
     end
 
     assign record_heads[s] = record_ring_q[0];
