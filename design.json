@@ -81,16 +81,16 @@
     "plusargs": [
       "+test=workload",
       "+test=registers+pulsetrain",
-      "+test=resets+sparse +seed=7",
+      "+test=resets+sparse+radartrain +seed=7",
       "+test=burst+backpressure",
-      "+test=capture+mask",
+      "+test=capture+mask+slowchirp",
       "+test=tone+longtone",
       "+test=offcentre",
       "+test=looptree+longpulse",
       "+test=nearfloor+floor",
       "+test=refreeze+wordend+episodes+older",
       "+test=resetlength+maskfull+readreset+minlevel+synctone",
-      "+test=scanmode+maskflow+treehold"
+      "+test=scanmode+maskflow+treehold+codedpulse"
     ],
     "timescale": "1ns/1ps"
   },

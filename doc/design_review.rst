@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the specification carries every fix. A second review of the plan added findings R9 to R11, and the second design review of the specification added R12 to R14. R15 and R16 are two kinds of radar pulse that release 1.4's design dropped as cellular, mended in release 1.5. The last column names the test or run that covers the finding. Where that run is not yet passing, ``signoff/pending`` lists it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the specification carries every fix. A second review of the plan added findings R9 to R11, and the second design review of the specification added R12 to R14. R15 to R19 are kinds of radar pulse that release 1.4's design, or a first version of release 1.5's, dropped as cellular, all mended in release 1.5. The last column names the test or run that covers the finding. Where that run is not yet passing, ``signoff/pending`` lists it.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R16
      - Pulses of 60 ingress samples, a tone of amplitude 6,000 at 0.12 cycles per sample, every 1,024 samples (33.3 us) in sub-band 1. The 30 kHz numerology's main lag holds one pulse in its window and the one before in its lagged window, passes, and its control lag holds noise and fails, so the train is marked as cellular and every pulse is dropped. Trains every 512 and 2,048 samples fail the same way.
      - high
-     - The window at the control lag, which lies between the two windows of the main lag, must not be quiet: a detection also needs Q_Nc >= 4 W and 4 Q_Nc >= P. Inside an OFDM symbol that window holds the symbol's power, and between two pulses it holds noise.
-     - bench run ``pulsetrain`` (trains every 512, 1,024, 2,048 and 1,044 samples, chirped trains, all reported, and NR bursts still dropped), and runs ``tone+longtone``, ``offcentre`` and ``carriers`` for the bursts that are still dropped
+     - A pass counts only where the span of windows from the lagged window to the window is even: no window holds less than W 2^j while another holds at least 8 W 2^j. Inside an OFDM symbol every window holds the symbol's power, and between two pulses some hold noise alone.
+     - bench runs ``pulsetrain`` (trains every 512, 1,024, 2,048 and 1,044 samples, chirped trains, all reported, and NR bursts still dropped) and ``radartrain``, and runs ``tone+longtone``, ``offcentre`` and ``carriers`` for the bursts that are still dropped
+   * - R17
+     - Tones of 150 ingress samples, amplitude 6,000 at 0.1 cycles per sample, every 1,024 samples in sub-band 0, at 250 LSB rms of noise. The 15 kHz numerology's window and lagged window hold pulses 2 and 0, and the window at its control lag holds the end of pulse 1, so a test of that one window let the pair through, and the train was dropped. Trains every 683, 341 and 408 samples, wider pulses every 1,024 and 2,048, and 60-sample pulses every 512 at 300 LSB rms, where the main lag passes on the pulses' first samples, failed the same way.
+     - high
+     - The span test of R16 looks at every window between the two, not one, and it compares windows with each other, so a pair of pulse edges is judged against the full windows of the pulses beside them.
+     - bench run ``radartrain`` (all trains reported, and the bursts of its last sub-band still dropped)
+   * - R18
+     - A tone of amplitude 6,000 at 0.05 cycles per sample from t = 2,000 to 2,921 (30 us) in sub-band 0, multiplied chip by chip by the Barker 13 code. The 60 kHz numerology's two windows each lie inside one chip and pass, and its control window spans a phase step, so the control lag fails and the pulse is dropped. Pulses of 30 and 60 us with Barker 13 or 31-chip codes were all dropped.
+     - high
+     - Even passes form groups. A detection needs a group that starts more than N after the previous one and has fewer than four even passes from 2W after its start up to its decision, D samples after its start (120, 239 or 144). A phase-coded pulse keeps passing at lag N, and an OFDM symbol passes only across its prefix. The judge waits for e + 692 instead of e + 548, because a 15 kHz decision lags its pass by up to 144 samples.
+     - bench run ``codedpulse`` (Barker 13 and 31-chip pulses of 30 and 60 us, all reported, and a burst still dropped)
+   * - R19
+     - A chirp of amplitude 6,000 rising from -0.15 to +0.45 MHz over t = 2,000 to 4,999 (98 us) in sub-band 0. The LTE reference of NID2 2 reaches a metric of about 2,730 at m = 666 against E of about 5,940, above 7/16 of E, with every quarter above E / 8, and the pulse is dropped. Chirps of 60 to 120 us across up to 0.8 MHz near the centre were dropped in 3 or 4 of 24.
+     - high
+     - A detection also needs a metric at least 5 times the metric 8 outputs before or after it in the batch. A sync symbol's correlation falls to its first null about 8 outputs from its peak, while a slow chirp's stays within a factor of about 3 there.
+     - bench run ``slowchirp`` (all chirps reported, and an LTE sync burst still dropped)
 
 Checked and found sound in the first review: the macro area (15,186 um2), the south and west pin counts, the 236 taps per cycle, the reference memory (240 of 256 words), the delay lines, the window capacity, the capture depth, the drain up to 32 lanes, the ingress budget, the reference broadcast, the macro hold with an early macro clock, the hold-buffer area and the macro power total (26.8 mW).
 

@@ -4,7 +4,7 @@ Radar detector release notes
 Release 1.5
 -----------
 
-Release 1.5 of ``radar_detector`` mends two kinds of radar pulse that release 1.4 dropped as cellular. Both mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its layout and sign-off are not finished yet, and release 1.4's release run will not be made, because release 1.5 replaces its layout.
+Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions. The mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its layout and sign-off are not finished yet, and release 1.4's release run will not be made, because release 1.5 replaces its layout.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -17,10 +17,14 @@ What changed and why
      - mend
    * - Clipped tones of 15 us and longer near a sub-band's centre were dropped as primary-sync symbols, because the sync array compared ``|c_re| + |c_im|`` with an absolute threshold, and a tone that the 4-bit quantizer clips correlates with a sign reference over the whole reference.
      - A detection also needs 16 metric >= 7 E and 8 E_j >= E for each quarter j of the window, with E the sum of ``|xI| + |xQ|`` over the window of the batch's first output (specification, Sync correlator array). The new unit ``sync_energy`` sums the first lane's samples by quarter.
-   * - Radar trains whose interval is near 16.7, 33.3 or 66.7 us (N of a numerology) were dropped as cellular, because two equal pulses N apart pass the main lag as a prefix and its copy do, and the control lag then holds noise and fails.
-     - The window at the control lag must not be quiet: a detection also needs Q_Nc >= 4 W and 4 Q_Nc >= P (specification, Cyclic-prefix correlator). A quiet window counts as a passing control lag in ``prefix_compare``.
+   * - Slowly chirped pulses of 60 us and longer near a sub-band's centre were dropped as primary-sync symbols, because they reach a metric near half of E against the LTE sign references, as an LTE sync symbol in a wide carrier does.
+     - A detection also needs a metric at least 5 times the metric 8 outputs before or after it in the same batch. The threshold compare holds the last eight metrics and decides each output when the output eight lanes later drains, so its marks and judged reports leave eight cycles later.
+   * - Radar trains whose interval is N of a numerology (16.7, 33.3 and 66.7 us), N/2, N/3 or N/5, including chirped trains and the pulses' edges near 1 LSB rms of noise, were dropped as cellular, because two pulses pass the main lag as a prefix and its copy do.
+     - A pass counts only where the span of W-sample windows from the lagged window to the window is even: no window holds less than W 2^j while another holds 8 W 2^j or more (specification, Cyclic-prefix correlator). Inside an OFDM symbol every window holds the symbol's power.
+   * - Phase-coded pulses of 30 us and longer were dropped as 60 kHz and 30 kHz symbols, because their phase steps made the control lag fail.
+     - The even passes form groups. A group is a detection only when it starts more than N after the previous group and fewer than four even passes follow between 2W after its start and its decision, 120, 239 or 144 samples after its start. A phase-coded pulse keeps correlating at lag N, an OFDM symbol only across its prefix.
 
-Software that depends on the old behaviour should note that ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count fewer detections on tones, pulse trains and noise.
+The prefix decision now lags its pass by up to 144 samples, so the judge waits until the prefix correlator has reported e + 692 instead of e + 548, and a pulse is reported about 90 us after it ends instead of 80 us. The quiet test of the control window, which release 1.5 first had for trains at N, is replaced by the span test. Each prefix detection now marks one span per group of passes, so ``PREFIX_DETECTS`` counts groups, and ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count fewer detections on tones, pulse trains, coded pulses, chirps and noise.
 
 Each mend has a test that fails on release 1.4's design and passes on release 1.5's:
 

@@ -265,16 +265,15 @@ module radar_detector_tb;
   int previous_start [8];
   bit previous_valid [8];
 
-  // Prefix markers: a block of samples centred on n and its copy centred on n + lag, which only
-  // the numerology of that main lag correlates (128 for 60 kHz, 512 for 15 kHz). Each sample
-  // quantizes to 2 + 2j at a prefix shift of 5, and the block spans the numerology's window
-  // (35 samples for 15 kHz), so that both windows pass the power floor of 4 W at exactly
-  // n + lag to n + lag + W - 1, one detection for each sample of the window.
-  // The windows at the control lag of those detections (within W - 1 of n + lag - Nc) hold samples
-  // that alternate between 2 + 2j and -2 - 2j. They are not quiet (Q_Nc = 8 W), and against the copy
-  // they sum to at most one term, so the control lag passes only at a PREFIX_THRESHOLD below 21. The
-  // rest of the gap stays quiet, which keeps the fill off every main lag and lets a pulse that ends
-  // inside the first block close.
+  // Prefix markers: a symbol of lag + W prefix samples from n = first whose last W samples repeat
+  // its first W, for the 60 kHz (lag 128) or the 15 kHz (lag 512) numerology. Every sample quantizes
+  // to +-2 +-2j at a prefix shift of 5, so each window holds P = 8 W and the span stays even. At the
+  // reset PREFIX_THRESHOLD the main lag passes within 3 samples of the full copy (12 for 15 kHz) and
+  // in one group, which gives one detection with the mark [first - 3, first + 139] decided at
+  // first + 253, or [first - 12, first + 559] decided at first + 679. The signs come from a hash of
+  // the offset with MARKER_SEED, for which the reference model finds no pass at the control lag or
+  // at the other main lags. The envelope is 8 on every sample of the symbol, so a marker holds open
+  // a pulse whose closing run it reaches while the floor is still low.
   typedef struct {
     int subband;
     int first;
@@ -283,13 +282,10 @@ module radar_detector_tb;
   marker_t markers [$];
 
   localparam int MARKER_LEVEL = 64;
+  localparam int MARKER_SEED = 71;
 
-  function automatic int marker_reach(input int lag);
-    return lag == 512 ? 17 : 4;
-  endfunction
-
-  function automatic int marker_fill_reach(input int lag);
-    return lag == 512 ? 35 : 8;
+  function automatic int marker_width(input int lag);
+    return lag == 512 ? 36 : 9;
   endfunction
 
   // The first 64 samples after a core reset train the noise floor and start no pulse, so
@@ -459,21 +455,16 @@ module radar_detector_tb;
       end
     end
     foreach (markers[k]) begin
-      int n;
-      int reach;
-      int fill;
-      n = t / 4;
-      reach = marker_reach(markers[k].lag);
-      fill = markers[k].first + markers[k].lag - 3 * markers[k].lag / 8;
-      if (markers[k].subband == subband && t % 4 == 3
-          && ((n >= markers[k].first - reach && n <= markers[k].first + reach)
-              || (n >= markers[k].first + markers[k].lag - reach && n <= markers[k].first + markers[k].lag + reach))) begin
-        i = 16'(MARKER_LEVEL);
-        q = 16'(MARKER_LEVEL);
-      end else if (markers[k].subband == subband && t % 4 == 3
-                   && n >= fill - marker_fill_reach(markers[k].lag) && n <= fill + marker_fill_reach(markers[k].lag)) begin
-        i = (n - markers[k].first) % 2 == 0 ? 16'(MARKER_LEVEL) : 16'(-MARKER_LEVEL);
-        q = i;
+      int offset;
+      logic [31:0] sign;
+      offset = t / 4 - markers[k].first;
+      if (markers[k].subband == subband && t % 4 == 3 && offset >= 0
+          && offset < markers[k].lag + marker_width(markers[k].lag)) begin
+        // Repeat the first W samples after the lag
+        if (offset >= markers[k].lag) offset -= markers[k].lag;
+        sign = mix(MARKER_SEED, offset);
+        i = sign[0] ? 16'(-MARKER_LEVEL) : 16'(MARKER_LEVEL);
+        q = sign[1] ? 16'(-MARKER_LEVEL) : 16'(MARKER_LEVEL);
       end
     end
   endfunction
@@ -1142,12 +1133,14 @@ module radar_detector_tb;
     check_reg(ADDR_PREFIX_DETECTS, 0, {case_dir, " PREFIX_DETECTS after its clear"});
   endtask
 
-  // Sample index at which a pulse ending at n is judged: the prefix correlator needs n + 548,
+  // Sample index at which a pulse ending at n is judged: the prefix correlator needs n + 692,
   // the array the batch that covers n + 31
+  localparam int PREFIX_JUDGE_DELAY = 692;
+
   function automatic int judge_sample(input int n);
     int array_ready;
     array_ready = ((n + 31) / 32) * 32 + 542;
-    return (n + 548 > array_ready ? n + 548 : array_ready) + 2;
+    return (n + PREFIX_JUDGE_DELAY > array_ready ? n + PREFIX_JUDGE_DELAY : array_ready) + 2;
   endfunction
 
   // Directed pulses
@@ -1385,6 +1378,9 @@ module radar_detector_tb;
         "minlevel": test_minlevel();
         "synctone": test_synctone();
         "pulsetrain": test_pulsetrain();
+        "radartrain": test_radartrain();
+        "codedpulse": test_codedpulse();
+        "slowchirp": test_slowchirp();
         default: fail($sformatf("unknown test %s", test_list[k]));
       endcase
     end

@@ -709,7 +709,7 @@
     reg_read_word(ADDR_STATUS, value);
     if (value[16:8] != 256) fail($sformatf("STATUS shows %0d descriptors queued, expected 256", value[16:8]));
     check_reg(ADDR_DESC_DROPS, 16, "DESC_DROPS with the descriptor memory full");
-    first_ready = base + 1 + 548;
+    first_ready = base + 1 + PREFIX_JUDGE_DELAY;
     wait_sample(7, first_ready + 60);
     if (reports_received != 0) fail("a report moved while report_tready was low");
     report_ready_mode = 2;
@@ -784,8 +784,9 @@
     // A kept pulse read out under back-pressure, and a pending one at the trigger
     pulse(6, TRAINING + 410, 4);
     pulse(3, TRAINING + 422, 8);
-    // A second pending one, in sub-band 2 once its record has refilled after the release
-    pulse(2, TRAINING + 886, 4);
+    // A second pending one, in sub-band 2 once its record has refilled after the release at about
+    // TRAINING + 732
+    pulse(2, TRAINING + 1030, 4);
     commit_pulses();
     foreach (pulses[k])
       if (pulse_keeps(k))
@@ -793,7 +794,7 @@
                       4 * closing_sample(pulses[k].last) + 67, 1'b1);
     sb6_end = 4 * closing_sample(TRAINING + 414) + 3;
     pending_end = 4 * closing_sample(TRAINING + 430) + 3;
-    second_end = 4 * closing_sample(TRAINING + 890) + 3;
+    second_end = 4 * closing_sample(TRAINING + 1034) + 3;
     void'(packets_expected.pop_back());
     void'(packets_expected.pop_back());
 
@@ -812,7 +813,7 @@
     capture_ready_mode = 1;
     while (!capture_tvalid) @(negedge clk);
     if (t_count[0] / 4 + 10 > judge_sample(TRAINING + 430)) fail("bench timing: sub-band 3 is no longer pending at the trigger");
-    if (t_count[0] / 4 < closing_sample(TRAINING + 890) + 2) fail("bench timing: the pulse of sub-band 2 has not closed at the trigger");
+    if (t_count[0] / 4 < closing_sample(TRAINING + 1034) + 2) fail("bench timing: the pulse of sub-band 2 has not closed at the trigger");
     if (t_count[0] / 4 > judge_sample(TRAINING + 294) + 250) fail("bench timing: sub-band 5 has left its hold-off at the trigger");
     if (capture_tuser != 3'd6) fail($sformatf("readout of sub-band %0d, expected 6", capture_tuser));
     expect_packet(6, sb6_end, sb6_end + 64, 1'b1);
@@ -953,12 +954,14 @@
     markers.push_back(m);
   endfunction
 
-  // Detections of a marker: one for each sample of the window of its numerology
+  // Detections of the markers: the passes of a marker form one group, which detects once
   function automatic int marker_detections();
-    int count;
-    count = 0;
-    foreach (markers[k]) count += markers[k].lag == 512 ? 36 : 9;
-    return count;
+    return markers.size();
+  endfunction
+
+  // Sample at which the detection of a marker is decided
+  function automatic int marker_decision(input int first, input int lag);
+    return lag == 512 ? first + 679 : first + 253;
   endfunction
 
   task automatic test_longpulse();
@@ -989,22 +992,23 @@
     // A mark that ends on the first sample of slot 14, in the last sub-band of its engine
     pulse(7, 224, 100, SHAPE_GATED);
     pulses[pulses.size() - 1].dropped = 1'b1;
-    marker(7, 88);
+    marker(7, 85);
 
-    // Slots 122 and 123, with a mark from slot 124 that arrives before the judge. The marker's
-    // first block starts after the pulse has closed, since its envelope would hold the pulse open.
+    // Slots 122 and 123, with a mark from slot 124 that arrives before the judge. The marker
+    // starts after the pulse has closed, since its envelope would hold the pulse open.
     pulse(3, 1960, 20, SHAPE_GATED);
     marker(3, 1996);
 
-    // End e = 256 and a 15 kHz mark from e - 1 found at e + 546. With the array disabled the batch
-    // of e + 31 is skipped once sample e + 542 is in, so only the wait for the prefix report of
-    // e + 548 lets the mark drop the pulse.
-    pulse(0, 200, 56, SHAPE_GATED);
+    // End e = 250 and a 15 kHz mark from e, in the pulse's last slot, decided at e + 691. The
+    // marker starts right after the closing sample e + 11, for the same reason as above. With the
+    // array disabled the batch of e + 31 is skipped once sample e + 542 is in, so only the wait for
+    // the prefix report of e + 692 lets the mark drop the pulse.
+    pulse(0, 200, 50, SHAPE_GATED);
     pulses[pulses.size() - 1].dropped = 1'b1;
-    marker(0, 256 + 34, 512);
+    marker(0, closing_sample(250) + 1, 512);
     commit_pulses();
 
-    // Each marker gives one detection for each sample of its window
+    // Each marker gives one detection
     wait_reports(250_000, "long pulses");
     reg_read_word(ADDR_PREFIX_DETECTS, value);
     $display("[%0t] %0d reports, PREFIX_DETECTS %0d", $realtime, reports_received, value);
@@ -1169,16 +1173,17 @@
     reg_write_word(ADDR_SUBBAND_CONFIG + 16'd5, 32'h05F);
     start_traffic(traffic_gap());
 
-    // Cellular pulses that close once the records are full, each with a mark inside
+    // Cellular pulses that close once the records are full, each with a mark inside. Each marker
+    // ends at n = 306 inside its pulse, so the pulse closes on the quiet background.
     pulse(0, 300, 8, SHAPE_GATED);
     pulses[pulses.size() - 1].dropped = 1'b1;
-    marker(0, 302);
+    marker(0, 170);
     pulse(2, 300, 8, SHAPE_GATED);
     pulses[pulses.size() - 1].dropped = 1'b1;
-    marker(2, 302);
+    marker(2, 170);
     pulse(5, 300, 8, SHAPE_GATED);
     pulses[pulses.size() - 1].dropped = 1'b1;
-    marker(5, 302);
+    marker(5, 170);
     commit_pulses();
     wait_sample(5, closing_sample(308) + 4);
     reg_read_word(ADDR_STATUS, value);
@@ -1482,26 +1487,26 @@
     check_reg(ADDR_ID, ID_VALUE, "ID after the shift and both resets");
     if (moved != 0) return;
 
-    // Without chains scan_enable opens the clock gates. A 60 kHz marker gives nine prefix detections,
-    // and a second one loses them while every delay-line word and running sum takes a clock each cycle.
+    // Without chains scan_enable opens the clock gates. A 60 kHz marker gives one prefix detection,
+    // and a second one loses it while every delay-line word and running sum takes a clock each cycle.
     $display("[%0t] no scan chains in this model: the clock gates with scan_enable", $realtime);
     directed_setup(1'b1, 32'h0FF);
     reg_write_word(ADDR_SUBBAND_CONFIG + 16'd1, 32'h05F);
     start_traffic(traffic_gap());
     marker(1, 40);
-    wait_sample(1, 40 + 128 + 20);
-    check_reg(ADDR_PREFIX_DETECTS, 9, "PREFIX_DETECTS from a marker in mode func");
+    wait_sample(1, marker_decision(40, 128) + 20);
+    check_reg(ADDR_PREFIX_DETECTS, 1, "PREFIX_DETECTS from a marker in mode func");
     reg_write_word(ADDR_PREFIX_DETECTS, 32'h0);
-    marker(1, 220);
-    wait_sample(1, 210);
+    marker(1, 400);
+    wait_sample(1, 390);
     scan_mode = 1'b1;
     scan_enable = 1'b1;
-    wait_sample(1, 220 + 128 + 20);
+    wait_sample(1, marker_decision(400, 128) + 20);
     scan_enable = 1'b0;
     scan_mode = 1'b0;
     reg_read_word(ADDR_PREFIX_DETECTS, value);
     $display("[%0t] PREFIX_DETECTS %0d after a marker with scan_enable high", $realtime, value);
-    if (value == 9) fail("PREFIX_DETECTS 9 from a marker with scan_enable high, as in mode func: the clock gates ignore it");
+    if (value == 1) fail("PREFIX_DETECTS 1 from a marker with scan_enable high, as in mode func: the clock gates ignore it");
     stop_traffic();
   endtask
 
@@ -1939,6 +1944,107 @@
     reports_taken.delete();
   endtask
 
+  // Trains of tones of 150, 300 and 700 ingress samples and of chirps of 150 every 1,024 or 2,048
+  // samples, of 60-sample tones every 683, 408 and 341, and of 60-sample tones every 512 in a
+  // noise of 300 LSB rms, with NR bursts in sub-band 7. The span test must keep every train pulse
+  // that a test of the control lag's window took for a prefix, and the bursts must still be dropped.
+  task automatic test_radartrain();
+    int train_subband [8] = '{0, 1, 2, 3, 4, 5, 5, 6};
+    int train_first [8] = '{2000, 2000, 2000, 2000, 2000, 2000, 4600, 2000};
+    int train_interval [8] = '{1024, 1024, 1024, 2048, 683, 408, 341, 512};
+    int train_count [8] = '{5, 5, 5, 2, 7, 6, 7, 9};
+    int subband_count [8] = '{5, 5, 5, 2, 7, 13, 9, 0};
+    int count;
+    int n;
+    bit loaded;
+    case_kept("radartrain", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check that the bursts are still found
+    if (case_meta[9] == 0) fail("radartrain: the case holds no prefix detection of the NR bursts");
+
+    // Check one report for every train pulse
+    for (int train = 0; train < 8; train++)
+      for (int k = 0; k < train_count[train]; k++) begin
+        n = (train_first[train] + k * train_interval[train]) / 4;
+        count = reports_near(train_subband[train], n);
+        if (count != 1)
+          fail($sformatf("radartrain: %0d reports of pulse %0d of the sub-band %0d train every %0d samples at n = %0d, expected 1",
+                         count, k, train_subband[train], train_interval[train], n));
+      end
+    for (int sb = 0; sb < 8; sb++) begin
+      count = reports_of(sb);
+      if (count != subband_count[sb])
+        fail($sformatf("radartrain: %0d reports of sub-band %0d, expected %0d", count, sb, subband_count[sb]));
+    end
+    $display("[%0t] radartrain: %0d train reports of 46", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
+  // Tones of 30 and 60 us whose phase steps with the Barker 13 code or a 31-chip code, from
+  // n = 500 and 1,050 and 25 samples later in each next sub-band up to 6, with NR bursts in
+  // sub-band 7. The group tests must keep every coded pulse, and the bursts must still be dropped.
+  task automatic test_codedpulse();
+    int pulse_first [2] = '{500, 1050};
+    int count;
+    int n;
+    bit loaded;
+    case_kept("codedpulse", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check that the bursts are still found
+    if (case_meta[9] == 0) fail("codedpulse: the case holds no prefix detection of the NR bursts");
+
+    // Check one report for every coded pulse
+    for (int sb = 0; sb < 7; sb++)
+      for (int k = 0; k < 2; k++) begin
+        n = pulse_first[k] + 25 * sb;
+        count = reports_near(sb, n);
+        if (count != 1)
+          fail($sformatf("codedpulse: %0d reports of the coded pulse of sub-band %0d at n = %0d, expected 1",
+                         count, sb, n));
+      end
+
+    // Check that the bursts leave no report
+    count = reports_of(7);
+    if (count != 0) fail($sformatf("codedpulse: %0d reports of the burst sub-band 7", count));
+    $display("[%0t] codedpulse: %0d coded pulse reports of 14", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
+  // Chirps of 60 to 120 us near the centre of sub-bands 0 to 6, from n = 500 and 25 samples later
+  // in each next sub-band, and a second chirp in sub-band 1 from n = 1,075, with LTE symbols 5 and
+  // 6 in sub-band 7. The peak test must keep every chirp from being taken for a primary-sync
+  // symbol, and the LTE sync symbol must still be detected.
+  task automatic test_slowchirp();
+    int count;
+    int n;
+    bit loaded;
+    case_kept("slowchirp", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check that the sync symbol is still found
+    if (case_meta[8] == 0) fail("slowchirp: the case holds no sync detection of the LTE burst");
+
+    // Check one judged report for every chirp
+    for (int sb = 0; sb < 7; sb++) begin
+      n = 500 + 25 * sb;
+      count = reports_near(sb, n);
+      if (count != 1)
+        fail($sformatf("slowchirp: %0d reports of the chirp of sub-band %0d at n = %0d, expected 1", count, sb, n));
+    end
+    count = reports_near(1, 1075);
+    if (count != 1) fail($sformatf("slowchirp: %0d reports of the chirp of sub-band 1 at n = 1075, expected 1", count));
+    foreach (reports_taken[k])
+      if (reports_taken[k][52]) fail($sformatf("slowchirp: report %h not judged", reports_taken[k]));
+
+    // Check that the burst leaves no report
+    count = reports_of(7);
+    if (count != 0) fail($sformatf("slowchirp: %0d reports of the burst sub-band 7", count));
+    $display("[%0t] slowchirp: %0d chirp reports of 8", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
   //--------------------------------------------------------------------------------------------------
   // TREE_HOLD set while a walk of a chain of fifteen nodes to leaf A0 runs, then nodes 0 to 40
   // rewritten to a tree whose node 0 leads to leaf 11 at node 40 and whose nodes 1 to 15 are leaves
@@ -1994,12 +2100,12 @@
 
     // Hold and rewrite a little later in each attempt, then restore the chain
     for (int j = 0; j < HOLD_ATTEMPTS; j++) begin
-      wait_sample(HOLD_SUBBAND, HOLD_FIRST_END + HOLD_SPACING * j + 548);
+      wait_sample(HOLD_SUBBAND, HOLD_FIRST_END + HOLD_SPACING * j + PREFIX_JUDGE_DELAY);
       wait_cycles(HOLD_FIRST_CYCLES + HOLD_STEP_CYCLES * j);
       rewrite_tree_held(root);
       wait_cycles(100);
       rewrite_tree_held(chain);
-      if (t_count[HOLD_SUBBAND / 4] / 4 >= HOLD_FIRST_END + HOLD_SPACING * (j + 1) + 548)
+      if (t_count[HOLD_SUBBAND / 4] / 4 >= HOLD_FIRST_END + HOLD_SPACING * (j + 1) + PREFIX_JUDGE_DELAY)
         fail($sformatf("bench timing: the tree rewrites of attempt %0d ended after the next pulse was ready", j));
     end
     wait_cycles(2000);

@@ -99,6 +99,10 @@ PSS_SYMBOLS = {
 }
 PSS_BOOST = 4.0
 
+# Noise after each scene, so that the judge sees its last pulses (it waits for e + 692)
+TAIL_US = 20
+TAIL_SEED = 1_000_003
+
 
 def us(value):
     return int(round(value * SAMPLE_RATE / 1e6))
@@ -106,12 +110,19 @@ def us(value):
 
 class Scene:
     def __init__(self, duration_us, seed, sigma=NOISE_SIGMA):
-        self.length = us(duration_us) // 8 * 8
+        length = us(duration_us) // 8 * 8
+        self.length = length + us(TAIL_US) // 8 * 8
         self.sigma = sigma
         self.rng = np.random.default_rng(seed)
-        self.signal = [self.rng.normal(0, sigma, self.length)
-                       + 1j * self.rng.normal(0, sigma, self.length)
+        self.signal = [self.rng.normal(0, sigma, length)
+                       + 1j * self.rng.normal(0, sigma, length)
                        for _ in range(model.SUBBANDS)]
+
+        # Append noise from a generator of its own, so that the scene before it stays the same
+        tail = np.random.default_rng(seed + TAIL_SEED)
+        self.signal = [np.concatenate([signal, tail.normal(0, sigma, self.length - length)
+                                       + 1j * tail.normal(0, sigma, self.length - length)])
+                       for signal in self.signal]
         self.items = []
 
     def add(self, subband, start, waveform, kind, text):
@@ -608,9 +619,100 @@ def case_pulsetrain(references):
     return Case("pulsetrain", scene, config, steady_cycles(2 * scene.length))
 
 
+def case_radartrain(references):
+    # Sub-band trains that a test of the window at the control lag took for a prefix and its copy:
+    # tones of 150, 300 and 700 samples and chirps of 150 at intervals of N or 2 N, and tones of
+    # 60 samples at N/3, N/5 and N/6 of the 15 kHz numerology. The 512 train of sub-band 6 lies in
+    # noise 1.58 dB above the rest (300 LSB rms). Sub-band 7 holds NR bursts of three and four
+    # symbols, which must still be dropped.
+    scene = Scene(296, seed=38, sigma=250.0)
+    for k in range(5):
+        tone_pulse(scene, 0, 2000 + 1024 * k, 150, 0.1, 6000)
+        scene.chirp(1, samples_us(2000 + 1024 * k), samples_us(150), 0.03 * SAMPLE_RATE / 1e6,
+                    0.13 * SAMPLE_RATE / 1e6, 6000)
+        tone_pulse(scene, 2, 2000 + 1024 * k, 300, -0.08, 6000)
+
+    # Keep two pulses of 700 samples, because a third would give a second capture packet, whose
+    # words start where the record resumed after the first readout, and the model only estimates
+    # that sample
+    for k in range(2):
+        tone_pulse(scene, 3, 2000 + 2048 * k, 700, 0.06, 6000)
+    for k in range(7):
+        tone_pulse(scene, 4, 2000 + 683 * k, 60, 0.12, 6000)
+    for k in range(6):
+        tone_pulse(scene, 5, 2000 + 408 * k, 60, 0.12, 6000)
+    for k in range(7):
+        tone_pulse(scene, 5, 4600 + 341 * k, 60, 0.12, 6000)
+    scene.rise(6, 0, 1.58)
+    for k in range(9):
+        tone_pulse(scene, 6, 2000 + 512 * k, 60, 0.12, 6000)
+    scene.ofdm(7, samples_us(1000), "nr30", 3, 3, 15)
+    scene.ofdm(7, samples_us(4500), "nr60", 0, 4, 15, band_mhz=(5.5, 9.5))
+    config = standard_config(references)
+    return Case("radartrain", scene, config, steady_cycles(2 * scene.length))
+
+
+BARKER_13 = (1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1)
+
+# Code and tone frequency in cycles per ingress sample of the two pulses of each sub-band
+CODED_PULSES = ((("barker", 0.05), ("code a", -0.09)), (("barker", 0.11), ("code b", -0.03)),
+                (("code a", -0.12), ("barker", 0.02)), (("code b", 0.14), ("barker", 0.07)),
+                (("code b", 0.13), ("code a", -0.06)), (("barker", -0.14), ("code a", 0.09)),
+                (("barker", -0.10), ("code b", 0.04)))
+
+
+def coded_pulse(scene, subband, start, width, cycles_per_sample, code, amplitude, name):
+    t = np.arange(width)
+    chips = np.asarray(code)[t * len(code) // width]
+    phase = scene.rng.uniform(0, 2 * np.pi)
+    waveform = amplitude * chips * np.exp(1j * (2 * np.pi * cycles_per_sample * t + phase))
+    scene.add(subband, start, waveform, "radar",
+              f"{name} tone {cycles_per_sample * SAMPLE_RATE / 1e6:+.2f} MHz, {width} samples, "
+              f"amplitude {amplitude}")
+
+
+def case_codedpulse(references):
+    # Tones of 30 and 60 us whose phase steps with the Barker 13 code or with one of two 31-chip
+    # codes, so that they correlate at lag N wherever the code leaves both windows in step. Every
+    # sub-band but 7 holds a pulse from t = 2,000 and one from 4,200, 100 samples later in each
+    # next sub-band, the first 30 us long in even sub-bands and 60 us in odd ones. Sub-band 7 holds
+    # NR bursts of three and four symbols, which must still be dropped.
+    scene = Scene(296, seed=43, sigma=250.0)
+
+    # Draw the 31-chip codes once, before any pulse
+    codes = {"barker": BARKER_13,
+             "code a": tuple(int(chip) for chip in scene.rng.choice((-1, 1), 31)),
+             "code b": tuple(int(chip) for chip in scene.rng.choice((-1, 1), 31))}
+    for sb, pulses in enumerate(CODED_PULSES):
+        widths = (922, 1843) if sb % 2 == 0 else (1843, 922)
+        for start, width, (name, frequency) in zip((2000 + 100 * sb, 4200 + 100 * sb), widths, pulses):
+            coded_pulse(scene, sb, start, width, frequency, codes[name], 6000, name)
+    scene.ofdm(7, samples_us(1000), "nr30", 3, 3, 15, band_mhz=(5.5, 9.5))
+    scene.ofdm(7, samples_us(4500), "nr60", 1, 4, 15)
+    config = standard_config(references)
+    return Case("codedpulse", scene, config, steady_cycles(2 * scene.length))
+
+
+def case_slowchirp(references):
+    # Chirps of 60 to 120 us that sweep 0.3 to 0.8 MHz across or near the centre of a sub-band.
+    # They pass the energy test of some sign references, and their metric stays broad over the
+    # outputs of a batch. The rising chirp of sub-band 0 from t = 2,000 is the one that the LTE
+    # reference of NID2 2 took for a symbol. Sub-band 7 holds LTE symbols 5 and 6, whose sync
+    # symbol must still be detected.
+    scene = Scene(296, seed=40, sigma=250.0)
+    chirps = ((0, 2000, 3000, -0.15, 0.45), (1, 2100, 1843, 0.0, -0.30), (1, 4300, 2304, 0.09, 0.49),
+              (2, 2200, 2765, 0.27, -0.23), (3, 2300, 3686, 0.19, -0.41), (4, 2400, 3686, -0.05, -0.75),
+              (5, 2500, 3686, -0.67, -0.07), (6, 2600, 3686, -0.14, -0.84))
+    for sb, start, width, low_mhz, high_mhz in chirps:
+        scene.chirp(sb, samples_us(start), samples_us(width), low_mhz, high_mhz, 6000)
+    scene.ofdm(7, samples_us(1000), "lte", 5, 2, 15)
+    config = standard_config(references)
+    return Case("slowchirp", scene, config, steady_cycles(2 * scene.length))
+
+
 CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree, case_carriers,
          case_nearfloor, case_mask, case_floor, case_sparse, case_longtone, case_synctone,
-         case_pulsetrain)
+         case_pulsetrain, case_radartrain, case_codedpulse, case_slowchirp)
 
 
 # Checks
