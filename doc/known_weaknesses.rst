@@ -9,7 +9,7 @@ Function
 - The sync array's energy test (specification, Sync correlator array) weighs each metric against the energy of the window of its batch's first output, not of its own window, which differs by up to 31 samples at each end. The bar of 7/16 of E lies between the largest share that a tone reaches over a window that it spreads across (a little under half of E) and the least share of an LTE sync symbol whose carrier is wider than the second stage's passband (a little over half of E), so the margin is small on both sides. Slow chirps reach the same share, and the peak test rejects them instead.
 - The sync array's peak test compares each metric with the metric 8 outputs before or after it in the same batch. In a study with the model, the best detection of each of about 460 sync bursts (LTE, NR 15 kHz and NR 30 kHz, 8 to 40 dB, ``QUANT_SHIFT`` 8 and 9) stood at least 7.05 times above one neighbour, and of about 1,700 chirps of 30 to 200 us near the centre, the 44 that passed the energy test stood at most 3.39 times above the lower neighbour, against the bar of 5. A channel with echoes 8 outputs (1.04 us) before and after the peak, or a radar waveform with a sharper correlation against a sign reference than a chirp's, can fall on the wrong side. The study used single-path bursts only.
 - The prefix correlator's span test compares windows against powers of two, so two windows 8 to 32 times apart make the span uneven or not depending on where the ratio falls. Pulse trains whose pulses stand less than about 9 dB above the noise can therefore pass as symbols, and an OFDM symbol whose 9-sample windows fluctuate by more than a factor of 8, which happens at high SNR in the 60 kHz numerology, loses the detections at those positions.
-- The group tests of the prefix correlator see that a phase-coded pulse correlates at lag N beyond its first 2W samples of passes. A coded pulse that ends within about 2W after its first pass (71 to 80 us for 15 kHz, 36 to 38 us for 30 kHz, 18 to 19 us for 60 kHz) holds no more than one symbol would and can still be dropped. The 15 kHz look-ahead stops at 4W (144 samples), so a longer coded pulse whose passes pause for more than that can be dropped too. In a study with the model, 6 of 60 coded pulses of 30 to 130 us with 13 to 40 chips were dropped, all of them 80 us long (15 kHz).
+- The group tests of the prefix correlator see that a phase-coded pulse correlates at lag N beyond its first 2W samples of passes. A coded pulse that ends within about 2W after its first pass (71 to 80 us for 15 kHz, 36 to 38 us for 30 kHz, 18 to 19 us for 60 kHz) holds no more than one symbol would and can still be dropped. The 15 kHz look-ahead stops at 4W (144 samples), so a longer coded pulse whose passes pause for more than that can be dropped too. In a study with the model, 6 of 60 coded pulses of 30 to 130 us with 13 to 40 chips were dropped, all of them 80 us long (15 kHz). In another study over scene seeds 100 to 129, 8 of 420 coded pulses of 30 and 60 us were dropped, all with random 31-chip codes and none of 180 with Barker 13. The ``codedpulse`` case uses a seed for which every pulse is reported, so it does not show that rate.
 - Four even passes cancel a waiting prefix group, so a symbol followed within D samples by a radar pulse or another burst whose samples happen to correlate at lag N loses that detection. Chance passes of the 60 kHz numerology's 9-sample windows inside a burst also take some detections. In a study with the model (5 runs per case, 250 LSB rms of noise), bursts of two 60 kHz symbols at +5.5 to +9.5 MHz were detected in 3 of 5 runs at 30 dB and 2 of 5 at 6 dB, where release 1.4's decision detected 5 and 3. Bursts of one or four symbols of the other numerologies, and of eight 60 kHz symbols, were detected in as many runs as with release 1.4's decision from 6 dB up.
 - A 15 kHz prefix detection decided after e + 692 can drop a pulse or not depending on timing (specification, Judging).
 - The 60 kHz numerology tests a window of only 9 samples, so noise alone passes its main lag now and then while its control lag fails, and each such detection marks 137 samples as cellular. The power floor of 4 W keeps noise of about 1 LSB rms or less from passing. Noise that fills the 4-bit quantizer clears the floor, and at the standard threshold (0xA0) a 9-sample window of Gaussian noise correlates above it about once in 2,600 samples (``(1 - 160/256)^8``), which can drop an isolated radar pulse near it. Choose ``PREFIX_SHIFT`` so that the noise stays near 1 LSB rms.
@@ -22,7 +22,7 @@ Function
 Bench and verification
 ----------------------
 
-- Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports.
+- Judge, capture-freeze and queue timing in the model are estimates, so back-pressure cases are checked by counts, not by exact reports. The model also estimates where the words of a second capture packet in one sub-band start, and flags no ambiguity there, so no case holds such a packet (a third 700-sample pulse in ``radartrain`` came out 3 samples off on the RTL and was left out).
 - Mutants that survive the sign-off draw are listed in ``tb/mutants.rst`` with a test that now catches each or the reason why no bench run can reach it. The draw at ``1941cf9`` leaves 11, 12 and 108 (answered in earlier draws) and 29, the reference memory's gate enable stuck at 1, which changes only power. From run 013 the macro clock monitor (``tb/macro_clock_monitor.sv``, an extra bench) catches mutant 29 (93.3% and 95.0%); a release run counts the locked bench only, on which it survives. Release 1.3's draw of the patched RTL leaves 11, 12 and 109 in its first pass (run 015, 93.3% and 95.0%), and 29 as well in its release run (run 016, 90.0% and 95.0%).
 - The macro clock monitor binds into the four macro models and runs only in the coverage and mutant checks, not in the bench and gatesim checks, so it is never run on a netlist.
 - Four lines and a few branches stay uncovered: two same-cycle coincidences in ``capture_buffer.sv`` and ``pulse_classifier.sv`` that the bench cannot time, the default arm of a state case, and counter saturation at 2^32.

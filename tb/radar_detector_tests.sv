@@ -1582,20 +1582,22 @@
     report_ready_mode = 1;
     start_traffic(traffic_gap());
 
-    // Schedule eight pulses for the port and the judge, six for the full mask and sixteen after it
+    // Schedule eight pulses for the port and the judge, six for the full mask and sixteen after it.
+    // Every pulse is judged at e + 692, so the eighth pulse ends 22 samples after the seventh and
+    // the sixteen 31 after the six, to leave room for the register accesses between their judges.
     for (int sb = 0; sb < 8; sb++) begin
-      pulse(sb, TRAINING + 20 + 6 * sb, 3);
-      first_end[sb] = TRAINING + 23 + 6 * sb;
+      pulse(sb, TRAINING + 20 + 6 * sb + (sb == 7 ? 16 : 0), 3);
+      first_end[sb] = TRAINING + 23 + 6 * sb + (sb == 7 ? 16 : 0);
     end
     for (int sb = 0; sb < 6; sb++) begin
-      pulse(sb, TRAINING + 66 + 3 * sb, 1);
-      second_end[sb] = TRAINING + 67 + 3 * sb;
+      pulse(sb, TRAINING + 82 + 3 * sb, 1);
+      second_end[sb] = TRAINING + 83 + 3 * sb;
     end
     for (int sb = 0; sb < 8; sb++) begin
-      pulse(sb, TRAINING + 96 + sb, 1);
-      pulse(sb, TRAINING + 110 + sb, 1);
-      third_end[sb] = TRAINING + 97 + sb;
-      third_end[8 + sb] = TRAINING + 111 + sb;
+      pulse(sb, TRAINING + 128 + sb, 1);
+      pulse(sb, TRAINING + 142 + sb, 1);
+      third_end[sb] = TRAINING + 129 + sb;
+      third_end[8 + sb] = TRAINING + 143 + sb;
     end
     commit_pulses();
     foreach (expected[k]) wanted.push_back(expected[k].word);
@@ -2137,7 +2139,8 @@
   //--------------------------------------------------------------------------------------------------
   // Two ARRAY_DISABLE episodes. The first lasts from reset past the batches at m = 0 and 32, the
   // second starts after the batch at m = 64 has run, and skips from the batch at m = 96 on. The
-  // reports are held until the second episode has begun, so that most pulses are judged after it.
+  // reports are held until every pulse is due at the judge, so that the judge takes most pulses
+  // inside the second episode.
   // Every pulse ends by n = 96 and reaches back to the first episode, so each report has bit 52.
   task automatic test_episodes();
     int first_clear;
@@ -2162,7 +2165,8 @@
     fast = 1'b0;
     synth_gap = traffic_gap();
 
-    // Start the second episode inside the batch at m = 96, then release the reports
+    // Start the second episode inside the batch at m = 96, release the reports once every pulse is
+    // due at the judge, and end the episode 60 samples later
     wait_sample(0, 96 + 542 + 12);
     reg_write_word(ADDR_CONTROL, CONTROL_ARRAY_DISABLE);
     second_set = t_count[0] / 4;
@@ -2170,11 +2174,11 @@
     synth_gap = traffic_gap();
     if (first_clear > 32 + 542 + 32 || second_set < 64 + 542 + 32)
       fail($sformatf("bench timing: episodes end at n = %0d and start at n = %0d", first_clear, second_set));
-    wait_sample(7, 128 + 542 + 20);
+    wait_sample(7, 96 + PREFIX_JUDGE_DELAY);
     report_ready_mode = 2;
     $display("[%0t] first episode cleared at n = %0d, second set at n = %0d, reports released at n = %0d",
              $realtime, first_clear, second_set, t_count[0] / 4);
-    wait_sample(7, 128 + 542 + 80);
+    wait_sample(7, 96 + PREFIX_JUDGE_DELAY + 60);
     reg_write_word(ADDR_CONTROL, 0);
     wait_reports(50_000, "episodes");
     final_checks(0);
