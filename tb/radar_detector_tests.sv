@@ -999,13 +999,13 @@
     pulse(3, 1960, 20, SHAPE_GATED);
     marker(3, 1996);
 
-    // End e = 250 and a 15 kHz mark from e, in the pulse's last slot, decided at e + 691. The
-    // marker starts right after the closing sample e + 11, for the same reason as above. With the
+    // End e = 250 and a 15 kHz mark from e + 1, in the pulse's last slot, decided at e + 692. The
+    // marker starts just after the closing sample e + 11, for the same reason as above. With the
     // array disabled the batch of e + 31 is skipped once sample e + 542 is in, so only the wait for
     // the prefix report of e + 692 lets the mark drop the pulse.
     pulse(0, 200, 50, SHAPE_GATED);
     pulses[pulses.size() - 1].dropped = 1'b1;
-    marker(0, closing_sample(250) + 1, 512);
+    marker(0, closing_sample(250) + 2, 512);
     commit_pulses();
 
     // Each marker gives one detection
@@ -2057,7 +2057,7 @@
   localparam int HOLD_SUBBAND = 2;
   localparam int HOLD_FIRST_END = 128;
   localparam int HOLD_SPACING = 32;
-  localparam int HOLD_FIRST_CYCLES = 32;
+  localparam int HOLD_FIRST_CYCLES = 40;
   localparam int HOLD_STEP_CYCLES = 8;
 
   // Write only the nodes where the two trees differ, so that both rewrites fit between two pulses
