@@ -4,7 +4,7 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.5 is not finished: its bench fails and its layout is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols, and pulse trains, pulse edges and phase-coded pulses, taken for cyclic-prefix symbols. The RTL, specification and model hold the mends (commits `a546155` and `5696ade`). The bench holds three new tests (`radartrain`, `codedpulse`, `slowchirp`) and regenerated cases, but 5 of its 12 runs still fail on the new design at commit `5696ade` of this tree, in tests whose stimulus the bench makes itself: `capture+mask+slowchirp` (a capture packet), `looptree+longpulse` (prefix markers), `refreeze+wordend+episodes+older` (markers), `resetlength+maskfull+readreset+minlevel+synctone` (queue timing, because the judge now waits 144 samples longer) and `scanmode+maskflow+treehold+codedpulse` (markers and timing). The bench's prefix markers are being redrawn for the new prefix decision. So `make ci` fails at this commit. The layout of `5696ade` (run 019, `runs/019-rebuild.rst`) has run through detailed routing, with no overflow at global route and no routing violation, and has not been signed off.
+**Release 1.5 is not finished: its layout is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols, and pulse trains, pulse edges and phase-coded pulses, taken for cyclic-prefix symbols. The RTL, specification and model hold the mends (commits `a546155` and `5696ade`). The bench holds three new tests (`radartrain`, `codedpulse`, `slowchirp`) and regenerated cases. Its 12 runs pass on the new RTL in Verilator runs at `adc67c7`. Coverage, mutants and the reset X check have not been run on the new RTL. The layout of `5696ade` (run 019, `runs/019-rebuild.rst`) has run through detailed routing, with no overflow at global route and no routing violation, and has not been signed off.
 
 **Release 1.4** (commit `16af91a`, run 017, `runs/017-rebuild.rst`) was signed off by its first pass, `SIGNOFF PASS` with 28 checks passed and `7 passed, 0 failed` on the own checks. Its release run will not be made, because release 1.5 replaces its layout, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
