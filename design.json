@@ -85,7 +85,7 @@
       "+test=burst+backpressure",
       "+test=capture+mask+slowchirp",
       "+test=tone+longtone",
-      "+test=offcentre",
+      "+test=offcentre+weakbursts",
       "+test=looptree+longpulse",
       "+test=nearfloor+floor",
       "+test=refreeze+wordend+episodes+older",

@@ -1381,6 +1381,7 @@ module radar_detector_tb;
         "radartrain": test_radartrain();
         "codedpulse": test_codedpulse();
         "slowchirp": test_slowchirp();
+        "weakbursts": test_weakbursts();
         default: fail($sformatf("unknown test %s", test_list[k]));
       endcase
     end

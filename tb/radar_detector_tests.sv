@@ -2048,6 +2048,21 @@
   endtask
 
   //--------------------------------------------------------------------------------------------------
+  // Single LTE and NR sync symbols 1 to 7 dB below the noise, at quantizer shifts of 5 and 6, a
+  // prefix shift of 5 and thresholds near their metrics. Both detection counters must match the
+  // model's exactly (run_case compares them), which needs every bit of the window energy and the
+  // rounding of the prefix samples.
+  task automatic test_weakbursts();
+    bit loaded;
+    case_kept("weakbursts", 200_000, loaded);
+    if (!loaded) return;
+    if (case_meta[8] == 0) fail("weakbursts: the case holds no sync detection");
+    if (case_meta[9] == 0) fail("weakbursts: the case holds no prefix detection");
+    if (case_meta[2] != 0) fail($sformatf("weakbursts: the case expects %0d reports, not 0", case_meta[2]));
+    reports_taken.delete();
+  endtask
+
+  //--------------------------------------------------------------------------------------------------
   // TREE_HOLD set while a walk of a chain of fifteen nodes to leaf A0 runs, then nodes 0 to 40
   // rewritten to a tree whose node 0 leads to leaf 11 at node 40 and whose nodes 1 to 15 are leaves
   // 81 to 8F, and the hold cleared. The chain is written back between the attempts. The ports do

@@ -710,9 +710,31 @@ def case_slowchirp(references):
     return Case("slowchirp", scene, config, steady_cycles(2 * scene.length))
 
 
+def case_weakbursts(references):
+    # Single sync symbols of LTE and NR, 1 to 7 dB below the noise, at quantizer shifts of 5 and 6
+    # and a prefix shift of 5, with the sync thresholds at 800, 800 and 400 and the prefix
+    # threshold at 96. The metrics of these symbols lie near the sync array's threshold and its
+    # energy test, and near the prefix threshold, so that both detection counts change when one
+    # bit of a sample's magnitude in the window energy, or the rounding of the prefix samples,
+    # changes.
+    seed = 29
+    scene = Scene(80, seed=seed)
+    snrs = np.random.default_rng(seed).uniform(-7, -1, model.SUBBANDS)
+    families = ("lte", "nr15", "nr30", "nr30", "lte", "nr15", "nr30", "lte")
+    for sb, family in enumerate(families):
+        symbols = 1 if family in ("lte", "nr15") else 2
+        scene.ofdm(sb, 2 + sb, family, CARRIER_FIRST_SYMBOL[family], symbols, snrs[sb], identity=sb % 3)
+    config = standard_config(references)
+    config.quant_shift = [5, 6, 5, 6, 6, 5, 6, 5]
+    config.prefix_shift = [5] * model.SUBBANDS
+    config.sync_thresholds = [800, 800, 400]
+    config.prefix_threshold = 96
+    return Case("weakbursts", scene, config, steady_cycles(2 * scene.length))
+
+
 CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree, case_carriers,
          case_nearfloor, case_mask, case_floor, case_sparse, case_longtone, case_synctone,
-         case_pulsetrain, case_radartrain, case_codedpulse, case_slowchirp)
+         case_pulsetrain, case_radartrain, case_codedpulse, case_slowchirp, case_weakbursts)
 
 
 # Checks
