@@ -26,16 +26,19 @@ What changed and why
 
 The prefix decision now lags its pass by up to 144 samples, so the judge waits until the prefix correlator has reported e + 692 instead of e + 548, and a pulse is reported about 90 us after it ends instead of 80 us. The quiet test of the control window, which release 1.5 first had for trains at N, is replaced by the span test. Each prefix detection now marks one span per group of passes, so ``PREFIX_DETECTS`` counts groups, and ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count fewer detections on tones, pulse trains, coded pulses, chirps and noise.
 
-Each mend has a test that fails on release 1.4's design and passes on release 1.5's:
+Each mend has a test that fails on release 1.4's design and passes on release 1.5's. The failures below are from Verilator runs of release 1.5's bench on release 1.4's RTL (``16af91a``):
 
-==============  ======================================================  ==================================================================================
-test            run                                                     what fails on release 1.4
-==============  ======================================================  ==================================================================================
-``synctone``    ``resetlength+maskfull+readreset+minlevel+synctone``     all 24 tone reports missing, and 2,987 sync detections where none is expected
-``pulsetrain``  ``registers+pulsetrain``                                train reports missing from the first one on (the model keeps 4 of the 35)
-==============  ======================================================  ==================================================================================
+==============  =====================================================  ==================================================================================
+test            run                                                    what fails on release 1.4
+==============  =====================================================  ==================================================================================
+``synctone``    ``resetlength+maskfull+readreset+minlevel+synctone``   all 24 tone reports missing, and 2,987 sync detections where none is expected
+``slowchirp``   ``capture+mask+slowchirp``                             all 8 chirp reports missing, and 6,485 sync detections where 2 are expected
+``pulsetrain``  ``registers+pulsetrain``                               train reports missing from the first one on
+``radartrain``  ``resets+sparse+radartrain``                           all 46 train reports missing, and 2,366 prefix passes counted where the model has 7 groups
+``codedpulse``  ``scanmode+maskflow+treehold+codedpulse``              all 14 coded-pulse reports missing, with 418 sync and 399 prefix detections where the model has 0 and 7
+==============  =====================================================  ==================================================================================
 
-Each test also fails on a design with the other fault's mend alone and passes on one with its own mend alone. ``pulsetrain`` also shows that NR bursts of 30 kHz, centred, and of 60 kHz at +5.5 to +9.5 MHz are still dropped, and ``workload``, ``tone+longtone``, ``offcentre`` and ``carriers`` that every burst of the earlier cases still is.
+With its own mend taken out of the model, each of the cases ``radartrain``, ``codedpulse`` and ``slowchirp`` loses pulses, and with one of the other mends taken out it loses none. ``pulsetrain``, ``radartrain``, ``codedpulse`` and ``slowchirp`` also show that NR bursts of 30 kHz, centred, and of 60 kHz at +5.5 to +9.5 MHz, and LTE symbols with their sync symbol, are still dropped, and ``workload``, ``tone+longtone``, ``offcentre`` and ``carriers`` that every burst of the earlier cases still is. Case ``weakbursts`` (run ``offcentre+weakbursts``) holds single sync symbols 1 to 7 dB below the noise at thresholds near their metrics, so that both detection counters depend on every bit of the window energy and on the rounding of the prefix samples.
 
 The bench's prefix markers, a block of samples and its copy N later, were such a pulse pair, so the windows at their control lag now hold samples of alternating sign.
 
