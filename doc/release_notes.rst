@@ -4,7 +4,7 @@ Radar detector release notes
 Release 1.5
 -----------
 
-Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions. The mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its layout and sign-off are not finished yet, and release 1.4's release run will not be made, because release 1.5 replaces its layout.
+Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions. The mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its first layout (run 019, ``runs/019-rebuild.rst``) is over the floorplan utilization and core skew targets, so release 1.5 is not signed off yet. Release 1.4's release run will not be made, because release 1.5 replaces its layout.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,21 +1,96 @@
-Run 019: release 1.5 from synthesis, through detailed routing
-=============================================================
+Run 019: release 1.5 from synthesis to GDS, over the utilization target
+=======================================================================
 
-Run 019 lays out release 1.5's RTL at ``5696ade`` from synthesis, in a clean clone with an empty build folder, by ``make gds final-report route-picture``. It replaces run 018, whose RTL (``fcd37ea``) lacked the span, group and peak tests. The run was stopped in the ECO's func round, so it has no final database, picture or sign-off run.
+Run 019 lays out release 1.5's RTL at ``5696ade`` from synthesis, in a clean clone with an empty build folder, by ``make gds final-report route-picture``. It replaces run 018, whose RTL (``fcd37ea``) lacked the span, group and peak tests. The run was stopped after detailed routing and resumed from ``5_2_detail_route.odb`` at ``5984297``, whose commits after ``5696ade`` change no input of the flow. It reached GDS with every timing check of the flow's final report met, but the RTL's cells no longer fit the targets: the floorplan utilization is 56.65% against 53% within one point, and the core skew is 82.1 ps against 80 ps. The layout is therefore not signed off, and release 1.5's RTL must shrink before it is laid out again.
 
 A first start at ``a546155`` stopped at the clock tree's hold repair in mode ``shift``: each prefix record ring was clocked through a gate of its own, and its 402 flops, spread across the engine, received the clock about 140 ps after the neighbouring branches (a 104.6 ps middle buffer behind the gate). The repair reached its buffer limit (2%) at -41.7 ps with 1,721 failing scan inputs, against 235 endpoints and +10.0 ps in run 018. ``5696ade`` loads the rings through an enable instead, and the stage then needed 55 hold buffers.
 
-========================  ==================  ==================
-stage                     run 018             run 019
-========================  ==================  ==================
-cells after synthesis     140,647             152,195 (8.6% SLVT)
-placement setup WNS       -12.2 ps            -30.6 ps (TNS -81.2)
-clock tree setup WNS      -54.25 ps           -9.68 ps
-shift hold buffers        272                 55
-global route setup WNS    -10.86 ps           -17.47 ps (TNS -33.3), hold +5.26 ps
-global route overflow     0                   0
-detailed route markers    0                   0 (0 antenna violations)
-stage times               GRT 1,544 s, DR 4,278 s  synthesis 481 s, placement 781 s, clock tree 791 + 179 s, GRT 1,624 s, DR 4,448 s
-========================  ==================  ==================
+======================  =======================  =================================================================================
+stage                   run 018                  run 019
+======================  =======================  =================================================================================
+cells after synthesis   140,647                  152,195 (8.6% SLVT)
+placement setup WNS     -12.2 ps                 -30.6 ps (TNS -81.2)
+clock tree setup WNS    -54.25 ps                -9.68 ps
+shift hold buffers      272                      55
+global route setup WNS  -10.86 ps                -17.47 ps (TNS -33.3), hold +5.26 ps
+global route overflow   0                        0
+detailed route markers  0                        0 (0 antenna violations)
+stage times             GRT 1,544 s, DR 4,278 s  synthesis 481 s, placement 781 s, clock tree 791 + 179 s, GRT 1,624 s, DR 4,448 s
+======================  =======================  =================================================================================
 
-The figures are the stage logs' (``build/flow/logs``) on placement or global-route parasitics. Not run: the ECO's rounds, the routing repair, the setup swap, fill, the final report, the layout picture and the sign-off run. The build folder keeps ``5_2_detail_route.odb`` and its SPEF, from which the ECO restarts.
+The figures are the stage logs' (``build/flow/logs``) on placement or global-route parasitics.
+
+From the ECO to GDS
+-------------------
+
+``make gds final-report route-picture`` ran the rest in the clone, with the function checks (``signoff run ... --only lock,design,bench,coverage,mutants``, 6 jobs) beside the func round:
+
+.. code-block:: text
+
+   5_3_eco_func: 5465 s
+   5_3_extract_func: 170 s
+   5_3_eco_shift: 4488 s
+   5_4_drc_repair: 429 s
+   5_5_extract_repair: 116 s
+   5_5_setup_swap: 377 s
+   6_final: 66 s
+   6_final_extract: 109 s
+
+The func round started from -29.9 ps of setup at SS and -8.1 ps of hold at FF, with 99 slew misses. It put 171 buffers into 87 nets for slew, eight skew buffers in front of flops that capture input-port paths, resized 121 cells (57 up, 64 to a faster threshold voltage), and added 80 hold buffers. The shift round started from -11.5 ps of hold at FF in mode ``shift`` and added 451 hold buffers and 23 slew buffers. Each round routed every signal net again and ended with no violation. The routing repair read 159 markers in tiles of 17 um and 9 in tiles of 21.3 um, none of them at every tile size, and passed the database through. The setup swap moved 10 cells to SLVT (``Swap: before ... -2.0 30.0 158.0 16.6 212.6 7.3``, after it +5.7 ps of setup at SS).
+
+The flow's final report (``build/flow/reports/6_final_timing_*.rpt``, extracted parasitics):
+
+===========  ==================================================  ==============
+check        mode ``func``                                       mode ``shift``
+===========  ==================================================  ==============
+setup at SS  +5.7 ps, ``u_classifier.u_map.partial[7]``          +3,212.0 ps
+hold at FF   +7.3 ps, SI of ``u_classifier.u_map.slots[7][44]``  +7.3 ps
+===========  ==================================================  ==============
+
+.. code-block:: text
+
+   294.6  294.6   clock network delay (propagated)
+    77.4  372.0 v _273867_/QN (SDFHx1_ASAP7_75t_L)
+    30.3  402.3 v _150421_/Y (BUFx6f_ASAP7_75t_SL)
+   ...    (18 more buffers of the query's fan-out to the 128 slots)
+    61.4 1003.0 v _271366_/Y (BUFx4_ASAP7_75t_SL)
+    82.6 1085.6 v _271827_/Y (OA211x2_ASAP7_75t_SL)
+    48.1 1213.5 v _271870_/Y (OR4x1_ASAP7_75t_SL)
+         1220.0   data required time
+            5.7   slack (MET)
+
+The worst path is again the mark map's query range fanning out to the 128 slots, as in run 017. The final database holds 170,971 cells, 19 macros and 1,827 spare cells in 101 clusters, with 1,237,659 um of wire (M2 319,401, M3 468,334, M4 304,254, M5 62,567, M6 81,453, M7 1,650 um) and 1,818,935 vias.
+
+Own checks
+----------
+
+The own checks ran on ``build/flow/final.odb``, the layout checks with the flow's extraction (``final.spef``) at SS and FF in place of a sign-off run's:
+
+.. code-block:: text
+
+   utilization: floorplan 56.65% (target 53.0% within 1.0 points) FAIL
+   utilization: final 59.61% (at most 70.0%) ok
+   hold_buffers: 746.0 um2 of 25713.5 um2 standard-cell area, 2.90% (under 10%) ok
+   clock_skew: 29835 flops on clk, latency 262.6 to 344.7 ps
+   clock_skew:   earliest u_array.u_writer.pending_q[333]$_SDFFE_PP0P_/CLK
+   clock_skew:   latest   u_prefix.g_engine[1].u_engine.lag_head_q[6]$_SDFF_PP0_/CLK
+   clock_skew: skew 82.1 ps (at most 80 ps) FAIL
+   clock_skew: insertion delay 344.7 ps (at most 350 ps) ok
+   macro_clock_table: 76 rows written to build/checks/final019/macro_clock_table.rst
+   macro_clock_table: PASS
+   slvt_share: 17115 of 172798 cells are SLVT, 9.9% (limit 25%)
+   spare_check: farthest standard cell from a cluster centre: 18.99 um (reach 20.0 um)
+   spare_check: PASS
+   scan_chains: PASS 8 chains, lengths 3722 to 3723, 29780 scan flops, 0 used spare flops, 141 spare flops off the chains
+   scan_shift: PASS 8 chains shifted 3851 bits each
+
+The cells at the floorplan take 23,682 um2 against run 017's 21,062 um2, in release 1.1's core of 68,612 um2. The die cannot grow to hold them at 53%, because the specification's die limit of 71,500 um2 leaves less than 1% over the present outline. The 45 flops over 340 ps hang on ten leaf buffers (``clknet_tree_free_leaf_595`` to ``_616``) of the prefix engines and the prefix compare, whose record registers added 3,216 flops in that region. The two earliest flops, at 262.6 ps, are two of the array writer's pending bits, and the next come at 266.3 ps.
+
+A partial sign-off run on the final database (``signoff run signoff/radar_detector.toml --only equiv,lvs,drc,routing,structure,crossings``) passed ``structure`` (6 of 6), ``equiv`` (6 of 6), ``crossings`` (8 of 8) and ``lvs`` (7 of 7). ``signoff run ... --only size`` passed with 142,460 cells, buffers and ties aside, against at most 150,000 (156,273 cells in all, 29,788 registers).
+
+Not run: the sign-off first pass and release run, the hand-off views and ``make spare-tests``. They wait for a smaller RTL and its layout.
+
+.. image:: images/019-final.png
+   :width: 100%
+
+The picture shows the final layout of this run: the 19 macros in the top row, the units in colour, and the 101 spare clusters drawn in black.

@@ -4,7 +4,7 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.5 is not finished: its layout is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols, and pulse trains, pulse edges and phase-coded pulses, taken for cyclic-prefix symbols. The RTL, specification and model hold the mends (commits `a546155` and `5696ade`). The bench holds three new tests (`radartrain`, `codedpulse`, `slowchirp`) and regenerated cases. Its 12 runs pass on the new RTL in Verilator runs at `adc67c7`. Coverage, mutants and the reset X check have not been run on the new RTL. The layout of `5696ade` (run 019, `runs/019-rebuild.rst`) has run through detailed routing, with no overflow at global route and no routing violation, and has not been signed off.
+**Release 1.5 is not finished: its RTL is over the floorplan utilization target, and it is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols, and pulse trains, pulse edges and phase-coded pulses, taken for cyclic-prefix symbols. The RTL, specification and model hold the mends (commits `a546155` and `5696ade`), and the bench holds a test for each, which fails on release 1.4's RTL. The function checks pass on it (`signoff run signoff/radar_detector.toml --only lock,design,bench,coverage,mutants` at `d43246f`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 90.0% with 86.7% by the own bench alone, control mutants 95.0%), and so does the reset X check (`make xcheck`). Run 019 (`runs/019-rebuild.rst`) laid out `5696ade` from synthesis to GDS in a clean clone, with setup +5.7 ps at SS and hold +7.3 ps at FF in the flow's final report. Two of the own checks fail on it: the floorplan utilization is 56.65% against 53% within one point in release 1.1's outline, and the core skew is 82.1 ps against 80 ps. The `size` check passes (142,460 cells with buffers and ties aside, at most 150,000). The RTL must shrink by about 8% of its cell area before release 1.5 is laid out again and signed off.
 
 **Release 1.4** (commit `16af91a`, run 017, `runs/017-rebuild.rst`) was signed off by its first pass, `SIGNOFF PASS` with 28 checks passed and `7 passed, 0 failed` on the own checks. Its release run will not be made, because release 1.5 replaces its layout, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
@@ -14,36 +14,36 @@ Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only cha
 
 ## Targets and results
 
-Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Runs are listed in `runs/index.rst`.
+Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Release 1.5's column is run 019's (`runs/019-rebuild.rst`): the flow's final report and the own checks on its final database with the flow's extraction, a partial sign-off run of six checks, and the function checks at `d43246f`. It has no full sign-off run. Runs are listed in `runs/index.rst`.
 
-| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) |
-|---|---|---|---|---|---|---|
-| power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass | 116.2 mW, `goals` pass |
-| ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 |
-| dropped beats | 0 | 0 | 0 | 0 | 0 | 0 |
-| least idle array cycles in a batch | at least 1 | 324 | 324 | 324 | 324 | 324 |
-| line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) | 99.6%, 99.4% |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 93.3% (90.0% by the own bench alone), 90.0% |
-| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 |
-| die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass | 71,029 um2, release 1.1's outline |
-| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% |
-| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none |
-| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) |
-| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps |
-| clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps | 41.9 ps | 41.9 ps | 39.1 ps |
-| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% |
-| global route overflow | 0 | 0 | 0 | 0 | - (the change routes incrementally) | 0 |
-| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass |
-| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) |
-| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) |
-| max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 |
-| static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | 1.81% |
-| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) |
-| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass |
-| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 |
-| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass |
-| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | 26 steps pass (`make views VIEWS_RUN=017`, `doc/views_manifest.rst`) |
+| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) | release 1.5, run 019 (flow and own checks, not signed off) |
+|---|---|---|---|---|---|---|---|
+| power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass | 116.2 mW, `goals` pass | not run |
+| ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 (function checks at `d43246f`) |
+| dropped beats | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| least idle array cycles in a batch | at least 1 | 324 | 324 | 324 | 324 | 324 | 324 |
+| line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) | 99.6%, 99.4% | 99.6%, 99.4% |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 93.3% (90.0% by the own bench alone), 90.0% | 90.0% (86.7% by the own bench alone), 95.0% |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 | 152,195 (`size`: 142,460 with buffers and ties aside, pass) |
+| die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline |
+| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% | 56.65%, over the target; 59.61% |
+| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) | 9.9% (17,115 of 172,798 cells) |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none | 3,722 to 3,723 flops, all flush; 141 spare flops on none |
+| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) | 82.1 ps on the flow's extraction, over the limit |
+| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps | 344.7 ps on the flow's extraction |
+| clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps | 41.9 ps | 41.9 ps | 39.1 ps | not run |
+| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% | 2.90% |
+| global route overflow | 0 | 0 | 0 | 0 | - (the change routes incrementally) | 0 | 0 |
+| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0 (router) |
+| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) | +5.7 ps (func, SS, flow's final report) |
+| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) | +7.3 ps (FF, flow's final report) |
+| max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | not run |
+| static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | 1.81% | not run |
+| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) | closed on the flow's extraction (`make check-layout`) |
+| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | `lvs`, `equiv`, `structure` pass (partial run); `drc` not run |
+| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 | pass, 8 of 8 (partial run) |
+| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass | 1,827 cells in 101 clusters, farthest cell 18.99 um, `make check-spares` pass |
+| hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | 26 steps pass (`make views VIEWS_RUN=017`, `doc/views_manifest.rst`) | not run |
 
 ## Status
 
@@ -62,13 +62,13 @@ Closed:
 - Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps (`runs/016-release.rst`; `doc/views_manifest.rst` at `75eb74c` is their manifest).
 - Release 1.4's mends in the RTL, specification, model, cases and bench, with a test for each that fails on release 1.3's design (`doc/release_notes.rst`, release 1.4), and the floorplan in release 1.1's outline.
 - Release 1.4's layout from synthesis to GDS in a clean clone (run 017), with the setup swap stage after the routing repair (`flow/setup_swap.tcl`), and its first pass: `SIGNOFF PASS` with 28 checks passed, and `7 passed, 0 failed` on the own checks (scan, SLVT, spares, reset X check, layout checks and the macro clock table).
-- Release 1.5's mends in the RTL, specification, model, cases and bench: the sync array's energy test (`rtl/sync_energy.sv`, `rtl/sync_threshold.sv`) and the prefix correlator's quiet control window (`rtl/prefix_compare.sv`), tests `synctone` and `pulsetrain`, each of which fails on release 1.4's design and on the design with only the other mend, the bench's prefix markers filled to form a symbol, and the `carriers` case's thresholds placed to catch mutant 32 (`tb/mutants.rst`). The reset X check passes on the RTL (`make xcheck`, 3,032 core and 600 register-side checks).
+- Release 1.5's mends in the RTL, specification, model, cases and bench: the sync array's energy and peak tests (`rtl/sync_energy.sv`, `rtl/sync_threshold.sv`) and the prefix correlator's span and group tests (`rtl/prefix_engine.sv`), with tests `synctone`, `slowchirp`, `pulsetrain`, `radartrain` and `codedpulse`, each of which fails on release 1.4's RTL, and case `weakbursts`, which catches the mutants that the new draw left in the window energy and the prefix rounding (`tb/mutants.rst`). The reset X check passes on the RTL (`make xcheck`, 3,032 core and 600 register-side checks).
 
 Open:
 
-- Release 1.5's layout (run 018, `runs/018-rebuild.rst`) from synthesis in a clean clone, its first pass and its release run (`SIGNOFF_FLAGS=--release make signoff`), and `make spare-tests` and the hand-off views on its database. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017).
-- The bench's RTL runs took 145 s in the function checks at `2cce225`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s). A Verilator run of the 12 runs four at a time took 45 s beside the flow.
-- The netlist has 140,647 cells (run 018's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
+- Release 1.5's area: run 019's RTL needs 23,682 um2 of cells at the floorplan (release 1.4: 21,062 um2), so the RTL must shrink by about 8% of its cell area to meet the starting utilization of 53% within the die limit of 71,500 um2. Then its layout from synthesis in a clean clone, the core skew of 80 ps, its first pass and release run (`SIGNOFF_FLAGS=--release make signoff`), `make spare-tests` and the hand-off views. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017).
+- The bench's RTL runs took 193 s in the function checks at `d43246f`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s).
+- The netlist has 152,195 cells (run 019's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
