@@ -88,6 +88,19 @@ The cells at the floorplan take 23,682 um2 against run 017's 21,062 um2, in rele
 
 A partial sign-off run on the final database (``signoff run signoff/radar_detector.toml --only equiv,lvs,drc,routing,structure,crossings``) passed ``structure`` (6 of 6), ``equiv`` (6 of 6), ``crossings`` (8 of 8) and ``lvs`` (7 of 7). ``signoff run ... --only size`` passed with 142,460 cells, buffers and ties aside, against at most 150,000 (156,273 cells in all, 29,788 registers).
 
+To see where the cells went, single modules were synthesized to generic gates with Yosys (``read_slang``, ``synth -flatten -run begin:fine``, ``techmap``), at release 1.4's RTL (``16af91a``) and at ``5696ade``:
+
+=====================  =====================  =====================  =========
+module                 cells (release 1.4)    cells (release 1.5)    registers
+=====================  =====================  =====================  =========
+``prefix_engine``      4,439                  8,484                  1,850 to 3,723
+``prefix_compare``     6,683                  6,683                  385 to 385
+``sync_threshold``     776                    2,241                  246 to 681
+``sync_array``         50,583                 52,704                 5,708 to 6,205
+=====================  =====================  =====================  =========
+
+Each of the two prefix engines doubled: its twelve records of the span and group tests (134 bits per sub-band and numerology, 80 of them the ages of the span test's quiet and loud windows) and their two-stage update add about 1,870 registers. The sync threshold's eight-deep delay line for the peak test adds about 430. These are where release 1.5's RTL must give back about 1,800 um2.
+
 Not run: the sign-off first pass and release run, the hand-off views and ``make spare-tests``. They wait for a smaller RTL and its layout.
 
 .. image:: images/019-final.png
