@@ -84,7 +84,18 @@ The own checks ran on ``build/flow/final.odb``, the layout checks with the flow'
    scan_chains: PASS 8 chains, lengths 3722 to 3723, 29780 scan flops, 0 used spare flops, 141 spare flops off the chains
    scan_shift: PASS 8 chains shifted 3851 bits each
 
-The cells at the floorplan take 23,682 um2 against run 017's 21,062 um2, in release 1.1's core of 68,612 um2. The die cannot grow to hold them at 53%, because the specification's die limit of 71,500 um2 leaves less than 1% over the present outline. The 45 flops over 340 ps hang on ten leaf buffers (``clknet_tree_free_leaf_595`` to ``_616``) of the prefix engines and the prefix compare, whose record registers added 3,216 flops in that region. The two earliest flops, at 262.6 ps, are two of the array writer's pending bits, and the next come at 266.3 ps.
+The cells at the floorplan take 23,682 um2 against run 017's 21,062 um2, in release 1.1's core of 68,612 um2. The die cannot grow to hold them at 53%, because the specification's die limit of 71,500 um2 leaves less than 1% over the present outline. The 45 flops over 340 ps hang on ten leaf buffers (``clknet_tree_free_leaf_595`` to ``_616``) of the prefix engines and the prefix compare, whose record registers added 3,216 flops in that region. The two earliest flops, at 262.6 ps, are two of the array writer's pending bits, and the next come at 266.3 ps. A timing session on the final database and SPEF traced both ends of the tree:
+
+.. code-block:: text
+
+   late   4   27.6   31.5   73.7  159.0 ^ clkbuf_quadrant_1_0/Y (BUFx24_ASAP7_75t_SL)
+          5   27.1   30.5   66.6  270.9 ^ clkbuf_tap_3_0_2/Y (BUFx24_ASAP7_75t_SL)
+         10   34.8   34.8   32.1  303.0 ^ clkbuf_middle_66/Y (BUFx16f_ASAP7_75t_SL)
+         28   18.8   24.8   31.4  334.4 ^ clkbuf_free_leaf_615/Y (BUFx12f_ASAP7_75t_SL)
+   early  1    2.0    8.7   18.1 1212.1 ^ clkbuf_middle_48/Y (BUFx16f_ASAP7_75t_SL)
+          2    1.2    6.8   12.5 1224.6 ^ clkbuf_free_leaf_453/Y (BUFx12f_ASAP7_75t_SL)
+
+The late leaves sit behind a tap whose five middle buffers take 66.6 ps of wire, and the earliest flops behind a middle buffer that drives a single leaf of two flops. The next layout's clock tree must split that tap's load and fold the two-flop leaf into a neighbour.
 
 A partial sign-off run on the final database (``signoff run signoff/radar_detector.toml --only equiv,lvs,drc,routing,structure,crossings``) passed ``structure`` (6 of 6), ``equiv`` (6 of 6), ``crossings`` (8 of 8) and ``lvs`` (7 of 7). ``signoff run ... --only size`` passed with 142,460 cells, buffers and ties aside, against at most 150,000 (156,273 cells in all, 29,788 registers).
 
