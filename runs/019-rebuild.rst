@@ -92,7 +92,7 @@ The cells at the floorplan take 23,682 um2 against run 017's 21,062 um2, in rele
           5   27.1   30.5   66.6  270.9 ^ clkbuf_tap_3_0_2/Y (BUFx24_ASAP7_75t_SL)
          10   34.8   34.8   32.1  303.0 ^ clkbuf_middle_66/Y (BUFx16f_ASAP7_75t_SL)
          28   18.8   24.8   31.4  334.4 ^ clkbuf_free_leaf_615/Y (BUFx12f_ASAP7_75t_SL)
-   early  1    2.0    8.7   18.1 1212.1 ^ clkbuf_middle_48/Y (BUFx16f_ASAP7_75t_SL)
+   early  1    2.0    8.7   18.1 1212.1 ^ clkbuf_middle_48/Y (BUFx16f_ASAP7_75t_SL)   (capture clock, one period later)
           2    1.2    6.8   12.5 1224.6 ^ clkbuf_free_leaf_453/Y (BUFx12f_ASAP7_75t_SL)
 
 The late leaves sit behind a tap whose five middle buffers take 66.6 ps of wire, and the earliest flops behind a middle buffer that drives a single leaf of two flops. The next layout's clock tree must split that tap's load and fold the two-flop leaf into a neighbour.
