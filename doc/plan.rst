@@ -344,7 +344,7 @@ The south edge holds the 332 pins of the three streams, the clock and the core r
 Clock tree
 ----------
 
-The tree of ``clk`` must reach every flip-flop within 350 ps of the clock pin at SS, with the SDC's 5% late derate, and the latest and earliest flip-flop must lie within 80 ps of each other. Every flip-flop sits below the same seven stages, and no delay buffer balances them. A root buffer stands at the clock pin, so the port's driver sees only a short stub. The trunk (centre, four quadrants, sixteen regions) stands on a 4 x 4 grid over the flip-flops, routed on M5 to M7 at double spacing, so its wires match. The kit allows only a few wire widths on these layers, so the trunk keeps the default width. Each region splits its load among taps of equal count. A tap drives middle buffers, each of which drives leaf buffers of at most 28 flip-flops within 40 um, which keeps the clock-pin slew within 60 ps at TT. A clock gate (upsized to ICGx8DC) stands in for a middle buffer and drives its own leaves, or stands in for a tap where it needs middle buffers of its own.
+The tree of ``clk`` must reach every flip-flop within 350 ps of the clock pin at SS, with the SDC's 5% late derate, and the latest and earliest flip-flop must lie within 80 ps of each other. Every flip-flop sits below the same seven stages, and no delay buffer balances them. A root buffer stands at the clock pin, so the port's driver sees only a short stub. The trunk (centre, four quadrants, sixteen regions) stands on a 4 x 4 grid over the flip-flops, routed on M5 to M7 at double spacing, so its wires match. The kit allows only a few wire widths on these layers, so the trunk keeps the default width. Each region splits its load among taps of equal count. A tap drives middle buffers, each of which drives at most eight leaf buffers of at most 28 flip-flops within 40 um, which keeps the clock-pin slew within 60 ps at TT. A leaf or middle buffer with less than a quarter of its full load joins the nearest group with room, because a lightly loaded buffer clocks its flip-flops early. A clock gate (upsized to ICGx8DC) stands in for a middle buffer and drives its own leaves, or stands in for a tap where it needs middle buffers of its own.
 
 The tree is built in SLVT at the clock-tree stage, because SLVT is the faster at 0.63 V (with the same wires in LVT, run 009 read 360.5 ps against the budget below), and because the hold repair of that stage must see the final tree.
 

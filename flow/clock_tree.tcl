@@ -30,6 +30,40 @@ proc split_groups {items max_count max_span} {
     [split_groups [lrange $sorted $first end] $max_count $max_span]]
 }
 
+# Fold each small group into the nearest group with room, so that no buffer drives a light load
+proc merge_small_groups {groups max_count} {
+  set min_count [expr {max(2, $max_count / 4)}]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set count [llength $groups]
+    for {set i 0} {$i < $count} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] >= $min_count} continue
+      lassign [group_centre $group] x y
+      set best -1
+      set best_distance 1e12
+      for {set j 0} {$j < $count} {incr j} {
+        if {$j == $i} continue
+        set other [lindex $groups $j]
+        if {[llength $other] + [llength $group] > $max_count} continue
+        lassign [group_centre $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best_distance} {
+          set best $j
+          set best_distance $distance
+        }
+      }
+      if {$best < 0} continue
+      lset groups $best [concat [lindex $groups $best] $group]
+      set groups [lreplace $groups $i $i]
+      set changed 1
+      break
+    }
+  }
+  return $groups
+}
+
 # Mean location of a group, in database units
 proc group_centre {items} {
   set sum_x 0.0
@@ -104,7 +138,7 @@ proc build_leaves {prefix flops {cell ""} {count ""}} {
   set master [[ord::get_db] findMaster $cell]
   set leaves {}
   set index 0
-  foreach group [split_groups $items $count $::clock_tree(leaf_span)] {
+  foreach group [merge_small_groups [split_groups $items $count $::clock_tree(leaf_span)] $count] {
     lappend leaves [drive_group "clkbuf_${prefix}_leaf_$index" $master $group]
     incr index
   }
@@ -175,7 +209,7 @@ proc build_clock_tree {clock_net_name} {
   set leaves [build_leaves free $flops]
   set middles {}
   set index 0
-  foreach group [split_groups $leaves $::clock_tree(middle_count) $::clock_tree(middle_span)] {
+  foreach group [merge_small_groups [split_groups $leaves $::clock_tree(middle_count) $::clock_tree(middle_span)] $::clock_tree(middle_count)] {
     lappend middles [drive_group "clkbuf_middle_$index" $middle_master $group]
     incr index
   }

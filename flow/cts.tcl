@@ -19,7 +19,8 @@ set parked [park_macro_clocks clk ICGx8DC_ASAP7_75t_$vt]
 park_mux_clock u_reg_clock_mux.u_select A1 clk
 
 # Build the tree of clk from the floorplan
-# Leaves of 28 flops within 40 um keep the clock-pin slew under 60 ps at TT. Gates are sized
+# Leaves of 28 flops within 40 um keep the clock-pin slew under 60 ps at TT. Middle buffers of
+# eight leaves keep the wire behind each tap short enough for the core skew. Gates are sized
 # up from the RTL's ICGx1 so that each drives its leaves as fast as a middle buffer does.
 # Every cell of the tree is in CLOCK_VT from here on, so that the hold repair below sees the
 # final tree.
@@ -30,7 +31,7 @@ array set clock_tree [list \
   tap_count 6 \
   tap_span 80 \
   middle_cell BUFx16f_ASAP7_75t_$vt \
-  middle_count 10 \
+  middle_count 8 \
   middle_span 80 \
   leaf_cell BUFx12f_ASAP7_75t_$vt \
   leaf_count 28 \

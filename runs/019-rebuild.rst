@@ -95,7 +95,25 @@ The cells at the floorplan take 23,682 um2 against run 017's 21,062 um2, in rele
    early  1    2.0    8.7   18.1 1212.1 ^ clkbuf_middle_48/Y (BUFx16f_ASAP7_75t_SL)   (capture clock, one period later)
           2    1.2    6.8   12.5 1224.6 ^ clkbuf_free_leaf_453/Y (BUFx12f_ASAP7_75t_SL)
 
-The late leaves sit behind a tap whose five middle buffers take 66.6 ps of wire, and the earliest flops behind a middle buffer that drives a single leaf of two flops. The next layout's clock tree must split that tap's load and fold the two-flop leaf into a neighbour.
+The late leaves sit behind a tap whose five middle buffers take 66.6 ps of wire, and the earliest flops behind a middle buffer that drives a single leaf of two flops.
+
+Clock tree trial
+----------------
+
+The tree builder was then run alone on run 019's placed database (the first part of ``flow/cts.tcl``, through the legalization of the tree, with placement parasitics and no repair), with changes to ``flow/clock_tree.tcl`` and to the middle stage's load. The figures are the latest and earliest flop arrival at SS:
+
+============================================================  ====  =================  =========
+tree                                                          taps  flop arrival (ps)  skew (ps)
+============================================================  ====  =================  =========
+run 019's (middle buffers of 10 leaves)                       37    293.4 to 381.2     87.7
+light leaves and middle buffers folded into their neighbours  30    301.6 to 383.3     81.7
+folded, tap span 50 um                                        58    301.1 to 384.9     83.8
+folded, taps of 4                                             42    299.4 to 380.6     81.2
+folded, middle buffers of 8 leaves                            39    303.3 to 366.4     63.1
+folded, taps of 4, middle buffers of 8 leaves                 47    303.3 to 375.4     72.0
+============================================================  ====  =================  =========
+
+Folding the light groups moves the earliest flops up by 8 ps, and middle buffers of eight leaves take 15 ps off the latest, so the flow now builds the tree that way (``merge_small_groups`` in ``flow/clock_tree.tcl``, ``middle_count 8`` in ``flow/cts.tcl``). Its skew after routing is not known until the next layout; run 019's tree read 87.7 ps here and 82.1 ps on its final database.
 
 A partial sign-off run on the final database (``signoff run signoff/radar_detector.toml --only equiv,lvs,drc,routing,structure,crossings``) passed ``structure`` (6 of 6), ``equiv`` (6 of 6), ``crossings`` (8 of 8) and ``lvs`` (7 of 7). ``signoff run ... --only size`` passed with 142,460 cells, buffers and ties aside, against at most 150,000 (156,273 cells in all, 29,788 registers).
 

@@ -66,7 +66,7 @@ Closed:
 
 Open:
 
-- Release 1.5's area: run 019's RTL needs 23,682 um2 of cells at the floorplan (release 1.4: 21,062 um2), 56.65% of release 1.1's core. The layout check holds the floorplan to 53% within one point (the CI floorplan check: within five points), and the limits file sets the outline at 53% of the netlist at RTL freeze and leaves die area up to 71,500 um2 for late changes, which is less than the mends need. To meet 53% within one point the RTL must shrink by about 8% of its cell area (`runs/019-rebuild.rst` lists the modules that grew). Then its layout from synthesis in a clean clone, the core skew of 80 ps, its first pass and release run (`SIGNOFF_FLAGS=--release make signoff`), `make spare-tests` and the hand-off views. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017).
+- Release 1.5's area: run 019's RTL needs 23,682 um2 of cells at the floorplan (release 1.4: 21,062 um2), 56.65% of release 1.1's core. The layout check holds the floorplan to 53% within one point (the CI floorplan check: within five points), and the limits file sets the outline at 53% of the netlist at RTL freeze and leaves die area up to 71,500 um2 for late changes, which is less than the mends need. To meet 53% within one point the RTL must shrink by about 8% of its cell area (`runs/019-rebuild.rst` lists the modules that grew). Then its layout from synthesis in a clean clone, the core skew of 80 ps (the clock tree now folds lightly loaded leaves and middle buffers into their neighbours and gives each middle buffer eight leaves, which took the skew at the tree stage of run 019's placement from 87.7 to 63.1 ps; the skew after routing is not known yet), its first pass and release run (`SIGNOFF_FLAGS=--release make signoff`), `make spare-tests` and the hand-off views. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017).
 - The bench's RTL runs took 193 s in the function checks at `d43246f`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s).
 - The netlist has 152,195 cells (run 019's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
