@@ -115,7 +115,7 @@ folded, taps of 4, middle buffers of 8 leaves                 47    303.3 to 375
 
 Folding the light groups moves the earliest flops up by 8 ps, and middle buffers of eight leaves take 15 ps off the latest, so the flow now builds the tree that way (``merge_small_groups`` in ``flow/clock_tree.tcl``, ``middle_count 8`` in ``flow/cts.tcl``). Its skew after routing is not known until the next layout; run 019's tree read 87.7 ps here and 82.1 ps on its final database.
 
-A partial sign-off run on the final database (``signoff run signoff/radar_detector.toml --only equiv,lvs,drc,routing,structure,crossings``) passed ``structure`` (6 of 6), ``equiv`` (6 of 6), ``crossings`` (8 of 8) and ``lvs`` (7 of 7). ``signoff run ... --only size`` passed with 142,460 cells, buffers and ties aside, against at most 150,000 (156,273 cells in all, 29,788 registers). A third (``--only parasitics,slack,electrical,clocks,corners``) passed ``parasitics`` (3 of 3), ``slack`` (42 of 42), ``electrical`` (13 of 13) and ``corners`` (11 of 11); the skew check on its SS parasitics reads the same 262.6 to 344.7 ps as on the flow's.
+A partial sign-off run on the final database (``signoff run signoff/radar_detector.toml --only equiv,lvs,drc,routing,structure,crossings``) passed ``structure`` (6 of 6), ``equiv`` (6 of 6), ``crossings`` (8 of 8) and ``lvs`` (7 of 7). ``signoff run ... --only size`` passed with 142,460 cells, buffers and ties aside, against at most 150,000 (156,273 cells in all, 29,788 registers). A third (``--only parasitics,slack,electrical,clocks,corners``) passed ``parasitics`` (3 of 3), ``slack`` (42 of 42, setup +5.7 ps at SS and hold +7.3 ps at FF), ``electrical`` (13 of 13), ``corners`` (11 of 11) and ``clocks`` (13 of 13, skew 70.3 ps and latency 273.8 ps as ``signoff`` figures them, clock-pin slew 42.7 ps); the skew check on its SS parasitics reads the same 262.6 to 344.7 ps as on the flow's.
 
 To see where the cells went, single modules were synthesized to generic gates with Yosys (``read_slang``, ``synth -flatten -run begin:fine``, ``techmap``), at release 1.4's RTL (``16af91a``) and at ``5696ade``:
 
