@@ -82,12 +82,12 @@
       "+test=workload",
       "+test=registers+pulsetrain",
       "+test=resets+sparse+radartrain +seed=7",
-      "+test=burst+backpressure",
+      "+test=burst+backpressure+offburst",
       "+test=capture+mask+slowchirp",
       "+test=tone+longtone",
       "+test=offcentre+weakbursts",
-      "+test=looptree+longpulse",
-      "+test=nearfloor+floor",
+      "+test=looptree+longpulse+weaktrain",
+      "+test=nearfloor+floor+codedtail",
       "+test=refreeze+wordend+episodes+older",
       "+test=resetlength+maskfull+readreset+minlevel+synctone",
       "+test=scanmode+maskflow+treehold+codedpulse"

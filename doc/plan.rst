@@ -104,25 +104,27 @@ and the control lag Nc passes when
 
    4096 \|C_Nc\|^2 > T_p (P + Q_Nc)^2
 
-where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``.
+where T_p is ``PREFIX_THRESHOLD`` (0 to 255) and ``|C|^2 = Re(C)^2 + Im(C)^2``. A strong control pass is one where the control lag passes the main lag's test, with its scale of 1024 and its floor of 4 W on both windows.
 
-Two more tests look beyond the two windows. The span of a numerology at n holds the windows that end at n - N to n, leaving out those that would end before the sub-band's first sample. The span is uneven when, for some j from 0 to 3, one of its windows has P < W 2^j and another has P >= 8 W 2^j. An even pass at n is one where the main lag passes and the span is not uneven, and a clean pass is an even pass where the control lag does not pass.
+Two more tests look beyond the two windows. The span of a numerology at n holds the windows that end at n - N to n, leaving out those that would end before the sub-band's first sample. The span is uneven when, for some j from 0 to 3, one of its windows has P < W 2^j and another has P >= R W 2^j, where R is 4 for 15 kHz and 8 for 30 and 60 kHz. An even pass at n is one where the main lag passes and the span is not uneven, and a clean pass is an even pass where the control lag does not pass.
 
-The even passes of a numerology form groups: an even pass less than 2W samples after the previous one joins that one's group, and any other starts a new group. For a group whose first pass is at f, a candidate is a clean pass at n < f + 2W that lies more than N after the previous group's last pass, if there is one. A group with at least one candidate waits for its decision at f + D, where D is 144 for 15 kHz, 239 for 30 kHz and 120 for 60 kHz. It detects a symbol when fewer than four even passes lie at f + 2W to f + D, and the fourth such pass ends the wait without a detection. A group that starts while an earlier group waits has no candidates. The detection marks the span [a - N - W + 1, b] of its sub-band as cellular, where a and b are the group's first and last candidates.
+Each numerology keeps a strong count S of each sub-band, from 0 to 31. At every prefix sample n, S is halved (rounded down) when n is a multiple of N, then the strong control pass at n, if there is one, is added, and S holds at 31. A window with P < 4 W at n sets S to 0. S therefore counts the strong control passes of the current pulse or burst, with those more than about N samples back weighted down.
+
+The even passes of a numerology form groups: an even pass less than 2W samples after the previous one joins that one's group, and any other starts a new group. For a group whose first pass is at f, a candidate is a clean pass at n < f + 2W. A group with at least one candidate waits for its decision at f + D, where D is 144 for 15 kHz, 239 for 30 kHz and 120 for 60 kHz. Its wait count starts at S at its first candidate and adds every strong control pass after it, up to 31. The group detects a symbol at f + D unless its wait count reaches K at some sample of [f + 2W, min(f + 2W + Nc, f + D)], where K is 6 for 15 and 30 kHz and 10 for 60 kHz. A group that starts while an earlier group waits, up to f + D, has no candidates. The detection marks the span [a - N - W + 1, b] of its sub-band as cellular, where a and b are the group's first and last candidates.
 
 The metric ``4 |C|^2 / (P + Q)^2`` is at most 1, and it reaches 1 only when both windows hold the same power. A strong pulse against quiet samples therefore stays far below any useful threshold, even where the quiet window holds a few nonzero samples in phase with the pulse. The floor of 4 W on both windows of the main lag (a mean ``|x|^2`` of 4) keeps windows of sparse quantized noise, whose few nonzero samples can line up by chance, from passing at all.
 
 The control lag rejects an unmodulated pulse that is longer than N + W, because a tone correlates at every lag and an OFDM symbol only at N. The tone reaches the correlator rounded and clipped to 4 bits, so its metric varies from lag to lag, by up to a factor of about 2.6 for a clipped tone. The control lag therefore passes at a quarter of the main lag's threshold. A tone that passes at N then passes at Nc as well, while an OFDM symbol passes at Nc only by chance.
 
-The span test rejects pulses that the main lag pairs across a gap. Two equal pulses N samples apart correlate at lag N just as a prefix and its copy do, and so do pulses N/2, N/3 or N/5 apart, the edges of wider pulses, and chirped pulses at those intervals. An OFDM symbol carries its power from its prefix to its end, so no W-sample window of the span falls to an eighth of another. Pulses leave gaps of noise in which a window does, against the windows that hold a whole pulse. That stays true where the main lag passes on a single sample at each window's edge, because the span still holds the older pulse's full windows. The bounds are powers of two, so that each window is compared with eight constants per numerology and no multiplier is needed. Two windows that differ by a factor of 8 to 32 therefore make the span uneven or not depending on where the factor falls between the bounds.
+The span test rejects pulses that the main lag pairs across a gap. Two equal pulses N samples apart correlate at lag N just as a prefix and its copy do, and so do pulses N/2, N/3 or N/5 apart, the edges of wider pulses, and chirped pulses at those intervals. An OFDM symbol carries its power from its prefix to its end, so no W-sample window of the span falls far below another. Pulses leave gaps of noise in which a window does, against the windows that hold a whole pulse. That stays true where the main lag passes on a single sample at each window's edge, because the span still holds the older pulse's full windows. The bounds are powers of two, so that each window is compared with eight constants per numerology and no multiplier is needed. Two windows that differ by a factor of R to 2R therefore make the span uneven or not depending on where the factor falls between the bounds. The 15 kHz numerology takes R = 4, because a 2 us pulse fills only part of its 36-sample window: at about 1 LSB rms of noise, a noise window holds about 1.2 W to 1.5 W and the window of a pulse 11 to 13 dB over the noise about 8 W to 16 W. The 9- and 18-sample windows of an OFDM symbol at 30 and 60 kHz fluctuate by more than a factor of 4, so those numerologies keep R = 8.
 
-The group tests reject pulses whose samples correlate at lag N along their whole length, such as pulses whose phase steps with a code. In an OFDM symbol the samples correlate across the prefix only, so the main lag passes within fewer than 2W positions around the prefix. The previous symbol's prefix lies N + W earlier and the next one N + W later, so their passes end more than N before the pass at the prefix itself and start at least N - W + 2 samples after f. In a phase-coded pulse the passes run on, or come back wherever the code leaves the two windows in step, and the look-ahead to f + D sees them. D is N - W + 1 for 30 and 60 kHz, the most that stays clear of the next prefix. For 15 kHz it is 4W, so that the judge waits for fewer samples (see Judging). The 60 kHz numerology's 9-sample windows correlate by chance now and then inside a symbol, a few passes at a time, so a group is cancelled only by four even passes. Passes on an uneven span do not count, so that a pulse train just before or after a burst does not hide its symbols. A phase-coded pulse that ends less than 2W after its first pass at lag N holds no more than one symbol would, and cannot be told from one.
+The strong count rejects pulses whose samples correlate at lag N in places, such as pulses whose phase steps with a code. In an OFDM symbol the samples correlate across the prefix only, and the control lag passes the main lag's test only by chance. In a study with the model, the N samples before a symbol's first clean pass held 3% strong control passes or fewer in 95 of 100 symbols, the most in the 60 kHz numerology, whose 9-sample windows correlate by chance now and then. A phase-coded pulse passes the control lag at the main lag's test wherever the code leaves both windows in step, and the N samples before a clean pass in such a pulse held 9% or more in 95 of 100 cases. Its stretches of passes at lag N can start at any point of the pulse, also less than 2W before its end, so the count looks back from the group and not only ahead. The count looks ahead no further than f + 2W + Nc, where the control lag's older window still lies in the group's own span, so that a pulse that starts after a burst does not hide the burst's last symbol. A window below the floor ends the count, so that a pulse that ends before a burst does not hide the burst's first symbol. A coded pulse shorter than N + W holds no pass at lag N.
 
 The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum, shifted by 10 or 12 bits, against the 36-bit product of T_p and the 28-bit square of P + Q, which is computed exactly.
 
 Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count. A sample that finds the input queue full is lost, and the next accepted sample of that sub-band restarts its sums as if it were the first, so that the sums stay exact.
 
-Each engine keeps a record for each sub-band and numerology, updated once per sample when the control lag's result returns. It holds eight ages, which count the samples since the last window with P < W 2^j and since the last window with P >= 8 W 2^j for j = 0 to 3, each held at N + 1 once the window has left the span. It also holds the ages since the last even pass (held at N + 1), since the group's first pass (held at 2W) and of the previous group's last pass (held at N + 1), the group's blocked bit, and for a waiting group its age, its count of later even passes and the offsets of its first and last candidates from f. A record has 134 bits, 3,216 flip-flops in all, and turns in a ring of three per sub-band. A restarted sub-band starts its records with every age held and nothing waiting, as after reset.
+Each engine keeps a record for each sub-band and numerology, updated once per sample when the control lag's result returns. It holds eight ages, which count the samples since the last window with P < W 2^j and since the last window with P >= R W 2^j for j = 0 to 3, each held at N + 1 once the window has left the span. It also holds the ages since the last even pass (held at N + 1) and since the group's first pass (held at 2W), the strong count, the group's blocked bit, and for a waiting group its age, its wait count, whether that count has reached K, and the offsets of its first and last candidates from f. A record has 132 bits, 3,168 flip-flops in all, and turns in a ring of three per sub-band. A restarted sub-band starts its records with every age held, its strong count at 0 and nothing waiting, as after reset.
 
 After finishing sample n of a sub-band the correlator reports n as judged. The detections decided at sample n reach the classifier before that report. A detection whose span reaches sample e is decided at most 547 + 144 samples after e (15 kHz), 272 + 239 (30 kHz) or 136 + 120 (60 kHz).
 

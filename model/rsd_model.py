@@ -18,8 +18,13 @@ POWER_FLOOR = 4
 # Samples from a prefix group's first pass to its decision, per numerology
 DECISION_DELAY = (144, 239, 120)
 
-# Even passes after a prefix group's first 2 W samples that cancel its detection
-LATER_PASSES = 4
+# Strong control passes, per numerology, that end a prefix group's wait without a detection, and
+# the saturation value of the strong counts
+STRONG_PASSES = (6, 6, 10)
+STRONG_COUNT_MAX = 31
+
+# Span test: the loud bound is 2^SPAN_RATIO times the quiet bound, per numerology
+SPAN_RATIO = (2, 3, 3)
 
 # A sync detection's metric stands PEAK_RATIO times above the metric PEAK_DISTANCE outputs away
 PEAK_DISTANCE = 8
@@ -152,59 +157,75 @@ def lag_passes(i, q, lag, width, threshold, control=False):
     return passes
 
 
-def span_uneven(power, lag, width):
-    """The windows ending in [n - N, n] hold one with P < W 2^j and one with P >= 8 W 2^j for
-    some j from 0 to 3. Windows ending before the first sample do not count."""
+def span_uneven(power, lag, width, ratio):
+    """The windows ending in [n - N, n] hold one with P < W 2^j and one with P >= 2^ratio W 2^j
+    for some j from 0 to 3. Windows ending before the first sample do not count."""
     uneven = np.zeros(len(power), dtype=bool)
     for j in range(4):
         quiet = window_sum((power < (width << j)).astype(np.int64), lag + 1) > 0
-        loud = window_sum((power >= (width << (j + 3))).astype(np.int64), lag + 1) > 0
+        loud = window_sum((power >= (width << (j + ratio))).astype(np.int64), lag + 1) > 0
         uneven |= quiet & loud
     return uneven
+
+
+def strong_counts(strong, power, lag, width):
+    """Count the strong control passes of a numerology. At a sample n that is a multiple of N the
+    count is halved first, then the pass at n is added, and the count saturates at
+    STRONG_COUNT_MAX. A window with P < 4 W sets the count to zero."""
+    counts = np.zeros(len(strong), dtype=np.int64)
+    count = 0
+    floor = POWER_FLOOR * width
+    for n, (passed, level) in enumerate(zip(strong.tolist(), power.tolist())):
+        if n % lag == 0:
+            count >>= 1
+        count = min(STRONG_COUNT_MAX, count + int(passed))
+        if level < floor:
+            count = 0
+        counts[n] = count
+    return counts
 
 
 def prefix_detections(i, q, threshold):
     """Return {numerology index: [(first candidate, last candidate, sample of the decision)]}.
 
     An even pass is a main lag pass whose span is even, and a clean pass an even pass whose
-    control lag fails. Even passes form groups, one less than 2 W after the previous joining its
-    group. A candidate is a clean pass less than 2 W after its group's first pass f and more than
-    N after the previous group's last pass. A group with candidates waits for its decision at
-    f + D and detects when fewer than LATER_PASSES even passes lie in [f + 2 W, f + D]. The pass
-    that reaches that count ends the wait, and a group that starts during the wait has no
-    candidates."""
+    control lag fails. A strong control pass is one where the control lag passes the main lag's
+    test. Even passes form groups, one less than 2 W after the previous joining its group. A
+    candidate is a clean pass less than 2 W after its group's first pass f. A group with
+    candidates waits for its decision at f + D. Its wait count starts at the strong count of its
+    first candidate a and adds each strong control pass after a. The group detects at f + D
+    unless the wait count reaches STRONG_PASSES at some sample of [f + 2 W, min(f + 2 W + Nc,
+    f + D)]. A group that starts during the wait, up to f + D, has no candidates."""
     i = np.asarray(i, dtype=np.int64)
     q = np.asarray(q, dtype=np.int64)
     found = {}
     for index, (_, lag, width, control) in enumerate(NUMEROLOGIES):
         main = lag_passes(i, q, lag, width, threshold)
         other = lag_passes(i, q, control, width, threshold, control=True)
+        strong = lag_passes(i, q, control, width, threshold)
         power = window_sum(i * i + q * q, width)
-        even = main & ~span_uneven(power, lag, width)
+        even = main & ~span_uneven(power, lag, width, SPAN_RATIO[index])
         clean = even & ~other
-        even_passes = np.flatnonzero(even)
+        counts = strong_counts(strong, power, lag, width)
         decision = DECISION_DELAY[index]
         groups = []
-        for n in even_passes.tolist():
+        for n in np.flatnonzero(even).tolist():
             if groups and n - groups[-1][-1] < 2 * width:
                 groups[-1].append(n)
             else:
                 groups.append([n])
         detections = []
         waiting = -1
-        previous = None
         for group in groups:
             first = group[0]
-            picked = [n for n in group if n - first < 2 * width and clean[n]
-                      and (previous is None or n - previous > lag)]
-            previous = group[-1]
+            picked = [n for n in group if n - first < 2 * width and clean[n]]
             if first < waiting or not picked:
                 continue
-            later = even_passes[(even_passes >= first + 2 * width) & (even_passes <= first + decision)]
             waiting = first + decision
-            if len(later) >= LATER_PASSES:
-                waiting = int(later[LATER_PASSES - 1])
-            elif first + decision < len(main):
+            last_check = min(first + 2 * width + control, first + decision)
+            wait_counts = counts[picked[0]] + np.cumsum(strong[picked[0]:last_check + 1]) - strong[picked[0]]
+            checked = wait_counts[first + 2 * width - picked[0]:]
+            if not np.any(checked >= STRONG_PASSES[index]) and first + decision < len(main):
                 detections.append((picked[0], picked[-1], first + decision))
         found[index] = detections
     return found

@@ -1382,6 +1382,9 @@ module radar_detector_tb;
         "codedpulse": test_codedpulse();
         "slowchirp": test_slowchirp();
         "weakbursts": test_weakbursts();
+        "codedtail": test_codedtail();
+        "weaktrain": test_weaktrain();
+        "offburst": test_offburst();
         default: fail($sformatf("unknown test %s", test_list[k]));
       endcase
     end

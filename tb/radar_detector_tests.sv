@@ -1872,6 +1872,18 @@
     return count;
   endfunction
 
+  // Kept reports of a sub-band that start in [first, last]
+  function automatic int reports_within(input int subband, input int first, input int last);
+    int count;
+    int start;
+    count = 0;
+    foreach (reports_taken[k]) begin
+      start = int'(reports_taken[k][20:0]);
+      if (reports_taken[k][55:53] == 3'(subband) && start >= first && start <= last) count++;
+    end
+    return count;
+  endfunction
+
   function automatic int reports_of(input int subband);
     int count;
     count = 0;
@@ -2044,6 +2056,88 @@
     count = reports_of(7);
     if (count != 0) fail($sformatf("slowchirp: %0d reports of the burst sub-band 7", count));
     $display("[%0t] slowchirp: %0d chirp reports of 8", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
+  // Tones of 30 and 100 us whose phase steps with the 31-chip maximal-length sequence, two in each of
+  // sub-bands 0 to 6 from n = 500, the second 125 samples after the first ends, with NR bursts in
+  // sub-band 7. A stretch of main lag passes can start less than 2 W before a pulse's end, and the
+  // strong control passes before it must keep the pulse.
+  task automatic test_codedtail();
+    int second_first [7] = '{855, 855, 855, 855, 1393, 1393, 1393};
+    int count;
+    int n;
+    bit loaded;
+    case_kept("codedtail", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check that the bursts are still found
+    if (case_meta[9] == 0) fail("codedtail: the case holds no prefix detection of the NR bursts");
+
+    // Check one report for every coded pulse
+    for (int sb = 0; sb < 7; sb++)
+      for (int k = 0; k < 2; k++) begin
+        n = k == 0 ? 500 : second_first[sb];
+        count = reports_near(sb, n);
+        if (count != 1)
+          fail($sformatf("codedtail: %0d reports of the coded pulse of sub-band %0d at n = %0d, expected 1",
+                         count, sb, n));
+      end
+
+    // Check that the bursts leave no report
+    count = reports_of(7);
+    if (count != 0) fail($sformatf("codedtail: %0d reports of the burst sub-band 7", count));
+    $display("[%0t] codedtail: %0d coded pulse reports of 14", $realtime, reports_taken.size());
+    reports_taken.delete();
+  endtask
+
+  // Trains of 2 us tones 11.3 and 12.6 dB over the noise, every 2,048, 1,024 and 683 ingress samples
+  // in sub-bands 0 to 5 and every 1,300 in sub-band 6, from n = 500, with NR bursts in sub-band 7.
+  // The 15 kHz span test must find the gaps between the pulses, so that every pulse is reported.
+  task automatic test_weaktrain();
+    int interval [7] = '{2048, 2048, 1024, 1024, 683, 683, 1300};
+    int pulses [7] = '{3, 3, 5, 5, 7, 7, 4};
+    int count;
+    int total;
+    int n;
+    bit loaded;
+    case_kept("weaktrain", 420_000, loaded);
+    if (!loaded) return;
+
+    // Check one report for every pulse of every train
+    // A pulse this weak can start its envelope a few samples late, so each report is looked for from
+    // 2 samples before to 6 after the pulse's first sample.
+    total = 0;
+    for (int sb = 0; sb < 7; sb++)
+      for (int k = 0; k < pulses[sb]; k++) begin
+        n = (2000 + interval[sb] * k) / 4;
+        count = reports_within(sb, n - 2, n + 6);
+        total += count;
+        if (count != 1)
+          fail($sformatf("weaktrain: %0d reports of pulse %0d of sub-band %0d at n = %0d, expected 1",
+                         count, k, sb, n));
+      end
+
+    // Check that the bursts leave no report
+    count = reports_of(7);
+    if (count != 0) fail($sformatf("weaktrain: %0d reports of the burst sub-band 7", count));
+    $display("[%0t] weaktrain: %0d train pulse reports of 34", $realtime, total);
+    reports_taken.delete();
+  endtask
+
+  // Bursts of three NR 60 kHz symbols with QPSK 5.5 to 9.5 MHz off centre and a peak of 3,500, two in
+  // every sub-band, at prefix shift 7 in sub-bands 0 to 3 and 8 in 4 to 7. Chance passes of the
+  // 9-sample windows inside a burst must not keep its symbols from being detected.
+  task automatic test_offburst();
+    bit loaded;
+    case_kept("offburst", 420_000, loaded);
+    if (!loaded) return;
+    if (case_meta[9] == 0) fail("offburst: the case holds no prefix detection");
+
+    // Check that every burst is dropped
+    if (reports_taken.size() != 0)
+      fail($sformatf("offburst: %0d reports of the off-centre bursts, expected 0", reports_taken.size()));
+    $display("[%0t] offburst: %0d prefix detections, %0d reports", $realtime, case_meta[9], reports_taken.size());
     reports_taken.delete();
   endtask
 

@@ -132,7 +132,7 @@ class Scene:
         self.items.append(dict(subband=subband, first=start, last=stop - 1, kind=kind, text=text))
 
     def ofdm(self, subband, start_us, family, first_symbol, symbols, snr_db,
-             band_mhz=None, identity=0, qam=4):
+             band_mhz=None, identity=0, qam=4, peak=None):
         spacing = 15 if family == "lte" else int(family[2:])
         layout = NUMEROLOGY[spacing]
         size = layout["size"]
@@ -167,7 +167,10 @@ class Scene:
             prefix = layout["long_cp"] if symbol % layout["period"] == 0 else layout["cp"]
             pieces.append(np.concatenate([body[-prefix:], body]))
         waveform = np.concatenate(pieces)
-        waveform *= np.sqrt(NOISE_POWER * 10 ** (snr_db / 10) / np.mean(np.abs(waveform) ** 2))
+        if peak is None:
+            waveform *= np.sqrt(NOISE_POWER * 10 ** (snr_db / 10) / np.mean(np.abs(waveform) ** 2))
+        else:
+            waveform *= peak / np.max(np.abs(waveform))
         where = "centre" if band_mhz is None else f"{band_mhz[0]:+.1f}..{band_mhz[1]:+.1f} MHz"
         self.add(subband, us(start_us), waveform, "cellular",
                  f"{family} {where}, symbols {first_symbol}..{first_symbol + symbols - 1}, "
@@ -693,6 +696,69 @@ def case_codedpulse(references):
     return Case("codedpulse", scene, config, steady_cycles(2 * scene.length))
 
 
+# The 31-chip maximal-length sequence of x^5 + x^2 + 1
+M_SEQUENCE = (1, -1, 1, -1, 1, 1, 1, -1, 1, 1, -1, -1, -1, 1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, -1,
+              1, -1, -1, -1, -1)
+
+# Shift of the sequence, tone frequency in cycles per ingress sample and width in samples of the
+# pulses of each sub-band
+CODED_TAILS = (((0, 0.05, 920), (0, 0.05, 3072)), ((3, -0.1, 920), (7, 0.08, 3072)),
+               ((11, -0.04, 920), (17, 0.02, 3072)), ((21, 0.07, 920), (26, -0.06, 3072)),
+               ((5, -0.08, 3072), (13, 0.03, 920)), ((19, 0.06, 3072), (24, -0.02, 920)),
+               ((29, -0.05, 3072), (9, 0.01, 920)))
+
+
+def case_codedtail(references):
+    # Tones of 30 and 100 us whose phase steps with the 31-chip maximal-length sequence, in
+    # several shifts and at frequencies from -0.1 to +0.08 cycles per sample, two in each of
+    # sub-bands 0 to 6 from t = 2,000 with 500 samples between them. Where a stretch of main lag
+    # passes starts less than 2 W before a pulse's end, only the strong control passes before it
+    # show a pulse. Sub-band 7 holds NR bursts, which must still be dropped.
+    scene = Scene(296, seed=44, sigma=250.0)
+    for sb, pulses in enumerate(CODED_TAILS):
+        start = 2000
+        for shift, frequency, width in pulses:
+            code = M_SEQUENCE[shift:] + M_SEQUENCE[:shift]
+            coded_pulse(scene, sb, start, width, frequency, code, 6000, f"m-sequence shift {shift}")
+            start += width + 500
+    scene.ofdm(7, samples_us(1000), "nr30", 3, 3, 15, band_mhz=(5.5, 9.5))
+    scene.ofdm(7, samples_us(4500), "nr60", 1, 4, 15)
+    config = standard_config(references)
+    return Case("codedtail", scene, config, steady_cycles(2 * scene.length))
+
+
+def case_weaktrain(references):
+    # Trains of 2 us tones (60 samples) at 0.1 cycles per sample, 11.3 and 12.6 dB over the noise
+    # of 250 LSB rms, every 66.7, 33.3 and 22.2 us, and every 42.3 us as a control. Noise fills a
+    # 15 kHz window to about 1.2 to 1.5 W and a pulse window to about 8 to 16 W, so only the
+    # 15 kHz span bound of 4 W 2^j finds the gaps. Sub-band 7 holds NR bursts.
+    scene = Scene(296, seed=45, sigma=250.0)
+    trains = ((0, 2048, 3, 1300), (1, 2048, 3, 1500), (2, 1024, 5, 1300), (3, 1024, 5, 1500),
+              (4, 683, 7, 1300), (5, 683, 7, 1500), (6, 1300, 4, 1300))
+    for sb, interval, count, amplitude in trains:
+        for k in range(count):
+            tone_pulse(scene, sb, 2000 + interval * k, 60, 0.1, amplitude)
+    scene.ofdm(7, samples_us(1000), "nr30", 3, 3, 15, band_mhz=(5.5, 9.5))
+    scene.ofdm(7, samples_us(4500), "nr60", 1, 4, 15)
+    config = standard_config(references)
+    return Case("weaktrain", scene, config, steady_cycles(2 * scene.length))
+
+
+def case_offburst(references):
+    # Bursts of three NR 60 kHz symbols with random QPSK from +5.5 to +9.5 MHz or from -9.5 to
+    # -5.5 MHz, peak 3,500, at prefix shift 7 in sub-bands 0 to 3 and 8 in sub-bands 4 to 7. The
+    # 9-sample windows pass the main lag by chance inside such a burst, and the burst must still
+    # be dropped.
+    scene = Scene(296, seed=46, sigma=250.0)
+    for sb in range(model.SUBBANDS):
+        band = (5.5, 9.5) if sb % 2 == 0 else (-9.5, -5.5)
+        for start in (1400, 4400):
+            scene.ofdm(sb, samples_us(start + 50 * sb), "nr60", 1, 3, 0, band_mhz=band, peak=3500)
+    config = standard_config(references)
+    config.prefix_shift = [7] * 4 + [8] * 4
+    return Case("offburst", scene, config, steady_cycles(2 * scene.length))
+
+
 def case_slowchirp(references):
     # Chirps of 60 to 120 us that sweep 0.3 to 0.8 MHz across or near the centre of a sub-band.
     # They pass the energy test of some sign references, and their metric stays broad over the
@@ -734,7 +800,8 @@ def case_weakbursts(references):
 
 CASES = (case_workload, case_burst, case_capture, case_tone, case_offcentre, case_looptree, case_carriers,
          case_nearfloor, case_mask, case_floor, case_sparse, case_longtone, case_synctone,
-         case_pulsetrain, case_radartrain, case_codedpulse, case_slowchirp, case_weakbursts)
+         case_pulsetrain, case_radartrain, case_codedpulse, case_slowchirp, case_weakbursts,
+         case_codedtail, case_weaktrain, case_offburst)
 
 
 # Checks
