@@ -14,7 +14,8 @@ module prefix_compare (
   output logic               result_valid,
   output logic               result_engine,
   output logic [2:0]         result_tag,
-  output logic               result_pass
+  output logic               result_pass,
+  output logic               result_strong
 );
 
   logic reset_local_q;
@@ -48,7 +49,8 @@ module prefix_compare (
 
   // Take the magnitudes, the window sum and the power floor
   // A window whose quantized power averages below 4 holds noise, and a few in-phase samples
-  // there correlate fully with any pulse, so the main lag needs that much in both windows.
+  // there correlate fully with any pulse, so the main lag needs that much in both windows. The
+  // strong test of the control lag takes the same floor.
   logic [12:0] real_magnitude_q;
   logic [12:0] imag_magnitude_q;
   logic [13:0] power_sum_q;
@@ -68,7 +70,7 @@ module prefix_compare (
     real_magnitude_q <= 13'(request_real[13] ? -request_real : request_real);
     imag_magnitude_q <= 13'(request_imag[13] ? -request_imag : request_imag);
     power_sum_q <= {1'b0, request_power} + {1'b0, request_lag_power};
-    powered_q <= !request_tag[2] || (request_power >= power_floor && request_lag_power >= power_floor);
+    powered_q <= request_power >= power_floor && request_lag_power >= power_floor;
     control_q <= !request_tag[2];
   end
 
@@ -170,27 +172,43 @@ module prefix_compare (
     control_d_q <= control_c_q;
   end
 
-  // Test 1024 |C|^2 > T (P + Q)^2, or 4096 |C|^2 for the control lag, by the sign of the
-  // difference less one
-  logic [38:0] magnitude_scaled;
-  logic [4*39-1:0] difference_rows;
-  logic [38:0] difference_sum;
-  logic [38:0] difference_carry;
-  logic [38:0] difference;
+  // Test 1024 |C|^2 > T (P + Q)^2 and 4096 |C|^2 > T (P + Q)^2 side by side, by the sign of
+  // each difference less one. The main lag passes the first with the power floor, the control
+  // lag passes the second, and the control lag is strong where it passes the main lag's test.
+  logic [4*39-1:0] main_rows;
+  logic [38:0] main_sum;
+  logic [38:0] main_carry;
+  logic [38:0] main_difference;
+  logic [4*39-1:0] control_rows;
+  logic [38:0] control_sum;
+  logic [38:0] control_carry;
+  logic [38:0] control_difference;
+  logic        main_above;
+  logic        control_above;
 
-  assign magnitude_scaled = control_d_q ? {1'b0, magnitude_delay_q, 12'd0} : {3'b000, magnitude_delay_q, 10'd0};
-  assign difference_rows = {39'd1, ~{3'b000, scaled_carry_q}, ~{3'b000, scaled_sum_q}, magnitude_scaled};
+  assign main_rows = {39'd1, ~{3'b000, scaled_carry_q}, ~{3'b000, scaled_sum_q}, {3'b000, magnitude_delay_q, 10'd0}};
+  assign control_rows = {39'd1, ~{3'b000, scaled_carry_q}, ~{3'b000, scaled_sum_q}, {1'b0, magnitude_delay_q, 12'd0}};
 
-  carry_save_tree #(.ROWS(4), .WIDTH(39)) u_difference_tree (
-    .rows(difference_rows),
-    .sum_row(difference_sum),
-    .carry_row(difference_carry)
+  carry_save_tree #(.ROWS(4), .WIDTH(39)) u_main_tree (
+    .rows(main_rows),
+    .sum_row(main_sum),
+    .carry_row(main_carry)
   );
 
-  assign difference = difference_sum + difference_carry;
+  carry_save_tree #(.ROWS(4), .WIDTH(39)) u_control_tree (
+    .rows(control_rows),
+    .sum_row(control_sum),
+    .carry_row(control_carry)
+  );
+
+  assign main_difference = main_sum + main_carry;
+  assign control_difference = control_sum + control_carry;
+  assign main_above = powered_d_q && !main_difference[38];
+  assign control_above = !control_difference[38];
 
   always_ff @(posedge clk) begin
-    result_pass <= powered_d_q && !difference[38];
+    result_pass <= control_d_q ? control_above : main_above;
+    result_strong <= control_d_q && main_above;
   end
 
 endmodule

@@ -38,6 +38,7 @@ module prefix_correlator (
   logic                     result_engine;
   logic [2:0]               result_tag;
   logic                     result_pass;
+  logic                     result_strong;
   logic [1:0][3:0]          ram_enable;
   logic [1:0]               ram_write;
   logic [1:0][7:0]          ram_address;
@@ -76,6 +77,7 @@ module prefix_correlator (
       .result_engine(result_engine),
       .result_tag(result_tag),
       .result_pass(result_pass),
+      .result_strong(result_strong),
       .mark_valid(engine_mark_valid[e]),
       .mark_subband(engine_mark_subband[e]),
       .mark_first(engine_mark_first[e]),
@@ -119,7 +121,8 @@ module prefix_correlator (
     .result_valid(result_valid),
     .result_engine(result_engine),
     .result_tag(result_tag),
-    .result_pass(result_pass)
+    .result_pass(result_pass),
+    .result_strong(result_strong)
   );
 
   // Merge the engine outputs

@@ -25,6 +25,7 @@ module prefix_engine #(
   input  logic               result_engine,
   input  logic [2:0]         result_tag,
   input  logic               result_pass,
+  input  logic               result_strong,
   output logic               mark_valid,
   output logic [1:0]         mark_subband,
   output logic [23:0]        mark_first,
@@ -469,8 +470,9 @@ module prefix_engine #(
     assign power_heads[s] = power_ring_q[0];
   end
 
-  // Compare the window power with the span bounds W 2^j and 8 W 2^j. The result waits here for
-  // the record update after the control lag's result, before the next sample overwrites it.
+  // Compare the window power with the span bounds W 2^j and 8 W 2^j, or 4 W 2^j at 15 kHz. The
+  // result waits here for the record update after the control lag's result, before the next
+  // sample overwrites it.
   logic [1:0]      power_numerology;
   logic [12:0]     power_width;
   logic [2:0][7:0] level_q;
@@ -482,7 +484,11 @@ module prefix_engine #(
     if (update_power) begin
       for (int j = 0; j < 4; j++) begin
         level_q[power_numerology][j] <= power_next < (power_width << j);
-        level_q[power_numerology][j + 4] <= power_next >= (power_width << (j + 3));
+        if (power_numerology == 2'd2) begin
+          level_q[power_numerology][j + 4] <= power_next >= (power_width << (j + 2));
+        end else begin
+          level_q[power_numerology][j + 4] <= power_next >= (power_width << (j + 3));
+        end
       end
     end
   end
@@ -508,18 +514,23 @@ module prefix_engine #(
   end
 
   // Detections: a clean pass (even, and the control lag fails) in the first 2W of a group of
-  // even passes (main lag passes, span even) that starts more than N after the previous group,
-  // with fewer than four even passes from f + 2W to the decision at f + D
+  // even passes (main lag passes, span even) starts a wait for the decision at f + D. The strong
+  // count counts the strong control passes (the control lag passes the main lag's test), halved
+  // at every sample index that is a multiple of N and cleared by a window with P < 4W. The wait
+  // count starts at the strong count of the first candidate and adds the strong passes after
+  // it; the group detects at f + D unless the wait count reaches K at an age from 2W to
+  // E = min(2W + Nc, D). A group that starts during the wait, before f + D, has no candidates.
   typedef struct packed {
     logic [3:0][9:0] quiet_age;
     logic [3:0][9:0] loud_age;
     logic [9:0]      even_age;
     logic [6:0]      group_age;
-    logic [9:0]      previous_even_age;
+    logic [4:0]      strong_count;
     logic            blocked;
     logic            pending;
     logic [7:0]      pending_age;
-    logic [2:0]      later_count;
+    logic [4:0]      wait_count;
+    logic            cancelled;
     logic [6:0]      first_offset;
     logic [6:0]      last_offset;
   } record_t;
@@ -529,6 +540,7 @@ module prefix_engine #(
   logic        state_valid_q;
   logic        state_main_q;
   logic        state_control_q;
+  logic        state_strong_q;
   logic [1:0]  state_numerology_q;
   logic        detect_q;
   logic [23:0] detect_first_q;
@@ -545,14 +557,19 @@ module prefix_engine #(
   logic        aged_valid_q;
   logic        aged_even_q;
   logic        aged_clean_q;
+  logic        aged_strong_q;
   logic [1:0]  aged_numerology_q;
   logic [1:0]  aged_subband_q;
   logic [9:0]  span_limit;
+  logic        period_start;
+  logic [4:0]  strong_halved;
   record_t     record_next;
   record_t     record_held;
   logic [9:0]  lag_limit;
   logic [6:0]  window_pair;
   logic [7:0]  decision_delay;
+  logic [7:0]  cancel_limit;
+  logic [4:0]  strong_passes;
   logic [9:0]  even_since;
   logic        uneven;
   logic        new_group;
@@ -568,11 +585,13 @@ module prefix_engine #(
     if (own_result) begin
       state_main_q <= main_pass_q;
       state_control_q <= result_pass;
+      state_strong_q <= result_strong;
       state_numerology_q <= result_tag[1:0];
     end
   end
 
-  // Hold every age at its limit after reset and after a restart
+  // Hold every age at its limit, and clear the strong count and the wait, after reset and after
+  // a restart
   assign span_limit = numerology_lag(state_numerology_q) + 10'd1;
 
   always_comb begin
@@ -582,19 +601,31 @@ module prefix_engine #(
     end
     record_held.even_age = span_limit;
     record_held.group_age = {numerology_width(state_numerology_q), 1'b0};
-    record_held.previous_even_age = span_limit;
+    record_held.strong_count = '0;
     record_held.blocked = 1'b0;
     record_held.pending = 1'b0;
     record_held.pending_age = '0;
-    record_held.later_count = '0;
+    record_held.wait_count = '0;
+    record_held.cancelled = 1'b0;
     record_held.first_offset = '0;
     record_held.last_offset = '0;
   end
 
   assign record_old = previous_restart_q ? record_held : record_heads[previous_subband_q];
 
-  // Age the window levels and test the span. The sub-band of the results is the previous
-  // frame's, which is valid one cycle after the result.
+  // Age the window levels and test the span, and count the strong control passes. The sub-band
+  // and the sample index of the results are the previous frame's, which are valid one cycle
+  // after the result.
+  always_comb begin
+    case (state_numerology_q)
+      2'd0: period_start = previous_index_q[6:0] == '0;
+      2'd1: period_start = previous_index_q[7:0] == '0;
+      default: period_start = previous_index_q[8:0] == '0;
+    endcase
+  end
+
+  assign strong_halved = period_start ? record_old.strong_count >> 1 : record_old.strong_count;
+
   always_comb begin
     record_aged = record_old;
     uneven = 1'b0;
@@ -604,6 +635,13 @@ module prefix_engine #(
       record_aged.loud_age[j] = level_q[state_numerology_q][j + 4] ? '0
                                 : (record_old.loud_age[j] == span_limit ? span_limit : record_old.loud_age[j] + 10'd1);
       uneven |= record_aged.quiet_age[j] != span_limit && record_aged.loud_age[j] != span_limit;
+    end
+    if (level_q[state_numerology_q][2]) begin
+      record_aged.strong_count = '0;
+    end else if (strong_halved != 5'd31) begin
+      record_aged.strong_count = strong_halved + 5'(state_strong_q);
+    end else begin
+      record_aged.strong_count = strong_halved;
     end
   end
 
@@ -619,16 +657,30 @@ module prefix_engine #(
     aged_q <= record_aged;
     aged_even_q <= state_main_q && !uneven;
     aged_clean_q <= state_main_q && !uneven && !state_control_q;
+    aged_strong_q <= state_strong_q;
     aged_numerology_q <= state_numerology_q;
     aged_subband_q <= previous_subband_q;
   end
 
-  // Group the lag results a cycle later
+  // Group the lag results a cycle later. A wait is cancelled by K strong passes up to the age
+  // E = min(2W + Nc, D).
   always_comb begin
     case (aged_numerology_q)
-      2'd0: decision_delay = 8'd120;
-      2'd1: decision_delay = 8'd239;
-      default: decision_delay = 8'd144;
+      2'd0: begin
+        decision_delay = 8'd120;
+        cancel_limit = 8'd66;
+        strong_passes = 5'd10;
+      end
+      2'd1: begin
+        decision_delay = 8'd239;
+        cancel_limit = 8'd132;
+        strong_passes = 5'd6;
+      end
+      default: begin
+        decision_delay = 8'd144;
+        cancel_limit = 8'd144;
+        strong_passes = 5'd6;
+      end
     endcase
   end
 
@@ -638,44 +690,45 @@ module prefix_engine #(
   always_comb begin
     record_next = aged_q;
 
-    // Group the even passes, and keep the age of the previous group's last pass
+    // Group the even passes
     even_since = aged_q.even_age == lag_limit ? lag_limit : aged_q.even_age + 10'd1;
     record_next.even_age = aged_even_q ? '0 : even_since;
     new_group = aged_even_q && even_since >= 10'(window_pair);
     if (new_group) begin
       record_next.group_age = '0;
-      record_next.previous_even_age = even_since;
     end else begin
       record_next.group_age = aged_q.group_age == window_pair ? window_pair : aged_q.group_age + 7'd1;
-      record_next.previous_even_age = aged_q.previous_even_age == lag_limit ? lag_limit
-                                      : aged_q.previous_even_age + 10'd1;
     end
 
-    // Count the even passes from f + 2W on, and decide the waiting group at f + D
+    // Add the strong passes to the wait count, cancel the waiting group when the count reaches K
+    // from f + 2W to f + E, and end the wait at f + D, with a detection unless cancelled
     decided = 1'b0;
     if (aged_q.pending) begin
       record_next.pending_age = aged_q.pending_age + 8'd1;
-      if (aged_even_q && record_next.pending_age >= 8'(window_pair)) begin
-        record_next.later_count = aged_q.later_count + 3'd1;
+      if (aged_q.wait_count != 5'd31) begin
+        record_next.wait_count = aged_q.wait_count + 5'(aged_strong_q);
       end
-      if (record_next.later_count == 3'd4) begin
+      if (record_next.pending_age >= 8'(window_pair) && record_next.pending_age <= cancel_limit
+          && record_next.wait_count >= strong_passes) begin
+        record_next.cancelled = 1'b1;
+      end
+      if (record_next.pending_age == decision_delay) begin
         record_next.pending = 1'b0;
-      end else if (record_next.pending_age == decision_delay) begin
-        record_next.pending = 1'b0;
-        decided = 1'b1;
+        decided = !record_next.cancelled;
       end
     end
 
-    // Block a group that starts while an earlier one waits, and take its candidates otherwise
+    // Block a group that starts while an earlier one waits, and take its candidates otherwise.
+    // The wait count of a new wait starts at the strong count of its first candidate.
     if (new_group) begin
       record_next.blocked = record_next.pending;
     end
-    candidate = aged_clean_q && !record_next.blocked && record_next.group_age < window_pair
-                && record_next.previous_even_age == lag_limit;
+    candidate = aged_clean_q && !record_next.blocked && record_next.group_age < window_pair;
     if (candidate) begin
       if (!record_next.pending) begin
         record_next.pending_age = 8'(record_next.group_age);
-        record_next.later_count = '0;
+        record_next.wait_count = aged_q.strong_count;
+        record_next.cancelled = 1'b0;
         record_next.first_offset = record_next.group_age;
       end
       record_next.pending = 1'b1;
@@ -719,10 +772,12 @@ module prefix_engine #(
   end
 
   // Marks and judged reports come from the previous frame's context. The mark runs from
-  // N + W - 1 before the first candidate to the last one, counted back from the decision.
+  // N + W - 1 before the first candidate to the last one, counted back from the decision. The
+  // offsets are the deciding group's from before this sample, since a group that starts at the
+  // decision can take a candidate there.
   always_ff @(posedge clk) begin
-    detect_first_q <= 24'(decision_delay) - 24'(record_next.first_offset) + numerology_span(aged_numerology_q);
-    detect_last_q <= 24'(decision_delay) - 24'(record_next.last_offset);
+    detect_first_q <= 24'(decision_delay) - 24'(aged_q.first_offset) + numerology_span(aged_numerology_q);
+    detect_last_q <= 24'(decision_delay) - 24'(aged_q.last_offset);
     mark_first_q <= previous_index_q - detect_first_q;
     mark_last_q <= previous_index_q - detect_last_q;
     mark_subband <= previous_subband_q;
