@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the specification carries every fix. A second review of the plan added findings R9 to R11, and the second design review of the specification added R12 to R14. R15 to R19 are kinds of radar pulse that release 1.4's design, or a first version of release 1.5's, dropped as cellular, all mended in release 1.5. The last column names the test or run that covers the finding. Where that run is not yet passing, ``signoff/pending`` lists it.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the specification carries every fix. A second review of the plan added findings R9 to R11, and the second design review of the specification added R12 to R14. R15 to R19 are kinds of radar pulse that release 1.4's design, or a first version of release 1.5's, dropped as cellular, all mended in release 1.5. R20 to R22 are faults of the prefix decision that release 1.5 first shipped at ``5696ade``: two kinds of radar pulse that it dropped and one kind of burst that it reported, also mended in release 1.5. The last column names the test or run that covers the finding. Where that run is not yet passing, ``signoff/pending`` lists it.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An LTE burst at +5.5 to +9.5 MHz of a sub-band is removed by the second halfband, so neither correlator sees it and its envelope pulse is reported as a radar.
      - high
      - The prefix correlator takes every fourth ingress sample, quantized without filtering, and keeps its lags after folding. The sync array keeps the halfband output.
-     - run ``offcentre`` (no report for the burst)
+     - run ``offcentre`` (no report for the burst), and run ``burst+backpressure+offburst`` for bursts of three 60 kHz symbols 5.5 to 9.5 MHz off centre (R22)
    * - R12
      - An OFDM burst whose power sits near the pulse threshold ended a pulse at its first sample below K_off, so a pulse started about every four envelope samples, about 154 descriptors per sub-band in 80 us. Two such sub-bands overflowed the 256-entry descriptor memory, and radar descriptors of every sub-band were lost.
      - high
@@ -90,7 +90,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R16
      - Pulses of 60 ingress samples, a tone of amplitude 6,000 at 0.12 cycles per sample, every 1,024 samples (33.3 us) in sub-band 1. The 30 kHz numerology's main lag holds one pulse in its window and the one before in its lagged window, passes, and its control lag holds noise and fails, so the train is marked as cellular and every pulse is dropped. Trains every 512 and 2,048 samples fail the same way.
      - high
-     - A pass counts only where the span of windows from the lagged window to the window is even: no window holds less than W 2^j while another holds at least 8 W 2^j. Inside an OFDM symbol every window holds the symbol's power, and between two pulses some hold noise alone.
+     - A pass counts only where the span of windows from the lagged window to the window is even: no window holds less than W 2^j while another holds at least R W 2^j (R = 8, and 4 for 15 kHz from R21). Inside an OFDM symbol every window holds the symbol's power, and between two pulses some hold noise alone.
      - bench runs ``pulsetrain`` (trains every 512, 1,024, 2,048 and 1,044 samples, chirped trains, all reported, and NR bursts still dropped) and ``radartrain``, and runs ``tone+longtone``, ``offcentre`` and ``carriers`` for the bursts that are still dropped
    * - R17
      - Tones of 150 ingress samples, amplitude 6,000 at 0.1 cycles per sample, every 1,024 samples in sub-band 0, at 250 LSB rms of noise. The 15 kHz numerology's window and lagged window hold pulses 2 and 0, and the window at its control lag holds the end of pulse 1, so a test of that one window let the pair through, and the train was dropped. Trains every 683, 341 and 408 samples, wider pulses every 1,024 and 2,048, and 60-sample pulses every 512 at 300 LSB rms, where the main lag passes on the pulses' first samples, failed the same way.
@@ -100,14 +100,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R18
      - A tone of amplitude 6,000 at 0.05 cycles per sample from t = 2,000 to 2,921 (30 us) in sub-band 0, multiplied chip by chip by the Barker 13 code. The 60 kHz numerology's two windows each lie inside one chip and pass, and its control window spans a phase step, so the control lag fails and the pulse is dropped. Pulses of 30 and 60 us with Barker 13 or 31-chip codes were all dropped.
      - high
-     - Even passes form groups. A detection needs a group that starts more than N after the previous one and has fewer than four even passes from 2W after its start up to its decision, D samples after its start (120, 239 or 144). A phase-coded pulse keeps passing at lag N, and an OFDM symbol passes only across its prefix. The judge waits for e + 692 instead of e + 548, because a 15 kHz decision lags its pass by up to 144 samples.
+     - Even passes form groups, and a group with a clean pass in its first 2W samples decides D samples after its start (120, 239 or 144). A phase-coded pulse passes the control lag at the main lag's test in places, and an OFDM symbol only by chance, so the group detects only while its count of such passes stays under K (from R20). The judge waits for e + 692 instead of e + 548, because a 15 kHz decision lags its pass by up to 144 samples.
      - bench run ``codedpulse`` (Barker 13 and 31-chip pulses of 30 and 60 us, all reported, and a burst still dropped)
    * - R19
      - A chirp of amplitude 6,000 rising from -0.15 to +0.45 MHz over t = 2,000 to 4,999 (98 us) in sub-band 0. The LTE reference of NID2 2 reaches a metric of about 2,730 at m = 666 against E of about 5,940, above 7/16 of E, with every quarter above E / 8, and the pulse is dropped. Chirps of 60 to 120 us across up to 0.8 MHz near the centre were dropped in 3 or 4 of 24.
      - high
      - A detection also needs a metric at least 5 times the metric 8 outputs before or after it in the batch. A sync symbol's correlation falls to its first null about 8 outputs from its peak, while a slow chirp's stays within a factor of about 3 there.
      - bench run ``slowchirp`` (all chirps reported, and an LTE sync burst still dropped)
-
+   * - R20
+     - A tone of amplitude 6,000 at 0.05 cycles per sample from t = 2,000 to 2,920 (30 us) in sub-band 0, multiplied chip by chip (29.7 samples a chip) by the 31-chip maximal-length sequence of x^5 + x^2 + 1, at the standard values and 250 LSB rms of noise. The 60 kHz numerology's main lag passes from n = 710 to 723, a control window straddles a chip step at n = 714, and the pulse ends at n = 730, so fewer than four even passes follow in [728, 830]. The group detects at n = 830, marks [578, 723], and the pulse is dropped. In a study with the model over four noise seeds, that decision dropped 71 of 248 pulses of 30 and 100 us with the code in each of its 31 shifts, and 13 of 96 pulses of 30 to 120 us with random 31-chip codes.
+     - high
+     - The group's evidence of a pulse is the strong count, which counts strong control passes back from the group through the pulse, with halving once every N samples and a reset at a window below the floor. It no longer rests on even passes after the group, which need not follow where a stretch of passes at lag N starts less than 2W before the pulse ends.
+     - bench run ``nearfloor+floor+codedtail`` (14 pulses of 30 and 100 us with the sequence in seven shifts, all reported, and NR bursts still dropped), and run ``scanmode+maskflow+treehold+codedpulse``
+   * - R21
+     - Tones of 60 ingress samples (2 us) at 0.1 cycles per sample, amplitude 1,300 (11.3 dB over 250 LSB rms of noise), every 2,048 samples in sub-band 0. At n = 1,021 the 15 kHz window holds the start of pulse 1 (P 303, 8.4 W) and the lagged window that of pulse 0, so the main lag passes. The span's windows hold 49 (1.4 W) to 519 (14.4 W), and no pair of bounds W 2^j and 8 W 2^j lies between them, so the span is even and pulses 0 and 1 are dropped. In a study with the model over six noise seeds, that decision dropped 57 of 72 such pulses every 66.7 us, 18 of 144 every 33.3 us and 32 of 216 every 22.2 us.
+     - high
+     - The 15 kHz span bounds are W 2^j and 4 W 2^j, so a span whose windows differ by a factor of 8 or more is always uneven. A 2 us pulse fills only part of a 36-sample window, while the 9- and 18-sample windows of an OFDM symbol fluctuate too much for a factor of 4.
+     - bench run ``looptree+longpulse+weaktrain`` (34 pulses of 2 us at 11.3 and 12.6 dB every 66.7, 33.3, 22.2 and 42.3 us, all reported, and NR bursts still dropped)
+   * - R22
+     - Bursts of three NR 60 kHz symbols (548 ingress samples each) with random QPSK from +5.5 to +9.5 MHz, peak 3,500, at ``PREFIX_SHIFT`` 7 and 250 LSB rms of noise. Five chance even passes inside symbol 1 cancel the group of symbol 0's prefix, and chance passes less than N before the groups of symbols 1 and 2 keep them from having candidates, so nothing is detected and the burst is reported as a pulse. In a study with the model over 120 noise seeds, that decision reported 27 of 120 such bursts of two symbols at ``PREFIX_SHIFT`` 7, where release 1.4's decision reported 8.
+     - high
+     - Even passes no longer cancel a waiting group, and a group no longer needs to start more than N after the previous one. Only strong control passes, which a burst's 9-sample windows pass far less often than the main lag's chance passes, end a group's wait without a detection.
+     - bench run ``burst+backpressure+offburst`` (16 such bursts at ``PREFIX_SHIFT`` 7 and 8, all dropped)
 Checked and found sound in the first review: the macro area (15,186 um2), the south and west pin counts, the 236 taps per cycle, the reference memory (240 of 256 words), the delay lines, the window capacity, the capture depth, the drain up to 32 lanes, the ingress budget, the reference broadcast, the macro hold with an early macro clock, the hold-buffer area and the macro power total (26.8 mW).
 
 Release 1.3 review

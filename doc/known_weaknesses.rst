@@ -8,9 +8,9 @@ Function
 
 - The sync array's energy test (specification, Sync correlator array) weighs each metric against the energy of the window of its batch's first output, not of its own window, which differs by up to 31 samples at each end. The bar of 7/16 of E lies between the largest share that a tone reaches over a window that it spreads across (a little under half of E) and the least share of an LTE sync symbol whose carrier is wider than the second stage's passband (a little over half of E), so the margin is small on both sides. Slow chirps reach the same share, and the peak test rejects them instead.
 - The sync array's peak test compares each metric with the metric 8 outputs before or after it in the same batch. In a study with the model, the best detection of each of about 460 sync bursts (LTE, NR 15 kHz and NR 30 kHz, 8 to 40 dB, ``QUANT_SHIFT`` 8 and 9) stood at least 7.05 times above one neighbour, and of about 1,700 chirps of 30 to 200 us near the centre, the 44 that passed the energy test stood at most 3.39 times above the lower neighbour, against the bar of 5. A channel with echoes 8 outputs (1.04 us) before and after the peak, or a radar waveform with a sharper correlation against a sign reference than a chirp's, can fall on the wrong side. The study used single-path bursts only.
-- The prefix correlator's span test compares windows against powers of two, so two windows 8 to 32 times apart make the span uneven or not depending on where the ratio falls. Pulse trains whose pulses stand less than about 9 dB above the noise can therefore pass as symbols, and an OFDM symbol whose 9-sample windows fluctuate by more than a factor of 8, which happens at high SNR in the 60 kHz numerology, loses the detections at those positions.
-- The group tests of the prefix correlator see that a phase-coded pulse correlates at lag N beyond its first 2W samples of passes. A coded pulse that ends within about 2W after its first pass (71 to 80 us for 15 kHz, 36 to 38 us for 30 kHz, 18 to 19 us for 60 kHz) holds no more than one symbol would and can still be dropped. The 15 kHz look-ahead stops at 4W (144 samples), so a longer coded pulse whose passes pause for more than that can be dropped too. In a study with the model, 6 of 60 coded pulses of 30 to 130 us with 13 to 40 chips were dropped, all of them 80 us long (15 kHz). In another study over scene seeds 100 to 129, 8 of 420 coded pulses of 30 and 60 us were dropped, all with random 31-chip codes and none of 180 with Barker 13. The ``codedpulse`` case uses a seed for which every pulse is reported, so it does not show that rate.
-- Four even passes cancel a waiting prefix group, so a symbol followed within D samples by a radar pulse or another burst whose samples happen to correlate at lag N loses that detection. Chance passes of the 60 kHz numerology's 9-sample windows inside a burst also take some detections. In a study with the model (5 runs per case, 250 LSB rms of noise), bursts of two 60 kHz symbols at +5.5 to +9.5 MHz were detected in 3 of 5 runs at 30 dB and 2 of 5 at 6 dB, where release 1.4's decision detected 5 and 3. Bursts of one or four symbols of the other numerologies, and of eight 60 kHz symbols, were detected in as many runs as with release 1.4's decision from 6 dB up.
+- The prefix correlator's span test compares windows against powers of two, so two windows R to 2R times apart (R = 4 for 15 kHz, 8 for 30 and 60 kHz) make the span uneven or not depending on where the ratio falls. Short pulses that fill only part of an 18-sample window can therefore pass as symbols at 30 kHz. In a study with the model over six noise seeds, trains every 16.7 and 33.3 us of 1 us pulses at 11.3 dB, and of 1 and 2 us pulses at 9 dB, lost 92 to 135 of 120 or 144 pulses, where release 1.5's first decision lost 53 to 122, because its group tests also caught some of these trains. Trains of 2 and 3 us pulses at 11.3 dB every 16.7 to 66.7 us lost none, and trains of 1 us pulses at 11.3 dB every 22.2 and 66.7 us lost 8 of 216 and 4 of 72. An OFDM symbol whose windows fluctuate by more than a factor of R loses the detections at those positions: in the same study, low-SNR bursts lost a few detections that release 1.4's decision had (next item).
+- The strong count takes a pulse for a phase-coded one only where the code leaves the control lag's windows in step often enough. A code whose chips are short against the window (a 63-chip code over 30 us, under 4 samples a chip at 60 kHz), or a weak coded pulse, passes less often. In a study with the model, pulses with the 31-chip maximal-length sequence in every shift (248) or with random 31-chip codes (96), of 30 to 120 us at 6,000, were all reported, and 16 of 240 pulses of 30 to 120 us with random 13-, 31- and 63-chip codes at amplitudes 1,300 to 6,000 were dropped.
+- Strong control passes end a waiting group, so a symbol loses its detection where a pulse's strong passes reach it without a window below the floor between them, or where a pulse starts less than 2W + Nc after the symbol's prefix pass. The 60 kHz numerology's 9-sample windows also pass the control lag at the main lag's test by chance, so a 60 kHz group needs K = 10 of them. In a study with the model (40 noise seeds, bursts of one to three symbols of every numerology at 3 to 20 dB, centred and at +5.5 to +9.5 and -9.5 to -5.5 MHz, and 120 seeds of R22's bursts), the decision dropped as many bursts as release 1.4's decision, except at low SNR: 60 kHz off centre 71 of 240 against 76 at 3 dB, 153 against 155 at 6 dB and 210 against 213 at 10 dB, 60 kHz centred 115 of 120 against 117 at 10 dB, and 15 kHz NR one or two fewer at 3 and 6 dB. The 60 kHz losses that were looked at come from the span test, which release 1.5's first decision had as well, and that decision lost the same bursts.
 - A 15 kHz prefix detection decided after e + 692 can drop a pulse or not depending on timing (specification, Judging).
 - The 60 kHz numerology tests a window of only 9 samples, so noise alone passes its main lag now and then while its control lag fails, and each such detection marks 137 samples as cellular. The power floor of 4 W keeps noise of about 1 LSB rms or less from passing. Noise that fills the 4-bit quantizer clears the floor, and at the standard threshold (0xA0) a 9-sample window of Gaussian noise correlates above it about once in 2,600 samples (``(1 - 160/256)^8``), which can drop an isolated radar pulse near it. Choose ``PREFIX_SHIFT`` so that the noise stays near 1 LSB rms.
 - The interface's bound on bursts (runs of up to 22 beats at one every fourth cycle) was derived from a cycle model of the prefix engines' input queues and checked in Verilator runs of the RTL under a stand-alone stimulus. The bench does not test it.

@@ -4,7 +4,7 @@ Radar detector release notes
 Release 1.5
 -----------
 
-Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions. The mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its first layout (run 019, ``runs/019-rebuild.rst``) is over the floorplan utilization and core skew targets, so release 1.5 is not signed off yet. Release 1.4's release run will not be made, because release 1.5 replaces its layout.
+Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions, and three faults of its own first prefix decision. The mends change the RTL, so the layout is built again from synthesis in release 1.1's outline. Its first layout (run 019, ``runs/019-rebuild.rst``) is over the floorplan utilization and core skew targets, so release 1.5 is not signed off yet. Release 1.4's release run will not be made, because release 1.5 replaces its layout.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -22,7 +22,13 @@ What changed and why
    * - Radar trains whose interval is N of a numerology (16.7, 33.3 and 66.7 us), N/2, N/3 or N/5, including chirped trains and the pulses' edges near 1 LSB rms of noise, were dropped as cellular, because two pulses pass the main lag as a prefix and its copy do.
      - A pass counts only where the span of W-sample windows from the lagged window to the window is even: no window holds less than W 2^j while another holds 8 W 2^j or more (specification, Cyclic-prefix correlator). Inside an OFDM symbol every window holds the symbol's power.
    * - Phase-coded pulses of 30 us and longer were dropped as 60 kHz and 30 kHz symbols, because their phase steps made the control lag fail.
-     - The even passes form groups. A group is a detection only when it starts more than N after the previous group and fewer than four even passes follow between 2W after its start and its decision, 120, 239 or 144 samples after its start. A phase-coded pulse keeps correlating at lag N, an OFDM symbol only across its prefix.
+     - The even passes form groups, and a group with a clean pass in its first 2W samples decides 120, 239 or 144 samples after its start. It detects only while its count of strong control passes (the control lag passing the main lag's test) stays under 6, or 10 for 60 kHz, up to 2W + Nc after its start. The count runs back through the pulse, halved every N samples and cleared by a window below the floor. A phase-coded pulse passes the control lag at that test wherever its code leaves both windows in step, an OFDM symbol only by chance.
+   * - Release 1.5's first prefix decision (``5696ade``) judged a group by the even passes after it. A phase-coded pulse whose last stretch of passes at lag N starts less than 2W before its end has none there, so such pulses were still dropped.
+     - The strong count above replaces the even passes after the group, and it counts back from the group.
+   * - Release 1.5's first prefix decision cancelled a waiting group at four even passes, and gave no candidates to a group less than N after the previous one. Chance passes of the 60 kHz numerology's 9-sample windows inside a burst did both, so bursts of 60 kHz symbols 5.5 to 9.5 MHz off centre were reported as pulses.
+     - Even passes no longer cancel or block a group. Only the strong count ends a wait without a detection.
+   * - Trains of 2 us pulses 11 to 13 dB over the noise, every 22.2 to 66.7 us, were dropped, because such a pulse fills a 15 kHz window only to about 8 W to 16 W against about 1.2 W to 1.5 W of noise, and the span test needed a factor of 16 to be sure of an uneven span.
+     - The 15 kHz span bounds are W 2^j and 4 W 2^j, so a factor of 8 is enough there. The 30 and 60 kHz numerologies keep W 2^j and 8 W 2^j.
 
 The prefix decision now lags its pass by up to 144 samples, so the judge waits until the prefix correlator has reported e + 692 instead of e + 548, and a pulse is reported about 90 us after it ends instead of 80 us. The quiet test of the control window, which release 1.5 first had for trains at N, is replaced by the span test. Each prefix detection now marks one span per group of passes, so ``PREFIX_DETECTS`` counts groups, and ``SYNC_DETECTS`` and ``PREFIX_DETECTS`` count fewer detections on tones, pulse trains, coded pulses, chirps and noise.
 
@@ -37,6 +43,16 @@ test            run                                                    what fail
 ``radartrain``  ``resets+sparse+radartrain``                           all 46 train reports missing, and 2,366 prefix passes counted where the model has 7 groups
 ``codedpulse``  ``scanmode+maskflow+treehold+codedpulse``              all 14 coded-pulse reports missing, with 418 sync and 399 prefix detections where the model has 0 and 7
 ==============  =====================================================  ==================================================================================
+
+The three mends of the first prefix decision have tests of their own, which fail on that decision's RTL (``5696ade``) in a bench run of the new bench and cases (``signoff run ... --only lock,design,bench``):
+
+==============  ======================================  =============================================================================
+test            run                                     what fails on ``5696ade``
+==============  ======================================  =============================================================================
+``codedtail``   ``nearfloor+floor+codedtail``           4 of 14 coded-pulse reports missing, 13 prefix detections where the model has 9
+``weaktrain``   ``looptree+longpulse+weaktrain``        12 of 34 train reports missing, 12 prefix detections where the model has 8
+``offburst``    ``burst+backpressure+offburst``         a burst of sub-band 5 reported, 32 prefix detections where the model has 38
+==============  ======================================  =============================================================================
 
 With its own mend taken out of the model, each of the cases ``radartrain``, ``codedpulse`` and ``slowchirp`` loses pulses, and with one of the other mends taken out it loses none. ``pulsetrain``, ``radartrain``, ``codedpulse`` and ``slowchirp`` also show that NR bursts of 30 kHz, centred, and of 60 kHz at +5.5 to +9.5 MHz, and LTE symbols with their sync symbol, are still dropped, and ``workload``, ``tone+longtone``, ``offcentre`` and ``carriers`` that every burst of the earlier cases still is. Case ``weakbursts`` (run ``offcentre+weakbursts``) holds single sync symbols 1 to 7 dB below the noise at thresholds near their metrics, so that both detection counters depend on every bit of the window energy and on the rounding of the prefix samples.
 
