@@ -23,10 +23,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CORE_UTILIZATION := 53
 CORE_ASPECT := 2
 CORE_MARGIN := 2.16
-# Release 1.1's core, frozen with its die of 373.68 x 190.08 um (71,029 um2) at RTL freeze, so
-# that the cells of later changes fill the outline instead of growing it
-CORE_WIDTH := 369.36
-CORE_HEIGHT := 185.76
+# Release 1.5's core, sized by the floorplan stage at 53% for the mended netlist and then frozen,
+# with its die of 388.80 x 196.56 um (76,423 um2), so that the cells of later changes fill the
+# outline instead of growing it
+CORE_WIDTH := 384.48
+CORE_HEIGHT := 192.24
 MACRO_CHANNEL := 12
 MACRO_HALO := 2
 PIN_ORDER_FILE := constraints/pin_order.txt
