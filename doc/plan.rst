@@ -120,7 +120,7 @@ The span test rejects pulses that the main lag pairs across a gap. Two equal pul
 
 The strong count rejects pulses whose samples correlate at lag N in places, such as pulses whose phase steps with a code. In an OFDM symbol the samples correlate across the prefix only, and the control lag passes the main lag's test only by chance. In a study with the model, the N samples before a symbol's first clean pass held 3% strong control passes or fewer in 95 of 100 symbols, the most in the 60 kHz numerology, whose 9-sample windows correlate by chance now and then. A phase-coded pulse passes the control lag at the main lag's test wherever the code leaves both windows in step, and the N samples before a clean pass in such a pulse held 9% or more in 95 of 100 cases. Its stretches of passes at lag N can start at any point of the pulse, also less than 2W before its end, so the count looks back from the group and not only ahead. The count looks ahead no further than f + 2W + Nc, where the control lag's older window still lies in the group's own span, so that a pulse that starts after a burst does not hide the burst's last symbol. A window below the floor ends the count, so that a pulse that ends before a burst does not hide the burst's first symbol. A coded pulse shorter than N + W holds no pass at lag N.
 
-The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum, shifted by 10 or 12 bits, against the 36-bit product of T_p and the 28-bit square of P + Q, which is computed exactly.
+The samples are 4-bit, so ``|Re(C)|`` and ``|Im(C)|`` stay below 36 x 128 = 4,608 (14 bits signed), and P and Q stay below 36 x 128 = 4,608 (13 bits). The comparison needs a 26-bit square sum, shifted by 10 or 12 bits, against the 36-bit product of T_p and the 28-bit square of P + Q, which is computed exactly. The strong control pass takes a second comparison of the control lag's products at the main lag's scale, beside the first.
 
 Each sub-band has its own delay line (one 256x64 macro) as a ring of 2,048 samples, eight samples a word, sample n in word (n >> 3) mod 256 at bits [8 (n mod 8) + 7 : 8 (n mod 8)]. A word is written once its eighth sample has arrived. An update of one sub-band reads the 15 older samples n-9, n-18, n-36, n-48, n-57, n-96, n-114, n-128, n-137, n-192, n-228, n-256, n-274, n-512 and n-548. The correlator has two engines, one for sub-bands 0 to 3 and one for 4 to 7, each reading one word per cycle. An engine spends 16 cycles per sample, so four sub-bands need 64 of the 130.2 cycles between samples. A read of a sample older than the first is replaced by zero, which the engine decides from the sub-band's sample count. A sample that finds the input queue full is lost, and the next accepted sample of that sub-band restarts its sums as if it were the first, so that the sums stay exact.
 
