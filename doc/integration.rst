@@ -3,6 +3,8 @@ Radar detector integration notes
 
 ``radar_detector`` is a flat ASAP7 hard block of 373.68 x 190.08 um with 19 SRAM macros (fakeram) inside. It runs on ``clk`` at 1.0 GHz and on the register-port clock ``reg_clk`` at 200 MHz, which is asynchronous to ``clk``. Its sign-off corner is the slow corner (SS, 0.63 V, 100 C), and for hold also the fast corner, and its sign-off status is in the release notes (``doc/release_notes.rst``). This document gives what you need to place, connect, time and test it in the SoC. Its function, ports and registers are in the interface document (``doc/interface.rst``).
 
+Release 1.5 (not signed off yet) grows the outline to 388.80 x 196.56 um (76,423 um2), with its core rows 2.16 um inside every edge as before and the same pin order, so the pin positions, the supply straps and the figures below change with its layout. Until release 1.5 is signed off, this document describes release 1.3, the last release that passed the release bars.
+
 Every figure below names the run that measured it. This is release 1.3 (commit ``38b7115``): a metal-only change on release 1.2's database that adds ``REPORT_MASK`` and the new ``ID`` (runs 015 and 016, ``runs/015-report-mask.rst`` and ``runs/016-release.rst``). Its base layers, outline, pins and pin order are release 1.2's, so the placement, pin, supply and clock-tree figures of release 1.2's release run (run 014) hold for it. Run 016, release 1.3's release run from a clean clone on ``signoff/radar_detector_eco.toml``, gives the figures that the change moves: setup +11.1 ps at SS and hold +7.3 ps at FF, 115.2 mW at TT, skew 54.4 ps (``signoff``) and 62.9 ps (own), insertion delay 325.6 ps, and the scan chains. Its database equals that of run 015, the first pass, byte for byte. Run 014 (``runs/014-release.rst``) is release 1.2's release database: a clean clone of the release commit built from synthesis to GDS by ``make signoff``, with a clock gate in each memory wrapper, the clock tree in SLVT from the clock-tree stage and, from release 1.2, 100 clusters of spare cells in the base layers; its release run (``signoff run ... --release``) gives the timing, power and drop figures. Release 1.2 keeps release 1.1's outline, pins and pin order (``signoff/outline.toml``, run 013). Figures that name runs 006, 007, 009 or 010 were measured on release 1.0's layout, and those that name run 012 on release 1.1's, and not again.
 
 Placement

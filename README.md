@@ -4,7 +4,7 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.5 is not finished: its RTL is over the floorplan utilization target, and it is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols, and pulse trains, pulse edges and phase-coded pulses, taken for cyclic-prefix symbols. The RTL, specification and model hold the mends (commits `a546155` and `5696ade`), and the bench holds a test for each, which fails on release 1.4's RTL. The function checks pass on it (`signoff run signoff/radar_detector.toml --only lock,design,bench,coverage,mutants` at `d43246f`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 90.0% with 86.7% by the own bench alone, control mutants 95.0%), and so does the reset X check (`make xcheck`). Run 019 (`runs/019-rebuild.rst`) laid out `5696ade` from synthesis to GDS in a clean clone, with setup +5.7 ps at SS and hold +7.3 ps at FF in the flow's final report. Two of the own checks fail on it: the floorplan utilization is 56.65% against 53% within one point in release 1.1's outline, and the core skew is 82.1 ps against 80 ps. The `size` check passes (142,460 cells with buffers and ties aside, at most 150,000). The RTL must shrink by about 8% of its cell area before release 1.5 is laid out again and signed off.
+**Release 1.5 is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular, and three faults of its own first prefix decision (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols; pulse trains (also of 2 us pulses 11 to 13 dB over the noise), pulse edges and phase-coded pulses (also where a stretch of passes at lag N starts near the pulse's end), taken for cyclic-prefix symbols; and bursts of 60 kHz symbols off centre, which the first prefix decision reported as pulses. The RTL, specification, model and bench hold the mends (commits `a546155`, `5696ade`, `423d340` and `7b6ff62`), and the bench holds a test for each, which fails on the design before its mend. The function checks pass at `f137399` (`make function`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 86.7% of all and 95.0% of the control mutants), and so does the reset X check (`make xcheck`). Release 1.5's outline grows to 388.80 x 196.56 um (76,423 um2, within the limits file's 77,000 um2), which the floorplan stage sizes at 53% for the mended netlist. Run 020 (`runs/020-rebuild.rst`) lays it out from synthesis in a clean clone at `f137399`. It has passed global routing with no overflow, +2.79 ps of setup and +6.69 ps of hold on the global route's parasitics, and the rest of the flow and every sign-off run are still to come. The last layout that finished and was signed off is release 1.4's run 017 at `16af91a`, and release 1.3 at `38b7115` is the last block that passed the release bars.
 
 **Release 1.4** (commit `16af91a`, run 017, `runs/017-rebuild.rst`) was signed off by its first pass, `SIGNOFF PASS` with 28 checks passed and `7 passed, 0 failed` on the own checks. Its release run will not be made, because release 1.5 replaces its layout, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
@@ -14,35 +14,35 @@ Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only cha
 
 ## Targets and results
 
-Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Release 1.5's column is run 019's (`runs/019-rebuild.rst`): the flow's final report and the own checks on its final database with the flow's extraction, a partial sign-off run of six checks, and the function checks at `d43246f`. It has no full sign-off run. Runs are listed in `runs/index.rst`.
+Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Release 1.5's column is run 020's (`runs/020-rebuild.rst`), a layout of `f137399` that has not finished: its synthesis, the stage logs through global routing and `scripts/layout_checks` on the global route's database without a SPEF, and the function checks at `f137399`. It has no sign-off run. Run 019 (`runs/019-rebuild.rst`) laid out the RTL before the last prefix mends in release 1.1's outline and is superseded. Runs are listed in `runs/index.rst`.
 
-| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) | release 1.5, run 019 (flow and own checks, not signed off) |
+| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) | release 1.5, run 020 (layout in progress, not signed off) |
 |---|---|---|---|---|---|---|---|
 | power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass | 116.2 mW, `goals` pass | not run |
-| ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 (function checks at `d43246f`) |
+| ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 (function checks at `f137399`) |
 | dropped beats | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | least idle array cycles in a batch | at least 1 | 324 | 324 | 324 | 324 | 324 | 324 |
 | line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) | 99.6%, 99.4% | 99.6%, 99.4% |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 93.3% (90.0% by the own bench alone), 90.0% | 90.0% (86.7% by the own bench alone), 95.0% |
-| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 | 152,195 (`size`: 142,460 with buffers and ties aside, pass) |
-| die area | at most 71,500 um2 | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline |
-| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% | 56.65%, over the target; 59.61% |
-| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) | 9.9% (17,115 of 172,798 cells) |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none | 3,722 to 3,723 flops, all flush; 141 spare flops on none |
-| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) | 82.1 ps on the flow's extraction, over the limit |
-| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps | 344.7 ps on the flow's extraction |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 93.3% (90.0% by the own bench alone), 90.0% | 86.7% (own bench), 95.0% |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 | 157,031 (run 020's synthesis; `size` not run) |
+| die area | at most 77,000 um2 (71,500 up to release 1.4) | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass | 71,029 um2, release 1.1's outline | 76,423 um2, release 1.5's outline |
+| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% | 52.76%; 55.19% at global route |
+| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) | 10.5% after synthesis |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none | not run |
+| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) | 75.3 ps on the global route's estimate |
+| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps | 378.8 ps on the global route's estimate (run 019: 385.2 there, 344.7 final) |
 | clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps | 41.9 ps | 41.9 ps | 39.1 ps | not run |
-| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% | 2.90% |
+| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% | 2.33% at global route |
 | global route overflow | 0 | 0 | 0 | 0 | - (the change routes incrementally) | 0 | 0 |
-| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0 (router) |
-| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) | +5.7 ps (func, SS, flow's final report) |
-| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) | +7.3 ps (FF, flow's final report) |
+| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | not run |
+| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) | +2.79 ps (func, SS, global route) |
+| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) | +6.69 ps (global route) |
 | max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | not run |
 | static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | 1.81% | not run |
-| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) | closed on the flow's extraction (`make check-layout`) |
-| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | `lvs`, `equiv`, `structure` pass (partial run); `drc` not run |
-| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 | pass, 8 of 8 (partial run) |
-| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass | 1,827 cells in 101 clusters, farthest cell 18.99 um, `make check-spares` pass |
+| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) | closed on the global route's estimate (`scripts/layout_checks`) |
+| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | not run |
+| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 | not run |
+| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass | 1,793 cells in 99 clusters (placement); `make check-spares` not run |
 | hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | 26 steps pass (`make views VIEWS_RUN=017`, `doc/views_manifest.rst`) | not run |
 
 ## Status
@@ -62,13 +62,14 @@ Closed:
 - Release 1.3's release run (run 016): a clean clone built the base from synthesis, and `make signoff` with `--release` made the change and ended `SIGNOFF PASS` (30 checks) and `10 passed, 0 failed` on the own checks. Its hand-off views (`make eco-views VIEWS_RUN=016`) passed 26 of 26 steps (`runs/016-release.rst`; `doc/views_manifest.rst` at `75eb74c` is their manifest).
 - Release 1.4's mends in the RTL, specification, model, cases and bench, with a test for each that fails on release 1.3's design (`doc/release_notes.rst`, release 1.4), and the floorplan in release 1.1's outline.
 - Release 1.4's layout from synthesis to GDS in a clean clone (run 017), with the setup swap stage after the routing repair (`flow/setup_swap.tcl`), and its first pass: `SIGNOFF PASS` with 28 checks passed, and `7 passed, 0 failed` on the own checks (scan, SLVT, spares, reset X check, layout checks and the macro clock table).
-- Release 1.5's mends in the RTL, specification, model, cases and bench: the sync array's energy and peak tests (`rtl/sync_energy.sv`, `rtl/sync_threshold.sv`) and the prefix correlator's span and group tests (`rtl/prefix_engine.sv`), with tests `synctone`, `slowchirp`, `pulsetrain`, `radartrain` and `codedpulse`, each of which fails on release 1.4's RTL, and case `weakbursts`, which catches the mutants that the new draw left in the window energy and the prefix rounding (`tb/mutants.rst`). The reset X check passes on the RTL (`make xcheck`, 3,032 core and 600 register-side checks).
+- Release 1.5's mends in the RTL, specification, model, cases and bench: the sync array's energy and peak tests (`rtl/sync_energy.sv`, `rtl/sync_threshold.sv`) and the prefix correlator's span test and strong count (`rtl/prefix_engine.sv`, `rtl/prefix_compare.sv`), with tests `synctone`, `slowchirp`, `pulsetrain`, `radartrain` and `codedpulse`, each of which fails on release 1.4's RTL, tests `codedtail`, `weaktrain` and `offburst`, each of which fails on the first prefix decision's RTL (`5696ade`), and case `weakbursts`, which catches the mutants that an earlier draw left in the window energy and the prefix rounding (`tb/mutants.rst`). The reset X check passes on the RTL (`make xcheck`, 3,032 core and 600 register-side checks), and so does the early sign-off check on run 020's global placement.
+- Release 1.5's outline: 388.80 x 196.56 um (76,423 um2), sized by the floorplan stage at 53% for the mended netlist (52.76% in run 020) and frozen in `flow/settings.mk`.
 
 Open:
 
-- Release 1.5's area: run 019's RTL needs 23,682 um2 of cells at the floorplan (release 1.4: 21,062 um2), 56.65% of release 1.1's core. The layout check holds the floorplan to 53% within one point (the CI floorplan check: within five points), and the limits file sets the outline at 53% of the netlist at RTL freeze and leaves die area up to 71,500 um2 for late changes, which is less than the mends need. To meet 53% within one point the RTL must shrink by about 8% of its cell area (`runs/019-rebuild.rst` lists the modules that grew). Then its layout from synthesis in a clean clone, the core skew of 80 ps (the clock tree now folds lightly loaded leaves and middle buffers into their neighbours and gives each middle buffer eight leaves, which took the skew at the tree stage of run 019's placement from 87.7 to 63.1 ps; the skew after routing is not known yet), its first pass and release run (`SIGNOFF_FLAGS=--release make signoff`), `make spare-tests` and the hand-off views. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017).
-- The bench's RTL runs took 193 s in the function checks at `d43246f`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s).
-- The netlist has 152,195 cells (run 019's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
+- Release 1.5's layout: run 020 (`runs/020-rebuild.rst`) from synthesis to GDS at `f137399`, then its first pass and release run (`SIGNOFF_FLAGS=--record` and `--release` with `make signoff`), `make spare-tests`, the hand-off views (`make views`), and the integration notes, macro clock table and views manifest for the new outline. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017). The core skew after routing is not known yet: the global route's estimate reads 75.3 ps against 80 ps, where run 019's read 90.3 ps and its final database 82.1 ps.
+- The bench's RTL runs took 136 s in the function checks at `f137399`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s).
+- The netlist has 157,031 cells (run 020's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
 RTL freeze: from commit `a9ee9a8` on, a change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit message.
 
@@ -80,6 +81,7 @@ Known weaknesses that bear on integration (the full list, with the runs that sho
 - Scan chains can end on register-port flops, so their `scan_out` bits cross from `reg_clk` in mode `func`. The crossing is listed by pattern with its reason (the port is idle in that mode) and is not verified by `signoff`.
 - A report's mask bit is taken when the walker forms the report, so a mask write acts on reports formed from the fourth cycle of `clk` after the write's access cycle, and a report formed before it keeps its bit while it waits for room in the queue.
 - A pulse that starts in the first 8.3 us after a core reset is not detected, because the noise floor trains there, and a pulse longer than 1,024 samples (133 us) is closed once the floor has risen to its level.
+- The prefix decision of release 1.5 still drops trains of 1 us pulses every 16.7 or 33.3 us at 11 dB and of 1 and 2 us pulses at 9 dB, and low-SNR bursts of 60 kHz symbols lose a few detections against release 1.4's decision (the model study in the known weaknesses).
 - `ID` reads 0x52534402 in releases 1.3, 1.4 and 1.5.
 
 ## Building
