@@ -57,6 +57,7 @@ Layout flow and ECO
 - Global route's incremental route after the repairs ended with overflow in run 009 where a fresh route of the same placement had none; the stage now routes the repaired placement again from scratch, and where the incremental overflow lay was not found.
 - Every one of the worst 20 setup paths passes within 0.3 to 5.8 um of a spare cell (``make spare-paths``, run 014's database), as every cell lies within 18.8 um of a cluster by plan. What the paths would give without the spares was not measured.
 - A stage's digest holds the paths of its inputs, so a copy of ``build/flow`` under another name rebuilds from synthesis.
+- The spare stage adds clusters until every cell of the global placement lies within 20 um of one, and the stages after it move cells and add buffers, so a cell can end just outside that reach: in run 020 a buffer (``_208874_``) lies 20.06 um from the nearest cluster centre, and ``make check-spares`` fails (``tb/pending``).
 - The spare checks call a spare used when its output drives a load other than a flop's SI. They look at direct loads only, so a spare flop whose QN reaches an SI through a buffer counts as used and then fails on its tied D.
 - Release 1.3 was a metal-only change on release 1.2's spares, and its weaknesses (the spread of its 161 spares, its load-estimated buffering, its crossing entry by the pattern ``spare_*_flop_*``) belong to that layout, which stays signed off at ``38b7115``.
 

@@ -4,7 +4,7 @@ Radar detector release notes
 Release 1.5
 -----------
 
-Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions, and three faults of its own first prefix decision. The mends change the RTL, so the layout is built again from synthesis. The mended netlist needs 56.65% of release 1.1's core (run 019, ``runs/019-rebuild.rst``), so release 1.5 takes a new outline of 388.80 x 196.56 um (76,423 um2), sized at 53% for it, with the same pin order. Its layout (run 020, ``runs/020-rebuild.rst``) is not finished, so release 1.5 is not signed off yet. Release 1.4's release run will not be made, because release 1.5 replaces its layout.
+Release 1.5 of ``radar_detector`` mends five kinds of radar pulse that release 1.4 dropped as cellular, in the sync array's and the prefix correlator's decisions, and three faults of its own first prefix decision. The mends change the RTL, so the layout is built again from synthesis. The mended netlist needs 56.65% of release 1.1's core (run 019, ``runs/019-rebuild.rst``), so release 1.5 takes a new outline of 388.80 x 196.56 um (76,423 um2), sized at 53% for it, with the same pin order. Its layout (run 020, ``runs/020-rebuild.rst``) reached GDS with every timing check of the flow met, but its first pass did not finish and its spare check misses the reach of 20 um by 0.06 um, so release 1.5 is not signed off yet. Release 1.4's release run will not be made, because release 1.5 replaces its layout.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

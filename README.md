@@ -4,7 +4,7 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.5 is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular, and three faults of its own first prefix decision (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols; pulse trains (also of 2 us pulses 11 to 13 dB over the noise), pulse edges and phase-coded pulses (also where a stretch of passes at lag N starts near the pulse's end), taken for cyclic-prefix symbols; and bursts of 60 kHz symbols off centre, which the first prefix decision reported as pulses. The RTL, specification, model and bench hold the mends (commits `a546155`, `5696ade`, `423d340` and `7b6ff62`), and the bench holds a test for each, which fails on the design before its mend. The function checks pass at `f137399` (`make function`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 86.7% of all and 95.0% of the control mutants), and so does the reset X check (`make xcheck`). Release 1.5's outline grows to 388.80 x 196.56 um (76,423 um2, within the limits file's 77,000 um2), which the floorplan stage sizes at 53% for the mended netlist. Run 020 (`runs/020-rebuild.rst`) lays it out from synthesis in a clean clone at `f137399`. It has passed global routing with no overflow, +2.79 ps of setup and +6.69 ps of hold on the global route's parasitics, and the rest of the flow and every sign-off run are still to come. The last layout that finished and was signed off is release 1.4's run 017 at `16af91a`, and release 1.3 at `38b7115` is the last block that passed the release bars.
+**Release 1.5 is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular, and three faults of its own first prefix decision (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols; pulse trains (also of 2 us pulses 11 to 13 dB over the noise), pulse edges and phase-coded pulses (also where a stretch of passes at lag N starts near the pulse's end), taken for cyclic-prefix symbols; and bursts of 60 kHz symbols off centre, which the first prefix decision reported as pulses. The RTL, specification, model and bench hold the mends (commits `a546155`, `5696ade`, `423d340` and `7b6ff62`), and the bench holds a test for each, which fails on the design before its mend. The function checks pass at `f137399` (`make function`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 86.7% of all and 95.0% of the control mutants), and so does the reset X check (`make xcheck`). Release 1.5's outline grows to 388.80 x 196.56 um (76,423 um2, within the limits file's 77,000 um2), which the floorplan stage sizes at 53% for the mended netlist. Run 020 (`runs/020-rebuild.rst`) lays it out from synthesis in a clean clone at `f137399`. It reached GDS with setup +16.5 ps at SS and hold +7.7 ps at FF in the flow's final report, 0 router markers, and a core skew of 65.1 ps on the flow's extraction. One own check fails: the spare check finds a buffer 20.06 um from the nearest spare cluster against a reach of 20 um (`tb/pending`). Its first pass had passed nine `signoff` checks (`lock`, `size`, `design`, `structure`, `equiv`, `coverage`, `bench`, `lvs`, `placement`) when this landed, and did not finish. The last layout that finished and was signed off is release 1.4's run 017 at `16af91a`, and release 1.3 at `38b7115` is the last block that passed the release bars.
 
 **Release 1.4** (commit `16af91a`, run 017, `runs/017-rebuild.rst`) was signed off by its first pass, `SIGNOFF PASS` with 28 checks passed and `7 passed, 0 failed` on the own checks. Its release run will not be made, because release 1.5 replaces its layout, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
@@ -14,9 +14,9 @@ Release 1.3 added `REPORT_MASK` (0x000B) and `ID` 0x52534402 as a metal-only cha
 
 ## Targets and results
 
-Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Release 1.5's column is run 020's (`runs/020-rebuild.rst`), a layout of `f137399` that has not finished: its synthesis, the stage logs through global routing and `scripts/layout_checks` on the global route's database without a SPEF, and the function checks at `f137399`. It has no sign-off run. Run 019 (`runs/019-rebuild.rst`) laid out the RTL before the last prefix mends in release 1.1's outline and is superseded. Runs are listed in `runs/index.rst`.
+Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIGNOFF_RUN=017 make signoff` in a clean clone at `16af91a`, `runs/017-rebuild.rst`), with the own checks on its final database and the layout checks on that sign-off run's parasitics. Release 1.3's figures are from run 016's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone, at `38b7115`, `runs/016-release.rst`), with the own checks on the change's database; its first pass, run 015, gave the same figures except the mutant score and the bench's time. Release 1.0's figures are from run 010's release run (`runs/010-release.rst`). Release 1.1's are from run 012's release run (`SIGNOFF_FLAGS=--release make signoff` in a clean clone of `626ee44` with an empty build folder) and release 1.2's from run 014's (the same in a clean clone, at `f7a7de9`), each with the project's own checks on its final database, the layout checks with that run's parasitics. Release 1.5's column is run 020's (`runs/020-rebuild.rst`), a layout of `f137399` from synthesis to GDS in a clean clone: the flow's final report, the own checks on its final database with the flow's extraction, the checks of its unfinished first pass, and the function checks at `f137399`. It has no finished sign-off run. Run 019 (`runs/019-rebuild.rst`) laid out the RTL before the last prefix mends in release 1.1's outline and is superseded. Runs are listed in `runs/index.rst`.
 
-| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) | release 1.5, run 020 (layout in progress, not signed off) |
+| target | specification | release 1.0, run 010 | release 1.1, run 012 | release 1.2, run 014 | release 1.3, run 016 | release 1.4, run 017 (first pass) | release 1.5, run 020 (GDS; first pass not finished, not signed off) |
 |---|---|---|---|---|---|---|---|
 | power at TT over the workload window | at most 141.5 mW from 1.1 | 157.3 mW | 114.8 mW, `goals` pass | 115.2 mW (spares 0.18 mW), `goals` pass | 115.2 mW, `goals` pass | 116.2 mW, `goals` pass | not run |
 | ingress beats in the 90 us window | at least 5,529 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 | 5,530 (function checks at `f137399`) |
@@ -24,25 +24,25 @@ Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIG
 | least idle array cycles in a batch | at least 1 | 324 | 324 | 324 | 324 | 324 | 324 |
 | line and branch coverage | 90% each | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | 99.6%, 99.4% (patched RTL) | 99.6%, 99.4% | 99.6%, 99.4% |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 95.0% | 90.0%, 95.0% | 90.0%, 95.0% (93.3% with the macro clock monitor, run 013) | 90.0%, 95.0% (patched RTL; 93.3% with the macro clock monitor, run 015) | 93.3% (90.0% by the own bench alone), 90.0% | 86.7% (own bench), 95.0% |
-| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 | 157,031 (run 020's synthesis; `size` not run) |
+| synthesized cells | planned about 50,000, at most 150,000 | 137,823 | 137,586 | 137,586 | 139,054 (patched RTL) | 139,700 | 157,031 (`size` pass) |
 | die area | at most 77,000 um2 (71,500 up to release 1.4) | 71,440 um2 | 71,029 um2 | 71,029 um2, release 1.1's outline | 71,029 um2, release 1.1's outline, `frozen` pass | 71,029 um2, release 1.1's outline | 76,423 um2, release 1.5's outline |
-| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% | 52.76%; 55.19% at global route |
-| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) | 10.5% after synthesis |
-| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none | not run |
-| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) | 75.3 ps on the global route's estimate |
-| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps | 378.8 ps on the global route's estimate (run 019: 385.2 there, 344.7 final) |
+| utilization at the floorplan, final | 53%, at most 70% | 52.3%, 54.74% | 52.56%, 55.01% | 52.56%, 55.32% | 52.56%, 55.32% (no cell added) | 52.83%, 55.54% | 52.76%, 55.26% |
+| SLVT share of cells | at most 25% | 11.0% | 11.1% (16,753 of 151,534 cells) | 10.9% (16,635 of 153,259 cells) | 10.9% (`make check-slvt` pass) | 16.2% (25,044 of 155,040 cells, `make check-slvt` pass) | 10.7% (18,353 of 171,547 cells, `make check-slvt` pass) |
+| scan chains, shift simulation | eight of near-equal length, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush | 3,201 to 3,202 flops, all flush; 140 spare flops on none | 3,201 to 3,209 flops, all flush; 14 used spare flops on chains 3 to 5 | 3,204 to 3,205 flops, all flush; 139 spare flops on none | 3,716 to 3,717 flops, all flush; 139 spare flops on none |
+| core skew at SS | at most 80 ps | 52.3 ps (`signoff`: 46.3 ps) | 58.9 ps (`signoff`: 52.8 ps) | 62.9 ps (`signoff`: 54.4 ps) | 62.9 ps (`signoff`: 54.4 ps) | 57.3 ps (`signoff`: 50.5 ps) | 65.1 ps on the flow's extraction |
+| insertion delay at SS | at most 350 ps | 309.4 ps | 318.2 ps | 325.4 ps | 325.6 ps | 325.5 ps | 333.6 ps on the flow's extraction |
 | clock-pin slew at TT | at most 60 ps | 44.6 ps | 38.8 ps | 41.9 ps | 41.9 ps | 39.1 ps | not run |
-| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% | 2.33% at global route |
+| hold buffers | under 10% of cell area | 3.46% | 3.24% | 3.18% | 3.18% | 3.04% | 2.46% |
 | global route overflow | 0 | 0 | 0 | 0 | - (the change routes incrementally) | 0 | 0 |
-| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | not run |
-| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) | +2.79 ps (func, SS, global route) |
-| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) | +6.69 ps (global route) |
+| router and routing-check markers | 0 | 0 | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0, `routing` pass | 0 (router) |
+| setup, worst mode and corner | 0 or better | +29.1 ps (func, SS) | +10.5 ps (func, SS) | +10.5 ps (func, SS) | +11.1 ps (func, SS) | +11.3 ps (func, SS) | +16.5 ps (func, SS, flow's final report) |
+| hold, worst mode and corner | 0 or better | +5.0 ps (FF) | +5.7 ps (FF) | +7.3 ps (FF) | +7.3 ps (FF) | +3.3 ps (FF) | +7.7 ps (FF, flow's final report) |
 | max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | not run |
 | static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | 1.81% | not run |
-| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) | closed on the global route's estimate (`scripts/layout_checks`) |
-| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | not run |
-| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 | not run |
-| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass | 1,793 cells in 99 clusters (placement); `make check-spares` not run |
+| macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) | closed on the flow's extraction (`scripts/layout_checks`) |
+| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | `lvs`, `equiv`, `structure` pass; `drc` not finished |
+| crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 | not finished |
+| spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass | 1,793 cells in 99 clusters, farthest cell 20.06 um, `make check-spares` FAIL (reach 20 um) |
 | hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | 26 steps pass (`make views VIEWS_RUN=017`, `doc/views_manifest.rst`) | not run |
 
 ## Status
@@ -67,7 +67,8 @@ Closed:
 
 Open:
 
-- Release 1.5's layout: run 020 (`runs/020-rebuild.rst`) from synthesis to GDS at `f137399`, then its first pass and release run (`SIGNOFF_FLAGS=--record` and `--release` with `make signoff`), `make spare-tests`, the hand-off views (`make views`), and the integration notes, macro clock table and views manifest for the new outline. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017). The core skew after routing is not known yet: the global route's estimate reads 75.3 ps against 80 ps, where run 019's read 90.3 ps and its final database 82.1 ps.
+- Release 1.5's spare reach: in run 020 a buffer lies 20.06 um from the nearest spare cluster against 20 um. The spare stage must plan with a margin, or a scripted ECO must move the cell or add a cluster.
+- Release 1.5's sign-off: run 020's first pass and release run (`SIGNOFF_FLAGS=--record` and `--release` with `make signoff`), `make spare-tests`, the hand-off views (`make views`), and the integration notes, macro clock table and views manifest for the new outline. Until then the integration notes (`doc/integration.rst`) describe release 1.3's layout, the last that passed the release bars, and the macro clock table and the views manifest in `doc/` are release 1.4's (run 017). Run 020's core skew is 65.1 ps on the flow's extraction, not yet on sign-off parasitics.
 - The bench's RTL runs took 136 s in the function checks at `f137399`, with the layout flow beside them, against an aim of 40 s (release 1.3's release run: 41.4 s; run 017's first pass: 109 s).
 - The netlist has 157,031 cells (run 020's synthesis) against the plan's estimate of about 50,000 (the specification gives the measured breakdown and why `LANES` stays at 32).
 
