@@ -1,7 +1,7 @@
 Run 020: release 1.5 with the mended prefix decision, in its new outline
 ========================================================================
 
-Run 020 lays out release 1.5's RTL at ``f137399`` from synthesis, in a clean clone with an empty build folder, by ``make gds``. The RTL carries the strong count of the prefix decision and the 15 kHz span bound (``423d340``, ``7b6ff62``), and the floorplan takes release 1.5's outline: a core of 384.48 x 192.24 um and a die of 388.80 x 196.56 um (76,423 um2), which the floorplan stage sizes at 53% and aspect 2 for this netlist. The clock tree is that of ``09043bc``, which folds lightly loaded leaves and middle buffers into their neighbours and gives each middle buffer eight leaves. It reached GDS with every timing check of the flow's final report met: setup +16.5 ps in mode ``func`` at SS, and hold +7.7 ps at FF. Its first pass (``SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record SIGNOFF_RUN=020 make signoff`` in the same clone, which found every stage up to date) was still running at this record: ``signoff`` had passed ``lock``, ``size``, ``design``, ``structure``, ``equiv``, ``coverage``, ``bench``, ``lvs`` and ``placement`` after 61 minutes, with the rest of its checks still to come, and of the own checks beside it the scan check, the SLVT share and the reset X check passed and the spare check failed by 0.06 um (below). The layout is therefore not signed off.
+Run 020 lays out release 1.5's RTL at ``f137399`` from synthesis, in a clean clone with an empty build folder, by ``make gds``. The RTL carries the strong count of the prefix decision and the 15 kHz span bound (``423d340``, ``7b6ff62``), and the floorplan takes release 1.5's outline: a core of 384.48 x 192.24 um and a die of 388.80 x 196.56 um (76,423 um2), which the floorplan stage sizes at 53% and aspect 2 for this netlist. The clock tree is that of ``09043bc``, which folds lightly loaded leaves and middle buffers into their neighbours and gives each middle buffer eight leaves. It reached GDS with every timing check of the flow's final report met: setup +16.5 ps in mode ``func`` at SS, and hold +7.7 ps at FF. Its first pass (``SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record SIGNOFF_RUN=020 make signoff`` in the same clone, which found every stage up to date) was still running at this record: ``signoff`` had passed ``lock``, ``size``, ``design``, ``structure``, ``equiv``, ``coverage``, ``bench``, ``lvs``, ``placement``, ``drc`` (3 of 3) and ``gatesim`` (24 of 24) after 71 minutes, with the rest of its checks still to come, and of the own checks beside it the scan check, the SLVT share and the reset X check passed and the spare check failed by 0.06 um (below). The layout is therefore not signed off.
 
 ======================  ==============================  ==================================
 stage                   run 019 (``5696ade``)           run 020 (``f137399``)

@@ -4,7 +4,7 @@
 
 ![Release 1.4's final layout (run 017), with the spare clusters in black](runs/images/017-final.png)
 
-**Release 1.5 is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular, and three faults of its own first prefix decision (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols; pulse trains (also of 2 us pulses 11 to 13 dB over the noise), pulse edges and phase-coded pulses (also where a stretch of passes at lag N starts near the pulse's end), taken for cyclic-prefix symbols; and bursts of 60 kHz symbols off centre, which the first prefix decision reported as pulses. The RTL, specification, model and bench hold the mends (commits `a546155`, `5696ade`, `423d340` and `7b6ff62`), and the bench holds a test for each, which fails on the design before its mend. The function checks pass at `f137399` (`make function`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 86.7% of all and 95.0% of the control mutants), and so does the reset X check (`make xcheck`). Release 1.5's outline grows to 388.80 x 196.56 um (76,423 um2, within the limits file's 77,000 um2), which the floorplan stage sizes at 53% for the mended netlist. Run 020 (`runs/020-rebuild.rst`) lays it out from synthesis in a clean clone at `f137399`. It reached GDS with setup +16.5 ps at SS and hold +7.7 ps at FF in the flow's final report, 0 router markers, and a core skew of 65.1 ps on the flow's extraction. One own check fails: the spare check finds a buffer 20.06 um from the nearest spare cluster against a reach of 20 um (`tb/pending`). Its first pass had passed nine `signoff` checks (`lock`, `size`, `design`, `structure`, `equiv`, `coverage`, `bench`, `lvs`, `placement`) when this landed, and did not finish. The last layout that finished and was signed off is release 1.4's run 017 at `16af91a`, and release 1.3 at `38b7115` is the last block that passed the release bars.
+**Release 1.5 is not signed off.** Release 1.5 mends five kinds of radar pulse that release 1.4 dropped as cellular, and three faults of its own first prefix decision (`doc/release_notes.rst`, release 1.5): clipped tones and slow chirps near a sub-band's centre, taken for primary-sync symbols; pulse trains (also of 2 us pulses 11 to 13 dB over the noise), pulse edges and phase-coded pulses (also where a stretch of passes at lag N starts near the pulse's end), taken for cyclic-prefix symbols; and bursts of 60 kHz symbols off centre, which the first prefix decision reported as pulses. The RTL, specification, model and bench hold the mends (commits `a546155`, `5696ade`, `423d340` and `7b6ff62`), and the bench holds a test for each, which fails on the design before its mend. The function checks pass at `f137399` (`make function`: bench 16 of 16, lines 99.6%, branches 99.4%, mutants 86.7% of all and 95.0% of the control mutants), and so does the reset X check (`make xcheck`). Release 1.5's outline grows to 388.80 x 196.56 um (76,423 um2, within the limits file's 77,000 um2), which the floorplan stage sizes at 53% for the mended netlist. Run 020 (`runs/020-rebuild.rst`) lays it out from synthesis in a clean clone at `f137399`. It reached GDS with setup +16.5 ps at SS and hold +7.7 ps at FF in the flow's final report, 0 router markers, and a core skew of 65.1 ps on the flow's extraction. One own check fails: the spare check finds a buffer 20.06 um from the nearest spare cluster against a reach of 20 um (`tb/pending`). Its first pass had passed eleven `signoff` checks (`lock`, `size`, `design`, `structure`, `equiv`, `coverage`, `bench`, `lvs`, `placement`, `drc` with 3 of 3, `gatesim` with 24 of 24) when this landed, and did not finish. The last layout that finished and was signed off is release 1.4's run 017 at `16af91a`, and release 1.3 at `38b7115` is the last block that passed the release bars.
 
 **Release 1.4** (commit `16af91a`, run 017, `runs/017-rebuild.rst`) was signed off by its first pass, `SIGNOFF PASS` with 28 checks passed and `7 passed, 0 failed` on the own checks. Its release run will not be made, because release 1.5 replaces its layout, so release 1.3 (commit `38b7115`, run 016, `runs/016-release.rst`) stays the last block that passed the release bars.
 
@@ -40,7 +40,7 @@ Release 1.4's figures are from run 017's first pass (`SIGNOFF_FLAGS=--record SIG
 | max slew, capacitance, port buffers | within the limits, every port | all pass | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | all pass, `electrical` 13 of 13 | not run |
 | static IR drop, worse rail | at most 3% | 2.26% | 1.31% | 1.37% | 1.37% | 1.81% | not run |
 | macro clock table | every macro path closed at SS and FF in both modes | closed | closed; least setup in +21.2 ps (window memory 2, SS), least hold in +6.6 ps (capture bank 1, FF), least gate enable setup +14.3 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.7 ps (window memory 3, SS) | closed; least setup in +28.2 ps (window memory 1, SS), least hold in +7.3 ps (capture bank 0, FF), least gate enable setup +31.6 ps (window memory 3, SS) | closed; least setup in +21.8 ps (tree memory, SS), least hold in +3.3 ps (capture bank 0, FF), least gate enable setup +34.8 ps (window memory 1, SS) | closed on the flow's extraction (`scripts/layout_checks`) |
-| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | `lvs`, `equiv`, `structure` pass; `drc` not finished |
+| LVS, DRC, equivalence, structure | clean | clean | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv`, `structure` pass | clean: `lvs`, `drc`, `equiv` (against the patched RTL), `structure`, `rtl` pass | clean: `lvs`, `drc`, `equiv`, `structure`, `rtl` pass | `lvs`, `drc`, `equiv`, `structure` pass (first pass, not finished) |
 | crossings | every crossing listed | pass | pass, 8 of 8 | pass, 8 of 8 | pass, 9 of 9 (the read data's new sources listed) | pass, 8 of 8 | not finished |
 | spare cells | about 1% of the cell area, every cell within about 20 um of a cluster (from 1.2) | - | - | 1,810 cells in 100 clusters, 0.87%, farthest cell 18.77 um, `make check-spares` pass | 161 of 1,810 used in 31 clusters, `make check-spares` pass | 1,793 cells in 99 clusters, 0.87%, farthest cell 18.7 um, `make check-spares` pass | 1,793 cells in 99 clusters, farthest cell 20.06 um, `make check-spares` FAIL (reach 20 um) |
 | hand-off views | written and read back | 26 steps pass | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`doc/views_manifest.rst`) | 26 steps pass (`make eco-views`, `doc/views_manifest.rst`) | 26 steps pass (`make views VIEWS_RUN=017`, `doc/views_manifest.rst`) | not run |
